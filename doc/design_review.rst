@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan of body_demod was reviewed before any design work by reviewers who
+had only the requirements and the plan and who worked concrete cases through
+it. Rows O1 to O3 concern ordinary operation, L1 to L5 limits, errors and
+mode changes, and B1 to B3 budgets. Rows R1 to R4 are cases found later
+against the architecture and fixed in it. R5 is a weakness of the fix for R1,
+found by working a case through the association rule, and is open.
+
+A covering test or run marked planned does not exist yet or has not passed.
+Run names are those of the testbench, and model checks are named by their
+script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - O1
+     - In pass 3 a word holds p3 = 2m and 2m + 1, which lie in two stage-A
+       rows and two stage-B columns. The fourth word read is complete only
+       7.5 cycles into stage B, although it was read 1.5 cycles after the
+       first, so a fixed read-to-write latency would need at least 16 cycles
+       and room for up to 30 waiting results.
+     - high
+     - A word is written when both of its samples are complete, through a
+       result pairing register, and the model checks bank separation on the
+       actual read and write streams. Pass 2 reads a batch in the order b,
+       b + 9, b + 18, b + 3 and so on, and runs stage B in the order 0, 3, 6,
+       1, 4, 7, 2, 5, 8, which makes its write order equal to its read order.
+     - model/test_schedule.py, the bank check in every cycle of a body at
+       each L (planned). RTL assertion that no bank sees two accesses in one
+       cycle (planned).
+   * - O2
+     - The last stage-A row of a pass-2 pair (18 points) leaves stage A in
+       4.5 cycles, but stage B needs 9 cycles at L = 4 to read the 36 held
+       points, so up to 10 points have nowhere to wait. Stalling stage A
+       instead makes a body about 7,817 cycles long against the bound of
+       6,935.
+     - high
+     - The operand file gathers operands between the crossbar and the lanes,
+       and a transpose buffer in the lanes takes every stage-A row (about 36
+       entries for a pass-2 pair and 28 for a pass-3 DFT).
+     - model/test_schedule.py, the occupancy and port report of the operand
+       file, transpose buffer and pairing register (planned). RTL assertions
+       on their overflow (planned). The workload figure ``body_cycles``
+       (planned).
+   * - O3
+     - The first plan placed the operand file between the two kernel stages,
+       while the requirement places it between the SRAM crossbar and the
+       lanes.
+     - medium
+     - As for O2.
+     - The data-path figure and the operand file's port table in the
+       specification (planned).
+   * - L1
+     - At power-up with the carrier unloader idle, its clock gate is
+       disabled, so ``car_valid`` never takes the synchronous reset and can be
+       1 with random data in the first cycle after the release.
+     - high
+     - Every clock gate's enable is ORed with its domain's reset.
+     - idle_reset (planned). The four-state reset simulation with the gate
+       enables starting at 0 (planned).
+   * - L2
+     - With the through pipeline on the core reset, a reset of 10 cycles loses
+       13 beats of the neighbour's write path, which has no back-pressure.
+     - high
+     - The through pipeline has no reset and copies the bus in every cycle.
+     - thru (planned).
+   * - L3
+     - A core reset during an acknowledged core-to-APB transfer leaves the APB
+       side waiting for the request to fall while the reset core reads its
+       acknowledge as idle, so the next snapshot is taken as delivered and
+       lost. A reset that clears the held data during capture gives a torn
+       value.
+     - medium
+     - The held data registers have no reset, and the core's acknowledge
+       synchronizer resets to busy. R3 shows that the second measure is not
+       enough and replaces it.
+     - core_reset, with APB reads of STATUS and the counts in the first
+       cycle after the reset (planned).
+   * - L4
+     - The channel-value stream had no framing, so one burst of 35 values
+       shifts every later SI decode by one carrier, and nothing detects it.
+     - medium
+     - ``chv_first`` marks the first value of a burst. The SI unit drops,
+       counts and recovers from short, long and mistagged bursts.
+     - malformed, si_order (planned).
+   * - L5
+     - DFT 0 of pass 1 takes its odd points from the words of DFT 944, so in
+       the plan's read order it used the previous body's values.
+     - medium
+     - Pass 1 first reads the two words of DFT 944 and holds their first
+       samples until step 944, which gives 946 read steps.
+     - model/test_reference.py and model/test_schedule.py (planned).
+       workload, with different data in back-to-back bodies (planned).
+   * - B1
+     - The locked cell limit is twice the estimate, so the sign-off size
+       check cannot show that L = 4 fits the planned 50,000 cells.
+     - medium
+     - None. The locked figure is a ceiling, because synthesis settings alone
+       move the count by half. The planned size is met by choosing L from the
+       cell count of the first synthesis.
+     - The run record of the first synthesis, with cell counts per unit and
+       the choice of L (planned).
+   * - B2
+     - ``macro_mw`` adds to the power that the SRAM view already gives (about
+       2.93 mW of clock energy at full activity and 0.13 mW of leakage, an
+       estimate from the typical-only view), so a value of 3.0 charges about
+       6 mW per SRAM in the drop run.
+     - medium
+     - ``macro_mw`` is not locked. The specification derives it so that each
+       SRAM carries 3 mW in total.
+     - The project's script that reads each SRAM instance's power from the
+       sign-off power run (planned).
+   * - B3
+     - The 300 ps hold uncertainty of ``clk_apb`` needs about 273 ps of added
+       delay at each ``clk_apb`` endpoint at FF, about 18 BUFx2. The 81 APB
+       port bits alone take about 1,460 cells, and the plan had no budget for
+       them.
+     - medium
+     - No change to the figure, because the requirement gives one uncertainty
+       for ``clk_apb`` and it holds for hold as for setup. The plan budgets
+       1,500 to 3,000 cells of padding and allows the HB delay cells for hold
+       repair.
+     - Hold slack in func at FF and the hold-repair cell count in the run
+       record (planned).
+   * - R1
+     - One bad channel-value burst misaligns the SI decoding of every later
+       body. Where the SI unit waits for a complete burst instead, one lost
+       burst stops the block.
+     - high
+     - Every body and burst carries a sequence number (``smp_seq``,
+       ``chv_seq``). At the start of each unload the held burst is used,
+       kept or dropped by the association rule of the interface
+       specification, section SI result, and the body never waits for
+       channel values.
+     - si_order, malformed (planned).
+   * - R2
+     - A reset asserted asynchronously but used synchronously by every flop
+       reaches the flops on an untimed path, so flops of one domain can enter
+       reset in different cycles or go metastable.
+     - high
+     - reset_sync has two flops without asynchronous clear, so both the
+       assertion and the release are synchronous to the domain clock.
+     - The sign-off crossings check (planned). core_reset, idle_reset
+       (planned).
+   * - R3
+     - Resetting the acknowledge synchronizer to busy does not protect a
+       core-to-APB transfer. A short core reset just after the core raised
+       its request drops and raises the request too fast for the APB
+       synchronizer to see. The core then finds the acknowledge low and
+       writes a new snapshot into the held data while the APB side is
+       capturing the old one, which gives a torn value.
+     - medium
+     - After a core reset the request stays low and the held data unchanged
+       for 64 ``clk_core`` cycles, more than the APB side needs to see the
+       fall and drop its acknowledge. The core then waits for the acknowledge
+       to be low and sends a fresh snapshot.
+     - core_reset, with an APB read in the first cycle after the reset
+       (planned).
+   * - R4
+     - ``car_index`` covers two carriers that are not always adjacent, and
+       its numbering was undefined, so the equalizer could not place the
+       carriers of the 18 beats that straddle an SI carrier.
+     - medium
+     - ``car_index`` is the data-carrier ordinal of the low carrier of a
+       beat, and the high carrier is ordinal + 1. The interface
+       specification lists the 36 SI carrier positions.
+     - single and workload, which compare ``car_index`` (planned).
+   * - R5
+     - The burst of a sample body that the loader drops as short or
+       mistagged is held until the next body's unload starts and is dropped
+       there as older. The next body's own burst has waited behind it at the
+       port, so it completes after that unload start, is held, and is
+       dropped as older at the following unload. As long as the channel
+       estimator delivers each burst ahead of its body, every later SI result
+       is missing.
+     - high
+     - Open. A proposed fix applies the rule's drop cases also when a body's
+       last sample beat is accepted, so that an older burst is dropped at
+       that point and the next burst has at least the passes, 3 x 3,780 / L
+       cycles, to arrive.
+     - malformed, with bursts sent for the dropped bodies and correct bodies
+       after them that must decode (planned).
