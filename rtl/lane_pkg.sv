@@ -1,0 +1,65 @@
+package lane_pkg;
+
+  // coefficient format
+  localparam int COEF_WIDTH = 16;
+  localparam int COEF_FRACTION = 14;
+  localparam int COEF_SPLIT = 7;
+
+  // output growth over IN_WIDTH
+  localparam int DFT3_GROWTH = 2;
+  localparam int DFT4_GROWTH = 2;
+  localparam int DFT5_GROWTH = 3;
+  localparam int DFT7_GROWTH = 4;
+  localparam int DFT9_GROWTH = 4;
+  localparam int TWIDDLE_GROWTH = 1;
+
+  // A twiddled 9-point row of pass 2 stays below 5.78 of input full scale, so it keeps the
+  // width of the 9-point output. The 27- and 35-point sums stay below 17.2 and 22.3.
+  localparam int DFT27_GROWTH = 6;
+  localparam int DFT35_GROWTH = 6;
+
+  // latencies in clk cycles
+  localparam int DFT3_LATENCY = 4;
+  localparam int DFT4_LATENCY = 2;
+  localparam int DFT5_LATENCY = 5;
+  localparam int DFT7_LATENCY = 5;
+  localparam int TWIDDLE_LATENCY = 3;
+  localparam int DFT9_LATENCY = 2 * DFT3_LATENCY + TWIDDLE_LATENCY;
+  localparam int ROUND_LATENCY = 1;
+
+  typedef logic signed [COEF_WIDTH-1:0] coef_t;
+
+  // round(cos(2 pi m / P) * 2^14) and round(sin(2 pi m / P) * 2^14), m = 0 .. P-1
+  localparam coef_t DFT3_COS [3] = '{16384, -8192, -8192};
+  localparam coef_t DFT3_SIN [3] = '{0, 14189, -14189};
+
+  localparam coef_t DFT5_COS [5] = '{16384, 5063, -13255, -13255, 5063};
+  localparam coef_t DFT5_SIN [5] = '{0, 15582, 9630, -9630, -15582};
+
+  localparam coef_t DFT7_COS [7] = '{16384, 10215, -3646, -14761, -14761, -3646, 10215};
+  localparam coef_t DFT7_SIN [7] = '{0, 12810, 15973, 7109, -7109, -15973, -12810};
+
+  localparam coef_t W9_COS [9] = '{16384, 12551, 2845, -8192, -15396, -15396, -8192, 2845, 12551};
+  localparam coef_t W9_SIN [9] = '{0, 10531, 16135, 14189, 5604, -5604, -14189, -16135, -10531};
+
+  localparam coef_t W27_COS [27] = '{
+    16384, 15942, 14641, 12551, 9784, 6489, 2845, -953, -4699,
+    -8192, -11243, -13689, -15396, -16273, -16273, -15396, -13689, -11243,
+    -8192, -4699, -953, 2845, 6489, 9784, 12551, 14641, 15942
+  };
+  localparam coef_t W27_SIN [27] = '{
+    0, 3778, 7353, 10531, 13142, 15044, 16135, 16356, 15696,
+    14189, 11917, 9003, 5604, 1902, -1902, -5604, -9003, -11917,
+    -14189, -15696, -16356, -16135, -15044, -13142, -10531, -7353, -3778
+  };
+
+  // coefficient halves, c = 128 * coef_high(c) + coef_low(c)
+  function automatic logic signed [COEF_WIDTH-COEF_SPLIT-1:0] coef_high(coef_t c);
+    return (COEF_WIDTH-COEF_SPLIT)'(c >>> COEF_SPLIT);
+  endfunction
+
+  function automatic logic signed [COEF_SPLIT:0] coef_low(coef_t c);
+    return {1'b0, c[COEF_SPLIT-1:0]};
+  endfunction
+
+endpackage
