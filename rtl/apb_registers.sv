@@ -1,0 +1,124 @@
+module apb_registers #(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        rst_next,
+  input  logic        scan_en,
+
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  output logic        enable,
+  output logic [5:0]  chan_count,
+  output logic        clear_pending,
+  output logic        send,
+  input  logic        taken,
+
+  input  logic [2:0]  status,
+  input  logic [15:0] body_count,
+  input  logic [15:0] overflow_count,
+  input  logic [15:0] smp_error_count,
+  input  logic [15:0] chv_error_count,
+  input  logic [15:0] si_missing_count,
+  input  logic        resend
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4244_0001;
+
+  logic gated_clk;
+
+  clock_gate gate (
+    .clk       (clk),
+    .enable    (rst | rst_next | apb_psel | (apb_pready == rst_next) | (taken & clear_pending)),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // decode
+  logic        mapped;
+  logic        writable;
+  logic [31:0] read_value;
+
+  always_comb begin
+    mapped = 1'b1;
+    writable = 1'b0;
+    read_value = '0;
+    case (apb_paddr)
+      12'h000: begin
+        writable = 1'b1;
+        read_value = {31'd0, enable};
+      end
+      12'h004: begin
+        writable = 1'b1;
+        read_value = {26'd0, chan_count};
+      end
+      12'h008: writable = 1'b1;
+      12'h00c: read_value = {29'd0, status};
+      12'h010: read_value = {16'd0, body_count};
+      12'h014: read_value = {16'd0, overflow_count};
+      12'h018: read_value = {16'd0, smp_error_count};
+      12'h01c: read_value = {16'd0, chv_error_count};
+      12'h020: read_value = {16'd0, si_missing_count};
+      12'h024: read_value = ID_VALUE;
+      12'h028: read_value = {28'd0, 4'(LANES)};
+      default: mapped = 1'b0;
+    endcase
+  end
+
+  logic setup_phase;
+  logic access_write;
+  logic error;
+
+  assign setup_phase = apb_psel && !apb_penable;
+  assign access_write = apb_psel && apb_penable && apb_pready && apb_pwrite && writable;
+  assign error = !mapped || (apb_pwrite && !writable);
+
+  assign send = (access_write && (apb_paddr != 12'h008 || apb_pwdata[0])) || resend;
+
+  // ready follows the synchronizer's first stage, so it is 1 in the first cycle after the reset
+  always_ff @(posedge gated_clk) begin
+    apb_pready <= ~rst_next;
+  end
+
+  // bus response, set up one cycle ahead of the access phase
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      apb_prdata <= '0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      if (setup_phase) begin
+        apb_prdata <= apb_pwrite ? 32'd0 : read_value;
+        apb_pslverr <= error;
+      end
+    end
+  end
+
+  // control registers
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      enable <= 1'b0;
+      chan_count <= 6'd48;
+      clear_pending <= 1'b0;
+    end else begin
+      if (access_write && apb_paddr == 12'h000) begin
+        enable <= apb_pwdata[0];
+      end
+      if (access_write && apb_paddr == 12'h004) begin
+        chan_count <= apb_pwdata[5:0];
+      end
+      if (access_write && apb_paddr == 12'h008 && apb_pwdata[0]) begin
+        clear_pending <= 1'b1;
+      end else if (taken) begin
+        clear_pending <= 1'b0;
+      end
+    end
+  end
+
+endmodule
