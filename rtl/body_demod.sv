@@ -245,6 +245,8 @@ module body_demod #(
     .chv_chan        (chv_chan),
     .chv_seq         (chv_seq),
     .chv_data        (chv_data),
+    .load_done       (body_loaded),
+    .load_seq        (body_seq),
     .body_start      (body_start),
     .body_chan       (car_chan),
     .body_seq        (start_seq),

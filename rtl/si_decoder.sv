@@ -12,6 +12,9 @@ module si_decoder #(
   input  logic [3:0]  chv_seq,
   input  logic [31:0] chv_data,
 
+  input  logic        load_done,
+  input  logic [3:0]  load_seq,
+
   input  logic        body_start,
   input  logic [5:0]  body_chan,
   input  logic [3:0]  body_seq,
@@ -91,6 +94,9 @@ module si_decoder #(
   logic [3:0] seq_distance;
   logic burst_match;
   logic burst_stale;
+  logic [3:0] load_distance;
+  logic load_stale;
+  logic drop_burst;
   logic release_burst;
 
   assign accept = chv_valid & chv_ready;
@@ -98,6 +104,11 @@ module si_decoder #(
   assign seq_distance = body_seq - burst_seq;
   assign burst_match = (seq_distance == 4'd0) && (body_chan == burst_chan);
   assign burst_stale = ((seq_distance != 4'd0) && !seq_distance[3]) || ((seq_distance == 4'd0) && (body_chan != burst_chan));
+
+  // a burst older than a body that has just loaded can never be used
+  assign load_distance = load_seq - burst_seq;
+  assign load_stale = (load_distance != 4'd0) && !load_distance[3];
+  assign drop_burst = (burst_state == HELD) && !burst_in_use && ((body_start && burst_stale) || (load_done && load_stale));
 
   always_comb begin
     burst_next = burst_state;
@@ -124,7 +135,7 @@ module si_decoder #(
       end
     end
 
-    if (burst_state == HELD && body_start && burst_stale) begin
+    if (drop_burst) begin
       burst_next = EMPTY;
     end
     if (release_burst) begin
@@ -208,7 +219,7 @@ module si_decoder #(
   assign burst_shift = store_beat | take_carrier;
   assign ring_step_enable = ring_busy;
 
-  assign control_request = chv_valid | body_start | body_active | si_valid | result_made | error | (chv_ready != (burst_next != HELD));
+  assign control_request = chv_valid | load_done | body_start | body_active | si_valid | result_made | error | (chv_ready != (burst_next != HELD));
 
   assign idle = !body_active && !si_valid;
   assign busy = body_active;
@@ -272,7 +283,7 @@ module si_decoder #(
       result_made <= make_result;
       result_missing <= make_result && body_missing;
       result_overflow <= make_result && body_flag;
-      error <= beat_error | ((burst_state == HELD) && body_start && burst_stale);
+      error <= beat_error | drop_burst;
 
       if (body_start) begin
         body_active <= 1'b1;

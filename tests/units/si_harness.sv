@@ -39,6 +39,8 @@ module si_harness;
     .chv_chan        (6'd3),
     .chv_seq         (4'd2),
     .chv_data        (chv_data),
+    .load_done       (1'b0),
+    .load_seq        (4'd0),
     .body_start      (body_start),
     .body_chan       (6'd3),
     .body_seq        (4'd2),
