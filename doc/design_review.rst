@@ -6,7 +6,7 @@ had only the requirements and the plan and who worked concrete cases through
 it. Rows O1 to O3 concern ordinary operation, L1 to L5 limits, errors and
 mode changes, and B1 to B3 budgets. Rows R1 to R4 are cases found later
 against the architecture and fixed in it. R5 is a weakness of the fix for R1,
-found by working a case through the association rule, and is open.
+found by working a case through the association rule, and is fixed too.
 
 A covering test or run marked planned does not exist yet or has not passed.
 Run names are those of the testbench, and model checks are named by their
@@ -182,9 +182,8 @@ script.
        estimator delivers each burst ahead of its body, every later SI result
        is missing.
      - high
-     - Open. A proposed fix applies the rule's drop cases also when a body's
-       last sample beat is accepted, so that an older burst is dropped at
-       that point and the next burst has at least the passes, 3 x 3,780 / L
-       cycles, to arrive.
+     - The SI unit also drops a held burst older than a body when that
+       body's last sample beat is accepted, so the next burst has at least
+       the passes, 3 x 3,780 / L cycles, to arrive.
      - malformed, with bursts sent for the dropped bodies and correct bodies
        after them that must decode (planned).

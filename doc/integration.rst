@@ -139,10 +139,9 @@ least 3 x 3,780 / L cycles (2,835 at L = 4) after the body's last sample beat
 is accepted, and a burst that is complete by that last sample beat is always
 in time. A burst sent too early waits at the port and does no harm.
 
-Until finding R5 of the design review is closed, a burst sent for a body
-that the block drops as short or mistagged makes the SI result of every later
-body missing, as long as the estimator stays ahead of the bodies. The
-estimator leaving out one burst, or a core reset, ends this state.
+A burst sent for a body that the block drops as short or mistagged is
+dropped when the next body has loaded, so only the dropped body's result is
+lost.
 
 A low ``si_ready`` stops the next body at the start of its unload, and a low
 ``car_ready`` stalls the unload in progress. Either one delays the next body.

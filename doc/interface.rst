@@ -591,6 +591,12 @@ body. Let d = (body ``smp_seq`` - burst ``chv_seq``) mod 16.
      - missing
      - SI_MISSING_COUNT
 
+The same comparison is made when a body's 1,890th sample beat is accepted: a
+held burst with d from 1 to 7 against that body is dropped and counted in
+CHV_ERROR_COUNT, so that the burst of a body that the loader dropped cannot
+block the burst of the next body. A burst in use by the body being unloaded
+is never dropped.
+
 The channel estimator must complete a body's burst before that body's unload
 starts. The cycle of the unload start is internal. A burst whose 36th beat is
 transferred no later than the body's 1,890th sample beat is always in time,
@@ -798,9 +804,9 @@ has ``chv_first`` = 1 before its 36th beat, a mistagged burst changes
 CHAN_COUNT. The beats of a long burst after its 36th wait at the port while
 the burst is held and are then counted as one run of stray beats.
 
-A burst that belongs to a sample body that the loader drops is not removed
-until the next body's unload starts. The design review, finding R5, gives the
-consequence for the bodies after it.
+A burst that belongs to a sample body that the loader drops is removed when
+the next body's 1,890th sample beat is accepted, because its sequence number
+is then older than that body's (see the association rule below).
 
 Resets
 ------
