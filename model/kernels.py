@@ -18,13 +18,30 @@ def sin_table(size):
     return [coef(math.sin(2 * math.pi * m / size)) for m in range(size)]
 
 
-# odd kernels, indexed by m = n*k mod P
+# 3-point kernel, indexed by m = n*k mod P
 C3 = cos_table(3)
 S3 = sin_table(3)
-C5 = cos_table(5)
-S5 = sin_table(5)
-C7 = cos_table(7)
-S7 = sin_table(7)
+
+
+def winograd5_table():
+    u = 2 * math.pi / 5
+    c1, c2 = math.cos(u), math.cos(2 * u)
+    s1, s2 = math.sin(u), math.sin(2 * u)
+    return [coef(v) for v in ((c1 + c2) / 2 - 1, (c1 - c2) / 2, s1, s1 + s2, s1 - s2)]
+
+
+def winograd7_table():
+    u = 2 * math.pi / 7
+    c1, c2, c3 = math.cos(u), math.cos(2 * u), math.cos(3 * u)
+    s1, s2, s3 = math.sin(u), math.sin(2 * u), math.sin(3 * u)
+    values = ((c1 + c2 + c3) / 3 - 1, (c1 + c2 - 2 * c3) / 3, (2 * c1 - c2 - c3) / 3, (c1 - 2 * c2 + c3) / 3,
+              (s1 + s2 - s3) / 3, (s1 + s2 + 2 * s3) / 3, (2 * s1 - s2 + s3) / 3, (s1 - 2 * s2 - s3) / 3)
+    return [coef(v) for v in values]
+
+
+# 5- and 7-point Winograd kernels: cosine products first, then sine products
+W5 = winograd5_table()
+W7 = winograd7_table()
 
 # twiddles, indexed by the exponent b*c
 CC9 = cos_table(9)
@@ -36,11 +53,7 @@ SS27 = sin_table(27)
 def odd_tables(size):
     if size == 3:
         return C3, S3
-    if size == 5:
-        return C5, S5
-    if size == 7:
-        return C7, S7
-    raise ValueError("no odd kernel of size %d" % size)
+    raise ValueError("no direct-form kernel of size %d" % size)
 
 
 def mulc(x, c):
@@ -78,8 +91,66 @@ def dft4(xs):
     ]
 
 
+def conjugate_pair(a, b):
+    # X_k = A - jB and X_(P-k) = A + jB
+    return (a[0] + b[1], a[1] - b[0]), (a[0] - b[1], a[1] + b[0])
+
+
+def dft5(xs):
+    x0, x1, x2, x3, x4 = xs
+    s1, s2 = add(x1, x4), add(x2, x3)
+    d1, d2 = sub(x1, x4), sub(x2, x3)
+    total = add(s1, s2)
+    dc = add(x0, total)
+
+    # the DC sum plus the product by the cosine mean less one
+    centre = add(dc, cmulc(total, W5[0]))
+    m1 = cmulc(sub(s1, s2), W5[1])
+    n0 = cmulc(sub(d1, d2), W5[2])
+    n1 = cmulc(d2, W5[3])
+    n2 = cmulc(d1, W5[4])
+
+    a1, a2 = add(centre, m1), sub(centre, m1)
+    b1, b2 = add(n0, n1), sub(n0, n2)
+    out1, out4 = conjugate_pair(a1, b1)
+    out2, out3 = conjugate_pair(a2, b2)
+    return [dc, out1, out2, out3, out4]
+
+
+def dft7(xs):
+    x0, x1, x2, x3, x4, x5, x6 = xs
+    s1, s2, s3 = add(x1, x6), add(x2, x5), add(x3, x4)
+    d1, d2, d3 = sub(x1, x6), sub(x2, x5), sub(x3, x4)
+    total = add(add(s1, s2), s3)
+    dc = add(x0, total)
+
+    centre = add(dc, cmulc(total, W7[0]))
+    m1 = cmulc(sub(s1, s3), W7[1])
+    m2 = cmulc(sub(s2, s3), W7[2])
+    m3 = cmulc(sub(s1, s2), W7[3])
+    n0 = cmulc(sub(add(d1, d2), d3), W7[4])
+    n1 = cmulc(add(d1, d3), W7[5])
+    n2 = cmulc(add(d2, d3), W7[6])
+    n3 = cmulc(sub(d1, d2), W7[7])
+
+    a1 = add(add(centre, m1), m3)
+    a2 = sub(sub(centre, m2), m3)
+    a3 = add(sub(centre, m1), m2)
+    b1 = add(add(n0, n1), n3)
+    b2 = sub(sub(n0, n2), n3)
+    b3 = sub(sub(n1, n0), n2)
+    out1, out6 = conjugate_pair(a1, b1)
+    out2, out5 = conjugate_pair(a2, b2)
+    out3, out4 = conjugate_pair(a3, b3)
+    return [dc, out1, out2, out3, out4, out5, out6]
+
+
 def dft_odd(xs):
     size = len(xs)
+    if size == 5:
+        return dft5(xs)
+    if size == 7:
+        return dft7(xs)
     cos_coef, sin_coef = odd_tables(size)
     half = (size - 1) // 2
 

@@ -14,21 +14,24 @@ import reference
 KERNELS = {
     3: kernels.dft_odd,
     4: kernels.dft4,
-    5: kernels.dft_odd,
-    7: kernels.dft_odd,
+    5: kernels.dft5,
+    7: kernels.dft7,
     9: kernels.dft9,
     27: kernels.dft27,
     35: kernels.dft35,
 }
 
-# dft4 is exact. An odd kernel output has P-1 products, each off by at most 0.5 from rounding
-# and 2 from the coefficient (half a step of 2^-14 on a 17-bit operand).
-ERROR_BOUND = {4: 0, 3: 5, 5: 10, 7: 15}
+# dft4 is exact. The 3-point output has two products, each off by at most 0.5 from rounding and 2 from
+# the coefficient (half a step of 2^-14 on a 17-bit operand). A Winograd output has four (5-point) or six
+# (7-point) products; their rounding adds 0.5 each and the rounded coefficients add up to 2.06 and 12.24 at
+# full-scale inputs, as test_winograd_bound_derivation works out.
+ERROR_BOUND = {4: 0, 3: 5, 5: 4.1, 7: 15.3}
+WINOGRAD_PRODUCTS_PER_OUTPUT = {5: 4, 7: 6}
 
 # the composite kernels have no tight closed-form bound, so these are twice the measured worst case
-ERROR_TOLERANCE = {9: 14, 27: 56, 35: 62}
+ERROR_TOLERANCE = {9: 14, 27: 56, 35: 110}
 
-RMS_TOLERANCE = {3: 0.45, 5: 1.2, 7: 2.5, 9: 1.75, 27: 4.5, 35: 6.4}
+RMS_TOLERANCE = {3: 0.45, 5: 1.2, 7: 3.4, 9: 1.75, 27: 4.5, 35: 8.5}
 
 PATH_SNR_DB = 74.0
 PATH_PEAK_ERROR = 8.0
@@ -127,9 +130,9 @@ def bodies():
 def test_coefficient_tables():
     assert kernels.C3 == [16384, -8192, -8192]
     assert kernels.S3 == [0, 14189, -14189]
-    assert kernels.C5[1] == 5063 and kernels.S5[1] == 15582
-    assert kernels.C7[1] == 10215 and kernels.S7[1] == 12810
-    for table in (kernels.C3, kernels.S3, kernels.C5, kernels.S5, kernels.C7, kernels.S7,
+    assert kernels.W5 == [-20480, 9159, 15582, 25212, 5952]
+    assert kernels.W7 == [-19115, 12031, 12946, 915, 7225, 14333, 5585, -8749]
+    for table in (kernels.C3, kernels.S3, kernels.W5, kernels.W7,
                   kernels.CC9, kernels.SS9, kernels.CC27, kernels.SS27):
         assert all(-32768 <= c <= 32767 for c in table)
     for size, cosines, sines in ((9, kernels.CC9, kernels.SS9), (27, kernels.CC27, kernels.SS27)):
@@ -167,12 +170,58 @@ def test_kernel_accuracy(size):
     assert rms <= RMS_TOLERANCE.get(size, 0.0), "rms error %.3f" % rms
 
 
+def winograd_linear_error(size):
+    """Largest error of any output component that the rounded coefficients alone cause, for inputs
+    within 16 bits. The kernel is linear once mulc is an exact product, so the worst input puts every
+    component at full scale with the sign of its weight."""
+    exact_product = lambda x, c: x * c / 16384.0
+    weights = np.zeros((2 * size, 2 * size))
+    for column in range(2 * size):
+        x = [(0.0, 0.0)] * size
+        x[column // 2] = (1.0, 0.0) if column % 2 == 0 else (0.0, 1.0)
+        original = kernels.mulc
+        kernels.mulc = exact_product
+        try:
+            out = KERNELS[size](x)
+        finally:
+            kernels.mulc = original
+        weights[0::2, column] = [re for re, _ in out]
+        weights[1::2, column] = [im for _, im in out]
+    angles = 2 * np.pi * np.outer(np.arange(size), np.arange(size)) / size
+    exact = np.zeros((2 * size, 2 * size))
+    exact[0::2, 0::2] = np.cos(angles)
+    exact[0::2, 1::2] = np.sin(angles)
+    exact[1::2, 0::2] = -np.sin(angles)
+    exact[1::2, 1::2] = np.cos(angles)
+    return float(np.max(np.abs(weights - exact).sum(axis=1)) * 32768)
+
+
+@pytest.mark.parametrize("size", [5, 7])
+def test_winograd_bound_derivation(size):
+    derived = 0.5 * WINOGRAD_PRODUCTS_PER_OUTPUT[size] + winograd_linear_error(size)
+    assert derived <= ERROR_BOUND[size] < derived + 0.1
+
+
+def test_winograd_bound_detects_wrong_coefficient(monkeypatch):
+    table = list(kernels.W7)
+    table[0] += 2
+    monkeypatch.setattr(kernels, "W7", table)
+    assert 0.5 * WINOGRAD_PRODUCTS_PER_OUTPUT[7] + winograd_linear_error(7) > ERROR_BOUND[7]
+
+
 def test_kernel_check_detects_wrong_cosine(monkeypatch):
-    table = list(kernels.C5)
-    table[2] += 8
-    monkeypatch.setattr(kernels, "C5", table)
+    table = list(kernels.W5)
+    table[1] += 8
+    monkeypatch.setattr(kernels, "W5", table)
     assert not kernel_ok(5)
     assert not kernel_ok(35)
+
+
+def test_kernel_check_detects_wrong_sine(monkeypatch):
+    table = list(kernels.W7)
+    table[6] += 1
+    monkeypatch.setattr(kernels, "W7", table)
+    assert not kernel_ok(7)
 
 
 def test_kernel_check_detects_wrong_twiddle_sign(monkeypatch):
@@ -248,9 +297,9 @@ def test_path_check_detects_wrong_shift(bodies, monkeypatch):
 
 
 def test_path_check_detects_wrong_coefficient(bodies, monkeypatch):
-    table = list(kernels.S7)
-    table[3] += 8
-    monkeypatch.setattr(kernels, "S7", table)
+    table = list(kernels.W7)
+    table[5] += 8
+    monkeypatch.setattr(kernels, "W7", table)
     assert not path_ok(bodies["body0"].samples)
 
 
@@ -309,9 +358,9 @@ def test_cases_match_model():
 
 
 def test_cases_check_detects_one_lsb_coefficient(monkeypatch):
-    table = list(kernels.C7)
+    table = list(kernels.W7)
     table[1] += 1
-    monkeypatch.setattr(kernels, "C7", table)
+    monkeypatch.setattr(kernels, "W7", table)
     files, _ = make_cases.build_all()
     assert make_cases.file_differences(files, make_cases.CASE_DIR) != []
 

@@ -11,13 +11,12 @@ module dft5_kernel
   output logic signed [OUT_WIDTH-1:0] X_im [5]
 );
 
-  localparam int POINTS = 5;
-  localparam int HALF = (POINTS - 1) / 2;
-  localparam int SUM_WIDTH = IN_WIDTH + 1;
+  localparam int PRODUCTS = 5;
+  localparam int PAIR_WIDTH = IN_WIDTH + 1;
+  localparam int SUM_WIDTH = IN_WIDTH + 2;
   localparam int LOW_WIDTH = SUM_WIDTH + 1;
-  localparam int PRODUCT_WIDTH = SUM_WIDTH + 8;
-  localparam int TERM_WIDTH = SUM_WIDTH + 1;
-  localparam int ACC_WIDTH = OUT_WIDTH - 1;
+  localparam int PRODUCT_WIDTH = SUM_WIDTH + 10;
+  localparam int TERM_WIDTH = SUM_WIDTH;
   localparam int ROUND_HALF = 1 << (COEF_FRACTION - 1);
 
   // the low half of a product with the rounding step, shifted down by COEF_SPLIT
@@ -28,134 +27,103 @@ module dft5_kernel
   // the high half added to the low half, plus a multiple of the rounding step
   function automatic logic signed [TERM_WIDTH-1:0] product_term(logic signed [SUM_WIDTH-1:0] value, coef_t c,
                                                                 logic signed [LOW_WIDTH-1:0] low,
-                                                                logic signed [IN_WIDTH-1:0] offset);
+                                                                logic signed [OUT_WIDTH-1:0] offset);
     logic signed [PRODUCT_WIDTH-1:0] total;
     total = PRODUCT_WIDTH'(value) * coef_high(c) + PRODUCT_WIDTH'(low) + (PRODUCT_WIDTH'(offset) <<< COEF_SPLIT);
     return TERM_WIDTH'(total >>> (COEF_FRACTION - COEF_SPLIT));
   endfunction
 
-  // stage 1: symmetric sums and differences
-  logic signed [IN_WIDTH-1:0] first_re [1:2];
-  logic signed [IN_WIDTH-1:0] first_im [1:2];
-  logic signed [SUM_WIDTH-1:0] sum_re [1:2][1:HALF];
-  logic signed [SUM_WIDTH-1:0] sum_im [1:2][1:HALF];
-  logic signed [SUM_WIDTH-1:0] diff_re [1:2][1:HALF];
-  logic signed [SUM_WIDTH-1:0] diff_im [1:2][1:HALF];
+  // stage 1: multiplier operands
+  logic signed [PAIR_WIDTH-1:0] pair_sum_re [1:2];
+  logic signed [PAIR_WIDTH-1:0] pair_sum_im [1:2];
+  logic signed [PAIR_WIDTH-1:0] pair_diff_re [1:2];
+  logic signed [PAIR_WIDTH-1:0] pair_diff_im [1:2];
+
+  always_comb begin
+    for (int n = 1; n <= 2; n++) begin
+      pair_sum_re[n] = PAIR_WIDTH'(x_re[n]) + PAIR_WIDTH'(x_re[5-n]);
+      pair_sum_im[n] = PAIR_WIDTH'(x_im[n]) + PAIR_WIDTH'(x_im[5-n]);
+      pair_diff_re[n] = PAIR_WIDTH'(x_re[n]) - PAIR_WIDTH'(x_re[5-n]);
+      pair_diff_im[n] = PAIR_WIDTH'(x_im[n]) - PAIR_WIDTH'(x_im[5-n]);
+    end
+  end
+
+  logic signed [IN_WIDTH-1:0] first_re;
+  logic signed [IN_WIDTH-1:0] first_im;
+  logic signed [SUM_WIDTH-1:0] operand_re [1:2][PRODUCTS];
+  logic signed [SUM_WIDTH-1:0] operand_im [1:2][PRODUCTS];
 
   always_ff @(posedge clk) begin
-    first_re[1] <= x_re[0];
-    first_im[1] <= x_im[0];
-    for (int n = 1; n <= HALF; n++) begin
-      sum_re[1][n] <= SUM_WIDTH'(x_re[n]) + SUM_WIDTH'(x_re[POINTS-n]);
-      sum_im[1][n] <= SUM_WIDTH'(x_im[n]) + SUM_WIDTH'(x_im[POINTS-n]);
-      diff_re[1][n] <= SUM_WIDTH'(x_re[n]) - SUM_WIDTH'(x_re[POINTS-n]);
-      diff_im[1][n] <= SUM_WIDTH'(x_im[n]) - SUM_WIDTH'(x_im[POINTS-n]);
-    end
+    first_re <= x_re[0];
+    first_im <= x_im[0];
+    operand_re[1][0] <= SUM_WIDTH'(pair_sum_re[1]) + SUM_WIDTH'(pair_sum_re[2]);
+    operand_im[1][0] <= SUM_WIDTH'(pair_sum_im[1]) + SUM_WIDTH'(pair_sum_im[2]);
+    operand_re[1][1] <= SUM_WIDTH'(pair_sum_re[1]) - SUM_WIDTH'(pair_sum_re[2]);
+    operand_im[1][1] <= SUM_WIDTH'(pair_sum_im[1]) - SUM_WIDTH'(pair_sum_im[2]);
+    operand_re[1][2] <= SUM_WIDTH'(pair_diff_re[1]) - SUM_WIDTH'(pair_diff_re[2]);
+    operand_im[1][2] <= SUM_WIDTH'(pair_diff_im[1]) - SUM_WIDTH'(pair_diff_im[2]);
+    operand_re[1][3] <= SUM_WIDTH'(pair_diff_re[2]);
+    operand_im[1][3] <= SUM_WIDTH'(pair_diff_im[2]);
+    operand_re[1][4] <= SUM_WIDTH'(pair_diff_re[1]);
+    operand_im[1][4] <= SUM_WIDTH'(pair_diff_im[1]);
   end
 
   // stage 2: dc sum and low halves of the products
-  logic signed [OUT_WIDTH-1:0] dc_sum_re;
-  logic signed [OUT_WIDTH-1:0] dc_sum_im;
-
-  always_comb begin
-    dc_sum_re = OUT_WIDTH'(first_re[1]);
-    dc_sum_im = OUT_WIDTH'(first_im[1]);
-    for (int n = 1; n <= HALF; n++) begin
-      dc_sum_re += OUT_WIDTH'(sum_re[1][n]);
-      dc_sum_im += OUT_WIDTH'(sum_im[1][n]);
-    end
-  end
-
-  logic signed [OUT_WIDTH-1:0] dc_re [2:DFT5_LATENCY-1];
-  logic signed [OUT_WIDTH-1:0] dc_im [2:DFT5_LATENCY-1];
-  logic signed [LOW_WIDTH-1:0] cos_low_re [1:HALF][1:HALF];
-  logic signed [LOW_WIDTH-1:0] cos_low_im [1:HALF][1:HALF];
-  logic signed [LOW_WIDTH-1:0] sin_low_re [1:HALF][1:HALF];
-  logic signed [LOW_WIDTH-1:0] sin_low_im [1:HALF][1:HALF];
+  logic signed [OUT_WIDTH-1:0] dc_re [2:3];
+  logic signed [OUT_WIDTH-1:0] dc_im [2:3];
+  logic signed [LOW_WIDTH-1:0] low_re [PRODUCTS];
+  logic signed [LOW_WIDTH-1:0] low_im [PRODUCTS];
 
   always_ff @(posedge clk) begin
-    dc_re[2] <= dc_sum_re;
-    dc_im[2] <= dc_sum_im;
-    first_re[2] <= first_re[1];
-    first_im[2] <= first_im[1];
-    sum_re[2] <= sum_re[1];
-    sum_im[2] <= sum_im[1];
-    diff_re[2] <= diff_re[1];
-    diff_im[2] <= diff_im[1];
-    for (int k = 1; k <= HALF; k++) begin
-      for (int n = 1; n <= HALF; n++) begin
-        cos_low_re[k][n] <= product_low(sum_re[1][n], DFT5_COS[(n*k) % POINTS]);
-        cos_low_im[k][n] <= product_low(sum_im[1][n], DFT5_COS[(n*k) % POINTS]);
-        sin_low_re[k][n] <= product_low(diff_re[1][n], DFT5_SIN[(n*k) % POINTS]);
-        sin_low_im[k][n] <= product_low(diff_im[1][n], DFT5_SIN[(n*k) % POINTS]);
-      end
+    dc_re[2] <= OUT_WIDTH'(first_re) + OUT_WIDTH'(operand_re[1][0]);
+    dc_im[2] <= OUT_WIDTH'(first_im) + OUT_WIDTH'(operand_im[1][0]);
+    operand_re[2] <= operand_re[1];
+    operand_im[2] <= operand_im[1];
+    for (int p = 0; p < PRODUCTS; p++) begin
+      low_re[p] <= product_low(operand_re[1][p], DFT5_WINOGRAD[p]);
+      low_im[p] <= product_low(operand_im[1][p], DFT5_WINOGRAD[p]);
     end
   end
 
-  // stage 3: rounded products, x0 joins the first cosine product exactly
+  // stage 3: rounded products, the dc sum joins the first one exactly
   // because it is a whole multiple of the rounding step
-  logic signed [TERM_WIDTH-1:0] cos_term_re [1:HALF][1:HALF];
-  logic signed [TERM_WIDTH-1:0] cos_term_im [1:HALF][1:HALF];
-  logic signed [TERM_WIDTH-1:0] sin_term_re [1:HALF][1:HALF];
-  logic signed [TERM_WIDTH-1:0] sin_term_im [1:HALF][1:HALF];
+  logic signed [TERM_WIDTH-1:0] term_re [PRODUCTS];
+  logic signed [TERM_WIDTH-1:0] term_im [PRODUCTS];
 
   always_ff @(posedge clk) begin
     dc_re[3] <= dc_re[2];
     dc_im[3] <= dc_im[2];
-    for (int k = 1; k <= HALF; k++) begin
-      for (int n = 1; n <= HALF; n++) begin
-        cos_term_re[k][n] <= product_term(sum_re[2][n], DFT5_COS[(n*k) % POINTS], cos_low_re[k][n], (n == 1) ? first_re[2] : '0);
-        cos_term_im[k][n] <= product_term(sum_im[2][n], DFT5_COS[(n*k) % POINTS], cos_low_im[k][n], (n == 1) ? first_im[2] : '0);
-        sin_term_re[k][n] <= product_term(diff_re[2][n], DFT5_SIN[(n*k) % POINTS], sin_low_re[k][n], '0);
-        sin_term_im[k][n] <= product_term(diff_im[2][n], DFT5_SIN[(n*k) % POINTS], sin_low_im[k][n], '0);
-      end
+    for (int p = 0; p < PRODUCTS; p++) begin
+      term_re[p] <= product_term(operand_re[2][p], DFT5_WINOGRAD[p], low_re[p], (p == 0) ? dc_re[2] : '0);
+      term_im[p] <= product_term(operand_im[2][p], DFT5_WINOGRAD[p], low_im[p], (p == 0) ? dc_im[2] : '0);
     end
   end
 
-  // stage 4: cosine sums A and sine sums B
-  logic signed [ACC_WIDTH-1:0] cos_acc_re [1:HALF];
-  logic signed [ACC_WIDTH-1:0] cos_acc_im [1:HALF];
-  logic signed [ACC_WIDTH-1:0] sin_acc_re [1:HALF];
-  logic signed [ACC_WIDTH-1:0] sin_acc_im [1:HALF];
+  // stage 4: cosine sums A, sine sums B and the conjugate pairs
+  logic signed [OUT_WIDTH-1:0] cos_re [1:2];
+  logic signed [OUT_WIDTH-1:0] cos_im [1:2];
+  logic signed [OUT_WIDTH-1:0] sin_re [1:2];
+  logic signed [OUT_WIDTH-1:0] sin_im [1:2];
 
   always_comb begin
-    for (int k = 1; k <= HALF; k++) begin
-      cos_acc_re[k] = '0;
-      cos_acc_im[k] = '0;
-      sin_acc_re[k] = '0;
-      sin_acc_im[k] = '0;
-      for (int n = 1; n <= HALF; n++) begin
-        cos_acc_re[k] += ACC_WIDTH'(cos_term_re[k][n]);
-        cos_acc_im[k] += ACC_WIDTH'(cos_term_im[k][n]);
-        sin_acc_re[k] += ACC_WIDTH'(sin_term_re[k][n]);
-        sin_acc_im[k] += ACC_WIDTH'(sin_term_im[k][n]);
-      end
-    end
+    cos_re[1] = OUT_WIDTH'(term_re[0]) + OUT_WIDTH'(term_re[1]);
+    cos_im[1] = OUT_WIDTH'(term_im[0]) + OUT_WIDTH'(term_im[1]);
+    cos_re[2] = OUT_WIDTH'(term_re[0]) - OUT_WIDTH'(term_re[1]);
+    cos_im[2] = OUT_WIDTH'(term_im[0]) - OUT_WIDTH'(term_im[1]);
+    sin_re[1] = OUT_WIDTH'(term_re[2]) + OUT_WIDTH'(term_re[3]);
+    sin_im[1] = OUT_WIDTH'(term_im[2]) + OUT_WIDTH'(term_im[3]);
+    sin_re[2] = OUT_WIDTH'(term_re[2]) - OUT_WIDTH'(term_re[4]);
+    sin_im[2] = OUT_WIDTH'(term_im[2]) - OUT_WIDTH'(term_im[4]);
   end
 
-  logic signed [ACC_WIDTH-1:0] cos_re [1:HALF];
-  logic signed [ACC_WIDTH-1:0] cos_im [1:HALF];
-  logic signed [ACC_WIDTH-1:0] sin_re [1:HALF];
-  logic signed [ACC_WIDTH-1:0] sin_im [1:HALF];
-
   always_ff @(posedge clk) begin
-    dc_re[4] <= dc_re[3];
-    dc_im[4] <= dc_im[3];
-    cos_re <= cos_acc_re;
-    cos_im <= cos_acc_im;
-    sin_re <= sin_acc_re;
-    sin_im <= sin_acc_im;
-  end
-
-  // stage 5: conjugate pairs
-  always_ff @(posedge clk) begin
-    X_re[0] <= dc_re[4];
-    X_im[0] <= dc_im[4];
-    for (int k = 1; k <= HALF; k++) begin
-      X_re[k] <= OUT_WIDTH'(cos_re[k]) + OUT_WIDTH'(sin_im[k]);
-      X_im[k] <= OUT_WIDTH'(cos_im[k]) - OUT_WIDTH'(sin_re[k]);
-      X_re[POINTS-k] <= OUT_WIDTH'(cos_re[k]) - OUT_WIDTH'(sin_im[k]);
-      X_im[POINTS-k] <= OUT_WIDTH'(cos_im[k]) + OUT_WIDTH'(sin_re[k]);
+    X_re[0] <= dc_re[3];
+    X_im[0] <= dc_im[3];
+    for (int k = 1; k <= 2; k++) begin
+      X_re[k] <= cos_re[k] + sin_im[k];
+      X_im[k] <= cos_im[k] - sin_re[k];
+      X_re[5-k] <= cos_re[k] - sin_im[k];
+      X_im[5-k] <= cos_im[k] + sin_re[k];
     end
   end
 

@@ -21,8 +21,8 @@ package lane_pkg;
   // latencies in clk cycles
   localparam int DFT3_LATENCY = 4;
   localparam int DFT4_LATENCY = 2;
-  localparam int DFT5_LATENCY = 5;
-  localparam int DFT7_LATENCY = 5;
+  localparam int DFT5_LATENCY = 4;
+  localparam int DFT7_LATENCY = 4;
   localparam int TWIDDLE_LATENCY = 3;
   localparam int DFT9_LATENCY = 2 * DFT3_LATENCY + TWIDDLE_LATENCY;
   localparam int ROUND_LATENCY = 1;
@@ -33,11 +33,10 @@ package lane_pkg;
   localparam coef_t DFT3_COS [3] = '{16384, -8192, -8192};
   localparam coef_t DFT3_SIN [3] = '{0, 14189, -14189};
 
-  localparam coef_t DFT5_COS [5] = '{16384, 5063, -13255, -13255, 5063};
-  localparam coef_t DFT5_SIN [5] = '{0, 15582, 9630, -9630, -15582};
-
-  localparam coef_t DFT7_COS [7] = '{16384, 10215, -3646, -14761, -14761, -3646, 10215};
-  localparam coef_t DFT7_SIN [7] = '{0, 12810, 15973, 7109, -7109, -15973, -12810};
+  // Winograd products of the 5- and 7-point kernels: the cosine mean less one, the cosine
+  // differences, then the sine terms
+  localparam coef_t DFT5_WINOGRAD [5] = '{-20480, 9159, 15582, 25212, 5952};
+  localparam coef_t DFT7_WINOGRAD [8] = '{-19115, 12031, 12946, 915, 7225, 14333, 5585, -8749};
 
   localparam coef_t W9_COS [9] = '{16384, 12551, 2845, -8192, -15396, -15396, -8192, 2845, 12551};
   localparam coef_t W9_SIN [9] = '{0, 10531, 16135, 14189, 5604, -5604, -14189, -16135, -10531};

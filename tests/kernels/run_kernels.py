@@ -33,11 +33,16 @@ TWIDDLE_PORTS = {
     "twiddle9_18": (9, 18),
 }
 ROUND_PORT = ("round_22", 22)
+CORNER_POINTS = (5, 7)
 
 
 def dft_reference(points, xs):
     if points == 4:
         return kernels.dft4(xs)
+    if points == 5:
+        return kernels.dft5(xs)
+    if points == 7:
+        return kernels.dft7(xs)
     if points == 9:
         return kernels.dft9(xs)
     return kernels.dft_odd(xs)
@@ -67,6 +72,11 @@ def extreme_dft_vectors(points, width):
                     vector.append(tuple(high if direction * w > 1e-12 else low
                                         for w in weights))
                 vectors.append(vector)
+    if points in CORNER_POINTS:
+        # every component at either limit, which includes the largest operand of each product
+        for bits in range(1 << (2 * points)):
+            parts = [high if bits >> i & 1 else low for i in range(2 * points)]
+            vectors.append(list(zip(parts[:points], parts[points:])))
     return vectors
 
 
