@@ -1,6 +1,6 @@
 module body_demod #(
   parameter int LANES = 4,
-  parameter int UNLOAD_LATENCY = 2
+  parameter int UNLOAD_LATENCY = 3
 ) (
   input  logic         clk_core,
   input  logic         clk_apb,

@@ -1,5 +1,5 @@
 module carrier_unloader #(
-  parameter int UNLOAD_LATENCY = 2,
+  parameter int UNLOAD_LATENCY = 3,
   parameter int BODY_PAIRS     = 1890,
   parameter int DATA_BEATS     = 1872
 ) (

@@ -6,16 +6,7 @@ build=$root/build/periph/units
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 
-# the body core comes from rtl/ once it exists, else from a stand-in in the build folder
-if [ -f "$root/rtl/body_core.sv" ]; then
-  core=$(ls "$root"/rtl/*_pkg.sv 2>/dev/null; ls "$root"/rtl/*.sv | grep -v '_pkg.sv$')
-else
-  core=""
-  for unit in clock_gate sync_2ff reset_sync thru_pipe apb_registers cdc_apb_to_core cdc_core_to_apb sample_loader carrier_unloader si_decoder body_demod; do
-    core="$core $root/rtl/$unit.sv"
-  done
-  core="$core $root/build/periph/body_core_standin.sv"
-fi
+core=$(ls "$root"/rtl/*_pkg.sv; ls "$root"/rtl/*.sv | grep -v '_pkg.sv$'; echo "$root/tb/fakeram_256x64.sv")
 
 python3 "$root/tests/units/make_vectors.py" "$build/vectors"
 
