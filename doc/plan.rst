@@ -1,0 +1,1055 @@
+=======================================
+Barbados-DEMOD frame-body demodulator
+=======================================
+
+Barbados-DEMOD is the frame-body demodulator of a DTMB headend SoC. It takes the
+3,780 time-domain samples of one frame body, computes their 3,780-point DFT in
+place in eight SRAMs, sends the 3,744 data carriers to the per-carrier equalizer
+in natural order and decodes the 6-bit system-information (SI) word from the
+other 36 carriers. One instance is time-shared by up to 48 channels. A 288-bit
+bus of a neighbouring block passes through with two register stages.
+
+The block is hardened flat in ASAP7 as the single level ``body_demod``, which is
+also the top module. This document is the specification: it fixes the
+algorithm, the memory scheme, the schedule, the arithmetic, the floorplan and
+the clocking. What is seen at the ports and registers is specified in the
+interface specification, and the results of the plan's design review are kept
+in the design review table.
+
+Sizes and rates
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Symbol rate
+     - 7.56 Msps
+     - DTMB
+   * - ``clk_core``
+     - 1,088.64 MHz (918.58 ps)
+     - 144 times the symbol rate
+   * - Frame
+     - 4,200 symbols
+     - 420-symbol header and 3,780-symbol body
+   * - Body interval needed
+     - 12,600 cycles
+     - one frame lasts 4,200 x 144 = 604,800 cycles, shared by 48 channels
+   * - Points per cycle ``L``
+     - 4 (``LANES``)
+     - even, 2 to 6; see the section Size and choice of L
+   * - Body latency bound
+     - 6,935 cycles at L = 4
+     - 3 x 3,780 / L + 4,100
+   * - Store
+     - 1,890 words of 64 bits in 8 x 256 words
+     - two complex 16-bit samples a word
+
+The body store holds one body, so one body is in flight at a time and a body
+takes its whole interval. The loader accepts the next body once the unload of
+the current one has ended.
+
+Arithmetic
+==========
+
+The arithmetic is fixed bit for bit. The reference model (``model/kernels.py`` for the kernels,
+``model/reference.py`` for the body path and the SI decode) computes the 3,780-point DFT of one body as
+three passes of small DFTs in a store indexed by the position (p1, p2, p3), rounding and saturating exactly
+as the hardware does, so every carrier word and SI result of the RTL can be compared with it bit for bit.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+   * - input sample component
+     - 12 bits
+     - signed integer, stored as ``v << 4`` in 16 bits (exact)
+   * - stored sample component, carrier output
+     - 16 bits
+     - signed integer
+   * - kernel and twiddle coefficient
+     - 16 bits
+     - signed, 14 fraction bits, ``c = floor(value * 16384 + 0.5)``
+   * - channel value component
+     - 16 bits
+     - signed integer
+   * - SI weight ``w_i``
+     - 33 bits
+     - signed integer, exact product sum
+   * - SI margin
+     - 16 bits
+     - unsigned, limited to 65,535
+
+A constant multiply rounds half up:
+
+.. code-block:: text
+
+   mulc(x, c) = (x * c + 8192) >>> 14
+
+where ``>>>`` is an arithmetic shift. Python's ``round`` must not be used for the coefficients, because it
+rounds half to even. All other arithmetic inside a pass is exact integer arithmetic. A pass ends with
+
+.. code-block:: text
+
+   y = sat16((v + (1 << (s - 1))) >>> s)
+
+with s = 1, 2 and 3 for passes 1, 2 and 3. ``sat16`` clamps to [-32768, 32767], and a clamp of either
+component of any point in any pass sets the body's sticky overflow flag. The overall gain from input
+sample to carrier is 2^4 / 2^6, so a carrier is the DFT of the 12-bit input divided by 4.
+
+Index maps
+----------
+
+3,780 = 4 x 27 x 35, and the three factors are coprime. Sample n is stored at position
+(n mod 4, n mod 27, n mod 35). After the three passes carrier k is found at
+(k mod 4, 11k mod 27, 12k mod 35). The factors 1, 11 and 12 are the inverses of 945, 140 and 108
+(the products of the other two factors) modulo 4, 27 and 35. Pass 1 computes 4-point DFTs along p1,
+pass 2 27-point DFTs along p2 and pass 3 35-point DFTs along p3, each the true DFT with
+W_N = exp(-j 2 pi / N). There are no twiddle factors between passes.
+
+Kernels
+-------
+
+Complex values are pairs of integers. The 4-point kernel is exact:
+
+.. code-block:: text
+
+   X0 = x0 + x1 + x2 + x3
+   X1 = (x0 - x2) - j (x1 - x3)
+   X2 = x0 - x1 + x2 - x3
+   X3 = (x0 - x2) + j (x1 - x3)
+
+The 3-point kernel uses the symmetric direct form. With s = x1 + x2 and d = x1 - x2, X0 = x0 + s and
+
+.. code-block:: text
+
+   A = x0 + mulc(s, C3[1])      (on both components)
+   B = mulc(d, S3[1])
+   X1 = (A.re + B.im) + j (A.im - B.re)
+   X2 = (A.re - B.im) + j (A.im + B.re)
+
+The 5- and 7-point kernels use the Winograd forms given below.
+
+A twiddle by W = exp(-j theta) with CC = coefficient of cos theta and SS = coefficient of sin theta is
+
+.. code-block:: text
+
+   Z.re = mulc(Y.re, CC) + mulc(Y.im, SS)
+   Z.im = mulc(Y.im, CC) - mulc(Y.re, SS)
+
+It is exact for theta = 0 (CC = 16384, SS = 0).
+
+The 9-point kernel is 3 x 3. With n = 3a + b and k = c + 3d, the 3-point kernel over a of x[3a + b]
+gives T[b][c], T[b][c] is twiddled by W9^(bc), and the 3-point kernel over b gives X[c + 3d].
+
+The 27-point kernel of pass 2 is 9 x 3. With n = 3a + b and k = c + 9d, the 9-point kernel over a of
+x[3a + b] gives Y[b][c], every Y[b][c] is twiddled by W27^(bc) (b = 0 included, where it is exact), and the
+3-point kernel over b gives X[c + 9d].
+
+The 35-point kernel of pass 3 is 5 x 7 by a second prime-factor map and has no twiddles. The input index is
+n = (7 n1 + 5 n2) mod 35 and the output index k = (21 k1 + 15 k2) mod 35. The 7-point kernel over n2 gives
+Y[n1][k2] for each n1, and the 5-point kernel over n1 gives X[k] for each k2.
+
+The coefficient tables are indexed by the exponent m (3-point kernel) or bc (twiddles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - values, m = 0, 1, 2, ...
+   * - C3, S3
+     - 16384, -8192, -8192 and 0, 14189, -14189
+   * - CC9
+     - 16384, 12551, 2845, -8192, -15396 (m = 0 .. 4)
+   * - SS9
+     - 0, 10531, 16135, 14189, 5604 (m = 0 .. 4)
+   * - CC27
+     - 16384, 15942, 14641, 12551, 9784, 6489, 2845, -953, -4699, -8192, -11243, -13689, -15396, -16273,
+       -16273, -15396, -13689 (m = 0 .. 16)
+   * - SS27
+     - 0, 3778, 7353, 10531, 13142, 15044, 16135, 16356, 15696, 14189, 11917, 9003, 5604, 1902, -1902,
+       -5604, -9003 (m = 0 .. 16)
+
+Only the exponents listed for CC9, SS9, CC27 and SS27 occur (bc is at most 4 and 16).
+
+5- and 7-point kernels
+----------------------
+
+The 5- and 7-point kernels use Winograd's small DFT algorithms, which rest on Rader's mapping of a prime-length
+DFT to a cyclic convolution. They need 5 and 8 products by real constants of a complex value, against 16 and
+36 real products in the symmetric direct form. The 3-point kernel keeps the direct form. The
+results are bit-exact definitions: every product is rounded by ``mulc`` on the real and the imaginary part
+separately, and all additions are exact.
+
+As in the direct form, ``A_k`` is the cosine part and ``B_k`` the sine part of output k, and the outputs are
+formed as
+
+.. code-block:: text
+
+   X_k     = (A_k.re + B_k.im) + j (A_k.im - B_k.re)
+   X_(P-k) = (A_k.re - B_k.im) + j (A_k.im + B_k.re)
+
+so X_k = A_k - j B_k. The factor -j is applied here as a swap of the components with a change of sign,
+which is exact. Every product below is by a real constant.
+
+5-point kernel
+~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   s1 = x1 + x4        s2 = x2 + x3        d1 = x1 - x4        d2 = x2 - x3
+   T  = s1 + s2
+   X0 = x0 + T
+   U  = X0 + mulc(T, W5[0])
+   M1 = mulc(s1 - s2, W5[1])
+   N0 = mulc(d1 - d2, W5[2])
+   N1 = mulc(d2, W5[3])
+   N2 = mulc(d1, W5[4])
+   A1 = U + M1         A2 = U - M1
+   B1 = N0 + N1        B2 = N0 - N2
+
+The outputs are X0 and, for k = 1 and 2, X_k and X_(5-k) from A_k and B_k.
+
+7-point kernel
+~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   s_n = x_n + x_(7-n)      d_n = x_n - x_(7-n)      (n = 1, 2, 3)
+   T  = s1 + s2 + s3
+   X0 = x0 + T
+   U  = X0 + mulc(T, W7[0])
+   M1 = mulc(s1 - s3, W7[1])
+   M2 = mulc(s2 - s3, W7[2])
+   M3 = mulc(s1 - s2, W7[3])
+   N0 = mulc(d1 + d2 - d3, W7[4])
+   N1 = mulc(d1 + d3, W7[5])
+   N2 = mulc(d2 + d3, W7[6])
+   N3 = mulc(d1 - d2, W7[7])
+   A1 = U + M1 + M3         B1 = N0 + N1 + N3
+   A2 = U - M2 - M3         B2 = N0 - N2 - N3
+   A3 = U - M1 + M2         B3 = N1 - N0 - N2
+
+The outputs are X0 and, for k = 1, 2 and 3, X_k and X_(7-k) from A_k and B_k.
+
+Coefficients
+~~~~~~~~~~~~
+
+With u = 2 pi / P, c_m = cos(m u) and s_m = sin(m u), each coefficient is
+``floor(value * 16384 + 0.5)``. All values lie below 2 in magnitude, so every coefficient fits the 16-bit
+signed format with 14 fraction bits. The first coefficient of each kernel is the mean of the cosines less
+one, so that the product adds to the DC sum X0 and the trivial product of x0 by 1 is not formed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - coefficient
+     - value
+     - integer
+   * - W5[0]
+     - (c1 + c2) / 2 - 1 = -1.25
+     - -20480
+   * - W5[1]
+     - (c1 - c2) / 2
+     - 9159
+   * - W5[2]
+     - s1
+     - 15582
+   * - W5[3]
+     - s1 + s2
+     - 25212
+   * - W5[4]
+     - s1 - s2
+     - 5952
+   * - W7[0]
+     - (c1 + c2 + c3) / 3 - 1 = -7/6
+     - -19115
+   * - W7[1]
+     - (c1 + c2 - 2 c3) / 3
+     - 12031
+   * - W7[2]
+     - (2 c1 - c2 - c3) / 3
+     - 12946
+   * - W7[3]
+     - (c1 - 2 c2 + c3) / 3
+     - 915
+   * - W7[4]
+     - (s1 + s2 - s3) / 3
+     - 7225
+   * - W7[5]
+     - (s1 + s2 + 2 s3) / 3
+     - 14333
+   * - W7[6]
+     - (2 s1 - s2 + s3) / 3
+     - 5585
+   * - W7[7]
+     - (s1 - 2 s2 - s3) / 3
+     - -8749
+
+Accuracy
+~~~~~~~~
+
+Each output component of the 5-point kernel holds four rounded products and each of the 7-point kernel six,
+X0 excepted, which is exact. A product rounds by at most half an LSB. The rounded coefficients add a
+linear error whose worst case puts every input component at full scale with the sign of its weight. For
+inputs within 16 bits this gives the bounds below against the exact DFT. For wider inputs the coefficient
+part grows in proportion to the input range (a 5-point kernel of 20-bit inputs, as in stage B of pass 3,
+stays within 2 + 16 x 2.06 = 35 LSB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kernel
+     - rounding
+     - coefficients
+     - bound
+     - largest seen
+     - rms seen
+   * - 5-point
+     - 2.0
+     - 2.06
+     - 4.1
+     - 3.14
+     - 0.94
+   * - 7-point
+     - 3.0
+     - 12.24
+     - 15.3
+     - 10.8
+     - 2.64
+
+The bounds and the figures seen come from the model's kernel tests, which run 300 random and full-scale
+inputs and the sign patterns that drive each output to its extreme. The direct form had bounds of 4.1 and
+10.6 LSB. The 7-point bound is larger because the products of the sums T and d1 + d2 - d3, which reach six
+times full scale, carry coefficients rounded by a third of an LSB. On the same inputs the 35-point kernel of
+pass 3 shows a largest error of 54.1 LSB and an rms error of 6.5 LSB (30.9 and 4.9 with the direct form).
+
+Over the whole body path the change costs 0.16 dB. The reference model run over 100 bodies with seed 11
+gives a mean SNR of 77.46 dB against a floating-point DFT (minimum 75.44 dB), where the direct form gave
+77.62 dB (minimum 75.57 dB). Every SI word of that run and of the committed test cases still decodes.
+
+Widths
+~~~~~~
+
+For an input width of w bits the values stay within these signed widths. None of them wraps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - 5-point
+     - 7-point
+   * - s_n, d_n
+     - w + 1
+     - w + 1
+   * - T
+     - w + 2
+     - w + 3
+   * - d1 + d2 - d3
+     -
+     - w + 3
+   * - other product operands
+     - w + 1 or w + 2
+     - w + 2
+   * - X0
+     - w + 3
+     - w + 4
+   * - U, M, N
+     - w + 2
+     - w + 2
+   * - A_k, B_k
+     - w + 2
+     - w + 3
+   * - outputs
+     - w + 3
+     - w + 4
+
+U stays small because it approximates x0 + c T, with c = -1/4 (5 points) or -1/6 (7 points), so the magnitude of U is at
+most 2^w plus the rounding. The largest product, N0 of the 5-point kernel, stays below 1.91 x 2^w.
+
+Pipeline
+~~~~~~~~
+
+Both kernels have a latency of 4 cycles. A product takes two stages: the low 7 bits of the coefficient with
+the rounding constant first, then the high 9 bits. X0 enters the last stage of the product by W[0] as a whole
+multiple of the rounding step, which leaves the result exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers
+   * - 1
+     - x0 and the product operands
+   * - 2
+     - X0, the low halves of the products and the operands
+   * - 3
+     - U and the other rounded products, X0
+   * - 4
+     - the outputs, formed from A_k and B_k
+
+Widths
+------
+
+Pass inputs are 16-bit. The largest real or imaginary part of an N-point DFT output is 32,768 times the
+largest sum over n of ``|cos(2 pi nk/N)| + |sin(2 pi nk/N)|``. The model's fixed-point kernels stay within this
+bound plus 64 for every input tested, which includes the sign patterns that drive each output to its
+extreme.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kernel output
+     - bound on re, im
+     - signed width
+   * - 3-point
+     - 122,292
+     - 18
+   * - 4-point (pass 1, exact)
+     - 131,072
+     - 18
+   * - 5-point
+     - 206,889
+     - 19
+   * - 7-point
+     - 290,824
+     - 20
+   * - 9-point
+     - 374,540
+     - 20
+   * - 27-point (pass 2)
+     - 1,126,163
+     - 22
+   * - 35-point (pass 3)
+     - 1,460,008
+     - 22
+
+Inside a composite kernel the second stage sees the first stage's outputs, so its width follows from the
+first stage's bound (for example the 5-point stage of pass 3 takes inputs up to 290,824). A twiddled value
+is no larger than the magnitude of its input, which is at most N x 32,768 x sqrt(2) (417,068 for 9 points,
+20 bits). These bounds are derived and tested, but the internal nodes of the RTL take their widths from
+the kernels' own derivation.
+
+Data and SI carriers
+--------------------
+
+SI carrier i (i = 0 .. 35) is carrier k_i = 105i + 35 (i mod 2). The other 3,744 carriers are data
+carriers, numbered by ordinal 0 .. 3743 in increasing carrier number. Every SI carrier lies at p3 = 0
+and p1 = 0 or 2.
+
+====  ======  =====  ===========
+i     k       chip   position
+====  ======  =====  ===========
+0     0       0      (0, 0, 0)
+1     140     1      (0, 1, 0)
+2     210     2      (2, 15, 0)
+3     350     3      (2, 16, 0)
+4     420     4      (0, 3, 0)
+5     560     5      (0, 4, 0)
+6     630     6      (2, 18, 0)
+7     770     7      (2, 19, 0)
+8     840     8      (0, 6, 0)
+9     980     9      (0, 7, 0)
+10    1050    10     (2, 21, 0)
+11    1190    11     (2, 22, 0)
+12    1260    12     (0, 9, 0)
+13    1400    13     (0, 10, 0)
+14    1470    14     (2, 24, 0)
+15    1610    15     (2, 25, 0)
+16    1680    16     (0, 12, 0)
+17    1820    17     (0, 13, 0)
+18    1890    18     (2, 0, 0)
+19    2030    19     (2, 1, 0)
+20    2100    20     (0, 15, 0)
+21    2240    21     (0, 16, 0)
+22    2310    22     (2, 3, 0)
+23    2450    23     (2, 4, 0)
+24    2520    24     (0, 18, 0)
+25    2660    25     (0, 19, 0)
+26    2730    26     (2, 6, 0)
+27    2870    27     (2, 7, 0)
+28    2940    28     (0, 21, 0)
+29    3080    29     (0, 22, 0)
+30    3150    30     (2, 9, 0)
+31    3290    31     (2, 10, 0)
+32    3360    0      (0, 24, 0)
+33    3500    1      (0, 25, 0)
+34    3570    2      (2, 12, 0)
+35    3710    3      (2, 13, 0)
+====  ======  =====  ===========
+
+SI decode
+---------
+
+Channel value i of a burst belongs to SI carrier i. With Y_i the carrier output and H_i the channel value:
+
+.. code-block:: text
+
+   w_i  = H_i.re * Y_i.re + H_i.im * Y_i.im          (Re(conj(H) Y), exact)
+   w'_i = (w_i + 16384) >>> 15
+   u[c] = sum of w'_i over i with i mod 32 = c        (c = 0 .. 31)
+   U[r] = sum_c u[c] * (-1)^popcount(r & c)           (r = 0 .. 31)
+
+``r*`` is the smallest r with the largest ``|U[r]|``. The word is ``{U[r*] < 0, r*[4:0]}``, and the margin
+is ``min(65535, |U[r*]| - max over r != r* of |U[r]|)``. A body without matching channel values has word 0 and
+margin 0.
+
+Accuracy
+--------
+
+The error of the fixed-point path is measured against ``numpy.fft.fft`` of the same 12-bit input scaled by
+2^4 / 2^6, over all 3,780 carriers. The bodies are random OFDM symbols: 16-QAM or QPSK data carriers, BPSK
+SI carriers carrying the Walsh row of a random word, a random channel of a direct path and two echoes within
+48 samples, and a time-domain peak of 1,024 in 12-bit units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bodies
+     - SNR min / mean / max
+     - overflow
+   * - ``python3 model/reference.py --bodies 100 --seed 11`` (16-QAM)
+     - 100
+     - 75.44 / 77.46 / 78.96 dB
+     - none
+   * - ``python3 model/reference.py --bodies 100 --seed 12 --qam 4`` (QPSK)
+     - 100
+     - 75.35 / 77.56 / 78.77 dB
+     - none
+
+The largest error of a single component in these runs is 3.33 LSB.
+
+The shifts leave little headroom in pass 2, whose output grows by sqrt(108) / 8 = 1.3 in RMS over the input.
+With the same 16-QAM bodies (``--seed 11``) and a larger input peak, pass 2 saturates first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input peak (``--peak``)
+     - bodies with overflow
+     - passes that saturated
+   * - 1,024 and 1,152
+     - 0 of 100
+     - none
+   * - 1,280
+     - 2 of 100
+     - pass 2
+   * - 1,408
+     - 10 of 100
+     - pass 2
+   * - 1,536
+     - 28 of 100
+     - pass 2 in all 28, pass 1 in one
+   * - 1,792
+     - 84 of 100
+     - pass 2 in all 84, pass 1 in 9
+
+The input should therefore be scaled ahead of the block so that its peak stays near 1,152, about 5 dB below
+full scale. Pass 3 never saturated in these runs.
+
+Body store and passes
+=====================
+
+The body store holds one body in place in eight single-port SRAMs of 256 words by 64 bits. A word
+holds two complex samples, sample A in bits 31:0 and sample B in bits 63:32, each with I in the low
+half and Q in the high half. Every access writes or reads a whole word. The three passes read the
+store, transform along one dimension and write the results back to the slots they were read from,
+so one key, bank and address function serves the load, every pass and the unload.
+
+Keys
+----
+
+A word is named by a key (q, x, m) with q = 0..3, x = 0..26 and m = 0..16, and by the 54 shared
+keys (h, x, 17) with h = 0 or 1. The 1,890 keys are the same in every epoch, while the samples that
+a key holds change from epoch to epoch.
+
+.. list-table:: Contents of a key
+   :header-rows: 1
+
+   * - epoch
+     - written by
+     - key (q, x, m), m below 17
+     - shared key (h, x, 17)
+   * - 0
+     - load
+     - samples at (2q', x, 2m) and (2q'+1, x+1, 2m+1) for q = q' = 0, 1; for q = 2 + q', the samples
+       at (2q', x+1, 2m+1) and (2q'+1, x+2, 2m+2)
+     - (2h, x, 34) and (2h+1, x+1, 0)
+   * - 1
+     - pass 1
+     - (q, x, 2m) and (q, x+1, 2m+1)
+     - (2h, x, 34) and (2h+1, x, 34)
+   * - 2, 3
+     - passes 2 and 3
+     - (q, x, 2m) and (q, x, 2m+1)
+     - (2h, x, 34) and (2h+1, x, 34)
+
+In epoch 0 the word of samples n and n+1 (n even) with sample n at (p1, p2, p3) has the key
+(p1/2, p2, p3/2) when p3 is even and below 34, (2 + p1/2, p2 - 1, (p3 - 1)/2) when p3 is odd, and
+(p1/2, p2, 17) when p3 is 34. In epoch 3 carrier k at (p1, p2, p3) is in key (p1, p2, p3/2), half
+p3 mod 2, or in the shared key (p1/2, p2, 17), half p1 mod 2, when p3 is 34.
+
+Bank and address
+----------------
+
+The address is 9x + (m >> 1), from 0 to 242. The bank has three bits::
+
+    bank[2] = m[0] ^ M2[m >> 1] ^ X2[x]
+    bank[1] = q[1] ^ M1[m] ^ X1[x]
+    bank[0] = q[0]
+
+.. list-table:: Bank masks (bit i belongs to index i)
+   :header-rows: 1
+
+   * - mask
+     - index
+     - value
+   * - X2
+     - x
+     - 27'b100000000001011111111111110
+   * - X1
+     - x
+     - 27'b100000001010100000001011110
+   * - M1
+     - m
+     - 18'b000110000100100110
+   * - M2
+     - m >> 1
+     - 9'b011000000
+
+The eight keys that share an address differ in q or in m[0], so they fall in eight different banks
+whatever the masks are. Bit 0 is q[0], which keeps carriers k and k+1 (k even) of the unload apart
+except where one of them is in a shared key. The masks were found by a constraint solver so that
+the shared keys, the read cycles of all three passes at L = 2, 4 and 6 and the result words that
+leave the lanes in one cycle at L = 4 all keep to different banks. The schedule model checks these
+properties for every cycle of a body.
+
+Passes and read orders
+----------------------
+
+Each pass reads L/2 words a cycle in a fixed order and writes each result word when it is complete,
+through a queue in front of its bank. A read has priority over a queued write, and a bank queue
+writes whenever no read uses its bank, so a bank never sees two accesses in one cycle.
+
+Pass 1 computes 945 four-point DFTs along the diagonal j = 0..944 at (x, z) = (j mod 27, j mod 35).
+DFT j reads the epoch-0 words whose first samples are at (0, x, z) and (2, x, z). Its points p1 = 0
+and 2 are the first halves of those words and its points p1 = 1 and 3 are the second halves of the
+words of DFT j - 1. The pass therefore starts by reading the two words of DFT 944 for the second
+halves that DFT 0 needs, and reads 1,892 words in all. DFTs j and j+1 with z = 2m below 34 form the
+four words (q, x, m), with DFT j in half A, and DFT j with z = 34 forms the shared words (h, x, 17)
+alone.
+
+Pass 2 works on 70 groups of 27 words, (q, m) with m = 0..16 outside and q = 0..3 inside, then
+(0, 17) and (1, 17). A group holds two 27-point DFTs, D0 = (q, ., 2m) in the A halves and
+D1 = (q, ., 2m+1) in the B halves (for the shared groups D0 = (2h, ., 34) and D1 = (2h+1, ., 34)).
+Position i of the group reads x = 9 (i mod 3) + 3 ((i div 3) mod 3) + i div 9. Each batch of nine
+words (x = b mod 3) completes the stage-A row b of D0 and, since point x of D1 is in word x - 1,
+the row b + 1 of D1 (row b in the shared groups).
+
+Pass 3 works on 108 DFTs of 35 points in pairs, A = (2h, x) and B = (2h+1, x), with x outside and
+h inside. A reads its 17 words and the shared word (h, x, 17) in the order in which its kernel
+stream first needs them, m = 0, 2, 5, 7, 10, 12, 15, 3, 6, 8, 11, 13, 16, 1, 9, 14, 17, 4. B reads
+the same order without the shared word and takes its point at p3 = 34 from the B half of the shared
+word that A read. At L = 6 the model moves a later word of the same or the next DFT forward where a
+read cycle would use one bank twice.
+
+Kernel order
+------------
+
+The operand file hands the lanes a stream of L points a cycle in kernel order. Pass 1 sends each
+DFT as p1 = 0..3. Pass 2 sends the six stage-A rows of a group in read order of their batches,
+(0, D0), (1, D1), (1, D0), (2, D1), (2, D0), (0, D1), each as a = 0..8 for the 9-point kernel over
+x = 3a + b. Pass 3 sends the rows n1 = 0..4 of a DFT, each as n2 = 0..6 at p3 = (7 n1 + 5 n2) mod 35.
+The lanes gather the stream into whole rows and start a row in the cycle after its last point
+arrives, so at L = 4 at most one row starts a cycle.
+
+Stage B takes one column a cycle once every row of its group is in the transpose buffer: pass 2 in
+the column order 0, 3, 6, 1, 4, 7, 2, 5, 8 with both DFTs of the group side by side, pass 3 in the
+order 0..6. The pass-2 twiddle W27^(bc) is applied to rows b = 1 and 2 as they leave the transpose
+buffer, which gives the same values as applying it after stage A.
+
+Operand file
+------------
+
+The operand file has 48 entries of 32 bits in 48/L rows of L entries. Point h of the w-th word read
+in a pass (h = 0 for half A) goes to entry (2w + h) mod 48, so each cycle fills one row and each
+write port serves one column. Each of the L read ports has a registered entry address, kept once for
+each 16-bit slice, and a 48-to-1 multiplexer into its lane input register. The kernel stream starts
+a fixed number of cycles after the first read of the pass, the smallest number at which every point
+has arrived.
+
+.. list-table:: Kernel start, cycles after the first read
+   :header-rows: 1
+
+   * - L
+     - pass 1
+     - pass 2
+     - pass 3
+   * - 2
+     - 6
+     - 9
+     - 11
+   * - 4
+     - 5
+     - 7
+     - 8
+   * - 6
+     - 5
+     - 6
+     - 7
+
+Transpose buffer and pairing
+----------------------------
+
+The transpose buffer has one bank for each stage-B column, nine banks of six entries of two 20-bit
+values. The banks follow the stage-B order: pass 2 keeps column 0, 3, 6, 1, 4, 7, 2, 5, 8 in banks
+0 to 8, and pass 3 keeps column k2 in bank k2 + 2. A bank holds the rows of its group by arrival
+order, so stage A writes entry a of every bank, where a is the number of rows of the group written
+before. Stage B reads one whole bank a cycle and puts the rows back in order at its input register.
+Pass 2 rows arrive as 0, 4, 1, 5, 2, 3 in the usual groups and as 0, 3, 1, 4, 2, 5 in the two
+shared groups (rows 0 to 2 belong to D0). Pass 3 rows arrive in order.
+
+The rows of the next group start to arrive while stage B still reads the current one. A bank that
+has not been read yet takes such a row into an early entry of the same arrival number, and in the
+cycle in which the bank is read, its early entries move to the main entries. From that cycle on the
+bank takes the rows of the next group directly. Each bank has a parity bit that names the group it
+collects, and the two group counters of the stage-B schedule give the arrival number. The early
+entries of each bank are the largest number of rows that arrive before that bank is read, as the
+schedule model reports it:
+
+.. list-table:: Early entries a bank
+   :header-rows: 1
+
+   * - L
+     - bank 0 to 8
+     - entries in all
+   * - 2
+     - 0, 0, 0, 0, 1, 1, 1, 1, 2
+     - 60
+   * - 4
+     - 0, 1, 1, 2, 2, 2, 3, 3, 4
+     - 72
+   * - 6 (model only)
+     - 0, 1, 2, 2, 3, 4, 4, 5, 6
+     - 81
+
+The model fails a body if any bank has one early entry less, and the RTL asserts that no row finds
+its early entry missing. At most 57 values are live at L = 4, but a row is written to all banks in
+one cycle, so each bank must be sized for its own worst case.
+
+Results become words as follows. Pass 2 gives three complete words a column, X[c + 9d] of D0 and D1
+for d = 0..2. Pass 1 holds the four results of DFT j until DFT j+1 gives the other halves. In pass 3
+column k2 holds the results k = (21 k1 + 15 k2) mod 35, which are the k with k mod 7 = k2, so the
+partner of an odd k is in the previous column. The pairing register holds the previous column (five
+results), X[21] and X[7] of column 0, and X[34] of A until B completes the shared word. X[6] and
+X[20] of column 6 pair with X[7] and X[21] of column 0. Their two words leave one cycle after column
+6, read straight from the pairing register, in the cycle in which the next DFT's column 0 gives no
+words, so that at most one word a cycle goes to a bank queue.
+
+.. list-table:: Sizes, maximum over a body (model/schedule.py --lanes 2 4 6)
+   :header-rows: 1
+
+   * - L
+     - operand entries live
+     - transpose values live
+     - pairing results held
+     - bank queue depth
+   * - 2
+     - 16
+     - 54
+     - 8
+     - 4
+   * - 4
+     - 20
+     - 57
+     - 8
+     - 3
+   * - 6
+     - 24
+     - 60
+     - 8
+     - 7
+
+The schedule does not depend on the data, so one body gives the exact maxima. Each bank queue has
+the depth of this table (four words at L = 2, three at L = 4), and the model fails a body with one
+word less. The operand file keeps 48 entries although at most 20 are live. Its entry is the read
+position modulo 48, and the half of a shared word that the next pass-3 DFT takes stays for about 40
+entries of the stream, so the model finds an overwrite with 44 entries at L = 4 and with 36 at L = 2.
+
+At L = 6 two stage-A rows (pass 1) and two stage-B columns (pass 3) can start in one cycle, and each
+bank queue takes two words a cycle. The RTL supports L = 2 and 4.
+
+Timing of a pass
+----------------
+
+All offsets below are clock cycles and the RTL keeps them exactly.
+
+.. list-table:: Pipeline offsets
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - body_loaded to the first read of pass 1
+     - 2
+   * - read request to the operand file entry (SRAM input register, SRAM, hub register, crossbar)
+     - 4
+   * - operand read address to the kernel input register (lane input register, row gather)
+     - 2
+   * - stage A
+     - 2 (4-point), 11 (9-point), 5 (7-point)
+   * - stage A output to the transpose buffer
+     - 1
+   * - last row in the transpose buffer to the first column read
+     - 1
+   * - column read to the rounded result, pass 2 (stage-B input register, twiddle, 3-point, rounding)
+     - 9
+   * - column read to the rounded result, pass 3 (stage-B input register, 5-point, rounding)
+     - 7
+   * - rounded result to the bank queue
+     - 1
+   * - bank queue to the SRAM (queue pop, SRAM input register)
+     - 2
+   * - last write of a pass to the first read of the next
+     - 3
+   * - last write of pass 3 to passes_done
+     - 2
+   * - unload request to unload_data (UNLOAD_LATENCY)
+     - 3
+
+A pass ends when 1,890 words have been written, and the next pass starts then, so the passes never
+overlap in the store or in the lanes.
+
+Throughput
+----------
+
+At L = 4 the passes read 946, 945 and 945 cycles. With the fill and drain of each pass the model
+gives 2,923 cycles from body_loaded to passes_done, against 3 x 3,780 / 4 + 320 = 3,155, and the
+core testbench measured the same 2,923 cycles on every case of tests/cases
+(tests/core/run_core.py). With 1,890 cycles of load, 1,890 of unload and the three-cycle unload
+latency the body takes 6,707 cycles in that testbench from the first load word to the last carrier,
+against the bound of 6,935. At L = 2 and 6 the model gives 5,764 and 1,975 cycles from body_loaded
+to passes_done against bounds of 5,990 and 2,210.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Uncertainty, hold / setup
+   * - ``clk_core``
+     - ``clk_core``
+     - 1,088.64 MHz (918.58 ps)
+     - 8 / 30 ps
+   * - ``clk_apb``
+     - ``clk_apb``
+     - 100 MHz, asynchronous to ``clk_core``
+     - 300 / 300 ps
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports run at
+200 MHz (5.0 ns) from the tester with ``scan_en`` and ``test_mode`` at 1. In
+``func`` both are 0.
+
+Each reset pin is sampled by ``reset_sync``, two flops without an asynchronous
+clear in the pin's own domain, so that both the assertion and the release of
+the reset are launched by the domain clock and are timed to every flop. All
+flops use the synchronized reset synchronously, and the clocks run during
+reset. ``test_mode`` selects the pin instead of the synchronizer. Every clock
+gate's enable includes its domain's reset, so every branch is clocked while
+the reset is asserted.
+
+The two domains meet only in three places: the APB-to-core handshake (enable,
+channel count and the clear pulse), the core-to-APB handshake (status and
+counts) and the reset synchronizers. Both handshakes use a request that is
+synchronized by ``sync_2ff`` and held data that is sampled only after the
+synchronized request has changed. Each crossing path is bounded by
+``set_max_delay`` of 900 ps with the hold check removed, so that the held data
+settles long before the two-flop delay of the request. After a core reset the
+core-to-APB request stays low and its held data unchanged for 64 ``clk_core``
+cycles, more than five APB periods, so that an APB capture in flight at the
+reset completes on unchanged data before a new snapshot is loaded.
+
+The through pipeline has no reset and copies the bus in every cycle, also while
+the core is in reset, so that a core reset never drops a beat of the
+neighbour's write path.
+
+Scan
+----
+
+Full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``). The
+``clk_apb`` flops are on chains of their own, so that no chain crosses a clock
+domain. Flops are swapped to scan flops after the floorplan and stitched by
+location after the first global placement. Clock gates take ``scan_en`` on
+their test pin. ``scan_out`` is tied low in the RTL and is driven by the
+chains after stitching.
+
+Floorplan
+=========
+
+The die is a rectangle 3:2 wide to high, sized so that the cells and macros of the synthesized netlist
+fill 52% of the core. The eight SRAMs (16.72 um x 42.0 um, pins on one long edge on M4) stand in four
+pairs, one pair in each corner of the core, flush with the core edges. The two SRAMs of a pair face each
+other across a channel that holds that pair's share of the crossbar, with orientations MY and R0, so that
+both pin edges face the channel, which opens toward the middle of the die.
+
+This leaves a cross of free area. Its centre holds the hub: the operand file, the lane array and the
+crossbar's lane side. The west arm holds the loader, the APB registers and the crossings next to their
+pins, and the east arm the unloader and the SI unit. The through bus has its pins in the middle of the
+north and south edges at the same x positions. Its first stage stands at the north edge and its second
+at the south edge, and the register-to-register hop crosses the die over the hub.
+
+Signal routing uses M1 to M7. The block's grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps
+that are the block's supply pins. The chip's grid on M8 and M9 lands on the M7 straps, so the drop
+analysis feeds each rail at the crossings of the block's M7 straps with the chip's M8 straps at the
+pitch given in the integration notes. The SRAM grid is joined by M5 straps over the macros.
+
+The clock enters at the west edge. The SRAM clock pins are hung on the register tree after tree
+synthesis, and each unit's clock gate drives its own branch.
+
+Verification
+============
+
+The specification and the reference model came before the RTL, and every layer below compares the
+design with the model or with a rule of this document. A check that cannot run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Command
+     - What it shows
+   * - Reference model
+     - ``python3 -m pytest -q model``
+     - Kernels and the 3,780-point path against floating-point DFTs, the SI decode, the vectors, and
+       each check failing once on an injected fault
+   * - Schedule model
+     - ``python3 model/schedule.py --lanes 2 4 6``
+     - For every cycle of a body at L = 2, 4 and 6: no bank accessed twice, no slot written before it
+       is read, the sizes of the operand file, transpose buffer, pairing register and bank queues, the
+       data against the reference model, and the cycle count against the bound
+   * - Vectors
+     - ``python3 model/make_cases.py --check``
+     - The committed vectors equal a fresh run of the generator
+   * - Kernels
+     - ``python3 tests/kernels/run_kernels.py``
+     - Every kernel bit-exact against the model on random and full-scale vectors, latency included
+   * - Core
+     - ``python3 tests/core/run_core.py``
+     - ``body_core`` bit-exact on every case, back to back, with the cycle count of the schedule model
+   * - Stream and control units
+     - ``sh tests/units/run.sh``
+     - APB map, crossings under random resets of either domain, framing errors, SI decode
+   * - Top-level testbench
+     - the sign-off bench check
+     - The runs below, written from the interface specification
+
+The top-level testbench is self-checking. It reads the expected carriers and SI results that the
+model wrote into ``tests/cases`` and checks every output in the first cycle after each reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``+test=single``
+     - One body: every carrier beat, ``car_index`` and the SI result
+   * - ``+test=workload``
+     - Back-to-back bodies with different data on rotating channels, input kept full; prints the
+       figures ``lanes``, ``body_cycles`` and ``body_interval`` and gives the activity for power
+   * - ``+test=stalls +seed=1``
+     - Random stalls on the sample, channel-value, carrier and SI streams
+   * - ``+test=core_reset``
+     - A core reset alone in mid-traffic and an access on every port in the first cycle after it
+   * - ``+test=apb_reset``
+     - An APB reset alone in mid-traffic and an APB access in the first cycle after it
+   * - ``+test=idle_reset``
+     - A core reset while the units are idle, every output checked in the first cycle after
+   * - ``+test=malformed``
+     - Short, long and mistagged sample bodies and bursts, the counts, and a body that decodes after
+   * - ``+test=si_order``
+     - A short burst followed by correct bodies on one channel: only the first result is missing
+   * - ``+test=overflow``
+     - A body that saturates: ``si_overflow`` and OVERFLOW_COUNT
+   * - ``+test=apb``
+     - Register map, reset values, ``pslverr``, a clear against an increment
+   * - ``+test=thru``
+     - Every through-bus beat exactly two cycles late, also across a core reset
+
+Assertions in the RTL stop a simulation on a bank accessed twice in a cycle, two words for one bank
+queue in a cycle, and an overflow of a bank queue, the operand file, the transpose buffer or the
+pairing register.
+
+Test vectors
+------------
+
+``python3 model/make_cases.py`` writes the vectors, and ``python3 model/make_cases.py --check`` compares the
+committed files with a fresh run and fails on any difference. Every file starts with a ``//`` line naming
+the generator, the case, its seed and the SI word sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lines after the comment
+     - content of each line
+   * - NAME.smp
+     - 1,890
+     - ``smp_data`` of beat 0 .. 1889, 12 hex digits
+   * - NAME.chv
+     - 36
+     - ``chv_data`` of value 0 .. 35, 8 hex digits
+   * - NAME.car
+     - 1,872
+     - ``car_data`` of beat 0 .. 1871, 16 hex digits
+   * - NAME.si
+     - 1
+     - overflow << 22 | word << 16 | margin, 6 hex digits
+   * - index.txt
+     - one per case
+     - the case name
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - data
+     - SI word
+     - margin
+     - overflow
+   * - body0, body2, body4
+     - QPSK, peak 1,024
+     - 0d, 26, 2e
+     - 20,970, 20,762, 17,386
+     - 0
+   * - body1, body3, body5
+     - 16-QAM, peak 1,024
+     - 39, 12, 1b
+     - 23,394, 19,060, 18,784
+     - 0
+   * - overflow0
+     - 16-QAM driven to 4 times full scale and clipped (2,167 components clipped)
+     - 1d
+     - 64,686
+     - 1 (all three passes saturate)
+
+Channel values are the SI carriers' channel with a gain of 1 sent as 4,096. The SI word of every case is
+the word that was sent, and overflow0 still decodes.
+
+``python3 -m pytest model/test_reference.py`` checks the kernels against ``numpy.fft`` (the 4-point kernel
+exactly, the odd kernels within their rounding bound of 2.5 LSB for each of their P - 1 products, the
+composite kernels within twice the largest error measured), the path against ``numpy.fft`` (at least 74 dB
+and at most 8 LSB), the SI word and margin of every case, the overflow flag, the file formats and the
+committed vectors. Each check is also run once on a deliberate fault (a wrong coefficient, twiddle sign,
+shift, input map or output map, a lost overflow flag, SI chips taken one carrier late, a coefficient 1 LSB
+off against the committed vectors, swapped I and Q) and must fail there.
