@@ -13,7 +13,7 @@ module dft4_kernel
 
   localparam int SUM_WIDTH = IN_WIDTH + 1;
 
-  // stage 1: even and odd butterflies
+  // even and odd butterflies
   logic signed [SUM_WIDTH-1:0] even_sum_re;
   logic signed [SUM_WIDTH-1:0] even_sum_im;
   logic signed [SUM_WIDTH-1:0] even_diff_re;
@@ -23,18 +23,16 @@ module dft4_kernel
   logic signed [SUM_WIDTH-1:0] odd_diff_re;
   logic signed [SUM_WIDTH-1:0] odd_diff_im;
 
-  always_ff @(posedge clk) begin
-    even_sum_re <= SUM_WIDTH'(x_re[0]) + SUM_WIDTH'(x_re[2]);
-    even_sum_im <= SUM_WIDTH'(x_im[0]) + SUM_WIDTH'(x_im[2]);
-    even_diff_re <= SUM_WIDTH'(x_re[0]) - SUM_WIDTH'(x_re[2]);
-    even_diff_im <= SUM_WIDTH'(x_im[0]) - SUM_WIDTH'(x_im[2]);
-    odd_sum_re <= SUM_WIDTH'(x_re[1]) + SUM_WIDTH'(x_re[3]);
-    odd_sum_im <= SUM_WIDTH'(x_im[1]) + SUM_WIDTH'(x_im[3]);
-    odd_diff_re <= SUM_WIDTH'(x_re[1]) - SUM_WIDTH'(x_re[3]);
-    odd_diff_im <= SUM_WIDTH'(x_im[1]) - SUM_WIDTH'(x_im[3]);
-  end
+  assign even_sum_re = SUM_WIDTH'(x_re[0]) + SUM_WIDTH'(x_re[2]);
+  assign even_sum_im = SUM_WIDTH'(x_im[0]) + SUM_WIDTH'(x_im[2]);
+  assign even_diff_re = SUM_WIDTH'(x_re[0]) - SUM_WIDTH'(x_re[2]);
+  assign even_diff_im = SUM_WIDTH'(x_im[0]) - SUM_WIDTH'(x_im[2]);
+  assign odd_sum_re = SUM_WIDTH'(x_re[1]) + SUM_WIDTH'(x_re[3]);
+  assign odd_sum_im = SUM_WIDTH'(x_im[1]) + SUM_WIDTH'(x_im[3]);
+  assign odd_diff_re = SUM_WIDTH'(x_re[1]) - SUM_WIDTH'(x_re[3]);
+  assign odd_diff_im = SUM_WIDTH'(x_im[1]) - SUM_WIDTH'(x_im[3]);
 
-  // stage 2: outputs, X1 = e - j o and X3 = e + j o
+  // outputs, X1 = e - j o and X3 = e + j o
   always_ff @(posedge clk) begin
     X_re[0] <= OUT_WIDTH'(even_sum_re) + OUT_WIDTH'(odd_sum_re);
     X_im[0] <= OUT_WIDTH'(even_sum_im) + OUT_WIDTH'(odd_sum_im);

@@ -14,30 +14,24 @@ module dft5_kernel
   localparam int PRODUCTS = 5;
   localparam int PAIR_WIDTH = IN_WIDTH + 1;
   localparam int SUM_WIDTH = IN_WIDTH + 2;
-  localparam int LOW_WIDTH = SUM_WIDTH + 1;
-  localparam int PRODUCT_WIDTH = SUM_WIDTH + 10;
+  localparam int PRODUCT_WIDTH = SUM_WIDTH + COEF_WIDTH + 1;
   localparam int TERM_WIDTH = SUM_WIDTH;
-  localparam int ROUND_HALF = 1 << (COEF_FRACTION - 1);
 
-  // the low half of a product with the rounding step, shifted down by COEF_SPLIT
-  function automatic logic signed [LOW_WIDTH-1:0] product_low(logic signed [SUM_WIDTH-1:0] value, coef_t c);
-    return LOW_WIDTH'((PRODUCT_WIDTH'(value) * coef_low(c) + PRODUCT_WIDTH'(ROUND_HALF)) >>> COEF_SPLIT);
+  // offset + mulc(value, c)
+  function automatic logic signed [TERM_WIDTH-1:0] product(logic signed [SUM_WIDTH-1:0] value, coef_t c,
+                                                           logic signed [OUT_WIDTH-1:0] offset);
+    logic signed [PRODUCT_WIDTH-1:0] sum;
+    sum = PRODUCT_WIDTH'(value) * c + PRODUCT_WIDTH'(COEF_HALF) + (PRODUCT_WIDTH'(offset) <<< COEF_FRACTION);
+    return TERM_WIDTH'(sum >>> COEF_FRACTION);
   endfunction
 
-  // the high half added to the low half, plus a multiple of the rounding step
-  function automatic logic signed [TERM_WIDTH-1:0] product_term(logic signed [SUM_WIDTH-1:0] value, coef_t c,
-                                                                logic signed [LOW_WIDTH-1:0] low,
-                                                                logic signed [OUT_WIDTH-1:0] offset);
-    logic signed [PRODUCT_WIDTH-1:0] total;
-    total = PRODUCT_WIDTH'(value) * coef_high(c) + PRODUCT_WIDTH'(low) + (PRODUCT_WIDTH'(offset) <<< COEF_SPLIT);
-    return TERM_WIDTH'(total >>> (COEF_FRACTION - COEF_SPLIT));
-  endfunction
-
-  // stage 1: multiplier operands
+  // stage 1: operands and products
   logic signed [PAIR_WIDTH-1:0] pair_sum_re [1:2];
   logic signed [PAIR_WIDTH-1:0] pair_sum_im [1:2];
   logic signed [PAIR_WIDTH-1:0] pair_diff_re [1:2];
   logic signed [PAIR_WIDTH-1:0] pair_diff_im [1:2];
+  logic signed [SUM_WIDTH-1:0] total_re;
+  logic signed [SUM_WIDTH-1:0] total_im;
 
   always_comb begin
     for (int n = 1; n <= 2; n++) begin
@@ -46,60 +40,47 @@ module dft5_kernel
       pair_diff_re[n] = PAIR_WIDTH'(x_re[n]) - PAIR_WIDTH'(x_re[5-n]);
       pair_diff_im[n] = PAIR_WIDTH'(x_im[n]) - PAIR_WIDTH'(x_im[5-n]);
     end
+    total_re = SUM_WIDTH'(pair_sum_re[1]) + SUM_WIDTH'(pair_sum_re[2]);
+    total_im = SUM_WIDTH'(pair_sum_im[1]) + SUM_WIDTH'(pair_sum_im[2]);
   end
 
-  logic signed [IN_WIDTH-1:0] first_re;
-  logic signed [IN_WIDTH-1:0] first_im;
-  logic signed [SUM_WIDTH-1:0] operand_re [1:2][PRODUCTS];
-  logic signed [SUM_WIDTH-1:0] operand_im [1:2][PRODUCTS];
+  logic signed [SUM_WIDTH-1:0] operand_re [PRODUCTS];
+  logic signed [SUM_WIDTH-1:0] operand_im [PRODUCTS];
 
-  always_ff @(posedge clk) begin
-    first_re <= x_re[0];
-    first_im <= x_im[0];
-    operand_re[1][0] <= SUM_WIDTH'(pair_sum_re[1]) + SUM_WIDTH'(pair_sum_re[2]);
-    operand_im[1][0] <= SUM_WIDTH'(pair_sum_im[1]) + SUM_WIDTH'(pair_sum_im[2]);
-    operand_re[1][1] <= SUM_WIDTH'(pair_sum_re[1]) - SUM_WIDTH'(pair_sum_re[2]);
-    operand_im[1][1] <= SUM_WIDTH'(pair_sum_im[1]) - SUM_WIDTH'(pair_sum_im[2]);
-    operand_re[1][2] <= SUM_WIDTH'(pair_diff_re[1]) - SUM_WIDTH'(pair_diff_re[2]);
-    operand_im[1][2] <= SUM_WIDTH'(pair_diff_im[1]) - SUM_WIDTH'(pair_diff_im[2]);
-    operand_re[1][3] <= SUM_WIDTH'(pair_diff_re[2]);
-    operand_im[1][3] <= SUM_WIDTH'(pair_diff_im[2]);
-    operand_re[1][4] <= SUM_WIDTH'(pair_diff_re[1]);
-    operand_im[1][4] <= SUM_WIDTH'(pair_diff_im[1]);
+  always_comb begin
+    operand_re[0] = total_re;
+    operand_im[0] = total_im;
+    operand_re[1] = SUM_WIDTH'(pair_sum_re[1]) - SUM_WIDTH'(pair_sum_re[2]);
+    operand_im[1] = SUM_WIDTH'(pair_sum_im[1]) - SUM_WIDTH'(pair_sum_im[2]);
+    operand_re[2] = SUM_WIDTH'(pair_diff_re[1]) - SUM_WIDTH'(pair_diff_re[2]);
+    operand_im[2] = SUM_WIDTH'(pair_diff_im[1]) - SUM_WIDTH'(pair_diff_im[2]);
+    operand_re[3] = SUM_WIDTH'(pair_diff_re[2]);
+    operand_im[3] = SUM_WIDTH'(pair_diff_im[2]);
+    operand_re[4] = SUM_WIDTH'(pair_diff_re[1]);
+    operand_im[4] = SUM_WIDTH'(pair_diff_im[1]);
   end
 
-  // stage 2: dc sum and low halves of the products
-  logic signed [OUT_WIDTH-1:0] dc_re [2:3];
-  logic signed [OUT_WIDTH-1:0] dc_im [2:3];
-  logic signed [LOW_WIDTH-1:0] low_re [PRODUCTS];
-  logic signed [LOW_WIDTH-1:0] low_im [PRODUCTS];
+  // the dc sum joins the first product exactly, as
+  // x0 + t + mulc(t, c) = (t (c + 2^14) + 2^14 x0 + 2^13) >>> 14
+  localparam coef_t CENTRE = DFT5_WINOGRAD[0] + coef_t'(1 << COEF_FRACTION);
 
-  always_ff @(posedge clk) begin
-    dc_re[2] <= OUT_WIDTH'(first_re) + OUT_WIDTH'(operand_re[1][0]);
-    dc_im[2] <= OUT_WIDTH'(first_im) + OUT_WIDTH'(operand_im[1][0]);
-    operand_re[2] <= operand_re[1];
-    operand_im[2] <= operand_im[1];
-    for (int p = 0; p < PRODUCTS; p++) begin
-      low_re[p] <= product_low(operand_re[1][p], DFT5_WINOGRAD[p]);
-      low_im[p] <= product_low(operand_im[1][p], DFT5_WINOGRAD[p]);
-    end
-  end
-
-  // stage 3: rounded products, the dc sum joins the first one exactly
-  // because it is a whole multiple of the rounding step
+  logic signed [OUT_WIDTH-1:0] dc_re;
+  logic signed [OUT_WIDTH-1:0] dc_im;
   logic signed [TERM_WIDTH-1:0] term_re [PRODUCTS];
   logic signed [TERM_WIDTH-1:0] term_im [PRODUCTS];
 
   always_ff @(posedge clk) begin
-    dc_re[3] <= dc_re[2];
-    dc_im[3] <= dc_im[2];
-    for (int p = 0; p < PRODUCTS; p++) begin
-      term_re[p] <= product_term(operand_re[2][p], DFT5_WINOGRAD[p], low_re[p], (p == 0) ? dc_re[2] : '0);
-      term_im[p] <= product_term(operand_im[2][p], DFT5_WINOGRAD[p], low_im[p], (p == 0) ? dc_im[2] : '0);
+    dc_re <= OUT_WIDTH'(x_re[0]) + OUT_WIDTH'(total_re);
+    dc_im <= OUT_WIDTH'(x_im[0]) + OUT_WIDTH'(total_im);
+    term_re[0] <= product(operand_re[0], CENTRE, OUT_WIDTH'(x_re[0]));
+    term_im[0] <= product(operand_im[0], CENTRE, OUT_WIDTH'(x_im[0]));
+    for (int p = 1; p < PRODUCTS; p++) begin
+      term_re[p] <= product(operand_re[p], DFT5_WINOGRAD[p], '0);
+      term_im[p] <= product(operand_im[p], DFT5_WINOGRAD[p], '0);
     end
   end
 
-  // stage 4: cosine sums A, sine sums B and the conjugate pairs
+  // stage 2: cosine sums A, sine sums B and the conjugate pairs
   logic signed [OUT_WIDTH-1:0] cos_re [1:2];
   logic signed [OUT_WIDTH-1:0] cos_im [1:2];
   logic signed [OUT_WIDTH-1:0] sin_re [1:2];
@@ -117,8 +98,8 @@ module dft5_kernel
   end
 
   always_ff @(posedge clk) begin
-    X_re[0] <= dc_re[3];
-    X_im[0] <= dc_im[3];
+    X_re[0] <= dc_re;
+    X_im[0] <= dc_im;
     for (int k = 1; k <= 2; k++) begin
       X_re[k] <= cos_re[k] + sin_im[k];
       X_im[k] <= cos_im[k] - sin_re[k];

@@ -36,47 +36,34 @@ module dft9_kernel
     );
   end
 
-  // twiddles W9^(bc), a plain delay where bc = 0
+  // twiddles W9^(bc) by constant products in one stage, a plain register where bc = 0
+  localparam int PRODUCT_WIDTH = ROW_WIDTH + COEF_WIDTH;
+  localparam int TURN_WIDTH = ROW_WIDTH + 2;
+
+  function automatic logic signed [TURN_WIDTH-1:0] product(logic signed [ROW_WIDTH-1:0] value, coef_t c);
+    return TURN_WIDTH'((PRODUCT_WIDTH'(value) * c + PRODUCT_WIDTH'(COEF_HALF)) >>> COEF_FRACTION);
+  endfunction
+
   logic signed [ROW_WIDTH-1:0] turned_re [3][3];
   logic signed [ROW_WIDTH-1:0] turned_im [3][3];
 
   for (genvar b = 0; b < 3; b++) begin : g_twiddle_row
     for (genvar c = 0; c < 3; c++) begin : g_twiddle
       if (b * c == 0) begin : g_delay
-        logic signed [ROW_WIDTH-1:0] delay_re [TWIDDLE_LATENCY];
-        logic signed [ROW_WIDTH-1:0] delay_im [TWIDDLE_LATENCY];
-
         always_ff @(posedge clk) begin
-          delay_re[0] <= row_re[b][c];
-          delay_im[0] <= row_im[b][c];
-          for (int i = 1; i < TWIDDLE_LATENCY; i++) begin
-            delay_re[i] <= delay_re[i-1];
-            delay_im[i] <= delay_im[i-1];
-          end
+          turned_re[b][c] <= row_re[b][c];
+          turned_im[b][c] <= row_im[b][c];
         end
+      end else begin : g_rotate
+        localparam coef_t COS = W9_COS[b * c];
+        localparam coef_t SIN = W9_SIN[b * c];
 
-        assign turned_re[b][c] = delay_re[TWIDDLE_LATENCY-1];
-        assign turned_im[b][c] = delay_im[TWIDDLE_LATENCY-1];
-      end else begin : g_mult
-        logic signed [ROW_WIDTH+TWIDDLE_GROWTH-1:0] product_re;
-        logic signed [ROW_WIDTH+TWIDDLE_GROWTH-1:0] product_im;
-
-        twiddle_mult #(
-          .N(9),
-          .IN_WIDTH(ROW_WIDTH)
-        ) u_twiddle (
-          .clk(clk),
-          .index(4'(b * c)),
-          .x_re(row_re[b][c]),
-          .x_im(row_im[b][c]),
-          .y_re(product_re),
-          .y_im(product_im)
-        );
-
-        // the top bit is a copy of the sign: the twiddles turn the three row terms so
+        // the top bits are copies of the sign: the twiddles turn the three row terms so
         // that their |cos| + |sin| sum to at most 3.85, below 4 halves of full scale
-        assign turned_re[b][c] = ROW_WIDTH'(product_re);
-        assign turned_im[b][c] = ROW_WIDTH'(product_im);
+        always_ff @(posedge clk) begin
+          turned_re[b][c] <= ROW_WIDTH'(product(row_re[b][c], COS) + product(row_im[b][c], SIN));
+          turned_im[b][c] <= ROW_WIDTH'(product(row_im[b][c], COS) - product(row_re[b][c], SIN));
+        end
       end
     end
   end

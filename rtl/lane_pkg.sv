@@ -3,7 +3,7 @@ package lane_pkg;
   // coefficient format
   localparam int COEF_WIDTH = 16;
   localparam int COEF_FRACTION = 14;
-  localparam int COEF_SPLIT = 7;
+  localparam int COEF_HALF = 1 << (COEF_FRACTION - 1);
 
   // output growth over IN_WIDTH
   localparam int DFT3_GROWTH = 2;
@@ -19,12 +19,13 @@ package lane_pkg;
   localparam int DFT35_GROWTH = 6;
 
   // latencies in clk cycles
-  localparam int DFT3_LATENCY = 4;
-  localparam int DFT4_LATENCY = 2;
-  localparam int DFT5_LATENCY = 4;
-  localparam int DFT7_LATENCY = 4;
-  localparam int TWIDDLE_LATENCY = 3;
-  localparam int DFT9_LATENCY = 2 * DFT3_LATENCY + TWIDDLE_LATENCY;
+  localparam int DFT3_LATENCY = 2;
+  localparam int DFT4_LATENCY = 1;
+  localparam int DFT5_LATENCY = 2;
+  localparam int DFT7_LATENCY = 3;
+  localparam int TWIDDLE_LATENCY = 2;
+  localparam int DFT9_TWIDDLE_LATENCY = 1;
+  localparam int DFT9_LATENCY = 2 * DFT3_LATENCY + DFT9_TWIDDLE_LATENCY;
   localparam int ROUND_LATENCY = 1;
 
   typedef logic signed [COEF_WIDTH-1:0] coef_t;
@@ -51,14 +52,5 @@ package lane_pkg;
     14189, 11917, 9003, 5604, 1902, -1902, -5604, -9003, -11917,
     -14189, -15696, -16356, -16135, -15044, -13142, -10531, -7353, -3778
   };
-
-  // coefficient halves, c = 128 * coef_high(c) + coef_low(c)
-  function automatic logic signed [COEF_WIDTH-COEF_SPLIT-1:0] coef_high(coef_t c);
-    return (COEF_WIDTH-COEF_SPLIT)'(c >>> COEF_SPLIT);
-  endfunction
-
-  function automatic logic signed [COEF_SPLIT:0] coef_low(coef_t c);
-    return {1'b0, c[COEF_SPLIT-1:0]};
-  endfunction
 
 endpackage
