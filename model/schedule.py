@@ -32,14 +32,36 @@ FIFO_TO_ISSUE = 3
 LOADED_TO_ISSUE = 2
 WRITE_TO_DONE = 2
 
-TRANSPOSE_SLOTS = 2
 TRANSPOSE_COLUMNS = 9
 TRANSPOSE_ROWS = 6
+
+# early entries of each transpose column, for the rows of the next group that arrive before the
+# column is read (lane_array.sv keeps the same table for L = 2 and 4)
+TRANSPOSE_EARLY = {
+    2: (0, 0, 0, 0, 1, 1, 1, 1, 2),
+    4: (0, 1, 1, 2, 2, 2, 3, 3, 4),
+    6: (0, 1, 2, 2, 3, 4, 4, 5, 6),
+}
+
+# cycles that each pass waits beyond the first cycle at which its kernel stream could start; at
+# L = 4 pass 2 waits four cycles, which moves its writes off the banks it reads and halves the queues
+KERNEL_DELAY = {2: (0, 0, 0), 4: (0, 4, 0), 6: (0, 0, 0)}
+
+# words a bank write queue holds (body_memory.sv QUEUE_DEPTH)
+QUEUE_DEPTH = {2: 3, 4: 2, 6: 6}
+PAIRING_RESULTS = 8
 
 # pass 2 reads its 27 words as x = 9 (i mod 3) + 3 ((i div 3) mod 3) + i div 9
 PASS2_X_ORDER = [9 * (i % 3) + 3 * ((i // 3) % 3) + i // 9 for i in range(27)]
 PASS2_COLUMN_ORDER = [0, 3, 6, 1, 4, 7, 2, 5, 8]
 PASS3_COLUMN_ORDER = list(range(7))
+
+
+def transpose_bank(number, column):
+    # banks follow the stage-B order, and pass 3 takes the last seven
+    if number == 2:
+        return PASS2_COLUMN_ORDER.index(column)
+    return column + 2
 
 
 class ScheduleError(Exception):
@@ -261,8 +283,9 @@ class Options:
         self.lanes = lanes
         self.masks = None
         self.operand_entries = OPERAND_ENTRIES
-        self.transpose_slots = TRANSPOSE_SLOTS
-        self.fifo_depth = 8
+        self.transpose_early = None
+        self.column_interval = 1
+        self.fifo_depth = QUEUE_DEPTH[lanes]
         self.skip_prologue = False
         self.kernel_start = None
         self.pass2_x_order = None
@@ -280,6 +303,7 @@ class Stats:
         self.operand_writes = 0
         self.operand_reads = 0
         self.transpose_live = 0
+        self.transpose_early = [0] * TRANSPOSE_COLUMNS
         self.pairing_live = 0
         self.fifo_depth = 0
         self.words_out = 0
@@ -328,7 +352,7 @@ class PassSim:
                 need = self.issue_cycle(word) + READ_TO_OPERAND - position // self.lanes
                 start = max(start, need)
                 position += 1
-        return start
+        return start + KERNEL_DELAY[self.lanes][self.plan.number - 1]
 
     def run(self):
         plan = self.plan
@@ -353,7 +377,11 @@ class PassSim:
         pending_operand = {}
         vector_points = {}
         engine_out = {}
-        transpose = {}
+        main = {}
+        early = {}
+        owner = [0] * TRANSPOSE_COLUMNS
+        turning = {}
+        early_depth = self.options.transpose_early or TRANSPOSE_EARLY[lanes]
         group_rows = [0] * len(plan.groups)
         group_ready = [None] * len(plan.groups)
         stage_b = {}
@@ -362,7 +390,7 @@ class PassSim:
         written = 0
         fire_group = 0
         fire_column = 0
-        pairing = {"prev": None, "first": None, "shared": None, "deferred": []}
+        pairing = {"prev": None, "first": None, "shared": None, "deferred": None}
         read_seen = set()
         cycle = 0
         limit = read_cycles + kernel_cycles + 400
@@ -467,36 +495,56 @@ class PassSim:
                     done = cycle + OPERAND_TO_ENGINE + self.latency[vector.kind]
                     engine_out.setdefault(done + 1, []).append((vector, out))
 
-            # transpose writes, one row a vector
+            # a column read in the last cycle takes the early rows of its next group
+            for column in turning.pop(cycle, []):
+                owner[column] += 1
+                for arrival in range(TRANSPOSE_ROWS):
+                    entry = early.pop((column, arrival), None)
+                    if entry is not None:
+                        main[(column, arrival)] = entry
+
+            # transpose writes, one row a vector, by arrival within the group
             for vector, out in engine_out.pop(cycle, []):
-                slot = vector.group % self.options.transpose_slots
-                for column, value in enumerate(out):
-                    old = transpose.get((slot, column, vector.row))
-                    if old is not None and not old[2]:
-                        raise ScheduleError("pass %d cycle %d: transpose entry overwritten before its read" % (plan.number, cycle))
-                    transpose[(slot, column, vector.row)] = [vector.group, value, False]
+                arrival = group_rows[vector.group]
+                for index, value in enumerate(out):
+                    column = transpose_bank(plan.number, index)
+                    entry = [vector.group, vector.row, value, False]
+                    if owner[column] == vector.group:
+                        old = main.get((column, arrival))
+                        if old is not None and not old[3]:
+                            raise ScheduleError("pass %d cycle %d: transpose entry overwritten before its read" % (plan.number, cycle))
+                        main[(column, arrival)] = entry
+                    elif owner[column] == vector.group - 1:
+                        if arrival >= early_depth[column]:
+                            raise ScheduleError("pass %d cycle %d: transpose column %d has no early entry for row %d" % (plan.number, cycle, column, arrival))
+                        early[(column, arrival)] = entry
+                        used = self.stats.transpose_early
+                        used[column] = max(used[column], arrival + 1)
+                    else:
+                        raise ScheduleError("pass %d cycle %d: group %d reaches transpose column %d too early" % (plan.number, cycle, vector.group, column))
                 group_rows[vector.group] += 1
                 if group_rows[vector.group] == plan.groups[vector.group]["rows"]:
                     group_ready[vector.group] = cycle
-            live = sum(1 for e in transpose.values() if not e[2])
+            live = sum(1 for e in main.values() if not e[3]) + len(early)
             self.stats.transpose_live = max(self.stats.transpose_live, live)
 
             # stage B, one column a firing in the group order
             fired = 0
-            while fire_group < len(plan.groups) and fired < self.engines_b:
+            while fire_group < len(plan.groups) and fired < self.engines_b and cycle % self.options.column_interval == 0:
                 ready = group_ready[fire_group]
                 if ready is None or ready > cycle - 1:
                     break
                 group = plan.groups[fire_group]
                 column = group["columns"][fire_column]
-                slot = fire_group % self.options.transpose_slots
-                values = []
-                for row in range(group["rows"]):
-                    entry = transpose[(slot, column, row)]
-                    if entry[0] != fire_group or entry[2]:
+                bank_index = transpose_bank(plan.number, column)
+                values = [None] * group["rows"]
+                for arrival in range(group["rows"]):
+                    entry = main.get((bank_index, arrival))
+                    if entry is None or entry[0] != fire_group or entry[3]:
                         raise ScheduleError("pass %d: transpose entry of group %d lost" % (plan.number, fire_group))
-                    entry[2] = True
-                    values.append(entry[1])
+                    entry[3] = True
+                    values[entry[1]] = entry[2]
+                turning.setdefault(cycle + 1, []).append(bank_index)
                 self.stage_b(fire_group, column, values, cycle, results)
                 fired += 1
                 fire_column += 1
@@ -506,9 +554,16 @@ class PassSim:
             self.stats.engine_b = max(self.stats.engine_b, fired)
 
             # rounding, pairing and the bank queues
-            # the pass-3 words closed by column 0 leave one cycle after column 6
-            words = pairing["deferred"]
-            pairing["deferred"] = []
+            # the pass-3 words closed by column 0 leave one cycle after column 6, from the
+            # column-6 results and the two column-0 results still held
+            words = []
+            if pairing["deferred"] is not None:
+                q, x = pairing["deferred"]
+                for k in (20, 6):
+                    words.append(((q, x, k >> 1), (pairing["prev"][k], pairing["first"][k + 1])))
+                pairing["deferred"] = None
+                pairing["first"] = None
+                pairing["prev"] = None
             for item in results.pop(cycle, []):
                 words += self.pair(item, pairing)
             held = 0
@@ -517,7 +572,6 @@ class PassSim:
                     held += len(pairing[name])
             if pairing["shared"] is not None:
                 held += 1
-            held += len(pairing["deferred"])
             self.stats.pairing_live = max(self.stats.pairing_live, held)
             seen_banks = {}
             for key, value in words:
@@ -594,27 +648,22 @@ class PassSim:
             ks = [(21 * k1 + 15 * k2) % 35 for k1 in range(5)]
             current = dict(zip(ks, y))
             if k2 == 0:
-                pairing["first"] = current
+                # only the partners of 6 and 20 wait for the last column
+                pairing["first"] = {k: current[k] for k in (7, 21)}
             else:
                 prev = pairing["prev"]
                 for k, v in current.items():
                     if k % 2 == 1:
                         words.append(((q, x, k >> 1), (prev[k - 1], v)))
                 if k2 == 6:
-                    first = pairing["first"]
-                    deferred = []
-                    for k, v in current.items():
-                        if k == 34:
-                            if q % 2 == 0:
-                                pairing["shared"] = v
-                            else:
-                                words.append(((q >> 1, x, SHARED), (pairing["shared"], v)))
-                                pairing["shared"] = None
-                        elif k % 2 == 0:
-                            deferred.append(((q, x, k >> 1), (v, first[k + 1])))
-                    pairing["first"] = None
-                    pairing["deferred"] = deferred
-            pairing["prev"] = current if k2 < 6 else None
+                    v = current[34]
+                    if q % 2 == 0:
+                        pairing["shared"] = v
+                    else:
+                        words.append(((q >> 1, x, SHARED), (pairing["shared"], v)))
+                        pairing["shared"] = None
+                    pairing["deferred"] = (q, x)
+            pairing["prev"] = current
         return words
 
 
@@ -743,6 +792,10 @@ def print_report(lanes, report, unload_latency=3):
         print("%-6d %7d %7d %7d %7d %8d %9d %8d %6d %7s" % (
             p["pass"], p["start"], p["read_cycles"], p["kernel_start"], p["cycles"],
             s.operand_live, s.transpose_live, s.pairing_live, s.fifo_depth, "%d/%d" % (s.engine_a, s.engine_b)))
+    early = [max(p["stats"].transpose_early[b] for p in report["passes"]) for b in range(TRANSPOSE_COLUMNS)]
+    print("transpose banks: %d entries by arrival and early entries %s, %d in all" % (
+        TRANSPOSE_COLUMNS * TRANSPOSE_ROWS, " ".join(str(e) for e in early),
+        TRANSPOSE_COLUMNS * TRANSPOSE_ROWS + sum(early)))
     passes = report["passes_done"] - report["loaded"]
     bound = 3 * BODY_SIZE // lanes
     print("body loaded to passes done: %d cycles (bound %d)" % (passes, bound + 320))

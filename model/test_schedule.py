@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import pytest
@@ -24,14 +25,47 @@ def test_body_matches_reference(lanes):
 @pytest.mark.parametrize("lanes", [2, 4, 6])
 def test_sizes(lanes):
     report = schedule.check_body(SAMPLES, Options(lanes=lanes))
+    early = [0] * schedule.TRANSPOSE_COLUMNS
     for item in report["passes"]:
         stats = item["stats"]
         assert stats.operand_live <= schedule.OPERAND_ENTRIES
         assert stats.operand_writes <= lanes
         assert stats.operand_reads <= lanes
-        assert stats.transpose_live <= schedule.TRANSPOSE_SLOTS * schedule.TRANSPOSE_COLUMNS * schedule.TRANSPOSE_ROWS
-        assert stats.pairing_live <= 11
-        assert stats.fifo_depth <= 8
+        assert stats.transpose_live <= schedule.TRANSPOSE_COLUMNS * schedule.TRANSPOSE_ROWS + sum(schedule.TRANSPOSE_EARLY[lanes])
+        assert stats.pairing_live <= schedule.PAIRING_RESULTS
+        assert stats.fifo_depth <= schedule.QUEUE_DEPTH[lanes]
+        early = [max(a, b) for a, b in zip(early, stats.transpose_early)]
+    # every size is reached, so none is larger than the schedule needs
+    assert tuple(early) == schedule.TRANSPOSE_EARLY[lanes]
+    assert max(item["stats"].fifo_depth for item in report["passes"]) == schedule.QUEUE_DEPTH[lanes]
+    assert max(item["stats"].pairing_live for item in report["passes"]) == schedule.PAIRING_RESULTS
+
+
+# the RTL keeps the model's sizes and start cycles
+
+def rtl_text(name):
+    return open(os.path.join(schedule.ROOT, "rtl", name)).read()
+
+
+def rtl_choice(text, name, lanes):
+    # NAME = (LANES == 2) ? A : B
+    match = re.search(r"\b%s\s*=\s*\(LANES == 2\) \? (\d+) : (\d+);" % name, text)
+    assert match, name
+    return int(match.group(1) if lanes == 2 else match.group(2))
+
+
+@pytest.mark.parametrize("lanes", [2, 4])
+def test_rtl_sizes_match(lanes):
+    text = rtl_text("lane_array.sv")
+    match = re.search(r"EARLY_L%d = \{([^}]*)\};" % lanes, text)
+    assert match
+    early = [int(v.split("'d")[1]) for v in match.group(1).split(",")]
+    assert tuple(reversed(early)) == schedule.TRANSPOSE_EARLY[lanes]
+    assert rtl_choice(rtl_text("body_core.sv"), "QUEUE_DEPTH", lanes) == schedule.QUEUE_DEPTH[lanes]
+    report = schedule.check_body(SAMPLES, Options(lanes=lanes))
+    text = rtl_text("pass_sequencer.sv")
+    for item in report["passes"]:
+        assert rtl_choice(text, "KERNEL_START_PASS%d" % item["pass"], lanes) == item["kernel_start"]
 
 
 def test_saturating_body():
@@ -96,18 +130,31 @@ def test_early_kernel_read_is_found():
         schedule.check_body(SAMPLES, Options(lanes=4, kernel_start=(2, 2, 2)))
 
 
-def test_single_transpose_slot_is_found():
-    with pytest.raises(ScheduleError, match="transpose entry overwritten"):
-        schedule.check_body(SAMPLES, Options(lanes=4, transpose_slots=1))
+@pytest.mark.parametrize("lanes", [2, 4, 6])
+def test_short_transpose_bank_is_found(lanes):
+    sizes = schedule.TRANSPOSE_EARLY[lanes]
+    for index, size in enumerate(sizes):
+        if size == 0:
+            continue
+        short = list(sizes)
+        short[index] -= 1
+        with pytest.raises(ScheduleError, match="transpose column %d has no early entry" % index):
+            schedule.run_body(SAMPLES, Options(lanes=lanes, transpose_early=tuple(short)))
 
 
-def test_bank_queue_overflow_is_found():
+def test_transpose_group_overrun_is_found():
+    with pytest.raises(ScheduleError, match="reaches transpose column"):
+        schedule.run_body(SAMPLES, Options(lanes=4, column_interval=4, transpose_early=(6,) * 9))
+
+
+@pytest.mark.parametrize("lanes", [2, 4, 6])
+def test_bank_queue_overflow_is_found(lanes):
     with pytest.raises(ScheduleError, match="bank queue"):
-        schedule.check_body(SAMPLES, Options(lanes=4, fifo_depth=1))
+        schedule.run_body(SAMPLES, Options(lanes=lanes, fifo_depth=schedule.QUEUE_DEPTH[lanes] - 1))
 
 
 def test_slow_pass_is_found():
     latencies = dict(schedule.lane_latencies())
     latencies["dft9"] += 400
     with pytest.raises(ScheduleError, match="over the bound"):
-        schedule.check_body(SAMPLES, Options(lanes=4, latencies=latencies))
+        schedule.check_body(SAMPLES, Options(lanes=4, latencies=latencies, fifo_depth=64))

@@ -37,6 +37,7 @@ module body_core #(
   localparam int WORD_LANES = 5;
   localparam int OPERAND_ENTRIES = 48;
   localparam int OPERAND_ROWS = OPERAND_ENTRIES / LANES;
+  localparam int QUEUE_DEPTH = (LANES == 2) ? 3 : 2;
 
   logic        active;
   logic [1:0]  pass;
@@ -92,7 +93,8 @@ module body_core #(
   body_memory #(
     .LANES          (LANES),
     .UNLOAD_LATENCY (UNLOAD_LATENCY),
-    .WORD_LANES     (WORD_LANES)
+    .WORD_LANES     (WORD_LANES),
+    .QUEUE_DEPTH    (QUEUE_DEPTH)
   ) memory (
     .clk            (clk),
     .rst            (rst),

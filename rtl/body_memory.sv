@@ -2,7 +2,7 @@ module body_memory #(
   parameter int LANES = 4,
   parameter int UNLOAD_LATENCY = 3,
   parameter int WORD_LANES = 5,
-  parameter int QUEUE_DEPTH = 4,
+  parameter int QUEUE_DEPTH = 2,
   localparam int PORTS = LANES / 2
 ) (
   input  logic        clk,

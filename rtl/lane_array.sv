@@ -255,26 +255,89 @@ module lane_array
     endcase
   end
 
-  // transpose buffer, two group slots of 9 columns by 6 rows
-  logic [2*ROW_WIDTH-1:0] transpose [2][COLUMNS][TRANSPOSE_ROWS];
+  // transpose buffer, one bank a stage-B column in firing order (pass 3 uses banks 2 to 8)
+  // each bank holds its group by arrival order, and a few early entries take the rows of the
+  // next group that arrive before the bank is read
+  localparam logic [COLUMNS-1:0][2:0] EARLY_L2 = {3'd2, 3'd1, 3'd1, 3'd1, 3'd1, 3'd0, 3'd0, 3'd0, 3'd0};
+  localparam logic [COLUMNS-1:0][2:0] EARLY_L4 = {3'd4, 3'd3, 3'd3, 3'd2, 3'd2, 3'd2, 3'd1, 3'd1, 3'd0};
+  localparam logic [COLUMNS-1:0][2:0] EARLY = (LANES == 2) ? EARLY_L2 : EARLY_L4;
+  localparam int PASS3_BANK = 2;
+
+  logic [2*ROW_WIDTH-1:0] bank_entry [COLUMNS][TRANSPOSE_ROWS];
   logic [2:0]  rows_written [2];
   logic [11:0] slot_key [2];
   logic        write_row;
+  logic [2:0]  arrival;
+  logic        bank_parity [COLUMNS];
+  logic        bank_read [COLUMNS];
+  logic        early_full [COLUMNS];
+  logic        early_write [COLUMNS];
+  logic        fire_valid;
+  logic [3:0]  fire_bank;
 
   assign write_row = row_valid && !pass_change && pass != 2'd1;
+  assign arrival = rows_written[row_tag.parity];
 
-  for (genvar c = 0; c < COLUMNS; c++) begin : g_transpose_column
+  for (genvar b = 0; b < COLUMNS; b++) begin : g_transpose_bank
+    localparam int DEPTH = int'(EARLY[b]);
+    localparam int PASS2_COLUMN = 3 * (b % 3) + b / 3;
+
     logic [2*ROW_WIDTH-1:0] row_value;
+    logic bank_write;
+    logic owner;
+    logic direct;
 
-    if (c < 7) begin : g_shared
-      assign row_value = (pass == 2'd2) ? {dft9_out_im[c], dft9_out_re[c]} : {dft7_out_im[c], dft7_out_re[c]};
+    if (b >= PASS3_BANK) begin : g_shared
+      assign row_value = (pass == 2'd2) ? {dft9_out_im[PASS2_COLUMN], dft9_out_re[PASS2_COLUMN]}
+                                        : {dft7_out_im[b - PASS3_BANK], dft7_out_re[b - PASS3_BANK]};
+      assign bank_write = write_row;
     end else begin : g_nine
-      assign row_value = {dft9_out_im[c], dft9_out_re[c]};
+      assign row_value = {dft9_out_im[PASS2_COLUMN], dft9_out_re[PASS2_COLUMN]};
+      assign bank_write = write_row && pass == 2'd2;
     end
 
+    // a bank read in this cycle already belongs to the next group
+    assign bank_read[b] = fire_valid && fire_bank == 4'(b);
+    assign owner = bank_parity[b] ^ bank_read[b];
+    assign direct = bank_write && row_tag.parity == owner;
+    assign early_write[b] = bank_write && row_tag.parity != owner;
+    assign early_full[b] = arrival >= 3'(DEPTH);
+
     always_ff @(posedge gated_clk) begin
-      if (write_row) begin
-        transpose[row_tag.parity][c][row_tag.row] <= row_value;
+      if (rst || !active) begin
+        bank_parity[b] <= 1'b0;
+      end else if (bank_read[b]) begin
+        bank_parity[b] <= !bank_parity[b];
+      end
+    end
+
+    if (DEPTH > 0) begin : g_early
+      logic [2*ROW_WIDTH-1:0] early [DEPTH];
+
+      always_ff @(posedge gated_clk) begin
+        for (int a = 0; a < DEPTH; a++) begin
+          if (early_write[b] && arrival == 3'(a)) begin
+            early[a] <= row_value;
+          end
+        end
+      end
+
+      always_ff @(posedge gated_clk) begin
+        for (int a = 0; a < TRANSPOSE_ROWS; a++) begin
+          if (direct && arrival == 3'(a)) begin
+            bank_entry[b][a] <= row_value;
+          end else if (a < DEPTH && bank_read[b]) begin
+            bank_entry[b][a] <= early[a];
+          end
+        end
+      end
+    end else begin : g_direct
+      always_ff @(posedge gated_clk) begin
+        for (int a = 0; a < TRANSPOSE_ROWS; a++) begin
+          if (direct && arrival == 3'(a)) begin
+            bank_entry[b][a] <= row_value;
+          end
+        end
       end
     end
   end
@@ -285,11 +348,11 @@ module lane_array
   logic [3:0] fire_low;
   logic [2:0] rows_needed;
   logic [3:0] fire_column_next;
+  logic [3:0] fire_bank_next;
   logic       fire_last;
   logic       fire_now;
-  logic       fire_valid;
   logic [3:0] fire_column;
-  logic       fire_parity;
+  logic       fire_shared;
   logic [11:0] fire_key;
 
   assign rows_needed = (pass == 2'd2) ? 3'd6 : 3'd5;
@@ -299,9 +362,11 @@ module lane_array
   always_comb begin
     if (pass == 2'd2) begin
       fire_column_next = {fire_low[1:0], 2'b00} - {2'b00, fire_low[1:0]} + {2'b00, fire_high};
+      fire_bank_next = {fire_high, 2'b00} - {2'b00, fire_high} + fire_low;
       fire_last = fire_low == 4'd2 && fire_high == 2'd2;
     end else begin
       fire_column_next = fire_low;
+      fire_bank_next = fire_low + 4'(PASS3_BANK);
       fire_last = fire_low == 4'd6;
     end
   end
@@ -346,21 +411,42 @@ module lane_array
     end
     if (fire_now) begin
       fire_column <= fire_column_next;
-      fire_parity <= fire_slot;
+      fire_bank <= fire_bank_next;
+      fire_shared <= pass == 2'd2 && slot_key[fire_slot][4:0] == 5'd17;
       fire_key <= slot_key[fire_slot];
     end
   end
 
-  // stage B input registers
+  // stage B input registers, rows back from arrival order: pass 2 rows arrive as 0, 4, 1, 5, 2, 3
+  // (0, 3, 1, 4, 2, 5 in the shared groups) and pass 3 rows in order
   logic [2*ROW_WIDTH-1:0] column_value [TRANSPOSE_ROWS];
   logic        column_valid;
   logic [3:0]  column_index;
   logic [11:0] column_key;
+  logic [2*ROW_WIDTH-1:0] bank_column [TRANSPOSE_ROWS];
+  logic [2*ROW_WIDTH-1:0] row_column [TRANSPOSE_ROWS];
+
+  always_comb begin
+    for (int a = 0; a < TRANSPOSE_ROWS; a++) begin
+      bank_column[a] = bank_entry[0][a];
+      for (int b = 1; b < COLUMNS; b++) begin
+        if (fire_bank == 4'(b)) begin
+          bank_column[a] = bank_entry[b][a];
+        end
+      end
+    end
+    row_column = bank_column;
+    if (pass == 2'd2) begin
+      row_column[1] = bank_column[2];
+      row_column[2] = bank_column[4];
+      row_column[3] = fire_shared ? bank_column[1] : bank_column[5];
+      row_column[4] = fire_shared ? bank_column[3] : bank_column[1];
+      row_column[5] = fire_shared ? bank_column[5] : bank_column[3];
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
-    for (int r = 0; r < TRANSPOSE_ROWS; r++) begin
-      column_value[r] <= transpose[fire_parity][fire_column][r];
-    end
+    column_value <= row_column;
     column_index <= fire_column;
     column_key <= fire_key;
   end
@@ -587,7 +673,7 @@ module lane_array
 
   // pairing into whole words
   logic [31:0] previous [5];
-  logic [31:0] first [5];
+  logic [31:0] first [2];
   logic [31:0] shared;
   logic        previous_full;
   logic        first_full;
@@ -597,10 +683,8 @@ module lane_array
   logic [4:0]  now_x [WORD_LANES];
   logic [4:0]  now_m [WORD_LANES];
   logic [63:0] now_data [WORD_LANES];
-  logic        defer_next [WORD_LANES];
-  logic        deferred_valid [WORD_LANES];
-  logic [4:0]  deferred_m [WORD_LANES];
-  logic [63:0] deferred_data [WORD_LANES];
+  logic        defer_next;
+  logic        deferred_valid;
   logic [1:0]  deferred_q;
   logic [4:0]  deferred_x;
 
@@ -617,8 +701,8 @@ module lane_array
       now_x[w] = '0;
       now_m[w] = '0;
       now_data[w] = '0;
-      defer_next[w] = 1'b0;
     end
+    defer_next = 1'b0;
     if (result_valid) begin
       case (pass)
         2'd1: begin
@@ -664,10 +748,9 @@ module lane_array
               now_q[w] = {1'b0, result_key[11]};
               now_m[w] = 5'd17;
               now_data[w] = {y[w], shared};
-            end else if (result_column == 4'd6) begin
-              defer_next[w] = 1'b1;
             end
           end
+          defer_next = result_column == 4'd6;
         end
       endcase
     end
@@ -682,15 +765,12 @@ module lane_array
     if (result_valid && pass == 2'd3) begin
       previous <= y[0:4];
       if (result_column == 4'd0) begin
-        first <= y[0:4];
+        first[0] <= y[1];
+        first[1] <= y[2];
       end
       for (int w = 0; w < 5; w++) begin
         if (result_column == 4'd6 && column_point(w, result_column) == 6'd34 && !result_key[10]) begin
           shared <= y[w];
-        end
-        if (defer_next[w]) begin
-          deferred_m[w] <= now_m[w];
-          deferred_data[w] <= {first[(w + 1) % 5], y[w]};
         end
       end
       if (result_column == 4'd6) begin
@@ -705,9 +785,7 @@ module lane_array
       previous_full <= 1'b0;
       first_full <= 1'b0;
       shared_full <= 1'b0;
-      for (int w = 0; w < WORD_LANES; w++) begin
-        deferred_valid[w] <= 1'b0;
-      end
+      deferred_valid <= 1'b0;
     end else begin
       deferred_valid <= defer_next;
       if (result_valid && pass == 2'd1) begin
@@ -729,12 +807,24 @@ module lane_array
     end
   end
 
+  // column 6 leaves previous and first in place for one cycle, so the words of k = 20 and 6 are
+  // read from there (their partners 21 and 7 came with column 0)
+  localparam logic [4:0] DEFERRED_M [2] = '{5'd10, 5'd3};
+
   for (genvar w = 0; w < WORD_LANES; w++) begin : g_word
-    assign word_valid[w] = now_valid[w] || deferred_valid[w];
-    assign word_q[w] = deferred_valid[w] ? deferred_q : now_q[w];
-    assign word_x[w] = deferred_valid[w] ? deferred_x : now_x[w];
-    assign word_m[w] = deferred_valid[w] ? deferred_m[w] : now_m[w];
-    assign word_data[w] = deferred_valid[w] ? deferred_data[w] : now_data[w];
+    if (w < 2) begin : g_deferred
+      assign word_valid[w] = now_valid[w] || deferred_valid;
+      assign word_q[w] = deferred_valid ? deferred_q : now_q[w];
+      assign word_x[w] = deferred_valid ? deferred_x : now_x[w];
+      assign word_m[w] = deferred_valid ? DEFERRED_M[w] : now_m[w];
+      assign word_data[w] = deferred_valid ? {first[w], previous[w]} : now_data[w];
+    end else begin : g_now
+      assign word_valid[w] = now_valid[w];
+      assign word_q[w] = now_q[w];
+      assign word_x[w] = now_x[w];
+      assign word_m[w] = now_m[w];
+      assign word_data[w] = now_data[w];
+    end
   end
 
   clock_gate gate (
@@ -750,7 +840,11 @@ module lane_array
       assert (!(write_row && fire_now && fire_last && fire_slot == row_tag.parity))
         else $error("transpose slot written while its last column leaves");
       assert (!(write_row && rows_written[row_tag.parity] == rows_needed))
-        else $error("transpose overflow: slot %0d is full", row_tag.parity);
+        else $error("transpose overflow: group slot %0d is full", row_tag.parity);
+      for (int b = 0; b < COLUMNS; b++) begin
+        assert (!(early_write[b] && early_full[b]))
+          else $error("transpose overflow: bank %0d has no early entry for row %0d", b, arrival);
+      end
       if (result_valid && pass == 2'd1) begin
         assert (result_tag.role != 2'd1 || previous_full)
           else $error("pairing: second transform without a first");
@@ -765,8 +859,8 @@ module lane_array
         assert (result_column != 4'd6 || (shared_full == result_key[10]))
           else $error("pairing: shared word out of order");
       end
-      for (int w = 0; w < WORD_LANES; w++) begin
-        assert (!(now_valid[w] && deferred_valid[w]))
+      for (int w = 0; w < 2; w++) begin
+        assert (!(now_valid[w] && deferred_valid))
           else $error("pairing overflow: word lane %0d taken twice", w);
       end
     end

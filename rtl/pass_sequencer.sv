@@ -36,10 +36,11 @@ module pass_sequencer #(
   localparam int WORDS = 1890;
   localparam int POINTS = 3780;
 
-  // first operand read after the first store read, from the schedule model at L = 4
-  localparam int KERNEL_START_PASS1 = 5;
-  localparam int KERNEL_START_PASS2 = 7;
-  localparam int KERNEL_START_PASS3 = 8;
+  // first operand read after the first store read, from the schedule model; pass 2 at L = 4 starts
+  // four cycles late, so that its result words wait less for their banks
+  localparam int KERNEL_START_PASS1 = (LANES == 2) ? 6 : 5;
+  localparam int KERNEL_START_PASS2 = (LANES == 2) ? 9 : 11;
+  localparam int KERNEL_START_PASS3 = (LANES == 2) ? 11 : 8;
 
   typedef struct packed {
     logic [1:0] half;
@@ -612,8 +613,8 @@ module pass_sequencer #(
   end
 
   initial begin
-    assert (LANES == 4)
-      else $error("the sequencer's kernel start cycles are scheduled for LANES = 4");
+    assert (LANES == 2 || LANES == 4)
+      else $error("the sequencer is scheduled for LANES = 2 and 4 only");
   end
 
 endmodule

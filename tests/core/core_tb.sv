@@ -1,6 +1,7 @@
-module core_tb;
+module core_tb #(
+  parameter int LANES = 4
+);
 
-  localparam int LANES = 4;
   localparam int UNLOAD_LATENCY = 3;
   localparam int WORDS = 1890;
   localparam int BODY = 3780;

@@ -57,9 +57,12 @@ def write_expected(name, build):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", help="case names, default all of tests/cases/index.txt")
-    parser.add_argument("--build", default=os.path.join(ROOT, "build", "core", "sim"))
+    parser.add_argument("--build")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL under test")
+    parser.add_argument("--lanes", type=int, default=4, choices=[2, 4], help="LANES of body_core")
     args = parser.parse_args()
+    if args.build is None:
+        args.build = os.path.join(ROOT, "build", "core", "sim" if args.lanes == 4 else "sim_L%d" % args.lanes)
     args.build = os.path.abspath(args.build)
     args.rtl = os.path.abspath(args.rtl)
 
@@ -76,7 +79,7 @@ def main():
     sources += [os.path.join(ROOT, "tb", "fakeram_256x64.sv"), os.path.join(ROOT, "tests", "core", "core_tb.sv"), cells]
     command = ["verilator", "--binary", "--timing", "-j", "2", "--assert", "--timescale", "1ps/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--Mdir", os.path.join(args.build, "obj"),
-               "--top", "core_tb", "-o", "core_tb"] + sources
+               "--top", "core_tb", "-GLANES=%d" % args.lanes, "-o", "core_tb"] + sources
     try:
         build = subprocess.run(command, capture_output=True, text=True, timeout=1200)
     except subprocess.TimeoutExpired:
