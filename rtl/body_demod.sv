@@ -1,5 +1,5 @@
 module body_demod #(
-  parameter int LANES = 4,
+  parameter int LANES = 2,
   parameter int UNLOAD_LATENCY = 3
 ) (
   input  logic         clk_core,

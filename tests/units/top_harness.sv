@@ -1,6 +1,8 @@
 `timescale 1ps/1ps
 module top_harness;
 
+  localparam int LANES = 2;
+
   logic clk_core = 1'b0;
   logic clk_apb = 1'b0;
   logic rst_core_n = 1'b0;
@@ -46,7 +48,7 @@ module top_harness;
   logic         si_overflow;
   logic [15:0]  scan_out;
 
-  body_demod dut (
+  body_demod #(.LANES(LANES)) dut (
     .clk_core       (clk_core),
     .clk_apb        (clk_apb),
     .rst_core_n     (rst_core_n),
@@ -278,7 +280,7 @@ module top_harness;
     expect_read(12'h00c, 32'd0, "STATUS reset");
     for (int a = 12'h010; a <= 12'h020; a += 4) expect_read(12'(a), 32'd0, "count reset");
     expect_read(12'h024, 32'h4244_0001, "ID");
-    expect_read(12'h028, 32'd4, "CONFIG");
+    expect_read(12'h028, 32'(LANES), "CONFIG");
     apb_write(12'h004, 32'hffff_ffe5);
     expect_read(12'h004, 32'h25, "CHAN_COUNT");
     apb_write(12'h000, 32'hffff_ffff);
