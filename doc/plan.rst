@@ -38,10 +38,10 @@ Sizes and rates
      - 12,600 cycles
      - one frame lasts 4,200 x 144 = 604,800 cycles, shared by 48 channels
    * - Points per cycle ``L``
-     - 4 (``LANES``)
+     - 2 (``LANES``)
      - even, 2 to 6; see the section Size and choice of L
    * - Body latency bound
-     - 6,935 cycles at L = 4
+     - 9,770 cycles at L = 2
      - 3 x 3,780 / L + 4,100
    * - Store
      - 1,890 words of 64 bits in 8 x 256 words
@@ -374,26 +374,43 @@ For an input width of w bits the values stay within these signed widths. None of
 U stays small because it approximates x0 + c T, with c = -1/4 (5 points) or -1/6 (7 points), so the magnitude of U is at
 most 2^w plus the rounding. The largest product, N0 of the 5-point kernel, stays below 1.91 x 2^w.
 
-Pipeline
-~~~~~~~~
+Pipelines
+---------
 
-Both kernels have a latency of 4 cycles. A product takes two stages: the low 7 bits of the coefficient with
-the rounding constant first, then the high 9 bits. X0 enters the last stage of the product by W[0] as a whole
-multiple of the rounding step, which leaves the result exact.
+Every kernel is a fixed-latency pipeline without reset on its data, and every rounded product with its
+rounding constant takes one stage. Every stage synthesizes within 650 ps at the slow corner, which leaves
+room for placement and wires within the 918.58 ps period.
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
-     - registers
-   * - 1
-     - x0 and the product operands
-   * - 2
-     - X0, the low halves of the products and the operands
-   * - 3
-     - U and the other rounded products, X0
-   * - 4
-     - the outputs, formed from A_k and B_k
+   * - Kernel
+     - Latency (cycles)
+     - Stages
+   * - 4-point
+     - 1
+     - the four sums
+   * - 3-point
+     - 2
+     - the sum, the cosine term and the sine product as one rounded sum; the conjugate pair
+   * - 9-point
+     - 5
+     - 3-point (2), the constant inner twiddles (1), 3-point (2)
+   * - 5-point
+     - 2
+     - operands and products, with the DC sum folded into the first product exactly; the outputs
+   * - 7-point
+     - 3
+     - operands, products, outputs
+   * - W27 twiddle
+     - 2
+     - the four products, the complex sums
+   * - rounding and saturation
+     - 1
+     -
+
+In the 5-point kernel x0 + T + mulc(T, c) is formed as (T (c + 2^14) + 2^14 x0 + 2^13) >>> 14, which is
+exact because 2^14 x0 is a whole multiple of the rounding step.
 
 Widths
 ------
@@ -683,8 +700,8 @@ The operand file has 48 entries of 32 bits in 48/L rows of L entries. Point h of
 in a pass (h = 0 for half A) goes to entry (2w + h) mod 48, so each cycle fills one row and each
 write port serves one column. Each of the L read ports has a registered entry address, kept once for
 each 16-bit slice, and a 48-to-1 multiplexer into its lane input register. The kernel stream starts
-a fixed number of cycles after the first read of the pass, the smallest number at which every point
-has arrived.
+a fixed number of cycles after the first read of the pass, normally the smallest number at which
+every point has arrived.
 
 .. list-table:: Kernel start, cycles after the first read
    :header-rows: 1
@@ -699,12 +716,16 @@ has arrived.
      - 11
    * - 4
      - 5
-     - 7
+     - 11
      - 8
    * - 6
      - 5
      - 6
      - 7
+
+Pass 2 at L = 4 starts four cycles later than its points allow. This moves its result words into
+cycles in which their banks are not read, so the bank queues need two words instead of five, at the
+cost of four cycles a body.
 
 Transpose buffer and pairing
 ----------------------------
@@ -766,23 +787,23 @@ words, so that at most one word a cycle goes to a bank queue.
      - 16
      - 54
      - 8
-     - 4
+     - 3
    * - 4
-     - 20
+     - 32
      - 57
      - 8
-     - 3
+     - 2
    * - 6
      - 24
      - 60
      - 8
-     - 7
+     - 6
 
 The schedule does not depend on the data, so one body gives the exact maxima. Each bank queue has
-the depth of this table (four words at L = 2, three at L = 4), and the model fails a body with one
-word less. The operand file keeps 48 entries although at most 20 are live. Its entry is the read
-position modulo 48, and the half of a shared word that the next pass-3 DFT takes stays for about 40
-entries of the stream, so the model finds an overwrite with 44 entries at L = 4 and with 36 at L = 2.
+the depth of this table, and the model fails a body with one word less. The operand file keeps 48
+entries although at most 32 are live. Its entry is the read position modulo 48, and the half of a
+shared word that the next pass-3 DFT takes stays for many cycles, so the model finds an overwrite
+with 40 entries at L = 4 and with 36 at L = 2.
 
 At L = 6 two stage-A rows (pass 1) and two stage-B columns (pass 3) can start in one cycle, and each
 bank queue takes two words a cycle. The RTL supports L = 2 and 4.
@@ -804,15 +825,15 @@ All offsets below are clock cycles and the RTL keeps them exactly.
    * - operand read address to the kernel input register (lane input register, row gather)
      - 2
    * - stage A
-     - 2 (4-point), 11 (9-point), 5 (7-point)
+     - DFT4_LATENCY, DFT9_LATENCY or DFT7_LATENCY of lane_pkg.sv
    * - stage A output to the transpose buffer
      - 1
    * - last row in the transpose buffer to the first column read
      - 1
    * - column read to the rounded result, pass 2 (stage-B input register, twiddle, 3-point, rounding)
-     - 9
+     - 1 + TWIDDLE_LATENCY + DFT3_LATENCY + ROUND_LATENCY
    * - column read to the rounded result, pass 3 (stage-B input register, 5-point, rounding)
-     - 7
+     - 1 + DFT5_LATENCY + ROUND_LATENCY
    * - rounded result to the bank queue
      - 1
    * - bank queue to the SRAM (queue pop, SRAM input register)
@@ -831,12 +852,81 @@ Throughput
 ----------
 
 At L = 4 the passes read 946, 945 and 945 cycles. With the fill and drain of each pass the model
-gives 2,923 cycles from body_loaded to passes_done, against 3 x 3,780 / 4 + 320 = 3,155, and the
-core testbench measured the same 2,923 cycles on every case of tests/cases
-(tests/core/run_core.py). With 1,890 cycles of load, 1,890 of unload and the three-cycle unload
-latency the body takes 6,707 cycles in that testbench from the first load word to the last carrier,
-against the bound of 6,935. At L = 2 and 6 the model gives 5,764 and 1,975 cycles from body_loaded
-to passes_done against bounds of 5,990 and 2,210.
+gives 2,914 cycles from body_loaded to passes_done, against 3 x 3,780 / 4 + 320 = 3,155. At L = 2
+it gives 5,751 cycles against 5,990, and at L = 6 1,962 cycles against 2,210. The core testbench
+(tests/core/run_core.py, with --lanes 2 for L = 2) measured the same figures on every case of
+tests/cases. With 1,890 cycles of load, 1,890 of unload and the three-cycle unload latency a body
+takes 6,698 cycles at L = 4 and 9,535 cycles at L = 2 in that testbench, from the first load word to
+the last carrier, against bounds of 6,935 and 9,770. These figures use the kernel latencies of
+lane_pkg.sv (3-point 2, 4-point 1, 5-point 2, 7-point 3, 9-point 5, twiddle 2, rounding 1).
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Cells at L = 2
+   * - through pipeline
+     - ``thru_pipe``
+     - two register stages for the 288-bit bus, data clock-gated by valid
+     - 869
+   * - loader
+     - ``sample_loader``
+     - stream framing and errors, position counters, word packing
+     - 304
+   * - body store
+     - ``body_memory``, ``sram_256x64``
+     - SRAM wrappers, key, bank and address functions, crossbar, bank write queues, load and
+       unload ports
+     - 11,351
+   * - sequencer
+     - ``pass_sequencer``
+     - pass, group and kernel schedule, read addresses, pass-1 carries
+     - 934
+   * - operand file
+     - ``operand_file``
+     - 48 complex entries, L write ports from the crossbar, L read ports with registered addresses
+     - 5,302
+   * - lanes
+     - ``lane_array`` and the kernels
+     - stage-A and stage-B kernels, W27 twiddles, transpose buffer, rounding, saturation, overflow,
+       result pairing
+     - 55,023
+   * - unloader
+     - ``carrier_unloader``
+     - output-map counters, SI diversion, data-carrier packing, output buffer
+     - 2,544
+   * - SI unit
+     - ``si_decoder``
+     - burst buffer and association rule, weighting, Walsh correlation, decision and margin
+     - 5,787
+   * - control
+     - ``apb_registers``, ``cdc_apb_to_core``, ``cdc_core_to_apb``, ``reset_sync``, ``sync_2ff``
+     - APB registers, the two crossings, reset synchronizers
+     - 811
+   * - total
+     -
+     -
+     - 84,863
+
+The counts are those of the synthesis recorded in run 01 (no scan, clock tree or repair). Every unit has
+its own clock gate, whose enable includes the domain's reset.
+
+Size and choice of L
+--------------------
+
+The plan sized the block at about 50,000 cells with L = 4. Synthesis gave 91,606 cells at L = 4 and
+84,863 at L = 2 after the kernels and buffers were cut to what the schedule needs, so L is 2, the value
+nearer the planned size. Every pass needs one kernel engine of each size whatever L is, and the engines
+and their pipelines are most of the lanes; only the twiddle multipliers, the stage-B 3-point engines, the
+operand-file ports and the crossbar scale with L. The locked cell ceiling is 100,000.
+
+At L = 2 the body latency is 9,539 cycles in the testbench's workload run against the bound of 9,770,
+and a body can start every 9,541 cycles against the 12,600 needed for 48 channels.
 
 Clocks, resets and modes
 ========================
