@@ -34,8 +34,8 @@ script.
        b + 9, b + 18, b + 3 and so on, and runs stage B in the order 0, 3, 6,
        1, 4, 7, 2, 5, 8, which makes its write order equal to its read order.
      - model/test_schedule.py, the bank check in every cycle of a body at
-       each L (planned). RTL assertion that no bank sees two accesses in one
-       cycle (planned).
+       L = 2, 4 and 6. The RTL assertion that no bank sees two accesses in
+       one cycle, active in every bench run.
    * - O2
      - The last stage-A row of a pass-2 pair (18 points) leaves stage A in
        4.5 cycles, but stage B needs 9 cycles at L = 4 to read the 36 held
@@ -46,32 +46,31 @@ script.
      - The operand file gathers operands between the crossbar and the lanes,
        and a transpose buffer in the lanes takes every stage-A row (about 36
        entries for a pass-2 pair and 28 for a pass-3 DFT).
-     - model/test_schedule.py, the occupancy and port report of the operand
-       file, transpose buffer and pairing register (planned). RTL assertions
-       on their overflow (planned). The workload figure ``body_cycles``
-       (planned).
+     - model/test_schedule.py, the occupancy and port checks of the operand
+       file, transpose buffer, pairing register and bank queues. RTL
+       assertions on their overflow, active in every bench run. The workload
+       figure ``body_cycles`` (9,539 cycles against 9,770 at L = 2).
    * - O3
      - The first plan placed the operand file between the two kernel stages,
        while the requirement places it between the SRAM crossbar and the
        lanes.
      - medium
      - As for O2.
-     - The data-path figure and the operand file's port table in the
-       specification (planned).
+     - The specification, sections Operand file and Kernel order.
    * - L1
      - At power-up with the carrier unloader idle, its clock gate is
        disabled, so ``car_valid`` never takes the synchronous reset and can be
        1 with random data in the first cycle after the release.
      - high
      - Every clock gate's enable is ORed with its domain's reset.
-     - idle_reset (planned). The four-state reset simulation with the gate
-       enables starting at 0 (planned).
+     - idle_reset. The four-state reset simulation with the gate enables
+       starting at 0 (planned).
    * - L2
      - With the through pipeline on the core reset, a reset of 10 cycles loses
        13 beats of the neighbour's write path, which has no back-pressure.
      - high
      - The through pipeline has no reset and copies the bus in every cycle.
-     - thru (planned).
+     - thru.
    * - L3
      - A core reset during an acknowledged core-to-APB transfer leaves the APB
        side waiting for the request to fall while the reset core reads its
@@ -83,22 +82,24 @@ script.
        synchronizer resets to busy. R3 shows that the second measure is not
        enough and replaces it.
      - core_reset, with APB reads of STATUS and the counts in the first
-       cycle after the reset (planned).
+       cycle after the reset. The crossing unit test in tests/units with 300
+       random resets of either domain.
    * - L4
      - The channel-value stream had no framing, so one burst of 35 values
        shifts every later SI decode by one carrier, and nothing detects it.
      - medium
      - ``chv_first`` marks the first value of a burst. The SI unit drops,
        counts and recovers from short, long and mistagged bursts.
-     - malformed, si_order (planned).
+     - malformed, si_order.
    * - L5
      - DFT 0 of pass 1 takes its odd points from the words of DFT 944, so in
        the plan's read order it used the previous body's values.
      - medium
      - Pass 1 first reads the two words of DFT 944 and holds their first
        samples until step 944, which gives 946 read steps.
-     - model/test_reference.py and model/test_schedule.py (planned).
-       workload, with different data in back-to-back bodies (planned).
+     - model/test_schedule.py, the data check of a whole body against the
+       reference model. workload, with different data in back-to-back
+       bodies.
    * - B1
      - The locked cell limit is twice the estimate, so the sign-off size
        check cannot show that L = 4 fits the planned 50,000 cells.
@@ -106,8 +107,8 @@ script.
      - None. The locked figure is a ceiling, because synthesis settings alone
        move the count by half. The planned size is met by choosing L from the
        cell count of the first synthesis.
-     - The run record of the first synthesis, with cell counts per unit and
-       the choice of L (planned).
+     - Run 01, the first synthesis, with cell counts per unit and the choice
+       of L (L = 2 at 84,863 cells; both built values stay far above 50,000).
    * - B2
      - ``macro_mw`` adds to the power that the SRAM view already gives (about
        2.93 mW of clock energy at full activity and 0.13 mW of leakage, an
@@ -140,7 +141,7 @@ script.
        kept or dropped by the association rule of the interface
        specification, section SI result, and the body never waits for
        channel values.
-     - si_order, malformed (planned).
+     - si_order, malformed.
    * - R2
      - A reset asserted asynchronously but used synchronously by every flop
        reaches the flops on an untimed path, so flops of one domain can enter
@@ -148,8 +149,7 @@ script.
      - high
      - reset_sync has two flops without asynchronous clear, so both the
        assertion and the release are synchronous to the domain clock.
-     - The sign-off crossings check (planned). core_reset, idle_reset
-       (planned).
+     - The sign-off crossings check (planned). core_reset, idle_reset.
    * - R3
      - Resetting the acknowledge synchronizer to busy does not protect a
        core-to-APB transfer. A short core reset just after the core raised
@@ -162,8 +162,8 @@ script.
        for 64 ``clk_core`` cycles, more than the APB side needs to see the
        fall and drop its acknowledge. The core then waits for the acknowledge
        to be low and sends a fresh snapshot.
-     - core_reset, with an APB read in the first cycle after the reset
-       (planned).
+     - core_reset, with an APB read in the first cycle after the reset. The
+       crossing unit test in tests/units checks the quiet time.
    * - R4
      - ``car_index`` covers two carriers that are not always adjacent, and
        its numbering was undefined, so the equalizer could not place the
@@ -172,7 +172,7 @@ script.
      - ``car_index`` is the data-carrier ordinal of the low carrier of a
        beat, and the high carrier is ordinal + 1. The interface
        specification lists the 36 SI carrier positions.
-     - single and workload, which compare ``car_index`` (planned).
+     - single and workload, which compare ``car_index``.
    * - R5
      - The burst of a sample body that the loader drops as short or
        mistagged is held until the next body's unload starts and is dropped
@@ -185,5 +185,5 @@ script.
      - The SI unit also drops a held burst older than a body when that
        body's last sample beat is accepted, so the next burst has at least
        the passes, 3 x 3,780 / L cycles, to arrive.
-     - malformed, with bursts sent for the dropped bodies and correct bodies
-       after them that must decode (planned).
+     - malformed, with a burst sent for a dropped body exactly seven
+       sequence numbers older than the next body, which must decode.
