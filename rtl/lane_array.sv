@@ -476,9 +476,10 @@ module lane_array
   logic signed [ROW_WIDTH+DFT3_GROWTH-1:0] dft3_out_im [2][3];
   logic [4:0] twiddle_index [3];
 
+  // the twiddle takes the column one cycle ahead of the column's values
   assign twiddle_index[0] = '0;
-  assign twiddle_index[1] = {1'b0, column_index};
-  assign twiddle_index[2] = {column_index, 1'b0};
+  assign twiddle_index[1] = {1'b0, fire_column};
+  assign twiddle_index[2] = {fire_column, 1'b0};
 
   for (genvar d = 0; d < 2; d++) begin : g_pass2_column
     logic signed [ROW_WIDTH-1:0] wait_re [TWIDDLE_LATENCY];
@@ -499,7 +500,7 @@ module lane_array
     for (genvar b = 1; b < 3; b++) begin : g_twiddle
       twiddle_mult #(.N(27), .IN_WIDTH(ROW_WIDTH)) rotate (
         .clk   (gated_clk),
-        .index (twiddle_index[b]),
+        .index_early (twiddle_index[b]),
         .x_re  (column_re[3 * d + b]),
         .x_im  (column_im[3 * d + b]),
         .y_re  (twiddled_re[3 * d + b]),

@@ -7,7 +7,7 @@ module twiddle_mult
   localparam int OUT_WIDTH = IN_WIDTH + TWIDDLE_GROWTH
 ) (
   input  logic                         clk,
-  input  logic [INDEX_WIDTH-1:0]       index,
+  input  logic [INDEX_WIDTH-1:0]       index_early,
   input  logic signed [IN_WIDTH-1:0]   x_re,
   input  logic signed [IN_WIDTH-1:0]   x_im,
   output logic signed [OUT_WIDTH-1:0]  y_re,
@@ -44,8 +44,12 @@ module twiddle_mult
   logic signed [TERM_WIDTH-1:0] sin_re;
   logic signed [TERM_WIDTH-1:0] sin_im;
 
-  assign cos_coef = rom_cos(index);
-  assign sin_coef = rom_sin(index);
+  // the index comes one cycle ahead of its data, so the rom output is registered and
+  // only the multiply stands between the coefficient and the product registers
+  always_ff @(posedge clk) begin
+    cos_coef <= rom_cos(index_early);
+    sin_coef <= rom_sin(index_early);
+  end
 
   always_ff @(posedge clk) begin
     cos_re <= product(x_re, cos_coef);

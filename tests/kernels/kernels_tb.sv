@@ -228,18 +228,26 @@ module kernels_tb;
   logic signed [20:0] twiddle27_20_response [2];
   logic twiddle27_20_done;
 
+  // the index goes in one cycle ahead of its data
+  logic signed [19:0] twiddle27_20_data [2];
+
+  always_ff @(posedge clk) begin
+    twiddle27_20_data[0] <= twiddle27_20_stimulus[1];
+    twiddle27_20_data[1] <= twiddle27_20_stimulus[2];
+  end
+
   twiddle_mult #(.N(27), .IN_WIDTH(20)) u_twiddle27_20 (
     .clk(clk),
-    .index(5'(twiddle27_20_stimulus[0])),
-    .x_re(twiddle27_20_stimulus[1]),
-    .x_im(twiddle27_20_stimulus[2]),
+    .index_early(5'(twiddle27_20_stimulus[0])),
+    .x_re(twiddle27_20_data[0]),
+    .x_im(twiddle27_20_data[1]),
     .y_re(twiddle27_20_response[0]),
     .y_im(twiddle27_20_response[1])
   );
 
   vector_port #(
     .NAME("twiddle27_20"), .IN_COUNT(3), .IN_WIDTH(20),
-    .OUT_COUNT(2), .OUT_WIDTH(20+TWIDDLE_GROWTH), .LATENCY(TWIDDLE_LATENCY)
+    .OUT_COUNT(2), .OUT_WIDTH(20+TWIDDLE_GROWTH), .LATENCY(TWIDDLE_LATENCY + 1)
   ) u_twiddle27_20_port (
     .clk(clk), .stimulus(twiddle27_20_stimulus), .response(twiddle27_20_response), .done(twiddle27_20_done)
   );
@@ -249,18 +257,26 @@ module kernels_tb;
   logic signed [18:0] twiddle9_18_response [2];
   logic twiddle9_18_done;
 
+  // the index goes in one cycle ahead of its data
+  logic signed [17:0] twiddle9_18_data [2];
+
+  always_ff @(posedge clk) begin
+    twiddle9_18_data[0] <= twiddle9_18_stimulus[1];
+    twiddle9_18_data[1] <= twiddle9_18_stimulus[2];
+  end
+
   twiddle_mult #(.N(9), .IN_WIDTH(18)) u_twiddle9_18 (
     .clk(clk),
-    .index(4'(twiddle9_18_stimulus[0])),
-    .x_re(twiddle9_18_stimulus[1]),
-    .x_im(twiddle9_18_stimulus[2]),
+    .index_early(4'(twiddle9_18_stimulus[0])),
+    .x_re(twiddle9_18_data[0]),
+    .x_im(twiddle9_18_data[1]),
     .y_re(twiddle9_18_response[0]),
     .y_im(twiddle9_18_response[1])
   );
 
   vector_port #(
     .NAME("twiddle9_18"), .IN_COUNT(3), .IN_WIDTH(18),
-    .OUT_COUNT(2), .OUT_WIDTH(18+TWIDDLE_GROWTH), .LATENCY(TWIDDLE_LATENCY)
+    .OUT_COUNT(2), .OUT_WIDTH(18+TWIDDLE_GROWTH), .LATENCY(TWIDDLE_LATENCY + 1)
   ) u_twiddle9_18_port (
     .clk(clk), .stimulus(twiddle9_18_stimulus), .response(twiddle9_18_response), .done(twiddle9_18_done)
   );
