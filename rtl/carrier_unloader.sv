@@ -300,6 +300,14 @@ module carrier_unloader #(
         car_data <= {head_odd, head_even};
         spare <= head_even;
       end
+    end
+  end
+
+  // the index is known from reset on, since the last-beat compare reads it
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      car_index <= '0;
+    end else if (pop) begin
       car_index <= next_index;
     end
   end
