@@ -1,0 +1,45 @@
+CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_DIR := $(CHECKS_PROJECT)/build/checks
+CHECKS_RESULTS := $(CHECKS_PROJECT)/build/flow/results/asap7/body_demod/base
+CHECKS_SIGNOFF := $(CHECKS_PROJECT)/build/signoff/body_demod
+CHECKS := check-slvt check-outline check-sram-power check-four-state check-four-state-netlist check-scan
+
+# each check keeps its lines in build/checks/NAME.txt and fails on a miss or on a file it cannot read
+check_run = mkdir -p $(CHECKS_DIR) && set -o pipefail && $(1) 2>&1 | tee $(CHECKS_DIR)/$(2).txt
+
+check-slvt:
+	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/slvt_share.py $(CHECKS_RESULTS)/3_place.def,slvt_share)
+
+check-outline:
+	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/outline.py $(CHECKS_RESULTS)/3_place.def \
+	  --netlist $(CHECKS_RESULTS)/1_2_yosys.v --config $(CHECKS_PROJECT)/flow/config.mk,outline)
+
+check-sram-power:
+	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/sram_power.py $(CHECKS_SIGNOFF) \
+	  --config $(CHECKS_PROJECT)/signoff/body_demod.toml,sram_power)
+
+check-four-state:
+	$(call check_run,$(CHECKS_PROJECT)/scripts/four_state.sh,four_state)
+
+check-four-state-netlist:
+	$(call check_run,$(CHECKS_PROJECT)/scripts/four_state.sh --netlist $(CHECKS_RESULTS)/3_place.v \
+	  --out $(CHECKS_DIR)/four_state_netlist,four_state_netlist)
+
+check-scan:
+	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/scan_shift.py --netlist $(CHECKS_RESULTS)/3_place.v \
+	  --chains $(CHECKS_PROJECT)/build/flow/reports/asap7/body_demod/base/scan_chains.txt,scan_shift)
+
+# every check runs, and the summary names those that failed
+checks:
+	@failed=; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_PROJECT)/scripts/checks.mk $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed"
+
+# each check refuses a bad input
+checks-test:
+	cd $(CHECKS_PROJECT) && python3 -m pytest -q tests/checks_test.py
+
+.PHONY: checks checks-test $(CHECKS)

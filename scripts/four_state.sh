@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# four_state.sh [--netlist [NETLIST.v]] [--rtl FILE.sv ...] [--out DIR] [+body=CASE|none] [+idle=CYCLES]
+# Runs the top from an unknown start through both resets, idle cycles and one body, and fails when a control
+# output is unknown after reset. The RTL is design.json's file list unless --rtl names other files.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+placed=$root/build/flow/results/asap7/body_demod/base/3_place.v
+out=$root/build/checks/four_state
+netlist=
+rtl=()
+plusargs=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --netlist)
+      netlist=$placed
+      if [ $# -gt 1 ] && [ "${2#-}" = "$2" ] && [ "${2#+}" = "$2" ]; then netlist=$(realpath "$2"); shift; fi ;;
+    --rtl) rtl+=("$(realpath "$2")"); shift ;;
+    --out) out=$(realpath -m "$2"); shift ;;
+    +*) plusargs+=("$1") ;;
+    *) echo "four_state: unknown argument $1" >&2; exit 1 ;;
+  esac
+  shift
+done
+
+mkdir -p "$out"
+list=$out/files.f
+gates=()
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+
+# sources
+if [ -n "$netlist" ]; then
+  [ -f "$netlist" ] || { echo "four_state: cannot read: no netlist $netlist"; exit 1; }
+  python3 "$root/scripts/cell_models.py" "$netlist" "$out" > "$list" || { echo "four_state: cannot read the cell models"; exit 1; }
+  echo "$netlist" >> "$list"
+  gates=(--gates)
+elif [ ${#rtl[@]} -gt 0 ]; then
+  printf '%s\n' "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "${rtl[@]}" > "$list"
+else
+  python3 - "$root" > "$list" <<'EOF' || { echo "four_state: cannot read design.json"; exit 1; }
+import json, sys
+from pathlib import Path
+root = Path(sys.argv[1])
+design = json.loads((root / "design.json").read_text())
+for name in design["files"] + ["tb/fakeram_256x64.sv"]:
+    print(root / name)
+EOF
+  # the RTL instantiates the kit's clock gate cell
+  echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$list"
+fi
+echo "$root/tests/four_state/four_state_tb.sv" >> "$list"
+while read -r file; do
+  [ -f "$file" ] || { echo "four_state: cannot read: no file $file"; exit 1; }
+done < "$list"
+
+# simulation, from the project's root so that the harness finds the test vectors
+log=$out/simulation.log
+start=$(date +%s%N)
+set +e
+(cd "$root" && "$root/tools/simulate.sh" "${gates[@]}" --threads 4 --timeout 1800 four_state_tb "$list" "$log" "${plusargs[@]}")
+status=$?
+set -e
+tenths=$((($(date +%s%N) - start) / 100000000))
+
+grep '^UNKNOWN' "$log" || true
+grep '^FIGURE' "$log" | sed 's/^FIGURE //' || true
+echo "four_state_seconds $((tenths / 10)).$((tenths % 10))"
+if [ $status -ne 0 ] || ! grep -qx 'FOUR STATE PASS' "$log"; then
+  grep -m 5 -i 'error\|fatal' "$log" || tail -n 5 "$log"
+  echo "FAIL four-state simulation (exit $status); see $log"
+  exit 1
+fi

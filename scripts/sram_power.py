@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Power of each SRAM in the sign-off power run: its own Liberty power plus the configured macro power.
+
+Usage: sram_power.py [REPORT_DIR] [--config signoff/body_demod.toml]
+REPORT_DIR is the sign-off run's folder, which holds power/instances.tsv.
+Exits 1 when an SRAM is off 3 mW by more than 1%, and on anything that cannot be read.
+"""
+
+import argparse
+import sys
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+MACRO = "fakeram_256x64"
+SRAM_COUNT = 8
+
+# the specification's figure for static IR drop, section Targets of the requirements
+SRAM_MW = 3.0
+TOLERANCE = 0.01
+
+HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+
+
+class Unreadable(Exception):
+    pass
+
+
+def configured_macro_mw(path, seen=()):
+    """power.macro_mw of the macro, from the configuration or a file it includes."""
+    path = Path(path)
+    if path in seen:
+        raise Unreadable(f"{path} includes itself")
+    settings = tomllib.loads(path.read_text())
+    found = settings.get("power", {}).get("macro_mw", {}).get(MACRO)
+    included = settings.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        value = configured_macro_mw(ROOT / name, seen + (path,))
+        if value is not None:
+            found = value
+    return found
+
+
+def read_instances(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != HEADER:
+        raise Unreadable(f"{path}: the header is not {' '.join(HEADER)}")
+    srams = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(HEADER):
+            raise Unreadable(f"{path} line {number}: {len(fields)} fields, not {len(HEADER)}")
+        try:
+            watts = [float(field) for field in fields[2:]]
+        except ValueError:
+            raise Unreadable(f"{path} line {number}: a power that is not a number") from None
+        if fields[1] == MACRO:
+            srams[fields[0]] = watts
+    if len(lines) < 2:
+        raise Unreadable(f"{path}: no instances")
+    return srams
+
+
+def main():
+    parser = argparse.ArgumentParser(description="power of each SRAM in the sign-off power run")
+    parser.add_argument("report", nargs="?", default=str(ROOT / "build/signoff/body_demod"))
+    parser.add_argument("--config", default=str(ROOT / "signoff/body_demod.toml"))
+    arguments = parser.parse_args()
+
+    table = Path(arguments.report) / "power" / "instances.tsv"
+    if not table.exists():
+        print(f"sram_power: no power run: {table} does not exist; the sign-off power check writes it")
+        return 1
+    try:
+        macro_mw = configured_macro_mw(arguments.config)
+        srams = read_instances(table)
+    except (OSError, Unreadable, tomllib.TOMLDecodeError) as error:
+        print(f"sram_power: cannot read: {error}")
+        return 1
+    if macro_mw is None:
+        print(f"sram_power: cannot read: {arguments.config} sets no power.macro_mw for {MACRO}")
+        return 1
+    if not srams:
+        print(f"sram_power: cannot read: {table} has no instance of {MACRO}")
+        return 1
+
+    faults = []
+    print(f"sram_macro_mw {macro_mw:g} (configured for each {MACRO})")
+    for name, (internal, switching, leakage, total) in sorted(srams.items()):
+        milliwatts = total * 1e3 + macro_mw
+        print(f"sram_power_mw {name} {milliwatts:.4f} (Liberty {total * 1e3:.4f}: internal {internal * 1e3:.4f}, "
+              f"switching {switching * 1e3:.4f}, leakage {leakage * 1e3:.4f})")
+        if abs(milliwatts - SRAM_MW) > TOLERANCE * SRAM_MW:
+            faults.append(f"{name} carries {milliwatts:.4f} mW, not {SRAM_MW:g} mW within {100 * TOLERANCE:g}%")
+    print(f"sram_count {len(srams)}")
+    if len(srams) != SRAM_COUNT:
+        faults.append(f"{len(srams)} instances of {MACRO}, not {SRAM_COUNT}")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,195 @@
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPTS = ROOT / "scripts"
+CASES = ROOT / "tests/cases"
+
+
+def run(*command):
+    result = subprocess.run([str(part) for part in command], cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def python(script, *arguments):
+    return run(sys.executable, SCRIPTS / script, *arguments)
+
+
+def small_def(path, die, components, rows=((0, 0, 100, 1),)):
+    lines = ["VERSION 5.8 ;", "DESIGN small ;", "UNITS DISTANCE MICRONS 1000 ;",
+             f"DIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;"]
+    for number, (x, y, sites, _) in enumerate(rows):
+        lines.append(f"ROW ROW_{number} asap7sc7p5t {x} {y} N DO {sites} BY 1 STEP 54 0 ;")
+    lines.append(f"COMPONENTS {len(components)} ;")
+    lines += [f"    - cell{number} {master} + PLACED ( 0 0 ) N ;" for number, master in enumerate(components)]
+    lines += ["END COMPONENTS", "END DESIGN"]
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def small_netlist(path, masters):
+    lines = ["module small (a, y);", " input a;", " output y;"]
+    lines += [f" {master} cell{number} (.A(a), .Y(y));" for number, master in enumerate(masters)]
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+# SLVT share
+
+def test_slvt_share_over_limit(tmp_path):
+    layout = small_def(tmp_path / "slvt.def", (10000, 10000),
+                       ["INVx1_ASAP7_75t_SL"] * 2 + ["INVx1_ASAP7_75t_R"] * 3 + ["TAPCELL_ASAP7_75t_L"] * 4)
+    code, output = python("slvt_share.py", layout)
+    assert code == 1, output
+    assert "slvt_share_pct 40.00" in output
+    assert "4 TAPCELL" in output
+
+
+def test_slvt_share_at_limit(tmp_path):
+    layout = small_netlist(tmp_path / "slvt.v", ["INVx1_ASAP7_75t_SL"] * 8 + ["BUFx2_ASAP7_75t_L"] * 17)
+    code, output = python("slvt_share.py", layout)
+    assert code == 0, output
+    assert "slvt_share_pct 32.00" in output
+
+
+def test_slvt_share_unreadable(tmp_path):
+    layout = small_def(tmp_path / "slvt.def", (10000, 10000), ["INVx1_ASAP7_75t_R"] * 3)
+    layout.write_text(layout.read_text().replace("COMPONENTS 3 ;", "COMPONENTS 4 ;"))
+    assert python("slvt_share.py", layout)[0] == 1
+    assert python("slvt_share.py", tmp_path / "missing.def")[0] == 1
+    unknown = small_netlist(tmp_path / "unknown.v", ["INVx1_ASAP7_75t_R", "MYSTERY_CELL"])
+    code, output = python("slvt_share.py", unknown)
+    assert code == 1 and "MYSTERY_CELL" in output
+
+
+# outline
+
+def outline_case(tmp_path, width_sites, rows, cells):
+    row_list = tuple((0, 270 * row, width_sites, 1) for row in range(rows))
+    width, height = width_sites * 54, rows * 270
+    layout = small_def(tmp_path / "outline.def", (width, height), ["INVx1_ASAP7_75t_R"], row_list)
+    netlist = small_netlist(tmp_path / "outline.v", ["DFFHQNx1_ASAP7_75t_R"] * cells)
+    return python("outline.py", layout, "--netlist", netlist, "--config", ROOT / "flow/config.mk")
+
+
+def test_outline_passes(tmp_path):
+    # 600 sites by 80 rows is 32.4 x 21.6 um, and 1,248 DFFHQNx1 cells of 0.2916 um2 fill 52% of it
+    code, output = outline_case(tmp_path, 600, 80, 1248)
+    assert code == 0, output
+    assert "starting_utilization_pct 52.00" in output
+
+
+def test_outline_square(tmp_path):
+    code, output = outline_case(tmp_path, 400, 80, 1600)
+    assert code == 1, output
+    assert "off 1.5:1" in output
+
+
+def test_outline_utilization(tmp_path):
+    # 3:2, but the cells fill 29% of the core
+    code, output = outline_case(tmp_path, 600, 80, 700)
+    assert code == 1, output
+    assert "would not round to" in output
+
+
+def test_outline_unreadable(tmp_path):
+    outline_case(tmp_path, 600, 80, 1248)
+    layout = tmp_path / "outline.def"
+    layout.write_text(re.sub(r"^DIEAREA.*$", "", layout.read_text(), flags=re.M))
+    code, output = python("outline.py", layout, "--netlist", tmp_path / "outline.v")
+    assert code == 1 and "cannot read" in output
+
+
+# SRAM power
+
+def test_sram_power_case():
+    code, output = python("sram_power.py", CASES / "sram_power", "--config", CASES / "sram_power.toml")
+    assert code == 0, output
+    assert output.count("sram_power_mw ") == 8
+
+
+def copy_case(tmp_path, change):
+    table = tmp_path / "run/power/instances.tsv"
+    table.parent.mkdir(parents=True)
+    table.write_text(change((CASES / "sram_power/power/instances.tsv").read_text()))
+    return tmp_path / "run"
+
+
+def test_sram_power_off(tmp_path):
+    report = copy_case(tmp_path, lambda text: text.replace("1.17e-05\t0\t2e-07\t1.19e-05", "1.17e-05\t0\t2e-07\t1.19e-04"))
+    code, output = python("sram_power.py", report, "--config", CASES / "sram_power.toml")
+    assert code == 1, output
+    assert "g_bank[7].sram.macro carries 3.1070 mW" in output
+
+
+def test_sram_power_unreadable(tmp_path):
+    report = copy_case(tmp_path, lambda text: text.replace("\t1.19e-05", " 1.19e-05"))
+    code, output = python("sram_power.py", report, "--config", CASES / "sram_power.toml")
+    assert code == 1 and "cannot read" in output
+    code, output = python("sram_power.py", tmp_path / "nothing", "--config", CASES / "sram_power.toml")
+    assert code == 1 and "no power run" in output
+    unset = tmp_path / "unset.toml"
+    unset.write_text("[power]\n")
+    code, output = python("sram_power.py", CASES / "sram_power", "--config", unset)
+    assert code == 1 and "sets no power.macro_mw" in output
+
+
+# four-state simulation
+
+def four_state(tmp_path, source):
+    return run(SCRIPTS / "four_state.sh", "--rtl", source, "--out", tmp_path / "run", "+body=none", "+idle=100")
+
+
+def test_four_state_stub(tmp_path):
+    code, output = four_state(tmp_path, CASES / "four_state_stub.sv")
+    assert code == 0, output
+    assert "four_state_unknown_total 0" in output
+
+
+def test_four_state_unreset_output(tmp_path):
+    stub = tmp_path / "stub.sv"
+    stub.write_text((CASES / "four_state_stub.sv").read_text().replace("      car_valid <= 1'b0;\n", "", 1))
+    code, output = four_state(tmp_path, stub)
+    assert code == 1, output
+    assert "UNKNOWN car_valid from core cycle 1 after reset" in output
+
+
+# scan shift
+
+def scan_shift(tmp_path, netlist, chains):
+    return python("scan_shift.py", "--netlist", netlist, "--chains", chains, "--top", "scan_stub",
+                  "--out", tmp_path / "run", "--threads", "1")
+
+
+def test_scan_shift_stub(tmp_path):
+    code, output = scan_shift(tmp_path, CASES / "scan_stub.v", CASES / "scan_stub_chains.txt")
+    assert code == 0, output
+    assert "scan_shift_chain_0 3 cycles, true, clk_core" in output
+    assert "scan_shift_chain_1 2 cycles, true, clk_apb" in output
+
+
+def test_scan_shift_enable_tied_low(tmp_path):
+    netlist = tmp_path / "stuck.v"
+    text = (CASES / "scan_stub.v").read_text()
+    netlist.write_text(text.replace(".SE(scan_en),\n    .SI(link1));", ".SE(1'b0),\n    .SI(link1));"))
+    code, output = scan_shift(tmp_path, netlist, CASES / "scan_stub_chains.txt")
+    assert code == 1, output
+    assert "chain 0: scan_out[0] never repeats scan_in[0]" in output
+
+
+def test_scan_shift_length_differs(tmp_path):
+    chains = tmp_path / "chains.txt"
+    chains.write_text((CASES / "scan_stub_chains.txt").read_text().replace("\tclk_core\t3\t", "\tclk_core\t4\t"))
+    code, output = scan_shift(tmp_path, CASES / "scan_stub.v", chains)
+    assert code == 1, output
+    assert "chain 0: 3 flops in the netlist, 4 in the list" in output
+
+
+def test_scan_shift_unreadable(tmp_path):
+    code, output = scan_shift(tmp_path, CASES / "scan_stub.v", tmp_path / "missing.txt")
+    assert code == 1 and "cannot read" in output
