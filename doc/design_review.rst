@@ -187,3 +187,18 @@ script.
        the passes, 3 x 3,780 / L cycles, to arrive.
      - malformed, with a burst sent for a dropped body exactly seven
        sequence numbers older than the next body, which must decode.
+   * - R6
+     - At power-up the core reset ends while the APB domain has not yet
+       taken its reset. The APB-to-core request flop then holds an unknown
+       value, and the core may synchronize a false request and load unknown
+       held data into its copy of CTRL and CHAN_COUNT. A four-state
+       simulation of the placed netlist shows ``smp_ready`` unknown from the
+       sixth cycle.
+     - low
+     - No logic change. The APB side re-sends CTRL and CHAN_COUNT when its
+       own reset ends, which overwrites any false copy. The integration
+       notes require ``rst_apb_n`` to be released no later than
+       ``rst_core_n`` at power-up, so that no false copy can enable the
+       block.
+     - The four-state simulation releases the APB reset first (the order
+       that the integration notes require); the other order is not tested.

@@ -146,6 +146,11 @@ lost.
 A low ``si_ready`` stops the next body at the start of its unload, and a low
 ``car_ready`` stalls the unload in progress. Either one delays the next body.
 
+At power-up ``rst_apb_n`` must be released no later than ``rst_core_n``. If
+the core domain leaves reset first, it can synchronize an unknown request from
+the APB domain and apply an unknown configuration until the APB side re-sends
+its registers at the end of its own reset (design review, finding R6).
+
 Supply
 ------
 
