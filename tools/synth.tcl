@@ -1,0 +1,33 @@
+set_thread_count $env(SYNTH_THREADS)
+
+# libraries, slow corner first for the units
+read_liberty -dont_use $env(SYNTH_DONT_USE) {*}$env(SYNTH_LIBS)
+read_lef {*}$env(SYNTH_LEFS)
+
+# registers pair by name with the RTL, as the sign-off structure check reads them
+set_register_policy keep
+set_keep_registers
+
+# the operand file and the transpose buffer are register arrays by design, above the default bound
+set_memory_limit 32768
+
+# units stay apart in the cell names, so cells can be counted by unit
+set_keep_hierarchy -all -across
+
+set parameters {}
+foreach setting $env(SYNTH_PARAMETERS) { lappend parameters -parameter $setting }
+read_rtl -top $env(SYNTH_TOP) -unit_per_file {*}$parameters {*}$env(SYNTH_FILES)
+read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
+
+# the highest effort meets the period by the layout estimate, where the default misses it by 110 ps
+synthesize -effort max -stages $env(SYNTH_STAGES)
+
+set reports $env(SYNTH_REPORTS)
+report_results > $reports/synth_results.txt
+report_estimate > $reports/synth_estimate.txt
+report_cell_usage > $reports/synth_cells_by_unit.txt
+report_cell_usage -flat > $reports/synth_cells.txt
+report_self_check > $reports/synth_self_check.txt
+
+write_netlist -flat -paths $env(SYNTH_NETLIST)
+write_register_record -flat $reports/synth_registers.tsv
