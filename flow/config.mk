@@ -1,0 +1,59 @@
+export DESIGN_NAME = body_demod
+export DESIGN_NICKNAME = body_demod
+export PLATFORM = asap7
+export FLOW_VARIANT = base
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/body_demod.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# floorplan
+export FLOOR_UTILIZATION = 0.52
+export FLOOR_MAX_UTILIZATION = 0.62
+export FLOOR_ASPECT = 1.5
+# a common multiple of the row height and the M4 pitch, so that an SRAM flush with the bottom core edge
+# has its pins on M4 tracks
+export FLOOR_MARGIN = 2.16
+export SRAM_MASTER = fakeram_256x64
+# 20 um leaves 16 um rows between the halos of a pair, enough for taps, and puts the right SRAM on the
+# site grid
+export SRAM_CHANNEL = 20.0
+export SRAM_HALO = 2.0
+export MACRO_ROWS_HALO_X = $(SRAM_HALO)
+export MACRO_ROWS_HALO_Y = $(SRAM_HALO)
+export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+# pins are placed with the outline, so that the flow's own pin placement after the first global
+# placement is left out
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan
+export SCAN_CHAINS = 16
+export SCAN_APB_CHAINS = 1
+export SCAN_ASYNC_INPUTS = rst_core_n rst_apb_n
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export NUM_CORES = 8

@@ -1,0 +1,161 @@
+FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_PROJECT)/tools/tools.mk
+
+FLOW_THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_DIR := $(FLOW_PROJECT)/build/flow
+FLOW_RESULTS := $(FLOW_DIR)/results/asap7/body_demod/base
+FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/body_demod/base
+FLOW_CONFIG := $(FLOW_PROJECT)/flow/config.mk
+FLOW_SDC := $(FLOW_PROJECT)/constraints/func.sdc
+
+# cells that the flow never picks: small and congesting ones, scan and gating cells (placed by the
+# scan swap and the RTL), and flops without a scan twin
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# synthesis at the slow corner, all three threshold flavours
+FLOW_VTS := L R SL
+FLOW_LIBS := $(foreach vt,$(FLOW_VTS),\
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+FLOW_MACRO_LIBS := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(FLOW_VTS),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
+
+FLOW_RTL := $(shell python3 $(FLOW_PROJECT)/flow/design_files.py $(FLOW_PROJECT))
+SYNTH_DIR := $(FLOW_DIR)/synth
+SYNTH_OUT := $(SYNTH_DIR)/body_demod.v
+
+# parameters of the top, NAME=VALUE, for trials only: the design is built with its own defaults
+FLOW_PARAMETERS ?=
+
+export SYNTH_TOP := body_demod
+export SYNTH_FILES := $(FLOW_RTL)
+export SYNTH_PARAMETERS := $(FLOW_PARAMETERS)
+export SYNTH_SDC := $(FLOW_SDC)
+export SYNTH_SDC_DIR := /opt/signoff
+export SYNTH_LIBS := $(FLOW_LIBS) $(FLOW_MACRO_LIBS)
+export SYNTH_LEFS := $(FLOW_LEFS)
+export SYNTH_DONT_USE := $(FLOW_DONT_USE)
+export SYNTH_THREADS := $(FLOW_THREADS)
+
+# the layout steps run OpenROAD-flow-scripts on the synthesized netlist; make keeps its hands off
+# the netlist copies, so a stage is redone only when its own inputs change
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(SYNTH_OUT) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# synthesis, again when the RTL, the constraints, the script or the trial parameters change
+$(SYNTH_DIR)/parameters: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@echo '$(FLOW_PARAMETERS)' | cmp -s - $@ || echo '$(FLOW_PARAMETERS)' > $@
+
+$(SYNTH_OUT): $(FLOW_RTL) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR)/parameters
+	@test -n "$(FLOW_RTL)" || { echo "no RTL file list"; exit 1; }
+	$(call synthesize,$(SYNTH_OUT),$(SYNTH_DIR))
+	python3 $(FLOW_PROJECT)/flow/unit_cells.py $(SYNTH_OUT) > $(SYNTH_DIR)/synth_units.txt
+	cat $(SYNTH_DIR)/synth_units.txt
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_OUT)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
+	cp $(SYNTH_OUT) $@
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(SYNTH_DIR)/synth_units.txt $(SYNTH_DIR)/synth_results.txt $(SYNTH_DIR)/synth_cells.txt $(FLOW_REPORTS)/
+
+synth: $(FLOW_RESULTS)/1_2_yosys.v
+
+# floorplan, a database for each step: outline, pins and scan swap; SRAMs; taps; grid
+FLOW_SCRIPTS := $(FLOW_PROJECT)/flow
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_CONFIG) \
+    $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl pins.tcl scan_swap.tcl)
+	$(FLOW_MAKE) do-1_synth do-2_1_floorplan
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_SCRIPTS)/macros.tcl
+	$(FLOW_MAKE) do-2_2_floorplan_macro
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_SCRIPTS)/tapcell.tcl
+	$(FLOW_MAKE) do-2_3_floorplan_tapcell
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_SCRIPTS)/pdn.tcl
+	$(FLOW_MAKE) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# placement: first global placement and chain stitching, timing-driven global placement
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/scan_stitch.tcl
+	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# then repair and detailed placement
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# checks of a placed stage: constraints, supplies, macros, timing at the slow corner, DEF for the scripts
+flow_check = cd $(FLOW_DIR) && FLOW_STAGE=$(1) FLOW_GRID=$(2) FLOW_CHECK_NAME=$(or $(3),$(1)) \
+  FLOW_SDC=$(or $(4),$(FLOW_SDC)) FLOW_MUTATION=$(5) FLOW_PROJECT_DIR=$(FLOW_PROJECT) \
+  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_LIBS='$(FLOW_LIBS) $(FLOW_MACRO_LIBS)' \
+  FLOW_PLATFORM=$(FLOW_PLATFORM) $(PNR_RUN) -log $(FLOW_REPORTS)/$(or $(3),$(1))_check.log \
+  $(FLOW_PROJECT)/flow/check_stage.tcl
+
+$(FLOW_REPORTS)/3_3_place_gp_check.txt: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_PROJECT)/flow/check_stage.tcl $(FLOW_SDC)
+	$(call flow_check,3_3_place_gp,floorplan)
+
+$(FLOW_REPORTS)/3_place_check.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_PROJECT)/flow/check_stage.tcl $(FLOW_SDC)
+	$(call flow_check,3_place,placed)
+
+place: $(FLOW_REPORTS)/3_place_check.txt
+	python3 $(FLOW_PROJECT)/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.def $(FLOW_CONFIG) \
+	  > $(FLOW_REPORTS)/3_place_floorplan.txt || { cat $(FLOW_REPORTS)/3_place_floorplan.txt; exit 1; }
+	cat $(FLOW_REPORTS)/3_place_floorplan.txt
+
+# picture of the placed design, drawn by OpenROAD from the DEF
+$(FLOW_DIR)/pictures/3_place.png: $(FLOW_REPORTS)/3_place_check.txt $(FLOW_PROJECT)/flow/picture.tcl
+	mkdir -p $(dir $@)
+	cd $(FLOW_DIR) && FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(FLOW_RESULTS)/3_place.def FLOW_IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_PROJECT)/flow/picture.tcl > $(dir $@)/3_place.log 2>&1
+
+flow-picture: $(FLOW_DIR)/pictures/3_place.png
+
+# the stage check must refuse each of its own bad inputs
+FLOW_CASES := $(FLOW_PROJECT)/tests/cases
+flow-check-test: $(FLOW_RESULTS)/3_place.odb
+	@passed=0; failed=0; \
+	for case in "unmatched:$(FLOW_CASES)/check_unmatched.sdc::matches nothing" \
+	            "unconstrained:$(FLOW_CASES)/check_unconstrained.sdc::unconstrained endpoint" \
+	            "macro_overlap::$(FLOW_CASES)/check_macro_overlap.tcl:overlap" \
+	            "supply_open::$(FLOW_CASES)/check_supply_open.tcl:supply" \
+	            "cell_off_row::$(FLOW_CASES)/check_cell_off_row.tcl:check_placement"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; sdc=$${rest%%:*}; rest=$${rest#*:}; \
+	  mutation=$${rest%%:*}; wanted=$${rest#*:}; sdc=$${sdc:-$(FLOW_SDC)}; \
+	  report=$(FLOW_REPORTS)/test_$${name}_check.failed.txt; rm -f $$report; \
+	  if ( $(call flow_check,3_place,placed,test_$$name,$$sdc,$$mutation) ) > $(FLOW_REPORTS)/test_$$name.out 2>&1; then \
+	    echo "FAIL $$name was not refused"; failed=$$((failed + 1)); \
+	  elif grep -q "$$wanted" $$report 2>/dev/null; then \
+	    echo "ok   $$name refused: $$(grep -m1 "$$wanted" $$report)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$name failed without '$$wanted', see $(FLOW_REPORTS)/test_$$name.out"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# continuous integration: through placement, its checks, the floorplan check's own test, and the
+# equivalence of the placed netlist
+export EQUIV_TOP := body_demod
+export EQUIV_FILES := $(FLOW_RTL)
+export EQUIV_PARAMETERS := $(FLOW_PARAMETERS)
+export EQUIV_LIBS := $(FLOW_LIBS)
+export EQUIV_MACRO_LIBS := $(FLOW_MACRO_LIBS)
+export EQUIV_STAGES := $(SYNTH_DIR)/stages
+EQUIV_DIR := $(FLOW_DIR)/equivalence
+
+flow-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt place flow-check-test
+	python3 $(FLOW_PROJECT)/tests/check_floorplan_test.py $(FLOW_RESULTS)/3_place.def $(FLOW_CONFIG)
+	$(call equivalence,$(SYNTH_OUT),$(FLOW_RESULTS)/3_place.v,$(EQUIV_DIR))
+
+.PHONY: synth floorplan place flow-ci flow-check-test flow-picture FORCE

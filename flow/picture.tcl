@@ -1,0 +1,11 @@
+# a picture of a placed stage, drawn from its DEF
+set platform $::env(FLOW_PLATFORM)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(FLOW_DEF)
+
+# cells and SRAMs, without the supply straps that would hide them
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(FLOW_IMAGE)

@@ -1,0 +1,468 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow settings to the floorplan and scan rules.
+
+Usage: check_floorplan.py PLACED.def flow/config.mk
+Exits 1 on a violated rule and 2 on anything that cannot be read.
+"""
+
+import os
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+CLOCKS = ("clk_core", "clk_apb")
+WEST = ("smp_", "chv_", "apb_", "clk_", "rst_", "scan_", "test_mode")
+EAST = ("car_", "si_")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+    needed = ["FLOOR_UTILIZATION", "FLOOR_ASPECT", "FLOOR_MARGIN", "FLOOR_MAX_UTILIZATION", "SRAM_MASTER",
+              "SRAM_CHANNEL", "SRAM_HALO", "SCAN_CHAINS", "SCAN_APB_CHAINS", "SCAN_ASYNC_INPUTS",
+              "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]
+    missing = [name for name in needed if name not in settings]
+    if missing:
+        raise Unreadable(f"{path}: no setting {', '.join(missing)}")
+    return settings
+
+
+def read_lef(paths):
+    macros = {}
+    for path in paths:
+        name = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"size": None, "class": "", "pins": {}}
+            elif name and words[0] == "END" and words[1:] == [name]:
+                name = None
+            elif name and words[0] == "CLASS" and pin is None:
+                macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                macros[name]["pins"][pin] = words[1]
+            elif name and pin and words[0] == "END" and words[1:] == [pin]:
+                pin = None
+    return macros
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [], "special_layers": set()}
+    found = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not found or not die:
+        raise Unreadable(f"{path}: no units or die area")
+    scale = float(found.group(1))
+    design["die"] = [int(value) / scale for value in die.groups()]
+
+    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, flags=re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
+        design["rows"].append((x / scale, y / scale, (x + count_x * step_x) / scale, y / scale))
+
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, flags=re.M | re.S)
+        if not match:
+            raise Unreadable(f"{path}: no {name} section")
+        return [entry.strip() for entry in match.group(1).split(";") if entry.strip()]
+
+    for entry in section("COMPONENTS"):
+        words = entry.split()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        design["components"][unescape(words[1])] = {
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "at": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    for entry in section("PINS"):
+        words = entry.split()
+        name = unescape(words[1])
+        net = re.search(r"\+ NET (\S+)", entry)
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        layer = re.search(r"\+ LAYER (\w+)", entry)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        design["pins"][name] = {
+            "net": unescape(net.group(1)) if net else None,
+            "direction": direction.group(1) if direction else None,
+            "layers": set(re.findall(r"\+ LAYER (\w+)", entry)),
+            "layer": layer.group(1) if layer else None,
+            "at": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+            "special": "+ SPECIAL" in entry,
+        }
+
+    for entry in section("BLOCKAGES"):
+        rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if rect:
+            design["blockages"].append({
+                "placement": "PLACEMENT" in entry,
+                "soft": "+ SOFT" in entry,
+                "rect": [int(value) / scale for value in rect.groups()],
+            })
+
+    for entry in section("SPECIALNETS"):
+        design["special_layers"] |= set(re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD)\s+(\w+)", entry))
+
+    for entry in section("NETS"):
+        words = entry.split(None, 2)
+        members = re.findall(r"\( (\S+) (\S+) \)", words[2] if len(words) > 2 else "")
+        design["nets"][unescape(words[1])] = [(unescape(owner), unescape(pin)) for owner, pin in members]
+    return design
+
+
+class Checker:
+    def __init__(self, design, settings, cells):
+        self.design = design
+        self.settings = settings
+        self.cells = cells
+        self.faults = []
+        self.notes = []
+        self.pin_net = {}
+        self.net_driver = {}
+        for net, members in design["nets"].items():
+            for owner, pin in members:
+                if owner == "PIN":
+                    if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                        self.net_driver[net] = ("PIN", pin)
+                    continue
+                self.pin_net[(owner, pin)] = net
+                master = design["components"].get(owner, {}).get("master")
+                if self.cells.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
+                    self.net_driver[net] = (owner, pin)
+
+    def fault(self, text):
+        self.faults.append(text)
+
+    def master(self, name):
+        return self.design["components"][name]["master"]
+
+    def core(self):
+        rows = self.design["rows"]
+        if not rows:
+            raise Unreadable("the DEF has no rows")
+        return [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
+                max(r[3] for r in rows) + 0.27]
+
+    def outline(self):
+        llx, lly, urx, ury = self.design["die"]
+        width, height = urx - llx, ury - lly
+        aspect = float(self.settings["FLOOR_ASPECT"])
+        if abs(width / height - aspect) > 0.005 * aspect:
+            self.fault(f"die {width:.3f} x {height:.3f} um is not {aspect}:1")
+        margin = float(self.settings["FLOOR_MARGIN"])
+        core = self.core()
+        for side, gap in zip(("west", "south", "east", "north"),
+                             (core[0] - llx, core[1] - lly, urx - core[2], ury - core[3])):
+            if abs(gap - margin) > 0.06:
+                self.fault(f"core is {gap:.3f} um from the die on the {side}, not {margin}")
+
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        logic = macros = 0.0
+        for name, component in self.design["components"].items():
+            cell = self.cells.get(component["master"])
+            if cell is None or cell["size"] is None:
+                raise Unreadable(f"no LEF size for {component['master']}")
+            area = cell["size"][0] * cell["size"][1]
+            if cell["class"].startswith("BLOCK"):
+                macros += area
+            elif "WELLTAP" not in cell["class"] and "SPACER" not in cell["class"] and not cell["class"].startswith("CORE ENDCAP"):
+                logic += area
+        utilization = (logic + macros) / core_area
+        least = float(self.settings["FLOOR_UTILIZATION"]) - 0.01
+        most = float(self.settings["FLOOR_MAX_UTILIZATION"])
+        self.notes.append(f"die {width:.3f} x {height:.3f} um, utilization {100 * utilization:.1f}% "
+                          f"({logic:.0f} um2 of cells, {macros:.0f} um2 of SRAM)")
+        if not least <= utilization <= most:
+            self.fault(f"utilization {100 * utilization:.1f}% lies outside {100 * least:.0f} to {100 * most:.0f}%")
+
+    def macros(self):
+        master = self.settings["SRAM_MASTER"]
+        srams = {name: c for name, c in self.design["components"].items() if c["master"] == master}
+        if len(srams) != 8:
+            self.fault(f"{len(srams)} instances of {master}, not 8")
+            return
+        width, height = self.cells[master]["size"]
+        core = self.core()
+        channel = float(self.settings["SRAM_CHANNEL"])
+        halo = float(self.settings["SRAM_HALO"])
+        if channel < 15.0:
+            self.fault(f"the SRAM channel of {channel} um is under 15 um")
+        pairs = defaultdict(list)
+        for name, sram in srams.items():
+            if sram["status"] not in ("FIXED", "FIRM", "COVER"):
+                self.fault(f"SRAM {name} is not fixed")
+            x, y = sram["at"]
+            west = x < (core[0] + core[2]) / 2
+            north = y > (core[1] + core[3]) / 2
+            if north and abs(y + height - core[3]) > 0.001 or not north and abs(y - core[1]) > 0.001:
+                self.fault(f"SRAM {name} is not flush with the {'north' if north else 'south'} core edge")
+            pairs[(west, north)].append((x, name, sram))
+        if len(pairs) != 4 or any(len(pair) != 2 for pair in pairs.values()):
+            self.fault("the SRAMs do not stand in one pair in each corner of the core")
+            return
+        for (west, north), pair in pairs.items():
+            (left_x, left_name, left), (right_x, right_name, right) = sorted(pair, key=lambda item: item[0])
+            if left["orient"] != "FN" or right["orient"] != "N":
+                self.fault(f"pair {left_name}, {right_name} has orientations {left['orient']} and {right['orient']}, "
+                           "not MY (FN) and R0 (N) with the pins toward the channel")
+            gap = right_x - (left_x + width)
+            if gap < 15.0 - 1e-6 or abs(gap - channel) > 0.001:
+                self.fault(f"channel between {left_name} and {right_name} is {gap:.3f} um, not {channel}")
+            edge = left_x if west else right_x + width
+            if abs(edge - (core[0] if west else core[2])) > 0.001:
+                self.fault(f"pair {left_name}, {right_name} is not flush with the {'west' if west else 'east'} core edge")
+            # a soft blockage covers the channel
+            low, high = (left_x + width + halo, right_x - halo)
+            y = left["at"][1]
+            covered = any(b["placement"] and b["soft"] and b["rect"][0] <= low + 0.001 and b["rect"][2] >= high - 0.001
+                          and b["rect"][1] <= y + 0.001 and b["rect"][3] >= y + height - 0.001
+                          for b in self.design["blockages"])
+            if not covered:
+                self.fault(f"no soft placement blockage over the channel of {left_name}, {right_name}")
+
+        # halos: no cell within the SRAM halo
+        boxes = []
+        for name, sram in srams.items():
+            x, y = sram["at"]
+            boxes.append((x - halo + 0.001, y - halo + 0.001, x + width + halo - 0.001, y + height + halo - 0.001))
+        for name, component in self.design["components"].items():
+            cell = self.cells[component["master"]]
+            if cell["class"].startswith("BLOCK") or component["at"] is None:
+                continue
+            x, y = component["at"]
+            w, h = cell["size"]
+            for box in boxes:
+                if x < box[2] and x + w > box[0] and y < box[3] and y + h > box[1]:
+                    self.fault(f"cell {name} lies within an SRAM halo")
+                    break
+
+    def pins(self):
+        llx, lly, urx, ury = self.design["die"]
+        pins = {name: pin for name, pin in self.design["pins"].items() if not pin["special"]}
+        unplaced = [name for name, pin in pins.items() if pin["at"] is None]
+        if unplaced:
+            self.fault(f"{len(unplaced)} pins unplaced, such as {unplaced[0]}")
+            return
+        for name, pin in pins.items():
+            x, y = pin["at"]
+            side = ("west" if abs(x - llx) < 0.2 else "east" if abs(x - urx) < 0.2 else
+                    "south" if abs(y - lly) < 0.2 else "north" if abs(y - ury) < 0.2 else "inside")
+            if name.startswith("thru_in_"):
+                wanted, layer = "north", "M5"
+            elif name.startswith("thru_out_"):
+                wanted, layer = "south", "M5"
+            elif name.startswith(WEST):
+                wanted, layer = "west", "M4"
+            elif name.startswith(EAST):
+                wanted, layer = "east", "M4"
+            else:
+                self.fault(f"pin {name} belongs to no interface")
+                continue
+            if side != wanted:
+                self.fault(f"pin {name} is on the {side} edge, not the {wanted}")
+            if pin["layer"] != layer:
+                self.fault(f"pin {name} is on {pin['layer']}, not {layer}")
+            if name.startswith("thru_out_"):
+                twin = pins.get("thru_in_" + name[len("thru_out_"):])
+                if twin is None or abs(twin["at"][0] - x) > 0.001:
+                    self.fault(f"pin {name} is not at the x position of its input")
+        # the through bus stands in the middle of its edges
+        xs = [pin["at"][0] for name, pin in pins.items() if name.startswith("thru_in_")]
+        if xs and abs((min(xs) + max(xs)) / 2 - (llx + urx) / 2) > 1.0:
+            self.fault("the through bus is not centred on the north edge")
+
+    def layers(self):
+        low, high = self.settings["MIN_ROUTING_LAYER"], self.settings["MAX_ROUTING_LAYER"]
+        if high != "M7":
+            self.fault(f"MAX_ROUTING_LAYER is {high}, not M7")
+        if low not in LAYERS or LAYERS.index(low) > LAYERS.index(high):
+            self.fault(f"MIN_ROUTING_LAYER {low} lies above {high}")
+        top = LAYERS.index("M7")
+        for name, pin in self.design["pins"].items():
+            for layer in pin["layers"]:
+                if layer not in LAYERS or LAYERS.index(layer) > top:
+                    self.fault(f"pin {name} has a shape on {layer}, above M7")
+        above = [layer for layer in self.design["special_layers"] if layer in LAYERS and LAYERS.index(layer) > top]
+        if above:
+            self.fault(f"supply wires on {', '.join(sorted(above))}, above M7")
+
+    def trace(self, net, through, limit=64):
+        """The driver of a net past the cells that through() names, and the inverters passed."""
+        inversions = 0
+        for _ in range(limit):
+            driver = self.net_driver.get(net)
+            if driver is None:
+                return None, inversions
+            owner, pin = driver
+            if owner == "PIN":
+                return driver, inversions
+            master = self.master(owner)
+            onward = through(master)
+            if onward is None:
+                return driver, inversions
+            inversions += bool(re.match(r"(INV|CKINV)", master))
+            net = self.pin_net.get((owner, onward))
+        return None, inversions
+
+    def clock_of(self, flop):
+        def through(master):
+            if master.startswith("ICG"):
+                return "CLK"
+            if re.match(r"(BUF|INV|HB|CKINV)", master):
+                return "A"
+            return None
+        driver, _ = self.trace(self.pin_net.get((flop, "CLK")), through)
+        return driver[1] if driver and driver[0] == "PIN" else None
+
+    def scan(self):
+        components = self.design["components"]
+        flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
+        plain = [name for name, c in components.items() if re.match(r"(DFF|DHL|DLL)", c["master"])]
+        if plain:
+            self.fault(f"{len(plain)} registers are not scan flops, such as {plain[0]}")
+        if not flops:
+            self.fault("no scan flops")
+            return
+        domain = {flop: self.clock_of(flop) for flop in flops}
+        stray = [flop for flop, clock in domain.items() if clock not in CLOCKS]
+        if stray:
+            self.fault(f"{len(stray)} scan flops on no clock port, such as {stray[0]}")
+
+        buffers = lambda master: "A" if re.match(r"(BUF|HB|INV)", master) else None
+        for name, component in components.items():
+            if component["master"].startswith(("SDF", "ICG")):
+                driver, inversions = self.trace(self.pin_net.get((name, "SE")), buffers)
+                if driver != ("PIN", "scan_en") or inversions % 2:
+                    self.fault(f"the test enable of {name} is not on scan_en")
+
+        asynchronous = set(self.settings["SCAN_ASYNC_INPUTS"].split())
+
+        def first_stage(flop):
+            def through(master):
+                return "A" if re.match(r"(BUF|INV|HB)", master) else None
+            driver, _ = self.trace(self.pin_net.get((flop, "D")), through, limit=8)
+            if driver is None:
+                return False
+            owner, pin = driver
+            if owner == "PIN":
+                return pin in asynchronous
+            return self.master(owner).startswith("SDF") and domain.get(owner) != domain[flop]
+
+        chains = int(self.settings["SCAN_CHAINS"])
+        apb_chains = int(self.settings["SCAN_APB_CHAINS"])
+        si_loads = defaultdict(list)
+        repeaters = defaultdict(list)
+        for net, members in self.design["nets"].items():
+            for owner, pin in members:
+                if owner == "PIN":
+                    continue
+                if pin == "SI" and owner in flops:
+                    si_loads[net].append(owner)
+                elif pin == "A" and re.match(r"(BUF|HB|INV)", self.master(owner)):
+                    repeaters[net].append(owner)
+
+        def next_flops(net):
+            """Scan inputs that a net reaches through buffers and inverters."""
+            found, pending, visited = [], [net], set()
+            while pending:
+                current = pending.pop()
+                if current is None or current in visited:
+                    continue
+                visited.add(current)
+                found.extend(si_loads.get(current, []))
+                pending.extend(self.pin_net.get((cell, "Y")) for cell in repeaters.get(current, []))
+            return found
+
+        seen = set()
+        for chain in range(chains):
+            head = f"scan_in[{chain}]"
+            if head not in self.design["pins"]:
+                self.fault(f"no port {head}")
+                continue
+            net = self.design["pins"][head]["net"]
+            order = []
+            while True:
+                loads = next_flops(net)
+                if not loads:
+                    break
+                if len(loads) != 1:
+                    self.fault(f"net {net} of chain {chain} feeds {len(loads)} scan inputs")
+                    break
+                flop = loads[0]
+                if flop in seen:
+                    self.fault(f"chain {chain} loops at {flop}")
+                    break
+                seen.add(flop)
+                order.append(flop)
+                net = self.pin_net.get((flop, "QN"))
+            tail = self.design["pins"].get(f"scan_out[{chain}]")
+            if not order:
+                self.fault(f"chain {chain} is empty")
+                continue
+            out_driver, inversions = self.trace(tail["net"], buffers) if tail else (None, 0)
+            if out_driver != (order[-1], "QN") or inversions % 2:
+                self.fault(f"chain {chain} does not end at scan_out[{chain}]")
+            clocks = {domain[flop] for flop in order}
+            wanted = "clk_apb" if chain >= chains - apb_chains else "clk_core"
+            if clocks != {wanted}:
+                self.fault(f"chain {chain} holds flops of {', '.join(sorted(map(str, clocks)))}, not only {wanted}")
+            if first_stage(order[-1]):
+                self.fault(f"chain {chain} ends on the synchronizer stage {order[-1]}")
+            self.notes.append(f"chain {chain}: {len(order)} flops on {wanted}")
+        missing = flops - seen
+        if missing:
+            self.fault(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+
+
+def main():
+    if len(sys.argv) != 3:
+        print(__doc__.strip(), file=sys.stderr)
+        return 2
+    try:
+        settings = read_settings(sys.argv[2])
+        lef_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+        lefs = sorted(lef_dir.glob("asap7sc7p5t_28_*_1x_220121a.lef")) + [lef_dir / f"{settings['SRAM_MASTER']}.lef"]
+        cells = read_lef(lefs)
+        design = read_def(sys.argv[1])
+        unknown = {c["master"] for c in design["components"].values()} - set(cells)
+        if unknown:
+            raise Unreadable(f"no LEF for {', '.join(sorted(unknown))}")
+        checker = Checker(design, settings, cells)
+        for step in (checker.outline, checker.macros, checker.pins, checker.layers, checker.scan):
+            step()
+    except (OSError, Unreadable, ValueError, KeyError, IndexError, TypeError) as error:
+        print(f"check_floorplan: cannot read: {error}", file=sys.stderr)
+        return 2
+    for note in checker.notes:
+        print(note)
+    for fault in checker.faults[:40]:
+        print(f"FAIL {fault}")
+    if len(checker.faults) > 40:
+        print(f"FAIL and {len(checker.faults) - 40} more")
+    print(f"{len(checker.faults)} faults")
+    return 1 if checker.faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Mutations of a placed DEF and of the flow settings that the floorplan check must refuse.
+
+Usage: check_floorplan_test.py PLACED.def flow/config.mk
+"""
+
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+CHECK = Path(__file__).resolve().parent.parent / "scripts" / "check_floorplan.py"
+
+
+def sram_mirrored(text):
+    return re.sub(r"(fakeram_256x64 \+ FIXED \( \d+ \d+ \)) FN", r"\1 N", text, count=1)
+
+
+def pin_on_east(text):
+    die_width = re.search(r"DIEAREA \( 0 0 \) \( (\d+) \d+ \)", text).group(1)
+    def move(match):
+        return f"{match.group(1)}( {die_width} {match.group(2)} )"
+    return re.sub(r"(- smp_valid \+ NET smp_valid[^;]*?\+ (?:PLACED|FIXED) )\( \d+ (\d+) \)", move, text, count=1)
+
+
+def chain_broken(text):
+    # the first scan input loses its link, so one flop falls off its chain
+    return re.sub(r"\( ([^()]+\$_\w+) SI \)", "", text, count=1)
+
+
+def sram_moved(text):
+    return re.sub(r"(fakeram_256x64 \+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 2000), text, count=1)
+
+
+def channel_open(text):
+    return re.sub(r"    - PLACEMENT \+ SOFT RECT[^;]*;\n", "", text, count=1)
+
+
+def def_cut(text):
+    return text[: len(text) // 2]
+
+
+def settings_layer(text):
+    return text.replace("MAX_ROUTING_LAYER = M7", "MAX_ROUTING_LAYER = M8")
+
+
+def settings_aspect(text):
+    return text.replace("FLOOR_ASPECT = 1.5", "FLOOR_ASPECT = 1.3")
+
+
+def settings_chains(text):
+    return re.sub(r"SCAN_APB_CHAINS = \d+", "SCAN_APB_CHAINS = 2", text)
+
+
+CASES = [
+    ("sram_mirrored", sram_mirrored, None, 1, "orientations"),
+    ("pin_on_east", pin_on_east, None, 1, "pin smp_valid is on the east edge"),
+    ("chain_broken", chain_broken, None, 1, "chain"),
+    ("sram_moved", sram_moved, None, 1, "flush"),
+    ("channel_open", channel_open, None, 1, "soft placement blockage"),
+    ("def_cut", def_cut, None, 2, "cannot read"),
+    ("settings_layer", None, settings_layer, 1, "MAX_ROUTING_LAYER is M8"),
+    ("settings_aspect", None, settings_aspect, 1, "is not 1.3:1"),
+    ("settings_chains", None, settings_chains, 1, "not only clk_apb"),
+]
+
+
+def run(def_path, config_path):
+    result = subprocess.run([sys.executable, str(CHECK), str(def_path), str(config_path)],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__.strip())
+    placed, config = Path(sys.argv[1]), Path(sys.argv[2])
+    passed = failed = 0
+
+    code, output = run(placed, config)
+    if code == 0:
+        passed += 1
+        print("ok   unchanged design passes")
+    else:
+        failed += 1
+        print(f"FAIL unchanged design gives {code}:\n{output}")
+
+    original_def, original_config = placed.read_text(), config.read_text()
+    with tempfile.TemporaryDirectory() as folder:
+        for name, change_def, change_config, wanted_code, wanted_text in CASES:
+            def_path, config_path = Path(folder) / f"{name}.def", Path(folder) / f"{name}.mk"
+            def_text = change_def(original_def) if change_def else original_def
+            config_text = change_config(original_config) if change_config else original_config
+            if def_text == original_def and config_text == original_config:
+                failed += 1
+                print(f"FAIL {name}: the mutation changed nothing")
+                continue
+            def_path.write_text(def_text)
+            config_path.write_text(config_text)
+            code, output = run(def_path, config_path)
+            if code == wanted_code and wanted_text in output:
+                passed += 1
+                print(f"ok   {name} refused with {code}")
+            else:
+                failed += 1
+                print(f"FAIL {name}: exit {code}, wanted {wanted_code} with '{wanted_text}':\n{output[-2000:]}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
