@@ -6,6 +6,6 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(FLOW_DEF)
 
 # cells and SRAMs, without the supply straps that would hide them
-save_image -resolution 0.1 \
+save_image -resolution [expr {[info exists ::env(FLOW_RESOLUTION)] ? $::env(FLOW_RESOLUTION) : 0.1}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(FLOW_IMAGE)

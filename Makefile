@@ -1,0 +1,53 @@
+PYTHON ?= python3
+CONFIG := signoff/body_demod.toml
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+include scripts/checks.mk
+
+.DEFAULT_GOAL := ci
+
+# model and its vectors
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases-check:
+	$(PYTHON) model/make_cases.py --check
+
+# unit tests of the kernels, the core and the stream units
+kernel-test:
+	$(PYTHON) tests/kernels/run_kernels.py
+
+core-test:
+	$(PYTHON) tests/core/run_core.py --lanes 2
+	$(PYTHON) tests/core/run_core.py --lanes 4
+
+unit-test:
+	sh tests/units/run.sh
+
+# sign-off checks that need only the sources
+signoff-function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+# constraints and taps of the placed design
+signoff-early: flow-ci
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early
+
+# project checks that a placed design can answer
+placed-checks: flow-ci
+	$(MAKE) --no-print-directory check-slvt check-outline check-four-state check-scan
+
+ci: model-test cases-check kernel-test core-test unit-test checks-test signoff-function flow-ci signoff-early placed-checks
+
+.PHONY: model-test cases-check kernel-test core-test unit-test signoff-function signoff-early placed-checks ci
+
+# small picture of a placed or routed stage for a run record: make run-picture STAGE=3_place OUT=runs/NAME.jpg
+STAGE ?= 3_place
+run-picture:
+	mkdir -p $(FLOW_DIR)/pictures
+	cd $(FLOW_DIR) && FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(FLOW_RESULTS)/$(STAGE).def \
+	  FLOW_IMAGE=$(FLOW_DIR)/pictures/$(STAGE)_small.png FLOW_RESOLUTION=0.2 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(CURDIR)/flow/picture.tcl > $(FLOW_DIR)/pictures/$(STAGE)_small.log 2>&1
+	convert $(FLOW_DIR)/pictures/$(STAGE)_small.png -resize 800x -quality 80 $(OUT)
+
+.PHONY: run-picture
