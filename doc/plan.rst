@@ -1076,6 +1076,35 @@ model wrote into ``tests/cases`` and checks every output in the first cycle afte
    * - ``+test=thru``
      - Every through-bus beat exactly two cycles late, also across a core reset
 
+The project's own checks cover the targets that the sign-off command does not measure. Each exits
+non-zero on a miss or on an input it cannot read, and ``tests/checks_test.py`` shows each failing on a bad
+input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Target
+   * - SLVT share
+     - ``make check-slvt``
+     - at most 32% of the standard cells
+   * - Outline
+     - ``make check-outline``
+     - die 3:2 wide to high, sized from 52% starting utilization
+   * - SRAM power
+     - ``make check-sram-power``
+     - each SRAM carries 3 mW in the sign-off drop run
+   * - Four-state reset
+     - ``make check-four-state``
+     - no control output unknown from the first cycle after reset, from an all-unknown start
+   * - Scan shift
+     - ``make check-scan``
+     - every chain of the stitched netlist shifts a pattern through in exactly its length
+   * - Floorplan rules
+     - ``scripts/check_floorplan.py``
+     - utilization, keep-outs, pin sides, macro orientation, chains by clock domain, routing layers
+
 Assertions in the RTL stop a simulation on a bank accessed twice in a cycle, two words for one bank
 queue in a cycle, and an overflow of a bank queue, the operand file, the transpose buffer or the
 pairing register.
