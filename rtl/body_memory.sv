@@ -50,11 +50,12 @@ module body_memory #(
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
-  // bank rotation masks, bit i belongs to x = i, m = i or m >> 1 = i
-  localparam logic [26:0] BANK_MASK_X2 = 27'b100000000001011111111111110;
-  localparam logic [26:0] BANK_MASK_X1 = 27'b100000001010100000001011110;
-  localparam logic [17:0] BANK_MASK_M1 = 18'b000110000100100110;
-  localparam logic [8:0]  BANK_MASK_M2 = 9'b011000000;
+  // bank rotation masks, bit i belongs to x = i, m = i or m >> 1 = i; they are zero-extended to
+  // the full range of their index, so that no read can pass their end
+  localparam logic [31:0] BANK_MASK_X2 = 32'(27'b100000000001011111111111110);
+  localparam logic [31:0] BANK_MASK_X1 = 32'(27'b100000001010100000001011110);
+  localparam logic [31:0] BANK_MASK_M1 = 32'(18'b000110000100100110);
+  localparam logic [15:0] BANK_MASK_M2 = 16'(9'b011000000);
 
   function automatic logic [2:0] key_bank(logic [1:0] q, logic [4:0] x, logic [4:0] m);
     logic high;
@@ -192,12 +193,19 @@ module body_memory #(
       end
     end
 
+    // queue head, with the pointer bounded for depths that are not a power of two
+    logic [7:0]  head_address;
+    logic [63:0] head_data;
+
+    assign head_address = (queue_head[b] <= POINTER_BITS'(QUEUE_DEPTH - 1)) ? queue_address[b][queue_head[b]] : queue_address[b][0];
+    assign head_data = (queue_head[b] <= POINTER_BITS'(QUEUE_DEPTH - 1)) ? queue_data[b][queue_head[b]] : queue_data[b][0];
+
     // port select, reads first and the queue where the bank is free
     always_comb begin
       next_enable[b] = 1'b0;
       next_write[b] = 1'b0;
-      next_address[b] = queue_address[b][queue_head[b]];
-      next_data[b] = queue_data[b][queue_head[b]];
+      next_address[b] = head_address;
+      next_data[b] = head_data;
       queue_pop[b] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
         read_match[p] = read_valid[p] && read_bank[p] == 3'(b);

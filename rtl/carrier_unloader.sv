@@ -104,9 +104,11 @@ module carrier_unloader #(
 
   assign out_free = !car_valid || car_ready;
   assign pop = out_free && (filled != '0);
-  assign head_single = entry_single[read_pointer];
-  assign head_even = entry_even[read_pointer];
-  assign head_odd = entry_odd[read_pointer];
+
+  // the pointer wraps at DEPTH - 1, and the bound keeps the unused codes defined
+  assign head_single = (read_pointer <= POINTER_BITS'(DEPTH - 1)) ? entry_single[read_pointer] : entry_single[0];
+  assign head_even = (read_pointer <= POINTER_BITS'(DEPTH - 1)) ? entry_even[read_pointer] : entry_even[0];
+  assign head_odd = (read_pointer <= POINTER_BITS'(DEPTH - 1)) ? entry_odd[read_pointer] : entry_odd[0];
   assign last_accepted = car_valid && car_ready && (car_index == 12'(2 * DATA_BEATS - 2));
 
   assign busy = mode != IDLE;

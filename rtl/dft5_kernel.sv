@@ -25,7 +25,7 @@ module dft5_kernel
     return TERM_WIDTH'(sum >>> COEF_FRACTION);
   endfunction
 
-  // stage 1: operands and products
+  // stage 1: multiplier operands
   logic signed [PAIR_WIDTH-1:0] pair_sum_re [1:2];
   logic signed [PAIR_WIDTH-1:0] pair_sum_im [1:2];
   logic signed [PAIR_WIDTH-1:0] pair_diff_re [1:2];
@@ -44,43 +44,41 @@ module dft5_kernel
     total_im = SUM_WIDTH'(pair_sum_im[1]) + SUM_WIDTH'(pair_sum_im[2]);
   end
 
+  logic signed [OUT_WIDTH-1:0] dc_re [1:2];
+  logic signed [OUT_WIDTH-1:0] dc_im [1:2];
   logic signed [SUM_WIDTH-1:0] operand_re [PRODUCTS];
   logic signed [SUM_WIDTH-1:0] operand_im [PRODUCTS];
 
-  always_comb begin
-    operand_re[0] = total_re;
-    operand_im[0] = total_im;
-    operand_re[1] = SUM_WIDTH'(pair_sum_re[1]) - SUM_WIDTH'(pair_sum_re[2]);
-    operand_im[1] = SUM_WIDTH'(pair_sum_im[1]) - SUM_WIDTH'(pair_sum_im[2]);
-    operand_re[2] = SUM_WIDTH'(pair_diff_re[1]) - SUM_WIDTH'(pair_diff_re[2]);
-    operand_im[2] = SUM_WIDTH'(pair_diff_im[1]) - SUM_WIDTH'(pair_diff_im[2]);
-    operand_re[3] = SUM_WIDTH'(pair_diff_re[2]);
-    operand_im[3] = SUM_WIDTH'(pair_diff_im[2]);
-    operand_re[4] = SUM_WIDTH'(pair_diff_re[1]);
-    operand_im[4] = SUM_WIDTH'(pair_diff_im[1]);
+  always_ff @(posedge clk) begin
+    dc_re[1] <= OUT_WIDTH'(x_re[0]) + OUT_WIDTH'(total_re);
+    dc_im[1] <= OUT_WIDTH'(x_im[0]) + OUT_WIDTH'(total_im);
+    operand_re[0] <= total_re;
+    operand_im[0] <= total_im;
+    operand_re[1] <= SUM_WIDTH'(pair_sum_re[1]) - SUM_WIDTH'(pair_sum_re[2]);
+    operand_im[1] <= SUM_WIDTH'(pair_sum_im[1]) - SUM_WIDTH'(pair_sum_im[2]);
+    operand_re[2] <= SUM_WIDTH'(pair_diff_re[1]) - SUM_WIDTH'(pair_diff_re[2]);
+    operand_im[2] <= SUM_WIDTH'(pair_diff_im[1]) - SUM_WIDTH'(pair_diff_im[2]);
+    operand_re[3] <= SUM_WIDTH'(pair_diff_re[2]);
+    operand_im[3] <= SUM_WIDTH'(pair_diff_im[2]);
+    operand_re[4] <= SUM_WIDTH'(pair_diff_re[1]);
+    operand_im[4] <= SUM_WIDTH'(pair_diff_im[1]);
   end
 
-  // the dc sum joins the first product exactly, as
-  // x0 + t + mulc(t, c) = (t (c + 2^14) + 2^14 x0 + 2^13) >>> 14
-  localparam coef_t CENTRE = DFT5_WINOGRAD[0] + coef_t'(1 << COEF_FRACTION);
-
-  logic signed [OUT_WIDTH-1:0] dc_re;
-  logic signed [OUT_WIDTH-1:0] dc_im;
+  // stage 2: products, the dc sum joins the first one exactly, as
+  // x0 + t + mulc(t, c) = (t c + 2^14 (x0 + t) + 2^13) >>> 14
   logic signed [TERM_WIDTH-1:0] term_re [PRODUCTS];
   logic signed [TERM_WIDTH-1:0] term_im [PRODUCTS];
 
   always_ff @(posedge clk) begin
-    dc_re <= OUT_WIDTH'(x_re[0]) + OUT_WIDTH'(total_re);
-    dc_im <= OUT_WIDTH'(x_im[0]) + OUT_WIDTH'(total_im);
-    term_re[0] <= product(operand_re[0], CENTRE, OUT_WIDTH'(x_re[0]));
-    term_im[0] <= product(operand_im[0], CENTRE, OUT_WIDTH'(x_im[0]));
-    for (int p = 1; p < PRODUCTS; p++) begin
-      term_re[p] <= product(operand_re[p], DFT5_WINOGRAD[p], '0);
-      term_im[p] <= product(operand_im[p], DFT5_WINOGRAD[p], '0);
+    dc_re[2] <= dc_re[1];
+    dc_im[2] <= dc_im[1];
+    for (int p = 0; p < PRODUCTS; p++) begin
+      term_re[p] <= product(operand_re[p], DFT5_WINOGRAD[p], (p == 0) ? dc_re[1] : '0);
+      term_im[p] <= product(operand_im[p], DFT5_WINOGRAD[p], (p == 0) ? dc_im[1] : '0);
     end
   end
 
-  // stage 2: cosine sums A, sine sums B and the conjugate pairs
+  // stage 3: cosine sums A, sine sums B and the conjugate pairs
   logic signed [OUT_WIDTH-1:0] cos_re [1:2];
   logic signed [OUT_WIDTH-1:0] cos_im [1:2];
   logic signed [OUT_WIDTH-1:0] sin_re [1:2];
@@ -98,8 +96,8 @@ module dft5_kernel
   end
 
   always_ff @(posedge clk) begin
-    X_re[0] <= dc_re;
-    X_im[0] <= dc_im;
+    X_re[0] <= dc_re[2];
+    X_im[0] <= dc_im[2];
     for (int k = 1; k <= 2; k++) begin
       X_re[k] <= cos_re[k] + sin_im[k];
       X_im[k] <= cos_im[k] - sin_re[k];

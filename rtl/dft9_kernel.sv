@@ -36,12 +36,30 @@ module dft9_kernel
     );
   end
 
-  // twiddles W9^(bc) by constant products in one stage, a plain register where bc = 0
-  localparam int PRODUCT_WIDTH = ROW_WIDTH + COEF_WIDTH;
-  localparam int TURN_WIDTH = ROW_WIDTH + 2;
+  // twiddles W9^(bc) by constant products in two halves, then the rounded sums; a plain delay
+  // where bc = 0
+  localparam int SPLIT = 7;
+  localparam int HIGH_WIDTH = ROW_WIDTH + COEF_WIDTH - SPLIT;
+  localparam int LOW_WIDTH = ROW_WIDTH;
+  localparam int SUM_WIDTH = HIGH_WIDTH + 1;
+  localparam int TERM_WIDTH = ROW_WIDTH + 1;
 
-  function automatic logic signed [TURN_WIDTH-1:0] product(logic signed [ROW_WIDTH-1:0] value, coef_t c);
-    return TURN_WIDTH'((PRODUCT_WIDTH'(value) * c + PRODUCT_WIDTH'(COEF_HALF)) >>> COEF_FRACTION);
+  // the low bits of the lower half never carry into the rounded result, so they are dropped
+  function automatic logic signed [HIGH_WIDTH-1:0] high_part(logic signed [ROW_WIDTH-1:0] value, coef_t c);
+    return HIGH_WIDTH'(value) * HIGH_WIDTH'(c >>> SPLIT);
+  endfunction
+
+  function automatic logic signed [LOW_WIDTH-1:0] low_part(logic signed [ROW_WIDTH-1:0] value, coef_t c);
+    logic signed [LOW_WIDTH+SPLIT-1:0] full;
+    full = (LOW_WIDTH+SPLIT)'(value) * (LOW_WIDTH+SPLIT)'(c & coef_t'((1 << SPLIT) - 1));
+    return LOW_WIDTH'(full >>> SPLIT);
+  endfunction
+
+  function automatic logic signed [TERM_WIDTH-1:0] rounded(logic signed [HIGH_WIDTH-1:0] high,
+                                                           logic signed [LOW_WIDTH-1:0] low);
+    logic signed [SUM_WIDTH-1:0] sum;
+    sum = SUM_WIDTH'(high) + SUM_WIDTH'(low) + SUM_WIDTH'(COEF_HALF >> SPLIT);
+    return TERM_WIDTH'(sum >>> (COEF_FRACTION - SPLIT));
   endfunction
 
   logic signed [ROW_WIDTH-1:0] turned_re [3][3];
@@ -50,19 +68,44 @@ module dft9_kernel
   for (genvar b = 0; b < 3; b++) begin : g_twiddle_row
     for (genvar c = 0; c < 3; c++) begin : g_twiddle
       if (b * c == 0) begin : g_delay
+        logic signed [ROW_WIDTH-1:0] wait_re;
+        logic signed [ROW_WIDTH-1:0] wait_im;
+
         always_ff @(posedge clk) begin
-          turned_re[b][c] <= row_re[b][c];
-          turned_im[b][c] <= row_im[b][c];
+          wait_re <= row_re[b][c];
+          wait_im <= row_im[b][c];
+          turned_re[b][c] <= wait_re;
+          turned_im[b][c] <= wait_im;
         end
       end else begin : g_rotate
         localparam coef_t COS = W9_COS[b * c];
         localparam coef_t SIN = W9_SIN[b * c];
 
+        logic signed [HIGH_WIDTH-1:0] cos_re_high;
+        logic signed [HIGH_WIDTH-1:0] cos_im_high;
+        logic signed [HIGH_WIDTH-1:0] sin_re_high;
+        logic signed [HIGH_WIDTH-1:0] sin_im_high;
+        logic signed [LOW_WIDTH-1:0] cos_re_low;
+        logic signed [LOW_WIDTH-1:0] cos_im_low;
+        logic signed [LOW_WIDTH-1:0] sin_re_low;
+        logic signed [LOW_WIDTH-1:0] sin_im_low;
+
+        always_ff @(posedge clk) begin
+          cos_re_high <= high_part(row_re[b][c], COS);
+          cos_im_high <= high_part(row_im[b][c], COS);
+          sin_re_high <= high_part(row_re[b][c], SIN);
+          sin_im_high <= high_part(row_im[b][c], SIN);
+          cos_re_low <= low_part(row_re[b][c], COS);
+          cos_im_low <= low_part(row_im[b][c], COS);
+          sin_re_low <= low_part(row_re[b][c], SIN);
+          sin_im_low <= low_part(row_im[b][c], SIN);
+        end
+
         // the top bits are copies of the sign: the twiddles turn the three row terms so
         // that their |cos| + |sin| sum to at most 3.85, below 4 halves of full scale
         always_ff @(posedge clk) begin
-          turned_re[b][c] <= ROW_WIDTH'(product(row_re[b][c], COS) + product(row_im[b][c], SIN));
-          turned_im[b][c] <= ROW_WIDTH'(product(row_im[b][c], COS) - product(row_re[b][c], SIN));
+          turned_re[b][c] <= ROW_WIDTH'(rounded(cos_re_high, cos_re_low) + rounded(sin_im_high, sin_im_low));
+          turned_im[b][c] <= ROW_WIDTH'(rounded(cos_im_high, cos_im_low) - rounded(sin_re_high, sin_re_low));
         end
       end
     end

@@ -21,10 +21,10 @@ package lane_pkg;
   // latencies in clk cycles
   localparam int DFT3_LATENCY = 2;
   localparam int DFT4_LATENCY = 1;
-  localparam int DFT5_LATENCY = 2;
+  localparam int DFT5_LATENCY = 3;
   localparam int DFT7_LATENCY = 3;
   localparam int TWIDDLE_LATENCY = 2;
-  localparam int DFT9_TWIDDLE_LATENCY = 1;
+  localparam int DFT9_TWIDDLE_LATENCY = 2;
   localparam int DFT9_LATENCY = 2 * DFT3_LATENCY + DFT9_TWIDDLE_LATENCY;
   localparam int ROUND_LATENCY = 1;
 

@@ -49,7 +49,8 @@ module operand_file #(
         end
       end
 
-      assign read_data[l][16 * s +: 16] = entry[address[l][s]][16 * s +: 16];
+      // the address never passes the last entry, and the bound keeps the unused codes defined
+      assign read_data[l][16 * s +: 16] = (address[l][s] <= ENTRY_BITS'(ENTRIES - 1)) ? entry[address[l][s]][16 * s +: 16] : '0;
     end
   end
 
