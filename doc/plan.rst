@@ -377,9 +377,10 @@ most 2^w plus the rounding. The largest product, N0 of the 5-point kernel, stays
 Pipelines
 ---------
 
-Every kernel is a fixed-latency pipeline without reset on its data, and every rounded product with its
-rounding constant takes one stage. Every stage synthesizes within 650 ps at the slow corner, which leaves
-room for placement and wires within the 918.58 ps period.
+Every kernel is a fixed-latency pipeline without reset on its data. Every stage synthesizes within 500 ps
+at the slow corner, which leaves room for placement, wires and the scan flops' setup time within the
+918.58 ps period. A product by a coefficient wider than 8 bits is split into two coefficient halves in
+one stage, and the rounding and the sums follow in the next.
 
 .. list-table::
    :header-rows: 1
@@ -392,19 +393,20 @@ room for placement and wires within the 918.58 ps period.
      - the four sums
    * - 3-point
      - 2
-     - the sum, the cosine term and the sine product as one rounded sum; the conjugate pair
+     - the sum, the cosine term and the two half products of the sine term; the rounding merged into the
+       output sums
    * - 9-point
-     - 5
-     - 3-point (2), the constant inner twiddles (1), 3-point (2)
+     - 6
+     - 3-point (2), the constant inner twiddles as half products and rounded sums (2), 3-point (2)
    * - 5-point
-     - 2
-     - operands and products, with the DC sum folded into the first product exactly; the outputs
+     - 3
+     - operands; products, with the DC sum folded into the first product exactly; the outputs
    * - 7-point
      - 3
      - operands, products, outputs
    * - W27 twiddle
      - 2
-     - the four products, the complex sums
+     - the four products as half products by the two 8-bit coefficient halves; the rounded complex sums
    * - rounding and saturation
      - 1
      -
@@ -852,11 +854,11 @@ Throughput
 ----------
 
 At L = 4 the passes read 946, 945 and 945 cycles. With the fill and drain of each pass the model
-gives 2,914 cycles from body_loaded to passes_done, against 3 x 3,780 / 4 + 320 = 3,155. At L = 2
-it gives 5,751 cycles against 5,990, and at L = 6 1,962 cycles against 2,210. The core testbench
+gives 2,916 cycles from body_loaded to passes_done, against 3 x 3,780 / 4 + 320 = 3,155. At L = 2
+it gives 5,753 cycles against 5,990, and at L = 6 1,964 cycles against 2,210. The core testbench
 (tests/core/run_core.py, with --lanes 2 for L = 2) measured the same figures on every case of
 tests/cases. With 1,890 cycles of load, 1,890 of unload and the three-cycle unload latency a body
-takes 6,698 cycles at L = 4 and 9,535 cycles at L = 2 in that testbench, from the first load word to
+takes 6,700 cycles at L = 4 and 9,537 cycles at L = 2 in that testbench, from the first load word to
 the last carrier, against bounds of 6,935 and 9,770. These figures use the kernel latencies of
 lane_pkg.sv (3-point 2, 4-point 1, 5-point 2, 7-point 3, 9-point 5, twiddle 2, rounding 1).
 
@@ -925,8 +927,8 @@ nearer the planned size. Every pass needs one kernel engine of each size whateve
 and their pipelines are most of the lanes; only the twiddle multipliers, the stage-B 3-point engines, the
 operand-file ports and the crossbar scale with L. The locked cell ceiling is 100,000.
 
-At L = 2 the body latency is 9,539 cycles in the testbench's workload run against the bound of 9,770,
-and a body can start every 9,541 cycles against the 12,600 needed for 48 channels.
+At L = 2 the body latency is 9,541 cycles in the testbench's workload run against the bound of 9,770,
+and a body can start every 9,543 cycles against the 12,600 needed for 48 channels.
 
 Clocks, resets and modes
 ========================
