@@ -39,6 +39,12 @@ Results
      - 233.28 x 155.52
      - -70.4
      - -12,295
+   * - d
+     - as c, long products split into two stages
+     - 101,655
+     - 233.28 x 155.52
+     - -42.1
+     - -495
 
 Placement a was larger than the 100,000-cell ceiling allows and led to the area work of run 01.
 
@@ -60,8 +66,13 @@ In c the worst paths are the single-stage products with their sums inside the ke
    core.lanes.g_pass2_column[1].g_twiddle[1].rotate.sin_coef[9] -> ...rotate.sin_im[19]        -62.83
 
 The product and its rounded sum end in a ripple carry chain (about 18 MAJ stages) that the synthesis
-estimate had put within 650 ps. The fix is a further pipeline stage in the 3-point kernel, the 9-point
-kernel's inner twiddles and the W27 multiplier, with the schedule tables brought back to exact.
+estimate had put within 650 ps. In d the products by coefficients wider than 8 bits are split into two
+coefficient halves with the rounding and sums in the next stage, the 9-point kernel's inner twiddles take
+two stages and the 5-point kernel registers its operands, so that every stage synthesizes within 500 ps.
+That costs 2,010 flops (90,154 synthesized cells) and two cycles a body, and leaves the schedule tables
+unchanged. The worst path of d is a weak cell driving a long wire from a column register into a twiddle
+half product (134 ps of cell and wire delay and 72 ps of setup from a 190 ps slew), within 5% of the
+period; the next are -20.7, -19.2 and -18.2 ps, and every other endpoint is within 13 ps.
 
 Checks on placement c
 ---------------------

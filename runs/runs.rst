@@ -47,3 +47,11 @@ DRC are given once the stage that produces them has run.
      - not run
      - not run
      - 233.28 x 155.52 um
+   * - 02d long products in two stages
+     - detailed placement
+     - -42.1
+     - -495
+     - not run
+     - not run
+     - not run
+     - 233.28 x 155.52 um
