@@ -9,6 +9,9 @@ placement parasitics, ideal clocks and the stated uncertainties (``flow/check_st
 .. image:: r02_placement.jpg
    :width: 600
 
+Placement d, drawn by ``make run-picture``: the SRAM pairs in the core's corners with their channels
+kept free, the logic in the cross between them.
+
 Results
 -------
 
