@@ -547,13 +547,14 @@ module body_demod_tb;
       ready = random_below(100) < carrier_ready_percent;
     car_ready = ready;
 
+    // nothing is judged before the first reset has acted, since the flops start at random
     // a beat that waits must stay as it is
-    if (carrier_waiting && !core_reset_near && (car_valid !== 1'b1 || {car_chan, car_index, car_data} !== carrier_waiting_beat))
+    if (carrier_waiting && core_was_reset && !core_reset_near && (car_valid !== 1'b1 || {car_chan, car_index, car_data} !== carrier_waiting_beat))
       fail("carrier beat withdrawn or changed before it was accepted");
     carrier_waiting = car_valid === 1'b1 && !ready;
     carrier_waiting_beat = {car_chan, car_index, car_data};
 
-    if (car_valid === 1'b1 && ready)
+    if (car_valid === 1'b1 && ready && core_was_reset)
       check_carrier();
   end
 
@@ -597,12 +598,12 @@ module body_demod_tb;
       ready = random_below(100) < result_ready_percent;
     si_ready = ready;
 
-    if (result_waiting && !core_reset_near && (si_valid !== 1'b1 || {si_chan, si_word, si_margin, si_overflow} !== result_waiting_value))
+    if (result_waiting && core_was_reset && !core_reset_near && (si_valid !== 1'b1 || {si_chan, si_word, si_margin, si_overflow} !== result_waiting_value))
       fail("SI result withdrawn or changed before it was accepted");
     result_waiting = si_valid === 1'b1 && !ready;
     result_waiting_value = {si_chan, si_word, si_margin, si_overflow};
 
-    if (si_valid === 1'b1 && ready)
+    if (si_valid === 1'b1 && ready && core_was_reset)
       check_result();
   end
 
