@@ -12,10 +12,19 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# setup is repaired at the slow corner and hold at both; the SRAM has one view, which serves both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/body_demod.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_CONSTRAINTS = $(PROJECT_DIR)/constraints
+export SDC_FILE = $(FLOW_CONSTRAINTS)/flow.sdc
+# the flow's stages pass the constraints on as written by the timer, so the repair after the clock tree
+# reads the file again under its own name
+export FLOW_SDC_FILE = $(SDC_FILE)
 
 # floorplan
 export FLOOR_UTILIZATION = 0.52
@@ -55,5 +64,29 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree; its own timing repair waits until the SDC has been read again against the built tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# Elmore delay of an unbuffered M5 wire, half its resistance times its capacitance per um squared
+export SRAM_CLOCK_WIRE_PS_PER_UM2 = 0.0017
+# delay cells, barred elsewhere, that pad hold
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# repair margins in ps; the SRAM inputs need hold at every corner, and the flow's estimate of hold
+# at the fast corner runs a few ps ahead of sign-off's extraction
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
+
+# finishing: the platform's filler and decap cells close every row; it has no rules for metal fill
+export USE_FILL = 0
+# slack at each corner and clock arrival of the extracted layout
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 
 export NUM_CORES = 8

@@ -9,6 +9,8 @@ FLOW_RESULTS := $(FLOW_DIR)/results/asap7/body_demod/base
 FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/body_demod/base
 FLOW_CONFIG := $(FLOW_PROJECT)/flow/config.mk
 FLOW_SDC := $(FLOW_PROJECT)/constraints/func.sdc
+LAYOUT_SDC := $(FLOW_PROJECT)/constraints/flow.sdc
+export FLOW_CONSTRAINTS := $(FLOW_PROJECT)/constraints
 
 # cells that the flow never picks: small and congesting ones, scan and gating cells (placed by the
 # scan swap and the RTL), and flops without a scan twin
@@ -63,10 +65,10 @@ $(SYNTH_OUT): $(FLOW_RTL) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR)/parame
 	python3 $(FLOW_PROJECT)/flow/unit_cells.py $(SYNTH_OUT) > $(SYNTH_DIR)/synth_units.txt
 	cat $(SYNTH_DIR)/synth_units.txt
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_OUT)
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_OUT) $(LAYOUT_SDC)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
 	cp $(SYNTH_OUT) $@
-	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(LAYOUT_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	cp $(SYNTH_DIR)/synth_units.txt $(SYNTH_DIR)/synth_results.txt $(SYNTH_DIR)/synth_cells.txt $(FLOW_REPORTS)/
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
@@ -98,21 +100,83 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # checks of a placed stage: constraints, supplies, macros, timing at the slow corner, DEF for the scripts
 flow_check = cd $(FLOW_DIR) && FLOW_STAGE=$(1) FLOW_GRID=$(2) FLOW_CHECK_NAME=$(or $(3),$(1)) \
-  FLOW_SDC=$(or $(4),$(FLOW_SDC)) FLOW_MUTATION=$(5) FLOW_PROJECT_DIR=$(FLOW_PROJECT) \
+  FLOW_SDC=$(or $(4),$(LAYOUT_SDC)) FLOW_MUTATION=$(5) FLOW_PROJECT_DIR=$(FLOW_PROJECT) \
   FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_LIBS='$(FLOW_LIBS) $(FLOW_MACRO_LIBS)' \
   FLOW_PLATFORM=$(FLOW_PLATFORM) $(PNR_RUN) -log $(FLOW_REPORTS)/$(or $(3),$(1))_check.log \
   $(FLOW_PROJECT)/flow/check_stage.tcl
 
-$(FLOW_REPORTS)/3_3_place_gp_check.txt: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_PROJECT)/flow/check_stage.tcl $(FLOW_SDC)
+$(FLOW_REPORTS)/3_3_place_gp_check.txt: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_PROJECT)/flow/check_stage.tcl $(LAYOUT_SDC)
 	$(call flow_check,3_3_place_gp,floorplan)
 
-$(FLOW_REPORTS)/3_place_check.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_PROJECT)/flow/check_stage.tcl $(FLOW_SDC)
+$(FLOW_REPORTS)/3_place_check.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_PROJECT)/flow/check_stage.tcl $(LAYOUT_SDC)
 	$(call flow_check,3_place,placed)
 
 place: $(FLOW_REPORTS)/3_place_check.txt
 	python3 $(FLOW_PROJECT)/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.def $(FLOW_CONFIG) \
 	  > $(FLOW_REPORTS)/3_place_floorplan.txt || { cat $(FLOW_REPORTS)/3_place_floorplan.txt; exit 1; }
 	cat $(FLOW_REPORTS)/3_place_floorplan.txt
+
+# clock tree, with the SRAM clock pins hung on the register tree and timing repaired against the tree
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(LAYOUT_SDC) \
+    $(addprefix $(FLOW_SCRIPTS)/,cts_prepare.tcl cts_finish.tcl clock_report.tcl)
+	$(FLOW_MAKE) do-4_1_cts do-4_cts
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# global route, with its repairs; it must end without overflow
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/global_route_prepare.tcl
+	$(FLOW_MAKE) do-5_1_grt
+
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+
+# detailed route and filler cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# final database, DEF, netlist and SPEF, then the GDS merged from the cells' layouts
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(FLOW_SCRIPTS)/final_report.tcl
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE) do-gds
+
+final: $(FLOW_RESULTS)/6_final.gds
+
+# hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the functional SDC
+HANDOFF_DIR := $(FLOW_PROJECT)/build/handoff
+HANDOFF_CORNERS := SS TT FF
+handoff_libs = $(foreach vt,$(FLOW_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2[12]*.lib*))) $(FLOW_MACRO_LIBS)
+
+$(HANDOFF_DIR)/views.sdc: $(FLOW_SDC)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $@
+
+$(HANDOFF_DIR)/body_demod_%.lib: $(FLOW_RESULTS)/6_final.def $(HANDOFF_DIR)/views.sdc $(FLOW_SCRIPTS)/handoff_views.tcl
+	cd $(HANDOFF_DIR) && HANDOFF_CORNER=$* HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_VIEW_SDC=$(HANDOFF_DIR)/views.sdc HANDOFF_SDC=$(FLOW_SDC) FLOW_RESULTS=$(FLOW_RESULTS) \
+	  $(PNR_RUN) -log $(HANDOFF_DIR)/views_$*.log $(FLOW_SCRIPTS)/handoff_views.tcl > /dev/null
+	test -s $@
+
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/body_demod_$(corner).lib) $(FLOW_RESULTS)/6_final.gds
+	test -s $(HANDOFF_DIR)/body_demod.lef && test -s $(HANDOFF_DIR)/body_demod.sdc
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/body_demod.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/body_demod.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/body_demod.spef
+	ls -l $(HANDOFF_DIR)
+
+# the whole flow to GDS and the views, then every sign-off check in both modes and the project's own
+# checks; the feed points of the drop analysis follow the final DEF
+SIGNOFF_JOBS ?= 4
+FLOW_FOLDER := $(patsubst $(FLOW_PROJECT)/%,%,$(FLOW_DIR))
+signoff: $(FLOW_RESULTS)/6_final.gds handoff
+	python3 $(FLOW_PROJECT)/scripts/power_sources.py $(FLOW_RESULTS)/6_final.def \
+	  $(FLOW_PROJECT)/signoff/body_demod_power.toml
+	cd $(FLOW_PROJECT) && { signoff run signoff/body_demod.toml -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS); verdict=$$?; \
+	  $(MAKE) --no-print-directory -f scripts/checks.mk checks CHECKS_FLOW=$(FLOW_DIR) CHECKS_STAGE=6_final; checks=$$?; \
+	  test $$verdict -eq 0 && test $$checks -eq 0; }
 
 # picture of the placed design, drawn by OpenROAD from the DEF
 $(FLOW_DIR)/pictures/3_place.png: $(FLOW_REPORTS)/3_place_check.txt $(FLOW_PROJECT)/flow/picture.tcl
@@ -132,7 +196,7 @@ flow-check-test: $(FLOW_RESULTS)/3_place.odb
 	            "supply_open::$(FLOW_CASES)/check_supply_open.tcl:supply" \
 	            "cell_off_row::$(FLOW_CASES)/check_cell_off_row.tcl:check_placement"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; sdc=$${rest%%:*}; rest=$${rest#*:}; \
-	  mutation=$${rest%%:*}; wanted=$${rest#*:}; sdc=$${sdc:-$(FLOW_SDC)}; \
+	  mutation=$${rest%%:*}; wanted=$${rest#*:}; sdc=$${sdc:-$(LAYOUT_SDC)}; \
 	  report=$(FLOW_REPORTS)/test_$${name}_check.failed.txt; rm -f $$report; \
 	  if ( $(call flow_check,3_place,placed,test_$$name,$$sdc,$$mutation) ) > $(FLOW_REPORTS)/test_$$name.out 2>&1; then \
 	    echo "FAIL $$name was not refused"; failed=$$((failed + 1)); \
@@ -158,4 +222,4 @@ flow-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt place flow-check-test
 	python3 $(FLOW_PROJECT)/tests/check_floorplan_test.py $(FLOW_RESULTS)/3_place.def $(FLOW_CONFIG)
 	$(call equivalence,$(SYNTH_OUT),$(FLOW_RESULTS)/3_place.v,$(EQUIV_DIR))
 
-.PHONY: synth floorplan place flow-ci flow-check-test flow-picture FORCE
+.PHONY: synth floorplan place cts global-route route final handoff signoff flow-ci flow-check-test flow-picture FORCE

@@ -41,18 +41,31 @@ proc clock_root {inst} {
   return ""
 }
 
-# a synchronizer's first stage samples another clock or an asynchronous pin, and must not end a chain
+# a synchronizer's first stage samples another clock or an asynchronous pin, and must not end a chain; its
+# reset gate stands between the two, so the walk goes through a few levels of logic
 proc first_stage {inst domain asynchronous} {
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    lassign [driver_of $net] kind what
-    if {$kind eq "port"} { return [expr {$what in $asynchronous}] }
-    if {$kind ne "pin"} { return 0 }
-    set cell [$what getInst]
-    set master [[$cell getMaster] getName]
-    if {[string match SDF* $master]} { return [expr {[clock_root $cell] ne $domain}] }
-    if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
-    set net [[$cell findITerm A] getNet]
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      lassign [driver_of $net] kind what
+      if {$kind eq "port"} {
+        if {$what in $asynchronous} { return 1 }
+        continue
+      }
+      if {$kind ne "pin"} continue
+      set cell [$what getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match SDF* $master]} {
+        if {[clock_root $cell] ne $domain} { return 1 }
+        continue
+      }
+      if {[regexp {^(DFF|DHL|DLL|ICG)} $master] || [[$cell getMaster] isBlock]} continue
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+      }
+    }
+    set nets $next
   }
   return 0
 }

@@ -1,6 +1,10 @@
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_DIR := $(CHECKS_PROJECT)/build/checks
-CHECKS_RESULTS := $(CHECKS_PROJECT)/build/flow/results/asap7/body_demod/base
+# the flow folder and the stage that the checks read: 3_place in CI, 6_final after routing
+CHECKS_FLOW ?= $(CHECKS_PROJECT)/build/flow
+CHECKS_STAGE ?= 3_place
+CHECKS_RESULTS = $(CHECKS_FLOW)/results/asap7/body_demod/base
+CHECKS_REPORTS = $(CHECKS_FLOW)/reports/asap7/body_demod/base
 CHECKS_SIGNOFF := $(CHECKS_PROJECT)/build/signoff/body_demod
 CHECKS := check-slvt check-outline check-sram-power check-four-state check-four-state-netlist check-scan
 
@@ -8,10 +12,10 @@ CHECKS := check-slvt check-outline check-sram-power check-four-state check-four-
 check_run = mkdir -p $(CHECKS_DIR) && set -o pipefail && $(1) 2>&1 | tee $(CHECKS_DIR)/$(2).txt
 
 check-slvt:
-	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/slvt_share.py $(CHECKS_RESULTS)/3_place.def,slvt_share)
+	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/slvt_share.py $(CHECKS_RESULTS)/$(CHECKS_STAGE).def,slvt_share)
 
 check-outline:
-	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/outline.py $(CHECKS_RESULTS)/3_place.def \
+	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/outline.py $(CHECKS_RESULTS)/$(CHECKS_STAGE).def \
 	  --netlist $(CHECKS_RESULTS)/1_2_yosys.v --config $(CHECKS_PROJECT)/flow/config.mk,outline)
 
 check-sram-power:
@@ -22,12 +26,12 @@ check-four-state:
 	$(call check_run,$(CHECKS_PROJECT)/scripts/four_state.sh,four_state)
 
 check-four-state-netlist:
-	$(call check_run,$(CHECKS_PROJECT)/scripts/four_state.sh --netlist $(CHECKS_RESULTS)/3_place.v \
+	$(call check_run,$(CHECKS_PROJECT)/scripts/four_state.sh --netlist $(CHECKS_RESULTS)/$(CHECKS_STAGE).v \
 	  --out $(CHECKS_DIR)/four_state_netlist,four_state_netlist)
 
 check-scan:
-	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/scan_shift.py --netlist $(CHECKS_RESULTS)/3_place.v \
-	  --chains $(CHECKS_PROJECT)/build/flow/reports/asap7/body_demod/base/scan_chains.txt,scan_shift)
+	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/scan_shift.py --netlist $(CHECKS_RESULTS)/$(CHECKS_STAGE).v \
+	  --chains $(CHECKS_REPORTS)/scan_chains.txt,scan_shift)
 
 # every check runs, and the summary names those that failed
 checks:

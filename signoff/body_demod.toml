@@ -1,10 +1,14 @@
-include = "signoff/body_demod.limits.toml"
+include = ["signoff/body_demod.limits.toml", "signoff/body_demod_power.toml"]
 design = "design.json"
 
+# the layout's build folder; a run in another folder gives -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/body_demod/base/1_2_yosys.v"
-def = "build/flow/results/asap7/body_demod/base/6_final.def"
-gds = "build/flow/results/asap7/body_demod/base/6_final.gds"
+synth = "$flow/results/asap7/body_demod/base/1_2_yosys.v"
+def = "$flow/results/asap7/body_demod/base/6_final.def"
+gds = "$flow/results/asap7/body_demod/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,3 +27,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains are stitched after the first global placement"
+
+# the register fields sit in bits 5:0, so no register reads the upper write data
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "CTRL, CHAN_COUNT and CLEAR have fields in apb_pwdata[5:0] only"
+
+# handshakes between clk_core and clk_apb
+[[crossing]]
+scheme = "synchroniser"
+from = ["control_crossing.acknowledge", "control_crossing.request", "status_crossing.acknowledge", "status_crossing.request"]
+reason = "request and acknowledge of the two handshakes, each into a two-flop synchroniser of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status_crossing.held"]
+to = ["status_crossing.target_data"]
+reason = "held status word, loaded in the APB domain when the synchronised request arrives and unchanged until it is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["control_crossing.held"]
+to = ["control_crossing.target_data"]
+reason = "held control word, loaded in the core domain when the synchronised request arrives and unchanged until it is acknowledged"
+
+# feed points in signoff/body_demod_power.toml; the SRAM view alone gives 3.03 to 3.14 mW an instance in the
+# workload (2.896 internal, 0.129 leakage, 0.007 to 0.115 switching), so nothing is added to reach 3 mW: the
+# difference, -0.083 mW on average, is below the zero that power.macro_mw may not reach
+[power]
+workload = "test=workload"

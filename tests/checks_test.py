@@ -121,10 +121,14 @@ def copy_case(tmp_path, change):
 
 
 def test_sram_power_off(tmp_path):
-    report = copy_case(tmp_path, lambda text: text.replace("1.17e-05\t0\t2e-07\t1.19e-05", "1.17e-05\t0\t2e-07\t1.19e-04"))
+    report = copy_case(tmp_path, lambda text: text.replace("1.17e-05\t0\t2e-07\t1.19e-05", "1.17e-05\t0\t2e-07\t1.19e-03"))
     code, output = python("sram_power.py", report, "--config", CASES / "sram_power.toml")
     assert code == 1, output
-    assert "g_bank[7].sram.macro carries 3.1070 mW" in output
+    assert "g_bank[7].sram.macro carries 4.1790 mW, more than 5% over" in output
+    report = copy_case(tmp_path / "low", lambda text: text.replace("1.17e-05\t0\t2e-07\t1.19e-05", "0\t0\t0\t0"))
+    code, output = python("sram_power.py", report, "--config", CASES / "sram_power.toml")
+    assert code == 1, output
+    assert "g_bank[7].sram.macro carries 2.9890 mW, below 3 mW" in output
 
 
 def test_sram_power_unreadable(tmp_path):
@@ -136,7 +140,7 @@ def test_sram_power_unreadable(tmp_path):
     unset = tmp_path / "unset.toml"
     unset.write_text("[power]\n")
     code, output = python("sram_power.py", CASES / "sram_power", "--config", unset)
-    assert code == 1 and "sets no power.macro_mw" in output
+    assert code == 1 and "nothing is added" in output and "below 3 mW" in output
 
 
 # four-state simulation

@@ -1,0 +1,76 @@
+# clock arrival at the port registers and at the SRAM clock pins, at each corner, in the session's
+# time unit; written to REPORTS_DIR/clock_STAGE.txt
+set stage [expr {[info exists ::env(CLOCK_REPORT_STAGE)] ? $::env(CLOCK_REPORT_STAGE) : "cts"}]
+set scenes [lmap scene [sta::scenes] { $scene name }]
+
+# functional ports only: the test pins and resets reach every register while scan_en and test_mode are free
+set inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[regexp {^(clk_|rst_|scan_|test_mode)} $name]} continue
+  lappend inputs $port
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {[regexp {^scan_out} [get_full_name $port]]} continue
+  lappend outputs $port
+}
+set port_registers {}
+foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] { lappend port_registers $cell }
+foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] { lappend port_registers $cell }
+
+# clock pin arrival as "clock early late" at one scene, midway taken later
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+    return [list $clock $early $late]
+  }
+  return {}
+}
+
+set clock_pins {}
+foreach cell [lsort -unique $port_registers] {
+  if {[get_full_name $cell] eq ""} continue
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} { lappend clock_pins $pin }
+  }
+}
+set sram_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
+  lappend sram_pins [get_pins [string map {[ \[ ] \]} [$inst getName]]/clk]
+}
+
+set report [open $::env(REPORTS_DIR)/clock_$stage.txt w]
+foreach scene $scenes {
+  set arrivals {}
+  foreach pin $clock_pins {
+    set found [clock_arrival $pin $scene]
+    if {$found eq ""} continue
+    lassign $found clock early late
+    dict lappend arrivals $clock [expr {($early + $late) / 2.0}]
+  }
+  dict for {clock times} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set line [format "%s %s port registers %d: insertion mean %.1f, min %.1f, max %.1f, skew %.1f, farthest from mean %.1f" \
+      $scene $clock [llength $times] $mean $low $high [expr {$high - $low}] [expr {max($high - $mean, $mean - $low)}]]
+    puts $report $line
+    puts $line
+  }
+  foreach pin $sram_pins {
+    set found [clock_arrival $pin $scene]
+    if {$found eq ""} {
+      set line "$scene SRAM [get_full_name $pin]: no clock arrival"
+    } else {
+      lassign $found clock early late
+      set line [format "%s SRAM %s: insertion %.1f (%s)" $scene [get_full_name $pin] [expr {($early + $late) / 2.0}] $clock]
+    }
+    puts $report $line
+    puts $line
+  }
+}
+with_output_to_variable skew { report_clock_skew -digits 1 }
+puts $report $skew
+close $report

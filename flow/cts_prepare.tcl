@@ -1,0 +1,14 @@
+# the SRAM clock pins leave the tree, so that the tree builder does not balance them on a macro tree of
+# their own; flow/cts_finish.tcl hangs them on their register tree once it stands
+set block [ord::get_db_block]
+set ::sram_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
+  set pin [$inst findITerm clk]
+  lappend ::sram_clock_nets [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+puts "clock tree: [expr {[llength $::sram_clock_nets] / 2}] SRAM clock pins taken off the tree"
+
+# clock wires are estimated on M5, where the trunks run
+set_wire_rc -clock -layer M5
