@@ -55,3 +55,11 @@ DRC are given once the stage that produces them has run.
      - not run
      - not run
      - 233.28 x 155.52 um
+   * - 03 first whole sign-off
+     - GDS, sign-off
+     - +15.9
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 239.76 x 159.84 um, 109,701 cells
