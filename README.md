@@ -7,10 +7,10 @@ DFTs, sends the 3,744 data carriers in natural order and decodes the 6-bit syste
 other 36 carriers. One instance is time-shared by up to 48 channels, and a 288-bit bus of a neighbouring
 block passes through it with two register stages.
 
-<img src="runs/r02_placement.jpg" width="480" alt="placed body_demod: SRAM pairs in the corners, logic in the cross between them">
+<img src="runs/r03_final.jpg" width="480" alt="routed body_demod: SRAM pairs in the corners, the through bus across the middle">
 
-The design is **not signed off**: it has been placed, but the clock tree, routing and the whole sign-off
-run are still open (see Status).
+The design is **not signed off**: the routed block passes every check of the sign-off command but two
+(see Status).
 
 ## Targets
 
@@ -18,27 +18,29 @@ Figures come from the run named in each row, made at the commit given.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | -42.1 ps WNS at placement (within 5% of the period), no clock tree | 02d | a267a08 |
-| Hold at SS and FF, every mode | no negative slack | not run | | |
-| Setup and hold in `shift` | no negative slack | not run | | |
-| SLVT share | at most 32% of cells | 13.9% at placement | 02c | e3016b9 |
-| Outline | 3:2 from 52% starting utilization | 233.28 x 155.52 um, 52.6% | 02c | e3016b9 |
-| Signal layers | M1 to M7 | flow limited to M7; not routed yet | | |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | not run | | |
-| Body latency | 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2 | 9,539 cycles | bench workload | e3016b9 |
-| Body interval | at most 12,600 cycles | 9,541 cycles | bench workload | e3016b9 |
-| Through-bus latency | exactly two `clk_core` stages | two, checked beat by beat across a core reset | bench thru | e3016b9 |
-| Size | about 50,000 cells (estimate), ceiling 100,000 | 84,863 synthesized at L = 2 | 01 | a85a8ff |
-| Operand file | standard cells, registered read address to lane input in one cycle | built so; its paths meet timing at placement | 02c | e3016b9 |
-| Sign-off | SIGNOFF PASS | PARTIAL: lock, design, bench, coverage (100% lines, 99.3% branches) and mutants pass | `signoff run --only` | a85a8ff |
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +15.9 ps (TT +169.7, FF +241.2) | 03 | 1112ef7 |
+| Hold at SS, TT and FF | no negative slack | +29.2, +15.0, +8.7 ps, both modes | 03 | 1112ef7 |
+| Setup in `shift` (200 MHz) | no negative slack | +52.0 ps at SS | 03 | 1112ef7 |
+| SLVT share | at most 32% of cells | 11.8% | 03 | 1112ef7 |
+| Outline | 3:2 from 52% starting utilization | 239.76 x 159.84 um, 51.9% starting, 60.8% final | 03 | 1112ef7 |
+| Signal layers | M1 to M7 | M1 to M7, supply pins on M7 | 03 | 1112ef7 |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.77% on VDD, each SRAM 3.03 to 3.14 mW (estimate: typical-only SRAM view) | 03 | 1112ef7 |
+| Body latency | 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2 | 9,541 cycles | bench workload | 1112ef7 |
+| Body interval | at most 12,600 cycles | 9,543 cycles | bench workload | 1112ef7 |
+| Through-bus latency | exactly two `clk_core` stages | two, beat by beat across a core reset | bench thru | 1112ef7 |
+| Size | about 50,000 cells (estimate), ceiling 100,000 | 90,146 synthesized, 109,701 placed with scan, tree and repair | 03 | 1112ef7 |
+| Operand file | standard cells, registered read address to lane input in one cycle | built so, timed in the run above | 03 | 1112ef7 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 03 | 1112ef7 |
+| Sign-off | SIGNOFF PASS | FAIL: 27 checks pass, rtl and record open (signoff/pending) | 03 | 1112ef7 |
 
 ## Status
 
-- The RTL is complete at full size and passes the top-level testbench (11 runs), coverage and mutants.
-  `L = 2`, the value whose cell count is nearest the planned 50,000 (run 01).
-- At placement the design is within 5% of the period (-42.1 ps worst slack at the slow corner, run 02d),
-  before the clock tree and the repair that follows it.
-- Clock tree, routing, GDS, the hand-off views, the IR-drop run and the whole sign-off run are open.
+- The RTL is complete at full size with `L = 2`, the value whose cell count is nearest the planned 50,000
+  (run 01). It passes the top-level testbench (11 runs), coverage and mutants.
+- The routed block passes every timing, layout, power, drop, DRC and LVS check of the sign-off command in
+  both modes (run 03). Two items stay open in signoff/pending: the rtl check finds registers of the lanes
+  and the unloader whose next state it reads differently from the RTL, and no run has been recorded in
+  runs/signoff.csv yet.
 
 ## Using the repository
 
@@ -56,8 +58,10 @@ sign-off checks that need only the sources (lock, design, bench, coverage, mutan
 detailed placement with its floorplan, scan and equivalence checks, the early sign-off of the placed
 constraints and taps, and the project's checks on the placed netlist. It takes about 20 minutes on 15 cores.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make checks` (the project's own checks:
-SLVT share, outline, SRAM power, four-state reset, scan shift).
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`
+(GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/handoff),
+`make signoff` (everything from a clean checkout to GDS, then the whole sign-off run and the project's
+checks), `make checks` (SLVT share, outline, SRAM power, four-state reset, scan shift).
 
 ## Documents
 
