@@ -156,15 +156,19 @@ Supply
 
 The block's supply pins are its vertical M7 straps for VDD and VSS. The chip's
 grid lands on them from horizontal M8 straps. The drop analysis of the block
-assumes M8 straps at a pitch of 20 um, with a feed point at every crossing of
-a block M7 strap with a chip M8 strap. A chip grid with a wider M8 pitch needs
-a new drop run.
+assumes M8 straps at a pitch of 20 um for each rail, VDD at y = 10 + 20k um
+and VSS at y = 20 + 20k um from the die's lower edge, with a feed point at
+every crossing of a block M7 strap with a chip M8 strap. A chip grid with a
+wider M8 pitch or other strap positions needs a new drop run.
 
 The static IR-drop limit of 3% per rail is measured from these feed points,
 so it does not include the drop in the chip's grid, which adds to it. The 3%
 is the block's whole share unless the chip assigns it a smaller one, in which
 case the block's drop run is repeated against that figure. The drop run
-charges each of the eight SRAMs with 3 mW.
+charges each of the eight SRAMs with at least 3 mW: the SRAM's own view gives
+3.03 to 3.14 mW on the workload, so nothing is added. The drop on VDD was
+0.77% in the first whole sign-off (5.4 mV at 56.1 mW), an estimate that rests
+on the typical-only SRAM view.
 
 Scan
 ----
