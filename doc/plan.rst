@@ -990,24 +990,54 @@ Floorplan
 =========
 
 The die is a rectangle 3:2 wide to high, sized so that the cells and macros of the synthesized netlist
-fill 52% of the core. The eight SRAMs (16.72 um x 42.0 um, pins on one long edge on M4) stand in four
-pairs, one pair in each corner of the core, flush with the core edges. The two SRAMs of a pair face each
-other across a channel that holds that pair's share of the crossbar, with orientations MY and R0, so that
-both pin edges face the channel, which opens toward the middle of the die.
+fill 52% of the core: 239.76 um x 159.84 um for the 90,146 synthesized cells (51.9% at the start, 60.8%
+after scan, clock tree, hold and timing repair). The eight SRAMs (16.72 um x 42.0 um, pins on one long edge
+on M4) stand in four pairs, one pair in each corner of the core, flush with the core edges. The two SRAMs
+of a pair face each other across a 20 um channel, with orientations MY and R0, so that both pin edges face
+the channel, which opens toward the middle of the die. The channels carry soft placement blockages: the
+crossbar logic of each pair stands at the channel's mouth, where its wires to both SRAMs are equally short,
+and the channel is left to the SRAM pins' wiring.
 
 This leaves a cross of free area. Its centre holds the hub: the operand file, the lane array and the
 crossbar's lane side. The west arm holds the loader, the APB registers and the crossings next to their
 pins, and the east arm the unloader and the SI unit. The through bus has its pins in the middle of the
 north and south edges at the same x positions. Its first stage stands at the north edge and its second
-at the south edge, and the register-to-register hop crosses the die over the hub.
+at the south edge, and the register-to-register hop crosses the die over the hub on M7.
+
+Pins are placed by interface: ``thru_in_*`` north and ``thru_out_*`` south, the sample and channel-value
+streams, APB, clocks, resets and scan on the west edge between the SRAM pairs, and the carrier and SI
+streams on the east edge.
 
 Signal routing uses M1 to M7. The block's grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps
 that are the block's supply pins. The chip's grid on M8 and M9 lands on the M7 straps, so the drop
 analysis feeds each rail at the crossings of the block's M7 straps with the chip's M8 straps at the
-pitch given in the integration notes. The SRAM grid is joined by M5 straps over the macros.
+pitch given in the integration notes. The SRAM grid is joined by M5 straps over the macros. The vias
+between M6 and M7 use a cut pitch of 0.078 um, which keeps the via spacing rule.
 
-The clock enters at the west edge. The SRAM clock pins are hung on the register tree after tree
-synthesis, and each unit's clock gate drives its own branch.
+Clock tree
+----------
+
+``clk_core`` enters at the west edge and is built on M5 and M6. Each unit's clock gate drives its own
+branch. The SRAM clock pins are taken off the net before tree synthesis, so that the tree builder does
+not put them on a macro tree of their own, and each is then driven by a buffer beside the pin, fed from the
+tree net whose arrival best matches the registers that talk to that SRAM. Hung on the nearest leaf
+instead, the SRAM clocks arrived up to 150 ps late. ``clk_apb`` has a tree of its own.
+
+After the tree the constraints are read again, because the port budgets count from the mean clock arrival
+at the port registers, and timing is repaired at the slow and fast corners. Shift-mode hold is repaired from
+a flow constraint file that leaves ``scan_en`` and ``test_mode`` free.
+
+Power and IR drop
+-----------------
+
+The drop run takes the power of the testbench's workload run on the final netlist with extracted
+parasitics. Each SRAM must carry 3 mW in it. The SRAM view already charges its clock energy and leakage:
+on the workload each instance gives 3.03 to 3.14 mW (2.90 mW internal, 0.13 mW leakage and 0.01 to 0.12 mW
+switching), which is already at least 3 mW. The configured ``macro_mw``, which adds to each instance, would
+be 3 mW less that figure, -0.08 mW on average, and the sign-off command takes no macro power of zero or
+below, so none is set. The drop run therefore charges each SRAM 0 to 5% more than 3 mW, which is on the
+safe side; the project's SRAM power check holds each instance to that band. These figures rest on the
+typical-only SRAM view and are estimates.
 
 Verification
 ============
