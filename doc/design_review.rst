@@ -63,8 +63,9 @@ script.
        1 with random data in the first cycle after the release.
      - high
      - Every clock gate's enable is ORed with its domain's reset.
-     - idle_reset. The four-state reset simulation with the gate enables
-       starting at 0 (planned).
+     - idle_reset. The four-state reset simulation of the RTL and of the
+       final netlist from an all-unknown start (``make check-four-state``),
+       clean in run 03.
    * - L2
      - With the through pipeline on the core reset, a reset of 10 cycles loses
        13 beats of the neighbour's write path, which has no back-pressure.
@@ -116,9 +117,11 @@ script.
        6 mW per SRAM in the drop run.
      - medium
      - ``macro_mw`` is not locked. The specification derives it so that each
-       SRAM carries 3 mW in total.
-     - The project's script that reads each SRAM instance's power from the
-       sign-off power run (planned).
+       SRAM carries 3 mW in total. On the workload the view alone gives 3.03
+       to 3.14 mW, and the sign-off command takes no negative macro power, so
+       none is added and each SRAM carries 0 to 5% more than 3 mW.
+     - The project's SRAM power check on the sign-off power run
+       (``make check-sram-power``), which passes in run 03.
    * - B3
      - The 300 ps hold uncertainty of ``clk_apb`` needs about 273 ps of added
        delay at each ``clk_apb`` endpoint at FF, about 18 BUFx2. The 81 APB
@@ -129,8 +132,8 @@ script.
        for ``clk_apb`` and it holds for hold as for setup. The plan budgets
        1,500 to 3,000 cells of padding and allows the HB delay cells for hold
        repair.
-     - Hold slack in func at FF and the hold-repair cell count in the run
-       record (planned).
+     - Hold slack in func at FF, +8.7 ps in run 03, with about 10,700 hold
+       buffers in the routed block (run 03).
    * - R1
      - One bad channel-value burst misaligns the SI decoding of every later
        body. Where the SI unit waits for a complete burst instead, one lost
@@ -149,7 +152,8 @@ script.
      - high
      - reset_sync has two flops without asynchronous clear, so both the
        assertion and the release are synchronous to the domain clock.
-     - The sign-off crossings check (planned). core_reset, idle_reset.
+     - The sign-off crossings check, which passes in run 03. core_reset,
+       idle_reset.
    * - R3
      - Resetting the acknowledge synchronizer to busy does not protect a
        core-to-APB transfer. A short core reset just after the core raised
