@@ -98,17 +98,18 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# checks of a placed stage: constraints, supplies, macros, timing at the slow corner, DEF for the scripts
+# checks of a placed stage: constraints, supplies, macros, timing at the slow corner, DEF for the scripts;
+# they read the functional constraints as sign-off does, with scan_en and test_mode held at 0
 flow_check = cd $(FLOW_DIR) && FLOW_STAGE=$(1) FLOW_GRID=$(2) FLOW_CHECK_NAME=$(or $(3),$(1)) \
-  FLOW_SDC=$(or $(4),$(LAYOUT_SDC)) FLOW_MUTATION=$(5) FLOW_PROJECT_DIR=$(FLOW_PROJECT) \
+  FLOW_SDC=$(or $(4),$(FLOW_SDC)) FLOW_MUTATION=$(5) FLOW_PROJECT_DIR=$(FLOW_PROJECT) \
   FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_LIBS='$(FLOW_LIBS) $(FLOW_MACRO_LIBS)' \
   FLOW_PLATFORM=$(FLOW_PLATFORM) $(PNR_RUN) -log $(FLOW_REPORTS)/$(or $(3),$(1))_check.log \
   $(FLOW_PROJECT)/flow/check_stage.tcl
 
-$(FLOW_REPORTS)/3_3_place_gp_check.txt: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_PROJECT)/flow/check_stage.tcl $(LAYOUT_SDC)
+$(FLOW_REPORTS)/3_3_place_gp_check.txt: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_PROJECT)/flow/check_stage.tcl $(FLOW_SDC)
 	$(call flow_check,3_3_place_gp,floorplan)
 
-$(FLOW_REPORTS)/3_place_check.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_PROJECT)/flow/check_stage.tcl $(LAYOUT_SDC)
+$(FLOW_REPORTS)/3_place_check.txt: $(FLOW_RESULTS)/3_place.odb $(FLOW_PROJECT)/flow/check_stage.tcl $(FLOW_SDC)
 	$(call flow_check,3_place,placed)
 
 place: $(FLOW_REPORTS)/3_place_check.txt
