@@ -303,7 +303,8 @@ module body_memory #(
   // bank of each request, delayed to the hub register
   logic [2:0] read_bank_delay [HUB_DELAY][PORTS];
   logic [2:0] unload_bank_delay [HUB_DELAY][2];
-  logic       unload_half_delay [HUB_DELAY][2];
+  // the half selects are packed by unit, so each register keeps its unit index in every frontend
+  logic [1:0] unload_half_delay [HUB_DELAY];
   logic [1:0] unload_valid_delay [HUB_DELAY];
 
   always_ff @(posedge gated_clk) begin

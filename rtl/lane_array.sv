@@ -48,6 +48,8 @@ module lane_array
   logic gated_clk;
 
   // kernel control, aligned with the operand read address
+  // arrays of registers are copied element by element, because a frontend may pack a whole-array
+  // copy into one vector with element 0 at the top, and the register names then disagree with synthesis
   logic  control_valid [LANES];
   logic [3:0] control_slot [LANES];
   logic  control_last [LANES];
@@ -59,14 +61,16 @@ module lane_array
         control_valid[l] <= 1'b0;
       end
     end else begin
-      control_valid <= kernel_valid;
+      for (int l = 0; l < LANES; l++) begin
+        control_valid[l] <= kernel_valid[l];
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    control_slot <= kernel_slot;
-    control_last <= kernel_last;
     for (int l = 0; l < LANES; l++) begin
+      control_slot[l] <= kernel_slot[l];
+      control_last[l] <= kernel_last[l];
       control_tag[l] <= tag_t'(kernel_tag[l]);
     end
   end
@@ -84,15 +88,19 @@ module lane_array
         lane_valid[l] <= 1'b0;
       end
     end else begin
-      lane_valid <= control_valid;
+      for (int l = 0; l < LANES; l++) begin
+        lane_valid[l] <= control_valid[l];
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    lane_slot <= control_slot;
-    lane_last <= control_last;
-    lane_tag <= control_tag;
-    lane_value <= operand_data;
+    for (int l = 0; l < LANES; l++) begin
+      lane_slot[l] <= control_slot[l];
+      lane_last[l] <= control_last[l];
+      lane_tag[l] <= control_tag[l];
+      lane_value[l] <= operand_data[l];
+    end
   end
 
   // gather into whole vectors, at most one completes a cycle
@@ -137,7 +145,9 @@ module lane_array
       end
     end
     if (complete) begin
-      vector <= vector_next;
+      for (int s = 0; s < SLOTS; s++) begin
+        vector[s] <= vector_next[s];
+      end
       vector_tag <= complete_tag;
     end
   end
