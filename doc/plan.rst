@@ -1039,6 +1039,15 @@ below, so none is set. The drop run therefore charges each SRAM 0 to 5% more tha
 safe side; the project's SRAM power check holds each instance to that band. These figures rest on the
 typical-only SRAM view and are estimates.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit e0fe353. The die outline is 239.76 um x 159.84 um (38,323 um2), with a core of
+235.44 um x 155.52 um. The last RTL changes before the freeze came from the runs: a further pipeline stage
+in the kernels' long products (placement), a reset on car_index (four-state simulation) and element
+loops for the lanes' whole-array copies (the sign-off rtl check). A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded with that reason.
+
 Verification
 ============
 

@@ -42,6 +42,11 @@ Figures come from the run named in each row, made at the commit given.
   and the unloader whose next state it reads differently from the RTL, and no run has been recorded in
   runs/signoff.csv yet.
 
+## RTL freeze
+
+The RTL is frozen at commit e0fe353. Die outline: 239.76 um x 159.84 um (38,323 um2). Later RTL changes need a
+reason from a report, a review or a failing test.
+
 ## Using the repository
 
 Tools the project needs: the sign-off command `signoff` (version 1.6), OpenROAD-flow-scripts with the ASAP7
