@@ -103,4 +103,21 @@ What changed on the way
 * Hanging the SRAM clock pins on the nearest tree leaf made them up to 150 ps late. Each SRAM now has a
   buffer beside its clock pin, fed from the tree net whose arrival matches its registers.
 
-Not settled: the rtl check (see ``signoff/pending``). Setup at the slow corner has 15.9 ps of margin.
+The rtl check
+-------------
+
+The rtl check's reading of the RTL stores an unpacked array that is copied whole as one packed vector with
+element 0 in its top bit, and names each register by that bit. Synthesis names the same flops by element
+index, so lane 0 of the RTL was paired with lane 1 of the netlist, and every register whose next state
+depends on the lane seemed to differ (1,669 of 19,045). A small example showed it: in the check's reading
+``whole[0]`` takes ``in_bit[1]``, while Verilator and the synthesized netlist give ``whole[0]`` the value of
+``in_bit[0]``. The equiv check, the equivalence proof of the placed netlist and the gate-level runs had
+passed, since they compare behaviour. The lanes' whole-array copies are now element loops and the unload
+half-select line a packed vector; behaviour is unchanged, and the rtl check passes on this layout:
+
+.. code-block:: text
+
+   signoff run signoff/body_demod.toml -D flow=build/be2 --only rtl
+   registers pass: 16674 of 19333 proved, the other 2659 on 64 random runs with no difference
+
+Setup at the slow corner has 15.9 ps of margin.
