@@ -63,3 +63,11 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - 239.76 x 159.84 um, 109,701 cells
+   * - 04 whole sign-off on the frozen RTL, recorded
+     - sign-off
+     - +15.9
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 239.76 x 159.84 um, 109,701 cells
