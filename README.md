@@ -9,8 +9,8 @@ block passes through it with two register stages.
 
 <img src="runs/r03_final.jpg" width="480" alt="routed body_demod: SRAM pairs in the corners, the through bus across the middle">
 
-The design is **not signed off**: the routed block passes every check of the sign-off command but two
-(see Status).
+The design is **not signed off** yet: the routed block passes every check of the sign-off command, and a
+whole run ending in SIGNOFF PASS has still to be made (see Status).
 
 ## Targets
 
@@ -31,16 +31,19 @@ Figures come from the run named in each row, made at the commit given.
 | Size | about 50,000 cells (estimate), ceiling 100,000 | 90,146 synthesized, 109,701 placed with scan, tree and repair | 03 | 1112ef7 |
 | Operand file | standard cells, registered read address to lane input in one cycle | built so, timed in the run above | 03 | 1112ef7 |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 03 | 1112ef7 |
-| Sign-off | SIGNOFF PASS | FAIL: 27 checks pass, rtl and record open (signoff/pending) | 03 | 1112ef7 |
+| Sign-off | SIGNOFF PASS | every check passes; the run's one failure was the stale pending row for record, now removed; no run has yet ended in SIGNOFF PASS | 04 | bcdb3a3 |
 
 ## Status
 
 - The RTL is complete at full size with `L = 2`, the value whose cell count is nearest the planned 50,000
-  (run 01). It passes the top-level testbench (11 runs), coverage and mutants.
-- The routed block passes every timing, layout, power, drop, DRC and LVS check of the sign-off command in
-  both modes (run 03). Two items stay open in signoff/pending: the rtl check finds registers of the lanes
-  and the unloader whose next state it reads differently from the RTL, and no run has been recorded in
-  runs/signoff.csv yet.
+  (run 01), and frozen. It passes the top-level testbench (11 runs), coverage and mutants.
+- The routed block passes every check of the sign-off command in both modes (runs 03 and 04). The recorded
+  run 04 ended in SIGNOFF FAIL only because the pending row for the record check had nothing left under it;
+  that row is removed and signoff/pending is empty. A whole run that ends in SIGNOFF PASS is the next step,
+  so the block is not yet signed off.
+- Weak points: setup has 15.9 ps of margin at the slow corner; the block is 90,146 synthesized cells
+  against the planned 50,000; the SRAM view alone charges 3.03 to 3.14 mW per SRAM in the drop run, since
+  the sign-off command takes no negative macro power.
 
 ## RTL freeze
 
