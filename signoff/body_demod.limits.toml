@@ -116,3 +116,8 @@ min = 0
 [[goal]]
 figure = "bench_body_interval"
 max = 12600
+
+# outline at rtl freeze: 239.76 x 159.84 um, 3:2 from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 38324
