@@ -87,32 +87,70 @@ module apb_registers #(
     apb_pready <= ~rst_next;
   end
 
+  // the response and the control fields have gated clocks rather than hold multiplexers, so that no path
+  // loops back into them under the apb clock's uncertainty
+  logic response_clk;
+  logic enable_clk;
+  logic count_clk;
+  logic enable_write;
+  logic count_write;
+
+  assign enable_write = access_write && apb_paddr == 12'h000;
+  assign count_write = access_write && apb_paddr == 12'h004;
+
+  clock_gate response_gate (
+    .clk       (clk),
+    .enable    (rst | setup_phase),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  clock_gate enable_gate (
+    .clk       (clk),
+    .enable    (rst | enable_write),
+    .scan_en   (scan_en),
+    .gated_clk (enable_clk)
+  );
+
+  clock_gate count_gate (
+    .clk       (clk),
+    .enable    (rst | count_write),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
   // bus response, set up one cycle ahead of the access phase
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge response_clk) begin
     if (rst) begin
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
     end else begin
-      if (setup_phase) begin
-        apb_prdata <= apb_pwrite ? 32'd0 : read_value;
-        apb_pslverr <= error;
-      end
+      apb_prdata <= apb_pwrite ? 32'd0 : read_value;
+      apb_pslverr <= error;
     end
   end
 
   // control registers
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge enable_clk) begin
     if (rst) begin
       enable <= 1'b0;
+    end else begin
+      enable <= apb_pwdata[0];
+    end
+  end
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
       chan_count <= 6'd48;
+    end else begin
+      chan_count <= apb_pwdata[5:0];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
       clear_pending <= 1'b0;
     end else begin
-      if (access_write && apb_paddr == 12'h000) begin
-        enable <= apb_pwdata[0];
-      end
-      if (access_write && apb_paddr == 12'h004) begin
-        chan_count <= apb_pwdata[5:0];
-      end
       if (access_write && apb_paddr == 12'h008 && apb_pwdata[0]) begin
         clear_pending <= 1'b1;
       end else if (taken) begin

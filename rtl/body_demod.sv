@@ -358,6 +358,7 @@ module body_demod #(
     .source_data ({config_wanted, status, body_count, overflow_count, smp_error_count, chv_error_count, si_missing_count}),
     .clk_apb     (clk_apb),
     .rst_apb     (rst_apb),
+    .scan_en     (scan_en),
     .target_data (shadow),
     .target_load (shadow_load)
   );

@@ -8,6 +8,7 @@ module cdc_core_to_apb #(
 
   input  logic             clk_apb,
   input  logic             rst_apb,
+  input  logic             scan_en,
   output logic [WIDTH-1:0] target_data,
   output logic             target_load
 );
@@ -71,19 +72,38 @@ module cdc_core_to_apb #(
     .q   (request_synced)
   );
 
+  logic target_take;
+  logic target_clk;
+
+  assign target_take = request_synced && !acknowledge;
+
+  // the word has a gated clock rather than a hold multiplexer, so that no apb-side path loops back into it
+  clock_gate target_gate (
+    .clk       (clk_apb),
+    .enable    (rst_apb | target_take),
+    .scan_en   (scan_en),
+    .gated_clk (target_clk)
+  );
+
   always_ff @(posedge clk_apb) begin
     if (rst_apb) begin
       acknowledge <= 1'b0;
       target_load <= 1'b0;
-      target_data <= '0;
     end else begin
-      target_load <= request_synced && !acknowledge;
-      if (request_synced && !acknowledge) begin
-        target_data <= held;
+      target_load <= target_take;
+      if (target_take) begin
         acknowledge <= 1'b1;
       end else if (!request_synced) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge target_clk) begin
+    if (rst_apb) begin
+      target_data <= '0;
+    end else begin
+      target_data <= held;
     end
   end
 

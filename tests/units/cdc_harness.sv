@@ -25,6 +25,7 @@ module cdc_harness;
     .source_data ({4{count}}),
     .clk_apb     (clk_apb),
     .rst_apb     (rst_apb),
+    .scan_en     (1'b0),
     .target_data (shadow),
     .target_load (shadow_load)
   );
