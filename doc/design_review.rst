@@ -201,8 +201,16 @@ script.
      - low
      - No logic change. The APB side re-sends CTRL and CHAN_COUNT when its
        own reset ends, which overwrites any false copy. The integration
-       notes require ``rst_apb_n`` to be released no later than
-       ``rst_core_n`` at power-up, so that no false copy can enable the
-       block.
-     - The four-state simulation releases the APB reset first (the order
-       that the integration notes require); the other order is not tested.
+       notes require both clocks to run, each reset pin to be low for at
+       least four cycles of its own clock, and ``rst_apb_n`` to be released
+       together with ``rst_core_n`` or first, so that the APB domain is in
+       reset before the core leaves it. Released together after only two
+       ``clk_apb`` cycles (``scripts/four_state.sh --netlist
+       +resets=together +apb_reset_cycles=2``), the placed netlist again
+       shows ``smp_ready`` unknown from the sixth cycle.
+     - The four-state simulation of the RTL and of the placed netlist
+       (``make check-four-state``, ``check-four-state-netlist``) in two
+       runs: ``+resets=apb_first`` releases the APB reset first, and
+       ``+resets=together`` releases both resets in one instant after four
+       ``clk_apb`` cycles, as one chip reset does. Releasing the core reset
+       first stays excluded by the integration notes and is not tested.

@@ -87,20 +87,51 @@ are timed with a BUFx4_ASAP7_75t_R driver and outputs with a 5 fF load.
 Resets
 ------
 
-``rst_core_n`` and ``rst_apb_n`` can be asserted and released at any time.
-Each is synchronized by two flops in its own domain, and the block has no
-asynchronous reset, so a reset acts only while its clock runs. A reset pin
-must stay low for at least two cycles of its domain clock. After power-up the
-outputs of a domain are unknown until its reset has taken effect, at the
-third rising edge of the clock after the pin is low.
+Each reset pin is synchronized by two flops in its own domain, and the block
+has no asynchronous reset, so a reset acts only while its clock runs. The
+flops of a domain take the reset at the third rising edge of its clock after
+the pin falls, or at the fourth when the pin falls within the setup window of
+the first synchronizer flop. After power-up the outputs of a domain are
+unknown until then.
 
-Either domain can be reset alone, and the interface specification, section
-Resets, gives the outcome. In short, a core reset drops the body in flight
-and its SI result and clears the counts, while the APB registers keep their
-values and are re-sent to the core. An APB reset returns the registers to
-their reset values, which clears CTRL.enable, so the core finishes the body
-in flight and then stops. After both resets software writes CHAN_COUNT, if
-fewer or more than 48 channels are used, and sets CTRL.enable.
+The chip reset at power-up, and any reset of both domains, must meet these
+conditions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Condition
+     - Requirement
+   * - Clocks
+     - ``clk_core`` and ``clk_apb`` both run while either pin is low.
+   * - Assertion
+     - Each pin is low for at least four cycles of its own clock.
+   * - Release
+     - Both pins in the same instant, as from one chip reset, or
+       ``rst_apb_n`` first.
+
+Four cycles cover the three edges after which the flops take the reset and
+the edge that a fall in the setup window can cost, so each domain has taken
+its reset before either pin rises. The core leaves reset two ``clk_core`` cycles after
+its pin rises and then samples the APB-to-core request, which is therefore
+already reset when both pins rise together.
+
+Releasing ``rst_core_n`` first is not allowed. The core can then leave reset
+before the APB domain has taken its own, synchronize an unknown request from
+the APB domain and apply an unknown configuration until the APB side re-sends
+its registers at the end of its reset (design review, finding R6). This order
+is not simulated.
+
+Once both domains are out of reset, either domain can be reset alone at any
+time, with its pin low for at least two cycles of its own clock, and the
+interface specification, section Resets, gives the outcome. In short, a core
+reset drops the body in flight and its SI result and clears the counts, while
+the APB registers keep their values and are re-sent to the core. An APB reset
+returns the registers to their reset values, which clears CTRL.enable, so the
+core finishes the body in flight and then stops. After both resets software
+writes CHAN_COUNT, if fewer or more than 48 channels are used, and sets
+CTRL.enable.
 
 A core reset cuts the carrier stream of the body in flight short, and that
 body gets no SI result. The equalizer finds the next body by its
@@ -145,11 +176,6 @@ lost.
 
 A low ``si_ready`` stops the next body at the start of its unload, and a low
 ``car_ready`` stalls the unload in progress. Either one delays the next body.
-
-At power-up ``rst_apb_n`` must be released no later than ``rst_core_n``. If
-the core domain leaves reset first, it can synchronize an unknown request from
-the APB domain and apply an unknown configuration until the APB side re-sends
-its registers at the end of its own reset (design review, finding R6).
 
 Supply
 ------

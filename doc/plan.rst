@@ -1081,6 +1081,9 @@ design with the model or with a rule of this document. A check that cannot run f
    * - Stream and control units
      - ``sh tests/units/run.sh``
      - APB map, crossings under random resets of either domain, framing errors, SI decode
+   * - Clock gating
+     - ``sh tests/units/run.sh``
+     - Every unit's gated clock runs in reset and while the unit works, and stops while it is idle
    * - Top-level testbench
      - the sign-off bench check
      - The runs below, written from the interface specification
@@ -1138,7 +1141,8 @@ input.
      - each SRAM carries 3 mW in the sign-off drop run
    * - Four-state reset
      - ``make check-four-state``
-     - no control output unknown from the first cycle after reset, from an all-unknown start
+     - no control output unknown from the first cycle after reset, from an all-unknown start, with
+       ``rst_apb_n`` released first and with both resets released together
    * - Scan shift
      - ``make check-scan``
      - every chain of the stitched netlist shifts a pattern through in exactly its length
@@ -1146,9 +1150,132 @@ input.
      - ``scripts/check_floorplan.py``
      - utilization, keep-outs, pin sides, macro orientation, chains by clock domain, routing layers
 
+The four-state check runs the RTL, or with ``check-four-state-netlist`` the placed netlist, once for each
+reset order that the integration notes allow. The harness selects the order with ``+resets``:
+``apb_first`` releases ``rst_apb_n`` after four ``clk_apb`` cycles and ``rst_core_n`` after 48
+``clk_core`` cycles, and ``together`` releases both pins in one instant after four ``clk_apb`` cycles, as
+one chip reset does. Both clocks run from the start. Each run then idles for 2,000 cycles and passes one
+body through the block.
+
 Assertions in the RTL stop a simulation on a bank accessed twice in a cycle, two words for one bank
 queue in a cycle, and an overflow of a bank queue, the operand file, the transpose buffer or the
 pairing register.
+
+Clock gating
+------------
+
+Each unit's clock gate is there to stop the unit's branch while the unit has nothing to do, and its
+enable includes the domain's reset (section Units). A unit's gated clock must therefore run while its
+domain is in reset and while the unit works, and must have no rising edge while the unit is idle. The two
+data gates of the through pipeline and the burst and ring gates of the SI unit have no reset term and
+open only for their data. The unit-test harness ``tests/units/gate_harness.sv`` checks the rule at the
+output of each clock gate below, through hierarchical references into ``body_demod``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock gates
+     - Runs in reset
+   * - loader
+     - ``loader.gate``
+     - yes
+   * - sequencer, body store, operand file, lanes
+     - ``core.sequencer.gate``, ``core.memory.gate``, ``core.operands.gate``, ``core.lanes.gate``
+     - yes
+   * - unloader
+     - ``unloader.gate``
+     - yes
+   * - SI unit
+     - ``si.control_gate``
+     - yes
+   * - SI burst buffer and Walsh ring
+     - ``si.burst_gate``, ``si.ring_gate``
+     - no
+   * - counts
+     - ``counts_gate``
+     - yes
+   * - APB registers
+     - ``registers.gate``
+     - yes, in the APB reset
+   * - through pipeline
+     - ``thru.first_gate``, ``thru.second_gate``
+     - no
+
+The harness releases both resets together and counts the edges of each gated clock during the reset. It
+then leaves the block idle, writes CTRL.enable, sends one body with its burst and eight through-bus
+beats, and leaves the block idle again with enable set. It fails when a gate has no edge in reset (where
+its enable has the reset term) or while the unit works, or any edge in either idle stretch of 3,000
+``clk_core`` cycles.
+
+An idle stretch starts once the last work has left the pipelines. The first starts 50 ``clk_apb`` cycles
+after the reset pins rise, by which time the APB side has re-sent CTRL and CHAN_COUNT for its own reset
+and for the core's request, within the 40 ``clk_apb`` cycles that the interface specification allows
+(section Clock-domain crossings). The second starts 16 ``clk_core`` cycles after the SI result is
+transferred. The SI unit loads the result only after the unload has ended, so that transfer is the last
+of a body, and after it only the counts take one more edge. The body store stops four cycles after its
+last unload request (three hub stages and the bank enable register), and that request comes before the
+last carrier beat.
+
+The same harness is also built with a copy of ``body_memory.sv`` in which the clock request's bank queue
+term is stuck at 1 (``tests/cases/memory_gate_stuck.sed``, the sign-off mutant 106). That build must fail
+with a body store clock edge in an idle stretch. ``tests/units/run.sh`` runs both, as the runs ``gates``
+and ``gates_mutant``.
+
+Mutant survivors
+----------------
+
+The sign-off mutant run on the RTL of commit 7a19643 left five survivors, numbered 1, 8, 12, 95 and 106
+in its draw. Run 04, on the frozen RTL, left 1, 12, 95 and 106 again and drew another expression as
+number 8, which was caught. The expression of mutant 8 no longer exists in that form, because the
+kernels' long products were split into two halves afterwards. No survivor changes a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why no port sees it
+   * - 1
+     - ``lane_array``, transpose bank 6: ``early_write[b] && arrival == 3'(a)``, the write condition of
+       its early entry, stuck at 1
+     - Bank 6 has one early entry at L = 2. Stuck on, the entry takes the stage-A output in every
+       cycle instead of only when the next group's first row arrives before the bank is read, and the
+       entry is read only in the cycle in which the bank is read. At most one row of the next group
+       arrives before that read, which the schedule model and an RTL assertion hold, and no other row
+       leaves stage A in between, because the current group is complete by then. The stage-A output
+       registers keep a row until the next row leaves, so the entry still holds the right row at the
+       read. Where no row arrived early, the copied value goes to main entry 0, which the group's first
+       row overwrites before the bank is read again.
+   * - 8
+     - ``dft3_kernel``: bit 3 of the sine product difference ``first * S - second * S`` stuck at 1
+     - The difference was rounded by adding 2^13 and shifting right by 14 bits. The constant has no
+       bit below bit 13, so the addition never carries out of bits 0 to 12, and those bits, bit 3
+       among them, never reach the result, whatever the inputs.
+   * - 12
+     - ``dft4_kernel``: bit 1 of ``x_im[2]`` stuck at 0 in ``x_im[0] - x_im[2]``
+     - The rounding stage takes the 4-point kernel's results in pass 1 only. Pass 1 reads the loaded
+       samples, whose components are the 12-bit inputs shifted left by 4, so bits 3 to 0 of every
+       kernel input in pass 1 are 0.
+   * - 95
+     - ``lane_array`` result pairing: ``column_point(w, result_column) == 6'd34`` inverted in the
+       write condition of ``shared``
+     - ``shared`` is written in column 6 of a pass-3 A transform, in a loop over the result lanes w.
+       ``column_point(w, 6)`` is 20, 6, 27, 13 and 34 for w = 0 to 4, so the compare holds only for
+       w = 4, where ``result_column == 4'd6`` already implies it. Inverted for a lane below 4, it adds
+       a write of that lane's result under the same condition as the write of ``y[4]``, which comes
+       later in the loop and replaces it at the same edge. Inverted for w = 4 it would leave
+       ``shared`` unwritten and the shared carrier words wrong.
+   * - 106
+     - ``body_memory``: ``queues_busy | (queue_count[b] != '0)`` stuck at 1 in the clock request
+     - The body store's gated clock never stops, which changes power and no function. The sign-off
+       mutant run cannot see it, because its testbench sees only the ports. The clock gating check
+       above fails on it.
+
+The arguments for 1, 12 and 95 were also tried on the unit body test (``+test=body`` on body0, and on
+overflow0 with stalls) with each change applied to a copy of the RTL: all three pass, and 95 applied to
+the compare for w = 4 fails at carrier beat 15.
 
 Test vectors
 ------------

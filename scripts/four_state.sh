@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# four_state.sh [--netlist [NETLIST.v]] [--rtl FILE.sv ...] [--out DIR] [+body=CASE|none] [+idle=CYCLES]
+# four_state.sh [--netlist [NETLIST.v]] [--rtl FILE.sv ...] [--out DIR] [+resets=ORDER] [+apb_reset_cycles=N]
+#   [+body=CASE|none] [+idle=CYCLES]
 # Runs the top from an unknown start through both resets, idle cycles and one body, and fails when a control
-# output is unknown after reset. The RTL is design.json's file list unless --rtl names other files.
+# output is unknown after reset. The RTL is design.json's file list unless --rtl names other files. Both reset
+# orders run, apb_first and together, unless +resets names one.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,6 +12,7 @@ out=$root/build/checks/four_state
 netlist=
 rtl=()
 plusargs=()
+orders=(apb_first together)
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist)
@@ -17,6 +20,7 @@ while [ $# -gt 0 ]; do
       if [ $# -gt 1 ] && [ "${2#-}" = "$2" ] && [ "${2#+}" = "$2" ]; then netlist=$(realpath "$2"); shift; fi ;;
     --rtl) rtl+=("$(realpath "$2")"); shift ;;
     --out) out=$(realpath -m "$2"); shift ;;
+    +resets=*) orders=("${1#+resets=}") ;;
     +*) plusargs+=("$1") ;;
     *) echo "four_state: unknown argument $1" >&2; exit 1 ;;
   esac
@@ -53,20 +57,26 @@ while read -r file; do
   [ -f "$file" ] || { echo "four_state: cannot read: no file $file"; exit 1; }
 done < "$list"
 
-# simulation, from the project's root so that the harness finds the test vectors
-log=$out/simulation.log
-start=$(date +%s%N)
-set +e
-(cd "$root" && "$root/tools/simulate.sh" "${gates[@]}" --threads 4 --timeout 1800 four_state_tb "$list" "$log" "${plusargs[@]}")
-status=$?
-set -e
-tenths=$((($(date +%s%N) - start) / 100000000))
+# one simulation a reset order, from the project's root so that the harness finds the test vectors
+status=0
+for order in "${orders[@]}"; do
+  log=$out/$order/simulation.log
+  echo "run $order"
+  start=$(date +%s%N)
+  set +e
+  (cd "$root" && "$root/tools/simulate.sh" "${gates[@]}" --threads 4 --timeout 1800 four_state_tb "$list" "$log" \
+    +resets="$order" "${plusargs[@]}")
+  result=$?
+  set -e
+  tenths=$((($(date +%s%N) - start) / 100000000))
 
-grep '^UNKNOWN' "$log" || true
-grep '^FIGURE' "$log" | sed 's/^FIGURE //' || true
-echo "four_state_seconds $((tenths / 10)).$((tenths % 10))"
-if [ $status -ne 0 ] || ! grep -qx 'FOUR STATE PASS' "$log"; then
-  grep -m 5 -i 'error\|fatal' "$log" || tail -n 5 "$log"
-  echo "FAIL four-state simulation (exit $status); see $log"
-  exit 1
-fi
+  grep '^UNKNOWN' "$log" || true
+  grep '^FIGURE' "$log" | sed 's/^FIGURE //' || true
+  echo "four_state_seconds $((tenths / 10)).$((tenths % 10))"
+  if [ $result -ne 0 ] || ! grep -qx 'FOUR STATE PASS' "$log"; then
+    grep -m 5 -i 'error\|fatal' "$log" || tail -n 5 "$log"
+    echo "FAIL four-state simulation, resets $order (exit $result); see $log"
+    status=1
+  fi
+done
+exit $status

@@ -145,14 +145,23 @@ def test_sram_power_unreadable(tmp_path):
 
 # four-state simulation
 
-def four_state(tmp_path, source):
-    return run(SCRIPTS / "four_state.sh", "--rtl", source, "--out", tmp_path / "run", "+body=none", "+idle=100")
+def four_state(tmp_path, source, *plusargs):
+    return run(SCRIPTS / "four_state.sh", "--rtl", source, "--out", tmp_path / "run", "+body=none", "+idle=100",
+               *plusargs)
+
+
+def four_state_runs(output):
+    sections = re.split(r"^run (\w+)$", output, flags=re.M)
+    return dict(zip(sections[1::2], sections[2::2]))
 
 
 def test_four_state_stub(tmp_path):
     code, output = four_state(tmp_path, CASES / "four_state_stub.sv")
     assert code == 0, output
-    assert "four_state_unknown_total 0" in output
+    runs = four_state_runs(output)
+    assert sorted(runs) == ["apb_first", "together"], output
+    for lines in runs.values():
+        assert "four_state_unknown_total 0" in lines
 
 
 def test_four_state_unreset_output(tmp_path):
@@ -160,7 +169,30 @@ def test_four_state_unreset_output(tmp_path):
     stub.write_text((CASES / "four_state_stub.sv").read_text().replace("      car_valid <= 1'b0;\n", "", 1))
     code, output = four_state(tmp_path, stub)
     assert code == 1, output
-    assert "UNKNOWN car_valid from core cycle 1 after reset" in output
+    for lines in four_state_runs(output).values():
+        assert "UNKNOWN car_valid from core cycle 1 after reset" in lines
+
+
+def test_four_state_together(tmp_path):
+    # a core that takes its reset only once rst_apb_n is high, which a release in one instant never gives it
+    stub = tmp_path / "stub.sv"
+    text = (CASES / "four_state_stub.sv").read_text()
+    stub.write_text(text.replace("    if (!rst_core_n) begin\n", "    if (!rst_core_n && rst_apb_n) begin\n", 1))
+    code, output = four_state(tmp_path, stub)
+    assert code == 1, output
+    runs = four_state_runs(output)
+    assert "four_state_unknown_total 0" in runs["apb_first"], output
+    assert "FAIL" not in runs["apb_first"], output
+    assert "UNKNOWN car_valid from core cycle 1 after reset" in runs["together"], output
+    assert "FAIL four-state simulation, resets together" in runs["together"], output
+    code, output = four_state(tmp_path / "alone", stub, "+resets=together")
+    assert code == 1 and list(four_state_runs(output)) == ["together"], output
+
+
+def test_four_state_unknown_order(tmp_path):
+    code, output = four_state(tmp_path, CASES / "four_state_stub.sv", "+resets=core_first")
+    assert code == 1, output
+    assert "FAIL four-state simulation, resets core_first" in output
 
 
 # scan shift

@@ -5,10 +5,9 @@ module four_state_tb;
   localparam int SAMPLE_BEATS = 1890;
   localparam int BURST_BEATS = 36;
   localparam int CARRIER_BEATS = 1872;
-  // the core reset ends after the APB domain's reset has acted, because a core that leaves reset first
-  // samples the APB side's request before it is known
+  // in the apb_first order the core reset ends after the APB domain's reset has acted, because a core
+  // that leaves reset first samples the APB side's request before it is known
   localparam int CORE_RESET_CYCLES = 48;
-  localparam int APB_RESET_CYCLES = 4;
   localparam realtime CORE_HALF = 0.45929ns;
   localparam realtime APB_HALF = 5ns;
 
@@ -156,17 +155,47 @@ module four_state_tb;
     end
   end
 
-  // resets, each watched from the first edge of its clock after release
+  // reset order: apb_first, or together for one chip reset released in a single instant
+  string resets;
+  int apb_reset_cycles;
+
   initial begin
-    repeat (CORE_RESET_CYCLES) @(negedge clk_core);
-    rst_core_n = 1'b1;
+    if (!$value$plusargs("resets=%s", resets)) resets = "apb_first";
+    if (!$value$plusargs("apb_reset_cycles=%d", apb_reset_cycles)) apb_reset_cycles = 4;
+    case (resets)
+      "apb_first": begin
+        fork
+          begin
+            repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+            rst_core_n = 1'b1;
+          end
+          begin
+            repeat (apb_reset_cycles) @(negedge clk_apb);
+            rst_apb_n = 1'b1;
+          end
+        join
+      end
+      "together": begin
+        repeat (apb_reset_cycles) @(negedge clk_apb);
+        rst_core_n = 1'b1;
+        rst_apb_n = 1'b1;
+      end
+      default: begin
+        $error("unknown reset order %s", resets);
+        $finish;
+      end
+    endcase
+  end
+
+  // each domain watched from the first edge of its clock after release
+  initial begin
+    wait (rst_core_n === 1'b1);
     @(posedge clk_core);
     core_watched = 1'b1;
   end
 
   initial begin
-    repeat (APB_RESET_CYCLES) @(negedge clk_apb);
-    rst_apb_n = 1'b1;
+    wait (rst_apb_n === 1'b1);
     @(posedge clk_apb);
     apb_watched = 1'b1;
   end

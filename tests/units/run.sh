@@ -2,7 +2,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/periph/units
+build=${UNITS_BUILD:-$root/build/periph/units}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 
@@ -33,8 +33,20 @@ run_one() {
   fi
 }
 
+# the body store with its clock request stuck on, which the gate harness must refuse
+mutant=$build/mutant/body_memory.sv
+mkdir -p "$build/mutant"
+sed -f "$root/tests/cases/memory_gate_stuck.sed" "$root/rtl/body_memory.sv" > "$mutant"
+if [ "$(diff "$root/rtl/body_memory.sv" "$mutant" | grep -c '^>')" -ne 1 ]; then
+  echo "FAIL the memory gate mutation does not change exactly one line of rtl/body_memory.sv"
+  exit 1
+fi
+mutant_core=$(echo "$core" | sed "s#^$root/rtl/body_memory.sv\$#$mutant#")
+
 build_one top_harness "$root/tests/units/top_harness.sv" $core
-build_one cdc_harness "$root/tests/units/cdc_harness.sv" "$root/rtl/sync_2ff.sv" "$root/rtl/cdc_core_to_apb.sv" "$root/rtl/cdc_apb_to_core.sv"
+build_one gate_harness "$root/tests/units/gate_harness.sv" $core
+(build="$build/mutant"; build_one gate_harness "$root/tests/units/gate_harness.sv" $mutant_core)
+build_one cdc_harness "$root/tests/units/cdc_harness.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sync_2ff.sv" "$root/rtl/cdc_core_to_apb.sv" "$root/rtl/cdc_apb_to_core.sv"
 build_one si_harness "$root/tests/units/si_harness.sv" "$root/rtl/clock_gate.sv" "$root/rtl/si_decoder.sv"
 
 cases=$root/tests/cases
@@ -44,5 +56,14 @@ run_one overflow0_stalls "$build/top_harness/top_harness" +test=body +stall=1 +c
 run_one framing "$build/top_harness/top_harness" +test=framing +case="$cases/body1" +vectors="$build/vectors/body1.full"
 run_one resets "$build/top_harness/top_harness" +test=reset +case="$cases/body2" +vectors="$build/vectors/body2.full"
 run_one crossings "$build/cdc_harness/cdc_harness" +seed=1
+run_one gates "$build/gate_harness/gate_harness" +case="$cases/body1"
+
+if "$build/mutant/gate_harness/gate_harness" +case="$cases/body1" > "$build/gates_mutant.out" 2>&1 \
+  || ! grep -q '^FAIL .*memory clock has a rising edge while the unit is idle' "$build/gates_mutant.out"; then
+  echo "FAIL gates_mutant: the stuck memory clock request passed (see $build/gates_mutant.out)"
+  status=1
+else
+  echo "pass gates_mutant (the stuck memory clock request fails)"
+fi
 run_one si_decode "$build/si_harness/si_harness" +vectors="$build/vectors/si.vec"
 exit $status
