@@ -168,11 +168,31 @@ handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/body_demod_$(corner)
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/body_demod.spef
 	ls -l $(HANDOFF_DIR)
 
+# worst paths, hold padding by class and clock arrival of the routed layout, one session for each mode and
+# corner as sign-off times them
+PATH_REPORT_DIR := $(FLOW_REPORTS)/paths
+PATH_REPORT_CORNERS := SS TT FF
+$(foreach corner,$(PATH_REPORT_CORNERS),$(eval export PATH_REPORT_LIBS_$(corner) = $$(call handoff_libs,$(corner))))
+path-report: $(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPTS)/path_report.tcl $(FLOW_SCRIPTS)/clock_report.tcl
+	rm -rf $(PATH_REPORT_DIR)
+	mkdir -p $(PATH_REPORT_DIR)
+	cd $(PATH_REPORT_DIR) && for mode in func shift; do for corner in $(PATH_REPORT_CORNERS); do \
+	  PATH_REPORT_MODE=$$mode PATH_REPORT_CORNER=$$corner PATH_REPORT_DIR=$(PATH_REPORT_DIR) \
+	    PATH_REPORT_CORNERS='$(PATH_REPORT_CORNERS)' PATH_REPORT_DB=$(FLOW_RESULTS)/6_final.odb \
+	    PATH_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef PATH_REPORT_SDC=$(FLOW_CONSTRAINTS)/$$mode.sdc \
+	    FLOW_SCRIPTS=$(FLOW_SCRIPTS) SRAM_MASTER=fakeram_256x64 \
+	    $(PNR_RUN) -log $(PATH_REPORT_DIR)/$${mode}_$$corner.log $(FLOW_SCRIPTS)/path_report.tcl > /dev/null \
+	  || { tail -5 $(PATH_REPORT_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 $(FLOW_PROJECT)/scripts/path_summary.py $(PATH_REPORT_DIR) $(FLOW_REPORTS)/scan_chains.txt \
+	  > $(FLOW_REPORTS)/path_summary.txt || { cat $(FLOW_REPORTS)/path_summary.txt; exit 1; }
+	cat $(FLOW_REPORTS)/path_summary.txt
+
 # the whole flow to GDS and the views, then every sign-off check in both modes and the project's own
 # checks; the feed points of the drop analysis follow the final DEF
 SIGNOFF_JOBS ?= 4
 FLOW_FOLDER := $(patsubst $(FLOW_PROJECT)/%,%,$(FLOW_DIR))
-signoff: $(FLOW_RESULTS)/6_final.gds handoff
+signoff: $(FLOW_RESULTS)/6_final.gds handoff path-report
 	python3 $(FLOW_PROJECT)/scripts/power_sources.py $(FLOW_RESULTS)/6_final.def \
 	  $(FLOW_PROJECT)/signoff/body_demod_power.toml
 	cd $(FLOW_PROJECT) && { signoff run signoff/body_demod.toml -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS); verdict=$$?; \
@@ -223,4 +243,4 @@ flow-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt place flow-check-test
 	python3 $(FLOW_PROJECT)/tests/check_floorplan_test.py $(FLOW_RESULTS)/3_place.def $(FLOW_CONFIG)
 	$(call equivalence,$(SYNTH_OUT),$(FLOW_RESULTS)/3_place.v,$(EQUIV_DIR))
 
-.PHONY: synth floorplan place cts global-route route final handoff signoff flow-ci flow-check-test flow-picture FORCE
+.PHONY: synth floorplan place cts global-route route final handoff signoff path-report flow-ci flow-check-test flow-picture FORCE
