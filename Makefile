@@ -50,4 +50,12 @@ run-picture:
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(CURDIR)/flow/picture.tcl > $(FLOW_DIR)/pictures/$(STAGE)_small.log 2>&1
 	convert $(FLOW_DIR)/pictures/$(STAGE)_small.png -resize 800x -quality 80 $(OUT)
 
-.PHONY: run-picture
+# the same with each unit in its own colour and a legend: make unit-picture STAGE=3_place OUT=doc/NAME.jpg
+UNIT_DEF ?= $(FLOW_RESULTS)/$(STAGE).def
+UNIT_PNG ?= $(FLOW_DIR)/pictures/$(STAGE)_units.png
+unit-picture:
+	@test -n "$(OUT)" || { echo "unit-picture: give OUT=NAME.jpg"; exit 1; }
+	$(PYTHON) scripts/unit_picture.py $(UNIT_DEF) $(UNIT_PNG) --lef $(FLOW_LEFS)
+	convert $(UNIT_PNG) -resize 960x -quality 85 $(OUT)
+
+.PHONY: run-picture unit-picture
