@@ -44,6 +44,7 @@ module sample_loader #(
   logic        stray_run;
   logic        last_written;
   logic        ready_next;
+  logic        ready_idle;
 
   logic error_now;
   logic clock_request;
@@ -105,7 +106,17 @@ module sample_loader #(
     endcase
   end
 
-  assign clock_request = smp_valid | store_release | load_valid | last_written | body_loaded | error | (smp_ready != ready_next);
+  // without a beat the mode moves only on a store release, so the gate's ready term needs no port compare;
+  // the enable is the same function with a shorter path from the ports
+  always_comb begin
+    case ((mode == FULL && store_release) ? WAIT_FIRST : mode)
+      LOADING: ready_idle = 1'b1;
+      FULL:    ready_idle = 1'b0;
+      default: ready_idle = enable;
+    endcase
+  end
+
+  assign clock_request = smp_valid | store_release | load_valid | last_written | body_loaded | error | (smp_ready != ready_idle);
 
   clock_gate gate (
     .clk       (clk),

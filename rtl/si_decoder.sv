@@ -80,6 +80,7 @@ module si_decoder #(
   // burst framing
   burst_t      burst_state;
   burst_t      burst_next;
+  burst_t      burst_idle_next;
   logic [5:0]  burst_count;
   logic [5:0]  burst_chan;
   logic [3:0]  burst_seq;
@@ -219,7 +220,10 @@ module si_decoder #(
   assign burst_shift = store_beat | take_carrier;
   assign ring_step_enable = ring_busy;
 
-  assign control_request = chv_valid | load_done | body_start | body_active | si_valid | result_made | error | (chv_ready != (burst_next != HELD));
+  // without a beat the burst state moves only on a drop or a release, so the gate's ready term needs no port
+  // compare; the enable is the same function with a shorter path from the ports
+  assign burst_idle_next = (drop_burst | release_burst) ? EMPTY : burst_state;
+  assign control_request = chv_valid | load_done | body_start | body_active | si_valid | result_made | error | (chv_ready != (burst_idle_next != HELD));
 
   assign idle = !body_active && !si_valid;
   assign busy = body_active;
