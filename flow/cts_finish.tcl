@@ -118,17 +118,18 @@ foreach {name root} $::sram_clock_nets {
 estimate_parasitics -placement
 global_connect
 
-# port budgets follow the tree, so the constraints are read again before the repair; the small delay
-# cells are freed for hold repair, which pads the APB inputs against their 300 ps of uncertainty
+source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+
+# port budgets follow the tree, so the constraints are read again before the repair
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
 
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing_helper
-set_dont_use $::env(HOLD_DELAY_CELLS)
+# hold waits for the global routes: padding placed against this stage's estimate of the leaf wires
+# outlived them by up to 60 ps at FF
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -10,65 +10,7 @@ if {$placed < [llength [$block getInsts]] / 2} {
   global_placement -skip_io -density $::env(PLACE_DENSITY)
 }
 
-proc driver_of {net} {
-  if {$net eq "NULL"} { return {} }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [list pin $iterm] }
-  }
-  return {}
-}
-
-# the clock port behind a flop, through buffers, inverters and clock gates
-proc clock_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    lassign [driver_of $net] kind what
-    if {$kind eq "port"} { return $what }
-    if {$kind ne "pin"} { return "" }
-    set cell [$what getInst]
-    set master [[$cell getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$cell findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set net [[$cell findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-# a synchronizer's first stage samples another clock or an asynchronous pin, and must not end a chain; its
-# reset gate stands between the two, so the walk goes through a few levels of logic
-proc first_stage {inst domain asynchronous} {
-  set nets [list [[$inst findITerm D] getNet]]
-  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      lassign [driver_of $net] kind what
-      if {$kind eq "port"} {
-        if {$what in $asynchronous} { return 1 }
-        continue
-      }
-      if {$kind ne "pin"} continue
-      set cell [$what getInst]
-      set master [[$cell getMaster] getName]
-      if {[string match SDF* $master]} {
-        if {[clock_root $cell] ne $domain} { return 1 }
-        continue
-      }
-      if {[regexp {^(DFF|DHL|DLL|ICG)} $master] || [[$cell getMaster] isBlock]} continue
-      foreach iterm [$cell getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
-      }
-    }
-    set nets $next
-  }
-  return 0
-}
+source $::env(FLOW_SCRIPTS)/scan_common.tcl
 
 set core_clock clk_core
 set apb_clock clk_apb
@@ -124,6 +66,23 @@ proc net_of {iterm name} {
   return $net
 }
 
+# the apb chain's scan data passes an AND with scan_en, so that its scan inputs are constant in functional
+# mode and need no hold padding against the apb clock's 300 ps of uncertainty
+set ::scan_enable [[$block findBTerm scan_en] getNet]
+set ::gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+proc scan_gate {net inst name} {
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block $::gate_master $name]
+  lassign [$inst getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $::scan_enable
+  set output [odb::dbNet_create $block "${name}_out"]
+  [$gate findITerm Y] connect $output
+  return $output
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "chain\tclock\tlength\tfirst\tlast"
 foreach {clock first_chain count} $plan {
@@ -142,10 +101,13 @@ foreach {clock first_chain count} $plan {
     set position 0
     foreach entry $ordered {
       set inst [lindex $entry 2]
+      if {$clock eq $apb_clock} { set net [scan_gate $net $inst "scan_gate_${chain}_$position"] }
       [$inst findITerm SI] connect $net
       set net [net_of [$inst findITerm QN] "scan_chain_${chain}_$position"]
       incr position
     }
+
+    if {$clock eq $apb_clock} { set net [scan_gate $net [lindex $ordered end 2] "scan_gate_${chain}_$position"] }
 
     # the port's tie-off buffer now repeats the chain's last flop
     set scan_out [$block findBTerm "scan_out\[$chain\]"]

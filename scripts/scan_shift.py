@@ -25,6 +25,7 @@ SIMULATE = ROOT / "tools/simulate.sh"
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+SCAN_GATE = re.compile(r"^AND2x")
 
 
 class Unreadable(Exception):
@@ -79,12 +80,32 @@ def read_netlist(path, top):
     return ports, instances
 
 
+def enable_nets(instances):
+    """Nets that carry scan_en through buffers."""
+    buffers = {}
+    for name, cell in instances.items():
+        if REPEATER.match(cell["master"]) and not INVERTER.match(cell["master"]) and "A" in cell["pins"]:
+            buffers.setdefault(cell["pins"]["A"], []).append(cell["pins"].get("Y"))
+    found, pending = set(), ["scan_en"]
+    while pending:
+        net = pending.pop()
+        if net in found:
+            continue
+        found.add(net)
+        pending.extend(buffers.get(net, []))
+    return found
+
+
 def trace_chains(instances, count):
     si_loads, repeaters = {}, {}
+    enables = enable_nets(instances)
     for name, cell in instances.items():
         if SCAN_FLOP.match(cell["master"]) and "SI" in cell["pins"]:
             si_loads.setdefault(cell["pins"]["SI"], []).append(name)
         elif REPEATER.match(cell["master"]) and "A" in cell["pins"]:
+            repeaters.setdefault(cell["pins"]["A"], []).append(name)
+        elif SCAN_GATE.match(cell["master"]) and cell["pins"].get("B") in enables and "A" in cell["pins"]:
+            # scan data gated by scan_en passes in shift mode
             repeaters.setdefault(cell["pins"]["A"], []).append(name)
 
     def reached(net):

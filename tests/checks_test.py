@@ -218,6 +218,15 @@ def test_scan_shift_enable_tied_low(tmp_path):
     assert "chain 0: scan_out[0] never repeats scan_in[0]" in output
 
 
+def test_scan_shift_gate_off_enable(tmp_path):
+    netlist = tmp_path / "gate.v"
+    text = (CASES / "scan_stub.v").read_text()
+    netlist.write_text(text.replace(".B(scan_en),", ".B(data_in),"))
+    code, output = scan_shift(tmp_path, netlist, CASES / "scan_stub_chains.txt")
+    assert code == 1, output
+    assert "chain 1: net link4 reaches neither a scan input nor scan_out[1]" in output
+
+
 def test_scan_shift_length_differs(tmp_path):
     chains = tmp_path / "chains.txt"
     chains.write_text((CASES / "scan_stub_chains.txt").read_text().replace("\tclk_core\t3\t", "\tclk_core\t4\t"))

@@ -24,6 +24,7 @@ module scan_stub (clk_core,
  wire link4;
  wire link5;
  wire link6;
+ wire link7;
 
  SDFHx1_ASAP7_75t_R first0 (.CLK(clk_core),
     .QN(link0),
@@ -49,11 +50,14 @@ module scan_stub (clk_core,
     .D(data_in),
     .SE(scan_en),
     .SI(scan_in[1]));
+ AND2x2_ASAP7_75t_R gate1 (.A(link4),
+    .B(scan_en),
+    .Y(link7));
  SDFHx1_ASAP7_75t_R last1 (.CLK(clk_apb),
     .QN(link5),
     .D(data_in),
     .SE(scan_en),
-    .SI(link4));
+    .SI(link7));
  BUFx2_ASAP7_75t_R output1 (.A(link5),
     .Y(link6));
  BUFx2_ASAP7_75t_R output2 (.A(link6),
