@@ -73,13 +73,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # Elmore delay of an unbuffered M5 wire, half its resistance times its capacitance per um squared
 export SRAM_CLOCK_WIRE_PS_PER_UM2 = 0.0017
-# delay cells, barred elsewhere, that pad hold
-export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # repair margins in ps; the SRAM inputs need hold at every corner, and the flow's estimate of hold
 # at the fast corner runs a few ps ahead of sign-off's extraction
-export HOLD_SLACK_MARGIN = 12
-export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl

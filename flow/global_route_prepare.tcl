@@ -5,3 +5,4 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # the lower layers keep a little less in reserve for the detailed router
 set_global_routing_layer_adjustment M2-M4 0.15
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.25
+
