@@ -62,6 +62,8 @@ def unit_of(name, master):
         return "fill"
     path = name.replace("\\", "").split(".")
     if len(path) == 1:
+        if path[0].startswith("scan_gate_"):
+            return "control"
         return "counters" if SYNTHESIZED.search(path[0]) else "buffers"
     if path[0] == "core":
         return CORE.get(path[1], "core") if len(path) > 2 else "core"
