@@ -332,7 +332,9 @@ module body_demod #(
   logic       apb_send;
   logic       apb_taken;
   logic [83:0] shadow;
+  logic        shadow_valid;
   logic        shadow_load;
+  logic [83:0] status_word;
 
   cdc_apb_to_core #(
     .WIDTH        (8),
@@ -353,15 +355,19 @@ module body_demod #(
     .WIDTH        (84),
     .QUIET_CYCLES (64)
   ) status_crossing (
-    .clk_core    (clk_core),
-    .rst_core    (rst_core),
-    .source_data ({config_wanted, status, body_count, overflow_count, smp_error_count, chv_error_count, si_missing_count}),
-    .clk_apb     (clk_apb),
-    .rst_apb     (rst_apb),
-    .scan_en     (scan_en),
-    .target_data (shadow),
-    .target_load (shadow_load)
+    .clk_core     (clk_core),
+    .rst_core     (rst_core),
+    .source_data  ({config_wanted, status, body_count, overflow_count, smp_error_count, chv_error_count, si_missing_count}),
+    .clk_apb      (clk_apb),
+    .rst_apb      (rst_apb),
+    .scan_en      (scan_en),
+    .target_data  (shadow),
+    .target_valid (shadow_valid),
+    .target_load  (shadow_load)
   );
+
+  // the status reads as zero from an apb reset until the first word crosses
+  assign status_word = shadow & {84{shadow_valid}};
 
   // apb registers
   apb_registers #(
@@ -384,13 +390,13 @@ module body_demod #(
     .clear_pending    (apb_clear_pending),
     .send             (apb_send),
     .taken            (apb_taken),
-    .status           (shadow[82:80]),
-    .body_count       (shadow[79:64]),
-    .overflow_count   (shadow[63:48]),
-    .smp_error_count  (shadow[47:32]),
-    .chv_error_count  (shadow[31:16]),
-    .si_missing_count (shadow[15:0]),
-    .resend           (shadow_load & shadow[83])
+    .status           (status_word[82:80]),
+    .body_count       (status_word[79:64]),
+    .overflow_count   (status_word[63:48]),
+    .smp_error_count  (status_word[47:32]),
+    .chv_error_count  (status_word[31:16]),
+    .si_missing_count (status_word[15:0]),
+    .resend           (shadow_load & status_word[83])
   );
 
 endmodule

@@ -10,6 +10,7 @@ module cdc_core_to_apb #(
   input  logic             rst_apb,
   input  logic             scan_en,
   output logic [WIDTH-1:0] target_data,
+  output logic             target_valid,
   output logic             target_load
 );
 
@@ -77,10 +78,11 @@ module cdc_core_to_apb #(
 
   assign target_take = request_synced && !acknowledge;
 
-  // the word has a gated clock rather than a hold multiplexer, so that no apb-side path loops back into it
+  // the word has a gated clock and no reset, so that no apb-side path reaches it at all; target_valid
+  // stands for the reset value until the first word arrives
   clock_gate target_gate (
     .clk       (clk_apb),
-    .enable    (rst_apb | target_take),
+    .enable    (target_take),
     .scan_en   (scan_en),
     .gated_clk (target_clk)
   );
@@ -89,10 +91,12 @@ module cdc_core_to_apb #(
     if (rst_apb) begin
       acknowledge <= 1'b0;
       target_load <= 1'b0;
+      target_valid <= 1'b0;
     end else begin
       target_load <= target_take;
       if (target_take) begin
         acknowledge <= 1'b1;
+        target_valid <= 1'b1;
       end else if (!request_synced) begin
         acknowledge <= 1'b0;
       end
@@ -100,11 +104,7 @@ module cdc_core_to_apb #(
   end
 
   always_ff @(posedge target_clk) begin
-    if (rst_apb) begin
-      target_data <= '0;
-    end else begin
-      target_data <= held;
-    end
+    target_data <= held;
   end
 
 endmodule

@@ -12,6 +12,7 @@ module cdc_harness;
   // core to apb: a running count in four copies, so a torn capture shows
   logic [7:0]  count = '0;
   logic [31:0] shadow;
+  logic        shadow_valid;
   logic        shadow_load;
 
   always @(posedge clk_core) count <= count + 8'd1;
@@ -25,9 +26,10 @@ module cdc_harness;
     .source_data ({4{count}}),
     .clk_apb     (clk_apb),
     .rst_apb     (rst_apb),
-    .scan_en     (1'b0),
-    .target_data (shadow),
-    .target_load (shadow_load)
+    .scan_en      (1'b0),
+    .target_data  (shadow),
+    .target_valid (shadow_valid),
+    .target_load  (shadow_load)
   );
 
   // apb to core: a value in two copies
@@ -63,6 +65,7 @@ module cdc_harness;
   endtask
 
   always @(posedge clk_apb) begin
+    if (shadow_load && !shadow_valid) fail("snapshot loaded but not marked valid");
     if (shadow_load) begin
       loads++;
       if (shadow !== {4{shadow[7:0]}}) fail($sformatf("torn snapshot %08x", shadow));
