@@ -73,14 +73,20 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # Elmore delay of an unbuffered M5 wire, half its resistance times its capacitance per um squared
 export SRAM_CLOCK_WIRE_PS_PER_UM2 = 0.0017
+# the SRAMs are clocked this much ahead of their registers, at the slow corner, because their inputs need
+# hold padding at every corner while their input and read paths keep over 380 ps of setup slack
+export SRAM_CLOCK_LEAD_PS = 80
 
 # repair margins in ps; the SRAM inputs need hold at every corner, and the flow's estimate of hold
 # at the fast corner runs a few ps ahead of sign-off's extraction
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
-# routing
+# routing, then a repair of the last misses on extracted wires; the hook holds the router's own commands
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
+export ROUTED_SETUP_MARGIN = 3
+export ROUTED_HOLD_MARGIN = 3
 
 # finishing: the platform's filler and decap cells close every row; it has no rules for metal fill
 export USE_FILL = 0

@@ -1,5 +1,5 @@
 # each SRAM clock pin gets a buffer of its own beside the pin, driven from the net of its register tree that
-# brings its arrival nearest to the mean arrival at the tree's registers
+# brings its arrival nearest to the mean arrival at the tree's registers less a lead
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slow [lindex [lmap scene [sta::scenes] { $scene name }] 0]
@@ -66,7 +66,7 @@ foreach {name root} $::sram_clock_nets {
     set time [clock_arrival [sta_pin $register] $slow]
     if {$time ne ""} { lappend times $time }
   }
-  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $::env(SRAM_CLOCK_LEAD_PS)}]
 
   # the buffer stands between the pin and the channel's middle, one row below the pin
   set sign [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
@@ -112,7 +112,7 @@ foreach {name root} $::sram_clock_nets {
   lassign $best miss net arrival
   $input disconnect
   $input connect $net
-  puts [format "clock tree: %s from %s, arrival %.1f against the registers' %.1f" \
+  puts [format "clock tree: %s from %s, arrival %.1f against a target of %.1f" \
     $name [$net getName] $arrival $target]
 }
 estimate_parasitics -placement
