@@ -10,12 +10,16 @@ module sync_2ff #(
 
   logic [WIDTH-1:0] meta;
 
+  // the first stage samples in reset too and has no reset of its own, so that no path of its own domain
+  // shares its input with the bounded crossing path
+  always_ff @(posedge clk) begin
+    meta <= d;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      meta <= RESET_VALUE;
       q <= RESET_VALUE;
     end else begin
-      meta <= d;
       q <= meta;
     end
   end
