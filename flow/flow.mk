@@ -191,11 +191,13 @@ path-report: $(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPTS)/path_report.tcl $(FLOW_
 # the whole flow to GDS and the views, then every sign-off check in both modes and the project's own
 # checks; the feed points of the drop analysis follow the final DEF
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
 FLOW_FOLDER := $(patsubst $(FLOW_PROJECT)/%,%,$(FLOW_DIR))
 signoff: $(FLOW_RESULTS)/6_final.gds handoff path-report
 	python3 $(FLOW_PROJECT)/scripts/power_sources.py $(FLOW_RESULTS)/6_final.def \
 	  $(FLOW_PROJECT)/signoff/body_demod_power.toml
-	cd $(FLOW_PROJECT) && { signoff run signoff/body_demod.toml -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS); verdict=$$?; \
+	cd $(FLOW_PROJECT) && { signoff run signoff/body_demod.toml -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) --no-print-directory -f scripts/checks.mk checks CHECKS_FLOW=$(FLOW_DIR) CHECKS_STAGE=6_final; checks=$$?; \
 	  test $$verdict -eq 0 && test $$checks -eq 0; }
 
