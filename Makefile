@@ -53,9 +53,10 @@ run-picture:
 # the same with each unit in its own colour and a legend: make unit-picture STAGE=3_place OUT=doc/NAME.jpg
 UNIT_DEF ?= $(FLOW_RESULTS)/$(STAGE).def
 UNIT_PNG ?= $(FLOW_DIR)/pictures/$(STAGE)_units.png
+UNIT_ARGS ?= --no-fill
 unit-picture:
 	@test -n "$(OUT)" || { echo "unit-picture: give OUT=NAME.jpg"; exit 1; }
-	$(PYTHON) scripts/unit_picture.py $(UNIT_DEF) $(UNIT_PNG) --lef $(FLOW_LEFS)
+	$(PYTHON) scripts/unit_picture.py $(UNIT_DEF) $(UNIT_PNG) --lef $(FLOW_LEFS) $(UNIT_ARGS)
 	convert $(UNIT_PNG) -resize 960x -quality 85 $(OUT)
 
 .PHONY: run-picture unit-picture
