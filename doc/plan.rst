@@ -957,15 +957,26 @@ Each reset pin is sampled by ``reset_sync``, two flops without an asynchronous
 clear in the pin's own domain, so that both the assertion and the release of
 the reset are launched by the domain clock and are timed to every flop. All
 flops use the synchronized reset synchronously, and the clocks run during
-reset. ``test_mode`` selects the pin instead of the synchronizer. Every clock
-gate's enable includes its domain's reset, so every branch is clocked while
-the reset is asserted.
+reset. ``test_mode`` selects the pin instead of the synchronizer. Every unit's
+clock gate has the domain's reset in its enable, so every branch is clocked
+while the reset is asserted.
+
+In the APB domain the read data, CTRL.enable, CHAN_COUNT and the status word
+are loaded through clock gates of their own rather than through hold
+multiplexers. A register that holds its value through a multiplexer has a
+path from its own output back to its input, and with the 300 ps hold
+uncertainty of ``clk_apb`` each such bit needs about 300 ps of delay cells. The
+status word has no reset at all, so that no APB-side path reaches it: a valid
+flag, cleared by the APB reset and set by the first word that crosses, masks it
+to zero until then, which reads as the reset value did.
 
 The two domains meet only in three places: the APB-to-core handshake (enable,
 channel count and the clear pulse), the core-to-APB handshake (status and
 counts) and the reset synchronizers. Both handshakes use a request that is
 synchronized by ``sync_2ff`` and held data that is sampled only after the
-synchronized request has changed. Each crossing path is bounded by
+synchronized request has changed. The first stage of ``sync_2ff`` has no reset
+and samples in reset too, so that its input carries the crossing path alone;
+the second stage takes the reset. Each crossing path is bounded by
 ``set_max_delay`` of 900 ps with the hold check removed, so that the held data
 settles long before the two-flop delay of the request. After a core reset the
 core-to-APB request stays low and its held data unchanged for 64 ``clk_core``
@@ -985,6 +996,17 @@ domain. Flops are swapped to scan flops after the floorplan and stitched by
 location after the first global placement. Clock gates take ``scan_en`` on
 their test pin. ``scan_out`` is tied low in the RTL and is driven by the
 chains after stitching.
+
+Once the clock tree stands, the 15 core chains are stitched again leaf by
+leaf: each chain takes the flops of one clock leaf before it moves to the
+next, in bands from the west edge, so that a shift step meets the skew between
+two leaves only at a leaf's edge. Stitched by location alone, neighbouring
+flops sat on different gated branches up to 65 ps apart, and 3,077 hold
+buffers padded the core chains (run 03). The APB chain's scan data passes an
+AND gate with ``scan_en`` before each scan input, so that in ``func`` the scan
+inputs are constant and carry no hold check under the 300 ps uncertainty of
+``clk_apb``. In ``shift`` the gates pass the data, and ``clk_apb`` has 8 ps of
+uncertainty there. Unguarded, the APB chain took 2,539 hold buffers (run 03).
 
 Floorplan
 =========
@@ -1020,12 +1042,18 @@ Clock tree
 ``clk_core`` enters at the west edge and is built on M5 and M6. Each unit's clock gate drives its own
 branch. The SRAM clock pins are taken off the net before tree synthesis, so that the tree builder does
 not put them on a macro tree of their own, and each is then driven by a buffer beside the pin, fed from the
-tree net whose arrival best matches the registers that talk to that SRAM. Hung on the nearest leaf
-instead, the SRAM clocks arrived up to 150 ps late. ``clk_apb`` has a tree of its own.
+tree net whose arrival comes nearest to 80 ps ahead of the registers that talk to that SRAM. Hung on the
+nearest leaf instead, the SRAM clocks arrived up to 150 ps late. The SRAM's own hold time is large and
+its inputs need hold at every corner, while its input and read paths keep over 380 ps of setup slack at
+SS, so the lead takes hold padding off its inputs at no cost. ``clk_apb`` has a tree of its own.
 
 After the tree the constraints are read again, because the port budgets count from the mean clock arrival
-at the port registers, and timing is repaired at the slow and fast corners. Shift-mode hold is repaired from
-a flow constraint file that leaves ``scan_en`` and ``test_mode`` free.
+at the port registers, and setup is repaired at the slow and fast corners. Hold is repaired once, after
+global routing, with a margin of 10 ps. Padded after the tree, on that stage's estimate of the leaf
+wires, the clock-to-clock hold paths kept up to 60 ps more slack than they needed once routed (run 05).
+Shift-mode hold is repaired from a flow constraint file that leaves ``scan_en`` and ``test_mode`` free.
+After detailed routing a repair on extracted wires takes setup and hold to 3 ps of margin, routes the
+changed nets again and keeps a round only if it gains.
 
 Power and IR drop
 -----------------
@@ -1047,6 +1075,26 @@ The RTL is frozen at commit e0fe353. The die outline is 239.76 um x 159.84 um (3
 in the kernels' long products (placement), a reset on car_index (four-state simulation) and element
 loops for the lanes' whole-array copies (the sign-off rtl check). A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded with that reason.
+
+Changes after the freeze, none of which changes the interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Read data, CTRL.enable, CHAN_COUNT and the status word on gated clocks instead of hold multiplexers
+     - hold padding report of run 03: 2,095 buffers on APB registers whose only hold path was their own
+       multiplexer, 17 of them on the bounded status crossing path
+   * - The status word without a reset, masked by a valid flag until the first word
+     - run 06: the padding of the reset's path into the word again delayed the bounded crossing path
+   * - The loader's and SI unit's clock-gate enables take their ready term from the state alone, the same
+       function
+     - run 05: setup at SS missed by 6.2 ps and 3.8 ps from ``smp_seq`` and ``chv_chan`` to the gate
+       enables
+   * - The first stage of ``sync_2ff`` without a reset
+     - run 07: the padding of the APB reset's path into the first stage lay on the bounded crossing path
+       (shift setup +75 ps)
 
 Verification
 ============
@@ -1202,6 +1250,11 @@ output of each clock gate below, through hierarchical references into ``body_dem
      - ``thru.first_gate``, ``thru.second_gate``
      - no
 
+The APB-side register gates (``registers.response_gate``, ``registers.enable_gate``,
+``registers.count_gate`` and ``status_crossing.target_gate``) are not in the harness. They open for a bus
+access or a status word, and status words keep crossing while the block is idle, so the idle rule does
+not apply to them as written.
+
 The harness releases both resets together and counts the edges of each gated clock during the reset. It
 then leaves the block idle, writes CTRL.enable, sends one body with its burst and eight through-bus
 beats, and leaves the block idle again with enable set. It fails when a gate has no edge in reset (where
@@ -1218,7 +1271,7 @@ last unload request (three hub stages and the bank enable register), and that re
 last carrier beat.
 
 The same harness is also built with a copy of ``body_memory.sv`` in which the clock request's bank queue
-term is stuck at 1 (``tests/cases/memory_gate_stuck.sed``, the sign-off mutant 106). That build must fail
+term is stuck at 1 (``tests/cases/memory_gate_stuck.sed``, the sign-off mutant 106 of run 04). That build must fail
 with a body store clock edge in an idle stretch. ``tests/units/run.sh`` runs both, as the runs ``gates``
 and ``gates_mutant``.
 
@@ -1228,7 +1281,9 @@ Mutant survivors
 The sign-off mutant run on the RTL of commit 7a19643 left five survivors, numbered 1, 8, 12, 95 and 106
 in its draw. Run 04, on the frozen RTL, left 1, 12, 95 and 106 again and drew another expression as
 number 8, which was caught. The expression of mutant 8 no longer exists in that form, because the
-kernels' long products were split into two halves afterwards. No survivor changes a port.
+kernels' long products were split into two halves afterwards. The run on the RTL with the gated APB
+registers (run 07) left the same four, with the clock-request mutant drawn as number 107. No survivor
+changes a port.
 
 .. list-table::
    :header-rows: 1
@@ -1267,7 +1322,7 @@ kernels' long products were split into two halves afterwards. No survivor change
        a write of that lane's result under the same condition as the write of ``y[4]``, which comes
        later in the loop and replaces it at the same edge. Inverted for w = 4 it would leave
        ``shared`` unwritten and the shared carrier words wrong.
-   * - 106
+   * - 106 (107 in run 07)
      - ``body_memory``: ``queues_busy | (queue_count[b] != '0)`` stuck at 1 in the clock request
      - The body store's gated clock never stops, which changes power and no function. The sign-off
        mutant run cannot see it, because its testbench sees only the ports. The clock gating check
