@@ -22,10 +22,13 @@ proc chain_ends {chain} {
   }
   set head $net
 
+  # back from the port through buffers that feed nothing else; a repair buffer that also drives the last
+  # flop's functional loads stays on that flop
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tail $port
   set net [$port getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
+    if {[$net getITermCount] + [$net getBTermCount] != 2} break
     lassign [driver_of $net] kind driver
     if {$kind ne "pin"} break
     set cell [$driver getInst]
