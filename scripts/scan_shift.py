@@ -81,18 +81,21 @@ def read_netlist(path, top):
 
 
 def enable_nets(instances):
-    """Nets that carry scan_en through buffers."""
-    buffers = {}
+    """Nets that carry scan_en, true, through buffers and pairs of inverters."""
+    repeaters = {}
     for name, cell in instances.items():
-        if REPEATER.match(cell["master"]) and not INVERTER.match(cell["master"]) and "A" in cell["pins"]:
-            buffers.setdefault(cell["pins"]["A"], []).append(cell["pins"].get("Y"))
-    found, pending = set(), ["scan_en"]
+        if REPEATER.match(cell["master"]) and "A" in cell["pins"]:
+            step = 1 if INVERTER.match(cell["master"]) else 0
+            repeaters.setdefault(cell["pins"]["A"], []).append((cell["pins"].get("Y"), step))
+    found, seen, pending = set(), set(), [("scan_en", 0)]
     while pending:
-        net = pending.pop()
-        if net in found:
+        net, inversions = pending.pop()
+        if (net, inversions) in seen:
             continue
-        found.add(net)
-        pending.extend(buffers.get(net, []))
+        seen.add((net, inversions))
+        if inversions == 0:
+            found.add(net)
+        pending.extend((output, (inversions + step) % 2) for output, step in repeaters.get(net, []))
     return found
 
 

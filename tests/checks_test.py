@@ -221,7 +221,16 @@ def test_scan_shift_enable_tied_low(tmp_path):
 def test_scan_shift_gate_off_enable(tmp_path):
     netlist = tmp_path / "gate.v"
     text = (CASES / "scan_stub.v").read_text()
-    netlist.write_text(text.replace(".B(scan_en),", ".B(data_in),"))
+    netlist.write_text(text.replace(".B(enable_true),", ".B(data_in),"))
+    code, output = scan_shift(tmp_path, netlist, CASES / "scan_stub_chains.txt")
+    assert code == 1, output
+    assert "chain 1: net link4 reaches neither a scan input nor scan_out[1]" in output
+
+
+def test_scan_shift_gate_on_inverted_enable(tmp_path):
+    netlist = tmp_path / "gate.v"
+    text = (CASES / "scan_stub.v").read_text()
+    netlist.write_text(text.replace(".B(enable_true),", ".B(enable_bar),"))
     code, output = scan_shift(tmp_path, netlist, CASES / "scan_stub_chains.txt")
     assert code == 1, output
     assert "chain 1: net link4 reaches neither a scan input nor scan_out[1]" in output

@@ -25,6 +25,8 @@ module scan_stub (clk_core,
  wire link5;
  wire link6;
  wire link7;
+ wire enable_bar;
+ wire enable_true;
 
  SDFHx1_ASAP7_75t_R first0 (.CLK(clk_core),
     .QN(link0),
@@ -50,8 +52,12 @@ module scan_stub (clk_core,
     .D(data_in),
     .SE(scan_en),
     .SI(scan_in[1]));
+ INVx1_ASAP7_75t_R enable_turn0 (.A(scan_en),
+    .Y(enable_bar));
+ INVx1_ASAP7_75t_R enable_turn1 (.A(enable_bar),
+    .Y(enable_true));
  AND2x2_ASAP7_75t_R gate1 (.A(link4),
-    .B(scan_en),
+    .B(enable_true),
     .Y(link7));
  SDFHx1_ASAP7_75t_R last1 (.CLK(clk_apb),
     .QN(link5),
