@@ -70,6 +70,34 @@ foreach inst [$block getInsts] {
   set leaf [[[$inst findITerm CLK] getNet] getName]
   dict lappend leaves $leaf [list $x $y $inst [first_stage $inst clk_core $::env(SCAN_ASYNC_INPUTS)]]
 }
+# each leaf's clock arrival at the slow corner, on the first flop; the chains' end flops are port registers
+# in functional mode, since scan_in and scan_out have port budgets, so they come from leaves near the mean
+set weighted 0.0
+set counted 0
+dict for {leaf members} $leaves {
+  set time [clock_arrival [sta_pin [[lindex $members 0 2] findITerm CLK]] $slow]
+  if {$time eq ""} { utl::error FLW 841 "no clock arrival at [[lindex $members 0 2] getName]" }
+  dict set leaves $leaf [lmap member $members { linsert $member end $time }]
+  set weighted [expr {$weighted + $time * [llength $members]}]
+  incr counted [llength $members]
+}
+set mean_arrival [expr {$weighted / $counted}]
+
+# the westmost flop within 10 ps of the mean arrival, else the one nearest the mean
+proc end_flop {ordered mean_arrival skip} {
+  set best ""
+  set fallback ""
+  for {set index 0} {$index < [llength $ordered]} {incr index} {
+    if {$index in $skip} continue
+    lassign [lindex $ordered $index] x y inst first_stage arrival
+    if {$first_stage} continue
+    set miss [expr {abs($arrival - $mean_arrival)}]
+    if {$miss <= 10.0 && ($best eq "" || $x < [lindex $ordered $best 0])} { set best $index }
+    if {$fallback eq "" || $miss < [expr {abs([lindex $ordered $fallback 4] - $mean_arrival)}]} { set fallback $index }
+  }
+  return [expr {$best ne "" ? $best : $fallback}]
+}
+
 set total 0
 set centres {}
 dict for {leaf members} $leaves {
@@ -124,14 +152,11 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
   set ordered [lrange $flops $first $last]
 
-  # never end on a synchronizer's first stage
-  set end [expr {[llength $ordered] - 1}]
-  while {$end > 0 && [lindex $ordered $end 3]} { incr end -1 }
-  if {$end < [llength $ordered] - 1} {
-    set keeper [lindex $ordered $end]
-    set ordered [lreplace $ordered $end $end]
-    lappend ordered $keeper
-  }
+  # both ends from a leaf near the mean arrival, and never a synchronizer's first stage at the end
+  set first [end_flop $ordered $mean_arrival {}]
+  set ordered [linsert [lreplace $ordered $first $first] 0 [lindex $ordered $first]]
+  set last [end_flop $ordered $mean_arrival {0}]
+  set ordered [linsert [lreplace $ordered $last $last] end [lindex $ordered $last]]
 
   lassign [lindex $ends $chain] net tail
   set position 0
@@ -162,4 +187,5 @@ puts $file [lindex $old_lines 0]
 foreach line $report_lines { puts $file $line }
 foreach line [lrange $old_lines [expr {$core_chains + 1}] end] { puts $file $line }
 close $file
-puts "scan: [llength $flops] core flops stitched again through [dict size $leaves] clock leaves"
+puts [format "scan: %d core flops stitched again through %d clock leaves, mean arrival %.1f" \
+  [llength $flops] [dict size $leaves] $mean_arrival]
