@@ -130,10 +130,22 @@ script.
      - medium
      - No change to the figure, because the requirement gives one uncertainty
        for ``clk_apb`` and it holds for hold as for setup. The plan budgets
-       1,500 to 3,000 cells of padding and allows the HB delay cells for hold
-       repair.
-     - Hold slack in func at FF, +8.7 ps in run 03, with about 10,700 hold
-       buffers in the routed block (run 03).
+       1,500 to 3,000 cells of padding. Run 03 used about 10,700, and its
+       padding report showed the causes, which are fixed: APB registers
+       that held their value through a multiplexer now load through clock
+       gates, the APB chain's scan data is gated by ``scan_en``, the core
+       chains are stitched again by clock leaf after the tree, the SRAMs are
+       clocked 80 ps ahead of their registers, and hold is padded once,
+       after global routing. What remains is the 300 ps at the APB ports
+       and between true APB register paths, and about one buffer on each
+       core input port.
+     - Hold padding report of run 08 (``make path-report``): 2,390 buffers,
+       of which 688 at ``clk_core`` input ports (387 on the 289 bits of
+       ``thru_in_data``), 544 at the APB output ports, 530 on ``clk_apb``
+       register paths, 332 at
+       ``clk_apb`` input ports, 243 on scan paths, 27 on other ``clk_core``
+       register paths and 26 at SRAM pins. Hold slack in sign-off: see
+       run 08.
    * - R1
      - One bad channel-value burst misaligns the SI decoding of every later
        body. Where the SI unit waits for a complete burst instead, one lost

@@ -1012,13 +1012,15 @@ Floorplan
 =========
 
 The die is a rectangle 3:2 wide to high, sized so that the cells and macros of the synthesized netlist
-fill 52% of the core: 239.76 um x 159.84 um for the 90,146 synthesized cells (51.9% at the start, 60.8%
-after scan, clock tree, hold and timing repair). The eight SRAMs (16.72 um x 42.0 um, pins on one long edge
+fill 52% of the core: 239.76 um x 159.84 um for the 90,146 synthesized cells of run 03 (51.9% at the
+start, 60.8% after scan, clock tree, hold and timing repair; 51.6% and 58.5% in run 08). The eight SRAMs (16.72 um x 42.0 um, pins on one long edge
 on M4) stand in four pairs, one pair in each corner of the core, flush with the core edges. The two SRAMs
 of a pair face each other across a 20 um channel, with orientations MY and R0, so that both pin edges face
-the channel, which opens toward the middle of the die. The channels carry soft placement blockages: the
-crossbar logic of each pair stands at the channel's mouth, where its wires to both SRAMs are equally short,
-and the channel is left to the SRAM pins' wiring.
+the channel, which opens toward the middle of the die. The channels carry soft placement blockages, so
+that the channel is left to the SRAM pins' wiring. The plan put the crossbar logic of each pair at the
+channel's mouth, where its wires to both SRAMs are equally short; the placer is not held to that, and in
+run 08 it gathered the body store's logic between the north pairs, so the south pairs' wires are long.
+Their paths keep several hundred picoseconds of setup slack.
 
 This leaves a cross of free area. Its centre holds the hub: the operand file, the lane array and the
 crossbar's lane side. The west arm holds the loader, the APB registers and the crossings next to their
@@ -1281,9 +1283,9 @@ Mutant survivors
 The sign-off mutant run on the RTL of commit 7a19643 left five survivors, numbered 1, 8, 12, 95 and 106
 in its draw. Run 04, on the frozen RTL, left 1, 12, 95 and 106 again and drew another expression as
 number 8, which was caught. The expression of mutant 8 no longer exists in that form, because the
-kernels' long products were split into two halves afterwards. The run on the RTL with the gated APB
-registers (run 07) left the same four, with the clock-request mutant drawn as number 107. No survivor
-changes a port.
+kernels' long products were split into two halves afterwards. The whole sign-off run 08, on the RTL
+with the gated APB registers, left the same four, drawn there as 1, 13, 95 and 107. No survivor changes
+a port.
 
 .. list-table::
    :header-rows: 1
@@ -1308,7 +1310,7 @@ changes a port.
      - The difference was rounded by adding 2^13 and shifting right by 14 bits. The constant has no
        bit below bit 13, so the addition never carries out of bits 0 to 12, and those bits, bit 3
        among them, never reach the result, whatever the inputs.
-   * - 12
+   * - 12 (13 in run 08)
      - ``dft4_kernel``: bit 1 of ``x_im[2]`` stuck at 0 in ``x_im[0] - x_im[2]``
      - The rounding stage takes the 4-point kernel's results in pass 1 only. Pass 1 reads the loaded
        samples, whose components are the 12-bit inputs shifted left by 4, so bits 3 to 0 of every
@@ -1322,7 +1324,7 @@ changes a port.
        a write of that lane's result under the same condition as the write of ``y[4]``, which comes
        later in the loop and replaces it at the same edge. Inverted for w = 4 it would leave
        ``shared`` unwritten and the shared carrier words wrong.
-   * - 106 (107 in run 07)
+   * - 106 (107 in run 08)
      - ``body_memory``: ``queues_busy | (queue_count[b] != '0)`` stuck at 1 in the clock request
      - The body store's gated clock never stops, which changes power and no function. The sign-off
        mutant run cannot see it, because its testbench sees only the ports. The clock gating check

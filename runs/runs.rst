@@ -71,3 +71,51 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - 239.76 x 159.84 um, 109,701 cells
+   * - 05a hold padding at its cause: gated APB registers, scan restitching and gating
+     - GDS
+     - -1.3 (project's timing)
+     - -1.3
+     - +1.4 (FF)
+     - 0
+     - not run
+     - 4,613 hold buffers
+   * - 05b hold padded after global routing only
+     - GDS
+     - -6.2 (project's timing)
+     - -10.0
+     - -1.3 (FF, shift)
+     - 0
+     - not run
+     - 3,146 hold buffers
+   * - 06 clock-gate enables without port compares; repair on extracted wires tried
+     - GDS, sign-off slack on the trial
+     - -2.2, then +12.1 in sign-off after the repair
+     - 0 in sign-off
+     - +10.1 (FF, sign-off)
+     - 0
+     - not run
+     - 3,485 hold buffers
+   * - 07 SRAM clock lead, status word without reset, repair on extracted wires
+     - GDS
+     - +13.9 (project's timing)
+     - 0
+     - +11.2 (FF)
+     - 0
+     - not run
+     - 2,534 hold buffers
+   * - 08 first attempt: restitching fault
+     - sign-off, FAIL (equiv, rtl, gatesim, power, ir, clocks)
+     - +12.8 (project's timing)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 2,390 hold buffers
+   * - 08 whole sign-off, recorded
+     - SIGNOFF PASS
+     - +18.3
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 239.76 x 159.84 um, 99,915 cells, 2,376 hold buffers

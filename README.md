@@ -7,53 +7,64 @@ DFTs, sends the 3,744 data carriers in natural order and decodes the 6-bit syste
 other 36 carriers. One instance is time-shared by up to 48 channels, and a 288-bit bus of a neighbouring
 block passes through it with two register stages.
 
-<img src="runs/r03_final.jpg" width="480" alt="routed body_demod: SRAM pairs in the corners, the through bus across the middle">
+<img src="runs/r08_units.jpg" width="560" alt="placed body_demod by unit: SRAM pairs in the corners, lanes in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge">
 
-The design is **not signed off** yet: the routed block passes every check of the sign-off command, and a
-whole run ending in SIGNOFF PASS has still to be made (see Status).
+The design is **signed off**: the whole sign-off run of `make signoff` (run 08) ended in SIGNOFF PASS in
+both modes, and the project's own checks passed on the final netlist and DEF.
 
 ## Targets
 
-Figures come from the run named in each row, made at the commit given.
+Figures come from the run named in each row, made at the commit given. Run 08 is the whole sign-off run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +15.9 ps (TT +169.7, FF +241.2) | 03 | 1112ef7 |
-| Hold at SS, TT and FF | no negative slack | +29.2, +15.0, +8.7 ps, both modes | 03 | 1112ef7 |
-| Setup in `shift` (200 MHz) | no negative slack | +52.0 ps at SS | 03 | 1112ef7 |
-| SLVT share | at most 32% of cells | 11.8% | 03 | 1112ef7 |
-| Outline | 3:2 from 52% starting utilization | 239.76 x 159.84 um, 51.9% starting, 60.8% final | 03 | 1112ef7 |
-| Signal layers | M1 to M7 | M1 to M7, supply pins on M7 | 03 | 1112ef7 |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.77% on VDD, each SRAM 3.03 to 3.14 mW (estimate: typical-only SRAM view) | 03 | 1112ef7 |
-| Body latency | 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2 | 9,541 cycles | bench workload | 1112ef7 |
-| Body interval | at most 12,600 cycles | 9,543 cycles | bench workload | 1112ef7 |
-| Through-bus latency | exactly two `clk_core` stages | two, beat by beat across a core reset | bench thru | 1112ef7 |
-| Size | about 50,000 cells (estimate), ceiling 100,000 | 90,146 synthesized, 109,701 placed with scan, tree and repair | 03 | 1112ef7 |
-| Operand file | standard cells, registered read address to lane input in one cycle | built so, timed in the run above | 03 | 1112ef7 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 03 | 1112ef7 |
-| Sign-off | SIGNOFF PASS | every check passes; the run's one failure was the stale pending row for record, now removed; no run has yet ended in SIGNOFF PASS | 04 | bcdb3a3 |
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +18.3 ps (TT +173.8, FF +254.8) | 08 | 8fecdee |
+| Hold at SS, TT and FF | no negative slack | +27.4, +15.5, +9.3 ps, both modes | 08 | 8fecdee |
+| Setup in `shift` (200 MHz) | no negative slack | +693.6 ps at SS (a crossing's 900 ps bound) | 08 | 8fecdee |
+| Port-register skew | within 5% of the period of the mean | passed, 55.7 ps spread | 08 | 8fecdee |
+| SLVT share | at most 32% of cells | 15.7% | 08 | 8fecdee |
+| Outline | 3:2 from 52% starting utilization, die at most 38,324 um2 | 239.76 x 159.84 um (38,323 um2), 51.6% starting, 58.5% final | 08 | 8fecdee |
+| Signal layers | M1 to M7 | M1 to M7, supply pins on M7 | 08 | 8fecdee |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.73% on VDD, each SRAM 3.03 to 3.13 mW (estimate: typical-only SRAM view) | 08 | 8fecdee |
+| Body latency | 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2 | 9,541 cycles | 08, bench workload | 8fecdee |
+| Body interval | at most 12,600 cycles | 9,543 cycles | 08, bench workload | 8fecdee |
+| Through-bus latency | exactly two `clk_core` stages | two, beat by beat across a core reset | 08, bench thru | 8fecdee |
+| Size | about 50,000 cells (estimate), ceiling 100,000 | 88,482 synthesized, 99,915 placed with scan, tree and repair | 08 | 8fecdee |
+| Hold padding | 1,500 to 3,000 cells (design review B3) | 2,376 hold buffers | 08 | 8fecdee |
+| Power at TT, workload | none set | 55.5 mW, SRAMs 24.6 mW (estimate) | 08 | 8fecdee |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 08 | 8fecdee |
+| Coverage, mutants | sign-off bars | 100% lines, 98.3% branches; 93% and 90% of mutants caught | 08 | 8fecdee |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | 08 | 8fecdee |
 
 ## Status
 
 - The RTL is complete at full size with `L = 2`, the value whose cell count is nearest the planned 50,000
-  (run 01), and frozen. It passes the top-level testbench (11 runs), coverage and mutants.
-- The routed block passes every check of the sign-off command in both modes (runs 03 and 04). The recorded
-  run 04 ended in SIGNOFF FAIL only because the pending row for the record check had nothing left under it;
-  that row is removed and signoff/pending is empty. A whole run that ends in SIGNOFF PASS is the next step,
-  so the block is not yet signed off.
-- Weak points: setup has 15.9 ps of margin at the slow corner; the block is 90,146 synthesized cells
-  against the planned 50,000; the SRAM view alone charges 3.03 to 3.14 mW per SRAM in the drop run, since
-  the sign-off command takes no negative macro power.
+  (run 01). It passes the top-level testbench (11 runs), coverage and mutants, and the unit tests, among
+  them a check that every unit's gated clock stops while the unit is idle.
+- Run 08 is signed off. The hold padding report of run 03 showed 10,683 hold buffers; the APB registers
+  now load through clock gates, the APB chain's scan data is gated by `scan_en`, the core chains are
+  stitched again by clock leaf after the tree, the SRAMs are clocked 80 ps ahead of their registers and
+  hold is padded once after global routing, which brought it to 2,376 (runs 05 to 08).
+- Weak points: setup has 18.3 ps of margin at SS, set by the lanes' constant multiplications; the block
+  is 88,482 synthesized cells against the planned 50,000; the SRAM view alone charges 3.03 to 3.14 mW per
+  SRAM in the drop run, since the sign-off command takes no negative macro power; four mutant survivors
+  are argued unreachable from the ports in the plan, section Mutant survivors; the core-first reset
+  release order is not allowed and not simulated (design review R6); the placement of the body store's
+  crossbar logic is far from the south SRAM pairs (run 08).
 
 ## RTL freeze
 
-The RTL is frozen at commit e0fe353. Die outline: 239.76 um x 159.84 um (38,323 um2). Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit e0fe353 with the die outline 239.76 um x 159.84 um (38,323 um2), which the
+locked limits now hold. Four changes followed, each with the report that asked for it, and none changes the
+interface: gated clocks for the APB registers, the status word without a reset, the clock-gate enables of
+the loader and the SI unit, and the synchronizer's first stage without a reset. The plan, section RTL
+freeze, lists them.
 
 ## Using the repository
 
 Tools the project needs: the sign-off command `signoff` (version 1.6), OpenROAD-flow-scripts with the ASAP7
-platform, OpenROAD, Yosys, Verilator, KLayout and Python 3 with numpy and pytest. The synthesis, place and
+platform, OpenROAD, Yosys, Verilator, KLayout, ImageMagick (pictures only) and Python 3 with numpy and
+pytest. The synthesis, place and
 route, simulation and equivalence tools and their versions are listed in [tools/README.rst](tools/README.rst),
 which is the only place that names them.
 
@@ -68,8 +79,11 @@ constraints and taps, and the project's checks on the placed netlist. It takes a
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`
 (GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/handoff),
-`make signoff` (everything from a clean checkout to GDS, then the whole sign-off run and the project's
-checks), `make checks` (SLVT share, outline, SRAM power, four-state reset, scan shift).
+`make signoff` (everything from a clean checkout to GDS, the path report, then the whole sign-off run and
+the project's checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv), `make checks` (SLVT share, outline,
+SRAM power, four-state reset, scan shift), `make path-report` (worst paths, hold padding by class, clock
+arrival and chains of the routed layout), `make unit-picture STAGE=6_final OUT=NAME.jpg` (the layout by
+unit).
 
 ## Documents
 
