@@ -139,13 +139,12 @@ script.
        after global routing. What remains is the 300 ps at the APB ports
        and between true APB register paths, and about one buffer on each
        core input port.
-     - Hold padding report of run 08 (``make path-report``): 2,390 buffers,
-       of which 688 at ``clk_core`` input ports (387 on the 289 bits of
-       ``thru_in_data``), 544 at the APB output ports, 530 on ``clk_apb``
-       register paths, 332 at
-       ``clk_apb`` input ports, 243 on scan paths, 27 on other ``clk_core``
-       register paths and 26 at SRAM pins. Hold slack in sign-off: see
-       run 08.
+     - Hold padding report of run 08 (``make path-report``): 2,376 buffers,
+       of which 695 at ``clk_core`` input ports (390 on the 289 bits of
+       ``thru_in_data``), 544 at the APB output ports, 509 on ``clk_apb``
+       register paths, 322 at ``clk_apb`` input ports, 229 on scan paths, 42
+       on other ``clk_core`` register paths and 35 at SRAM pins. Hold slack
+       in sign-off +9.3 ps at FF (run 08).
    * - R1
      - One bad channel-value burst misaligns the SI decoding of every later
        body. Where the SI unit waits for a complete burst instead, one lost
