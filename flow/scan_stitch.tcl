@@ -140,3 +140,6 @@ foreach {clock first_chain count} $plan {
 }
 close $report
 puts "scan: [expr {[llength [dict get $flops $core_clock]] + [llength [dict get $flops $apb_clock]]}] flops on $chains chains"
+
+# the scan gates are new cells, so they join the supply nets here
+global_connect

@@ -318,7 +318,7 @@ class Checker:
             if owner == "PIN":
                 return driver, inversions
             master = self.master(owner)
-            onward = through(master)
+            onward = through(master, owner)
             if onward is None:
                 return driver, inversions
             inversions += bool(re.match(r"(INV|CKINV)", master))
@@ -326,7 +326,7 @@ class Checker:
         return None, inversions
 
     def clock_of(self, flop):
-        def through(master):
+        def through(master, owner):
             if master.startswith("ICG"):
                 return "CLK"
             if re.match(r"(BUF|INV|HB|CKINV)", master):
@@ -349,7 +349,7 @@ class Checker:
         if stray:
             self.fault(f"{len(stray)} scan flops on no clock port, such as {stray[0]}")
 
-        buffers = lambda master: "A" if re.match(r"(BUF|HB|INV)", master) else None
+        buffers = lambda master, owner: "A" if re.match(r"(BUF|HB|INV)", master) else None
         for name, component in components.items():
             if component["master"].startswith(("SDF", "ICG")):
                 driver, inversions = self.trace(self.pin_net.get((name, "SE")), buffers)
@@ -359,7 +359,7 @@ class Checker:
         asynchronous = set(self.settings["SCAN_ASYNC_INPUTS"].split())
 
         def first_stage(flop):
-            def through(master):
+            def through(master, owner):
                 return "A" if re.match(r"(BUF|INV|HB)", master) else None
             driver, _ = self.trace(self.pin_net.get((flop, "D")), through, limit=8)
             if driver is None:
@@ -368,6 +368,15 @@ class Checker:
             if owner == "PIN":
                 return pin in asynchronous
             return self.master(owner).startswith("SDF") and domain.get(owner) != domain[flop]
+
+        # scan data gated by scan_en passes in shift mode
+        scan_gates = set()
+        for name, component in components.items():
+            if re.match(r"AND2x", component["master"]):
+                driver, inversions = self.trace(self.pin_net.get((name, "B")), buffers)
+                if driver == ("PIN", "scan_en") and inversions % 2 == 0:
+                    scan_gates.add(name)
+        chain_cells = lambda master, owner: "A" if owner in scan_gates or re.match(r"(BUF|HB|INV)", master) else None
 
         chains = int(self.settings["SCAN_CHAINS"])
         apb_chains = int(self.settings["SCAN_APB_CHAINS"])
@@ -379,7 +388,7 @@ class Checker:
                     continue
                 if pin == "SI" and owner in flops:
                     si_loads[net].append(owner)
-                elif pin == "A" and re.match(r"(BUF|HB|INV)", self.master(owner)):
+                elif pin == "A" and (owner in scan_gates or re.match(r"(BUF|HB|INV)", self.master(owner))):
                     repeaters[net].append(owner)
 
         def next_flops(net):
@@ -420,7 +429,7 @@ class Checker:
             if not order:
                 self.fault(f"chain {chain} is empty")
                 continue
-            out_driver, inversions = self.trace(tail["net"], buffers) if tail else (None, 0)
+            out_driver, inversions = self.trace(tail["net"], chain_cells) if tail else (None, 0)
             if out_driver != (order[-1], "QN") or inversions % 2:
                 self.fault(f"chain {chain} does not end at scan_out[{chain}]")
             clocks = {domain[flop] for flop in order}

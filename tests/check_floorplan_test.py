@@ -29,6 +29,11 @@ def chain_broken(text):
     return re.sub(r"\( ([^()]+\$_\w+) SI \)", "", text, count=1)
 
 
+def scan_gate_open(text):
+    # one of the APB chain's scan gates loses its enable, so the chain stops there
+    return re.sub(r"\( scan_gate_15_3 B \)", "", text, count=1)
+
+
 def sram_moved(text):
     return re.sub(r"(fakeram_256x64 \+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 2000), text, count=1)
 
@@ -57,6 +62,7 @@ CASES = [
     ("sram_mirrored", sram_mirrored, None, 1, "orientations"),
     ("pin_on_east", pin_on_east, None, 1, "pin smp_valid is on the east edge"),
     ("chain_broken", chain_broken, None, 1, "chain"),
+    ("scan_gate_open", scan_gate_open, None, 1, "scan flops on no chain"),
     ("sram_moved", sram_moved, None, 1, "flush"),
     ("channel_open", channel_open, None, 1, "soft placement blockage"),
     ("def_cut", def_cut, None, 2, "cannot read"),
