@@ -8,6 +8,11 @@ about six minutes on eight threads and the sign-off run 23 minutes.
 .. image:: r08_final.jpg
    :width: 600
 
+The same target was run again at commit 923baf3, after the scan gates were given their supply
+connections when they are made (the CI stage check after the first global placement had found them
+unconnected there; later stages connected them). It built the same layout, gave the same figures and
+ended in SIGNOFF PASS with the project's checks passing.
+
 The routed block, drawn by ``make run-picture STAGE=6_final``. The README shows the same layout by unit
 (``make unit-picture STAGE=6_final``).
 

@@ -18,23 +18,23 @@ Figures come from the run named in each row, made at the commit given. Run 08 is
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +18.3 ps (TT +173.8, FF +254.8) | 08 | 8fecdee |
-| Hold at SS, TT and FF | no negative slack | +27.4, +15.5, +9.3 ps, both modes | 08 | 8fecdee |
-| Setup in `shift` (200 MHz) | no negative slack | +693.6 ps at SS (a crossing's 900 ps bound) | 08 | 8fecdee |
-| Port-register skew | within 5% of the period of the mean | passed, 55.7 ps spread | 08 | 8fecdee |
-| SLVT share | at most 32% of cells | 15.7% | 08 | 8fecdee |
-| Outline | 3:2 from 52% starting utilization, die at most 38,324 um2 | 239.76 x 159.84 um (38,323 um2), 51.6% starting, 58.5% final | 08 | 8fecdee |
-| Signal layers | M1 to M7 | M1 to M7, supply pins on M7 | 08 | 8fecdee |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.73% on VDD, each SRAM 3.03 to 3.13 mW (estimate: typical-only SRAM view) | 08 | 8fecdee |
-| Body latency | 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2 | 9,541 cycles | 08, bench workload | 8fecdee |
-| Body interval | at most 12,600 cycles | 9,543 cycles | 08, bench workload | 8fecdee |
-| Through-bus latency | exactly two `clk_core` stages | two, beat by beat across a core reset | 08, bench thru | 8fecdee |
-| Size | about 50,000 cells (estimate), ceiling 100,000 | 88,482 synthesized, 99,915 placed with scan, tree and repair | 08 | 8fecdee |
-| Hold padding | 1,500 to 3,000 cells (design review B3) | 2,376 hold buffers | 08 | 8fecdee |
-| Power at TT, workload | none set | 55.5 mW, SRAMs 24.6 mW (estimate) | 08 | 8fecdee |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 08 | 8fecdee |
-| Coverage, mutants | sign-off bars | 100% lines, 98.3% branches; 93% and 90% of mutants caught | 08 | 8fecdee |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | 08 | 8fecdee |
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +18.3 ps (TT +173.8, FF +254.8) | 08 | 923baf3 |
+| Hold at SS, TT and FF | no negative slack | +27.4, +15.5, +9.3 ps, both modes | 08 | 923baf3 |
+| Setup in `shift` (200 MHz) | no negative slack | +693.6 ps at SS (a crossing's 900 ps bound) | 08 | 923baf3 |
+| Port-register skew | within 5% of the period of the mean | passed, 55.7 ps spread | 08 | 923baf3 |
+| SLVT share | at most 32% of cells | 15.7% | 08 | 923baf3 |
+| Outline | 3:2 from 52% starting utilization, die at most 38,324 um2 | 239.76 x 159.84 um (38,323 um2), 51.6% starting, 58.5% final | 08 | 923baf3 |
+| Signal layers | M1 to M7 | M1 to M7, supply pins on M7 | 08 | 923baf3 |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.73% on VDD, each SRAM 3.03 to 3.13 mW (estimate: typical-only SRAM view) | 08 | 923baf3 |
+| Body latency | 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2 | 9,541 cycles | 08, bench workload | 923baf3 |
+| Body interval | at most 12,600 cycles | 9,543 cycles | 08, bench workload | 923baf3 |
+| Through-bus latency | exactly two `clk_core` stages | two, beat by beat across a core reset | 08, bench thru | 923baf3 |
+| Size | about 50,000 cells (estimate), ceiling 100,000 | 88,482 synthesized, 99,915 placed with scan, tree and repair | 08 | 923baf3 |
+| Hold padding | 1,500 to 3,000 cells (design review B3) | 2,376 hold buffers | 08 | 923baf3 |
+| Power at TT, workload | none set | 55.5 mW, SRAMs 24.6 mW (estimate) | 08 | 923baf3 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 08 | 923baf3 |
+| Coverage, mutants | sign-off bars | 100% lines, 98.3% branches; 93% and 90% of mutants caught | 08 | 923baf3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | 08 | 923baf3 |
 
 ## Status
 
