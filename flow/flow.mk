@@ -157,15 +157,24 @@ $(HANDOFF_DIR)/views.sdc: $(FLOW_SDC)
 
 $(HANDOFF_DIR)/body_demod_%.lib: $(FLOW_RESULTS)/6_final.def $(HANDOFF_DIR)/views.sdc $(FLOW_SCRIPTS)/handoff_views.tcl
 	cd $(HANDOFF_DIR) && HANDOFF_CORNER=$* HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_DIR=$(HANDOFF_DIR) \
-	  HANDOFF_VIEW_SDC=$(HANDOFF_DIR)/views.sdc HANDOFF_SDC=$(FLOW_SDC) FLOW_RESULTS=$(FLOW_RESULTS) \
+	  HANDOFF_VIEW_SDC=$(HANDOFF_DIR)/views.sdc FLOW_RESULTS=$(FLOW_RESULTS) \
 	  $(PNR_RUN) -log $(HANDOFF_DIR)/views_$*.log $(FLOW_SCRIPTS)/handoff_views.tcl > /dev/null
 	test -s $@
 
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/body_demod_$(corner).lib) $(FLOW_RESULTS)/6_final.gds
-	test -s $(HANDOFF_DIR)/body_demod.lef && test -s $(HANDOFF_DIR)/body_demod.sdc
+# the constraints of each mode as the timer resolves them, so that they need no helper script
+$(HANDOFF_DIR)/body_demod_%.sdc: $(FLOW_RESULTS)/6_final.def $(FLOW_CONSTRAINTS)/%.sdc $(FLOW_SCRIPTS)/handoff_views.tcl
+	mkdir -p $(HANDOFF_DIR)
+	cd $(HANDOFF_DIR) && HANDOFF_CORNER=SS HANDOFF_MODE=$* HANDOFF_LIBS='$(call handoff_libs,SS)' HANDOFF_DIR=$(HANDOFF_DIR) \
+	  FLOW_RESULTS=$(FLOW_RESULTS) $(PNR_RUN) -log $(HANDOFF_DIR)/sdc_$*.log $(FLOW_SCRIPTS)/handoff_views.tcl > /dev/null
+	test -s $@
+
+# the kit has one set of extraction rules, so each corner's SPEF is the same extraction
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/body_demod_$(corner).lib) \
+    $(HANDOFF_DIR)/body_demod_func.sdc $(HANDOFF_DIR)/body_demod_shift.sdc $(FLOW_RESULTS)/6_final.gds
+	test -s $(HANDOFF_DIR)/body_demod.lef
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/body_demod.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/body_demod.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/body_demod.spef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/body_demod_$(corner).spef;)
 	ls -l $(HANDOFF_DIR)
 
 # worst paths, hold padding by class and clock arrival of the routed layout, one session for each mode and
