@@ -2,11 +2,10 @@ Integration notes
 =================
 
 body_demod is hardened flat in ASAP7 as one level of the same name. Its
-outline is a rectangle 3:2 wide to high, about 185 um by 124 um before the
-first synthesis (an estimate), and the LEF gives the final size and pin
-positions. Signals use M1 to M7, and M8 and M9 are left to the chip's grid.
-The behaviour at the ports and registers is given in the interface
-specification.
+outline is 239.76 um by 159.84 um, and the LEF gives the pin shapes. Signals
+use M1 to M7, and M8 and M9 are left to the chip's grid. The behaviour at the
+ports and registers is given in the interface specification. The figures
+below come from the signed-off layout of run 08.
 
 Pins and sides
 --------------
@@ -16,19 +15,24 @@ Pins and sides
    :widths: 12 88
 
    * - Side
-     - Pins
+     - Pins, layer and span along the edge
    * - North
-     - ``thru_in_valid``, ``thru_in_data[287:0]``, in the middle of the edge
+     - ``thru_in_valid`` and ``thru_in_data[287:0]`` on M5, x = 92.22 to
+       147.52 um
    * - South
-     - ``thru_out_valid``, ``thru_out_data[287:0]``, in the middle of the
-       edge at the same x positions as the north pins
-   * - West
-     - The sample stream (``smp_*``), the channel-value stream (``chv_*``),
-       the APB3 slave (``apb_*``), ``clk_core``, ``clk_apb``, ``rst_core_n``,
-       ``rst_apb_n``, ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and
-       ``scan_out[15:0]``
-   * - East
-     - The carrier stream (``car_*``) and the SI result (``si_*``)
+     - ``thru_out_valid`` and ``thru_out_data[287:0]`` on M5, at the same x
+       positions as the north pins
+   * - West, on M4
+     - ``apb_pwrite``, ``apb_pwdata``, ``apb_pslverr``, ``apb_psel``,
+       ``apb_pready``, ``apb_prdata``, ``apb_penable`` and ``apb_paddr`` from
+       y = 58.43 to 73.79 um; ``scan_out`` 73.98 to 76.86; ``scan_in`` 77.05
+       to 79.93; ``test_mode``, ``scan_en``, ``rst_apb_n``, ``clk_apb``,
+       ``clk_core`` and ``rst_core_n`` 80.12 to 81.08; the channel-value
+       stream (``chv_*``) 81.28 to 89.72; the sample stream (``smp_*``) 89.92
+       to 101.44
+   * - East, on M4
+     - The SI result (``si_*``) from y = 68.99 to 74.75 um and the carrier
+       stream (``car_*``) from 74.94 to 90.88
 
 The through bus runs straight from north to south, so the neighbour's write
 path can pass the block without a detour. Its first register stage stands at
@@ -58,11 +62,38 @@ Both clocks enter at the west edge and are used undivided, so the chip
 supplies each at its boundary pin. They need no phase relation. The crossing
 latencies of the interface specification assume the frequencies above.
 
+The chip's tree must balance the block's insertion delay. The table gives the
+mean clock arrival at the registers from the clock pin, without on-chip
+variation, as the Liberty views carry it (``make view-checks``, run 08):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 288.9 ps (260.7 to 354.8)
+     - 213.1 ps (191.3 to 261.4)
+     - 170.2 ps (151.1 to 209.9)
+   * - ``clk_apb``
+     - 87.2 ps (80.1 to 98.3)
+     - 63.1 ps (58.3 to 70.5)
+     - 49.6 ps (45.2 to 55.1)
+
+The ranges are those of the views' clock-tree paths.
+Every port register lies within 5% of the ``clk_core`` period of that mean
+(sign-off clock check).
+
 Port timing
 -----------
 
-The budgets count from the mean clock arrival at the port registers. Inputs
-are timed with a BUFx4_ASAP7_75t_R driver and outputs with a 5 fF load.
+The budgets count from the mean clock arrival at the port registers, and
+were met as timed in both modes at SS, TT and FF with extracted parasitics.
+Inputs are timed with a BUFx4_ASAP7_75t_R driver and outputs with a 5 fF
+load. The minimum input and output delays are 0, so an input may change at
+the mean clock arrival and an output holds until then.
 
 .. list-table::
    :header-rows: 1
@@ -192,22 +223,91 @@ so it does not include the drop in the chip's grid, which adds to it. The 3%
 is the block's whole share unless the chip assigns it a smaller one, in which
 case the block's drop run is repeated against that figure. The drop run
 charges each of the eight SRAMs with at least 3 mW: the SRAM's own view gives
-3.03 to 3.14 mW on the workload, so nothing is added. The drop on VDD was
-0.77% in the first whole sign-off (5.4 mV at 56.1 mW), an estimate that rests
-on the typical-only SRAM view.
+3.03 to 3.13 mW on the workload, so nothing is added, because the sign-off
+command takes no negative macro power to bring it to exactly 3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run 08, TT on the workload
+     - Value
+   * - Power
+     - 55.5 mW (about 79 mA at 0.70 V), of which the SRAMs 24.6 mW
+   * - Static drop on VDD
+     - 0.73% (5.1 mV)
+
+Both figures are estimates, since they rest on the typical-only SRAM view.
 
 Scan
 ----
 
 In functional mode ``scan_en`` and ``test_mode`` must be 0. For scan shift
 both clocks run at 200 MHz from the tester, and ``scan_en`` and
-``test_mode`` are 1. The 16 chains run from ``scan_in[i]`` to
-``scan_out[i]``, and the ``clk_apb`` flops have chains of their own, so that
-no chain crosses a clock domain. Every clock gate takes ``scan_en`` on its
-test pin.
+``test_mode`` are 1. Every clock gate takes ``scan_en`` on its test pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Output polarity
+   * - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 14
+     - ``clk_core``
+     - 1,278 flops (i = 0, 1, 3, 5, 6, 8, 10, 11, 13), 1,279 (the others)
+     - true for even lengths, inverted for odd ones
+   * - ``scan_in[15]`` to ``scan_out[15]``
+     - ``clk_apb``
+     - 145 flops
+     - inverted
+
+Each scan flop has only an inverted output, so a chain inverts once for
+each flop. The ``clk_apb`` chain's scan data passes a gate on ``scan_en``
+before each flop, and ``scan_out[15]`` is 0 in functional mode.
 
 Views
 -----
 
-The block is handed to the chip as GDS, LEF, Liberty at the SS, TT and FF
-corners, the final netlist, SPEF and SDC, all built from the repository.
+``make handoff`` builds every view from the signed-off database into
+build/handoff. Views are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner or mode
+   * - Layout
+     - ``body_demod.gds``
+     - none
+   * - Abstract: pins, outline, M7 supply pins, obstructions on M1 to M7
+     - ``body_demod.lef``
+     - none
+   * - Timing model, from the routed block with extracted parasitics, one
+       session a corner, from constraints without ``set_driving_cell``
+     - ``body_demod_SS.lib``, ``body_demod_TT.lib``, ``body_demod_FF.lib``
+     - SS, TT, FF
+   * - Netlist
+     - ``body_demod.v``
+     - none
+   * - Parasitics; the kit has one set of extraction rules, so the three
+       files are the same extraction
+     - ``body_demod_SS.spef``, ``body_demod_TT.spef``, ``body_demod_FF.spef``
+     - SS, TT, FF
+   * - Constraints as the timer resolves them
+     - ``body_demod_func.sdc``, ``body_demod_shift.sdc``
+     - ``func``, ``shift``
+
+The timing models carry no on-chip-variation derate, because the model's
+clock-to-output arcs do not take it while its setup and hold arcs do; the
+chip derates the models' arcs as it derates its own cells.
+
+``make view-checks`` compares the LEF with the routed DEF (pin names,
+directions, layers and shapes, the outline, the M7 supply pins and the
+obstructions) and each Liberty view with the flat timing of the routed block
+under the views' own constraints: the setup and hold constraint of every input
+and the clock-to-output delay of every output, read at 0 ps input transition
+and at the port's own capacitance plus 5 fF. It allows 2 ps, because setup and
+hold agree within 0.1 ps and clock-to-output within 1.2 ps, the rest being the
+tables' interpolation. Both checks passed on the views of run 08, and
+``tests/views_test.py`` shows each refusing a changed view.

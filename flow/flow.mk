@@ -151,9 +151,12 @@ HANDOFF_CORNERS := SS TT FF
 handoff_libs = $(foreach vt,$(FLOW_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2[12]*.lib*))) $(FLOW_MACRO_LIBS)
 
+# the views come from the functional constraints without the board's driver, which write_timing_model would
+# count into every arc, and without the on-chip-variation derates, which the model's clock-to-output arcs do
+# not take while its setup and hold arcs do; the chip derates the model's arcs as it derates its cells
 $(HANDOFF_DIR)/views.sdc: $(FLOW_SDC)
 	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $@
+	grep -v '^set_driving_cell\|^set_timing_derate' $(FLOW_SDC) > $@
 
 $(HANDOFF_DIR)/body_demod_%.lib: $(FLOW_RESULTS)/6_final.def $(HANDOFF_DIR)/views.sdc $(FLOW_SCRIPTS)/handoff_views.tcl
 	cd $(HANDOFF_DIR) && HANDOFF_CORNER=$* HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -167,6 +170,24 @@ $(HANDOFF_DIR)/body_demod_%.sdc: $(FLOW_RESULTS)/6_final.def $(FLOW_CONSTRAINTS)
 	cd $(HANDOFF_DIR) && HANDOFF_CORNER=SS HANDOFF_MODE=$* HANDOFF_LIBS='$(call handoff_libs,SS)' HANDOFF_DIR=$(HANDOFF_DIR) \
 	  FLOW_RESULTS=$(FLOW_RESULTS) $(PNR_RUN) -log $(HANDOFF_DIR)/sdc_$*.log $(FLOW_SCRIPTS)/handoff_views.tcl > /dev/null
 	test -s $@
+
+# checks of the views against the routed layout: the LEF against the DEF, and the Liberty at each corner
+# against the flat timing of the routed block under the views' own constraints
+VIEWS_CHECK_DIR := $(FLOW_DIR)/views
+$(VIEWS_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/body_demod_%.lib $(FLOW_SCRIPTS)/check_liberty.tcl
+	mkdir -p $(VIEWS_CHECK_DIR)
+	cd $(VIEWS_CHECK_DIR) && LIBERTY_CHECK_CORNER=$* LIBERTY_CHECK_LIBS='$(call handoff_libs,$*)' \
+	  LIBERTY_CHECK_DB=$(FLOW_RESULTS)/6_final.odb LIBERTY_CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  LIBERTY_CHECK_SDC=$(HANDOFF_DIR)/views.sdc LIBERTY_CHECK_OUT=$@ \
+	  $(PNR_RUN) -log $(VIEWS_CHECK_DIR)/liberty_$*.log $(FLOW_SCRIPTS)/check_liberty.tcl > /dev/null
+	test -s $@
+
+view-checks: handoff $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).tsv)
+	python3 $(FLOW_PROJECT)/scripts/check_lef.py $(HANDOFF_DIR)/body_demod.lef $(FLOW_RESULTS)/6_final.def \
+	  > $(VIEWS_CHECK_DIR)/lef.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/lef.txt; test $$status -eq 0
+	python3 $(FLOW_PROJECT)/scripts/check_liberty.py $(VIEWS_CHECK_DIR) $(HANDOFF_DIR) \
+	  > $(VIEWS_CHECK_DIR)/liberty.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/liberty.txt; test $$status -eq 0
+	cd $(FLOW_PROJECT) && python3 -m pytest -q tests/views_test.py
 
 # the kit has one set of extraction rules, so each corner's SPEF is the same extraction
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/body_demod_$(corner).lib) \
@@ -203,7 +224,7 @@ SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 FLOW_FOLDER := $(patsubst $(FLOW_PROJECT)/%,%,$(FLOW_DIR))
-signoff: $(FLOW_RESULTS)/6_final.gds handoff path-report
+signoff: $(FLOW_RESULTS)/6_final.gds handoff view-checks path-report
 	python3 $(FLOW_PROJECT)/scripts/power_sources.py $(FLOW_RESULTS)/6_final.def \
 	  $(FLOW_PROJECT)/signoff/body_demod_power.toml
 	cd $(FLOW_PROJECT) && { signoff run signoff/body_demod.toml -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); verdict=$$?; \
@@ -254,4 +275,4 @@ flow-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt place flow-check-test
 	python3 $(FLOW_PROJECT)/tests/check_floorplan_test.py $(FLOW_RESULTS)/3_place.def $(FLOW_CONFIG)
 	$(call equivalence,$(SYNTH_OUT),$(FLOW_RESULTS)/3_place.v,$(EQUIV_DIR))
 
-.PHONY: synth floorplan place cts global-route route final handoff signoff path-report flow-ci flow-check-test flow-picture FORCE
+.PHONY: synth floorplan place cts global-route route final handoff view-checks signoff path-report flow-ci flow-check-test flow-picture FORCE

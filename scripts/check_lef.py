@@ -1,0 +1,404 @@
+#!/usr/bin/env python3
+"""Compare the block's abstract LEF with its routed DEF.
+
+Usage: check_lef.py LEF DEF
+
+Exit 0 when they agree, 1 on a fault, 2 when a file can't be read.
+"""
+
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+SUPPLY = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY_LAYER = "M7"
+BLOCKED_LAYERS = [f"M{number}" for number in range(1, 8)]
+
+
+class ReadError(Exception):
+    pass
+
+
+def read_lef(path):
+    """{'size': (w, h), 'pins': {name: {...}}, 'obs': {layer: [rect]}} in database units of 1/1000 um"""
+    try:
+        text = path.read_text()
+    except (OSError, UnicodeDecodeError) as error:
+        raise ReadError(f"{path}: {error}")
+    # statements end with ';' except those that open or close a block, which stand on their own line
+    statements = []
+    current = []
+    for number, line in enumerate(text.splitlines(), 1):
+        code = line.split("#", 1)[0]
+        words = code.replace(";", " ; ").split()
+        if not words:
+            continue
+        if not current and words[0] in ("MACRO", "PIN", "PORT", "OBS", "END") and ";" not in words:
+            statements.append((number, words))
+            continue
+        for word in words:
+            if word == ";":
+                statements.append((number, current))
+                current = []
+            else:
+                current.append(word)
+    if current:
+        raise ReadError(f"{path.name}: statement without ';' at the end: {' '.join(current)}")
+
+    macros = []
+    pin = None
+    section = None
+    layer = None
+    for number, tokens in statements:
+        head = tokens[0]
+        if head == "MACRO":
+            macros.append({"name": tokens[1], "size": None, "pins": {}, "obs": defaultdict(list), "origin": (0, 0)})
+            section = "macro"
+        elif not macros:
+            continue
+        elif head == "PIN":
+            pin = {"direction": None, "use": "SIGNAL", "shapes": defaultdict(list), "line": number}
+            macros[-1]["pins"][tokens[1]] = pin
+            section = "pin"
+        elif head == "OBS":
+            section = "obs"
+            layer = None
+        elif head == "PORT":
+            layer = None
+        elif head == "END":
+            if len(tokens) == 1:
+                if section == "obs":
+                    section = "macro"
+                continue
+            if tokens[1] in macros[-1]["pins"]:
+                section = "macro"
+                pin = None
+            elif tokens[1] == macros[-1]["name"]:
+                section = None
+                macros[-1]["closed"] = True
+        elif section is None:
+            continue
+        elif head == "SIZE" and section == "macro":
+            if len(tokens) != 4 or tokens[2] != "BY":
+                raise ReadError(f"{path.name} line {number}: SIZE {' '.join(tokens[1:])}")
+            macros[-1]["size"] = (units(tokens[1]), units(tokens[3]))
+        elif head == "ORIGIN" and section == "macro":
+            macros[-1]["origin"] = (units(tokens[1]), units(tokens[2]))
+        elif head == "DIRECTION" and section == "pin":
+            pin["direction"] = tokens[1]
+        elif head == "USE" and section == "pin":
+            pin["use"] = tokens[1]
+        elif head == "LAYER" and section in ("pin", "obs"):
+            layer = tokens[1]
+        elif head == "RECT" and section in ("pin", "obs"):
+            values = tokens[1:]
+            if values and values[0] == "MASK":
+                values = values[2:]
+            if len(values) != 4 or layer is None:
+                raise ReadError(f"{path.name} line {number}: RECT {' '.join(tokens[1:])}")
+            x1, y1, x2, y2 = (units(value) for value in values)
+            rect = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+            (pin["shapes"] if section == "pin" else macros[-1]["obs"])[layer].append(rect)
+        elif head in ("POLYGON", "VIA") and section in ("pin", "obs"):
+            raise ReadError(f"{path.name} line {number}: {head} shapes are not read by this check")
+    if len(macros) != 1:
+        raise ReadError(f"{path.name}: {len(macros)} macros, not one")
+    if not macros[0].get("closed"):
+        raise ReadError(f"{path.name}: no END {macros[0]['name']}")
+    if macros[0]["size"] is None:
+        raise ReadError(f"{path.name}: no SIZE")
+    return macros[0]
+
+
+def units(value):
+    try:
+        return round(float(value) * 1000)
+    except ValueError:
+        raise ReadError(f"not a number: {value}")
+
+
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+}
+
+
+def read_def(path):
+    """die area and {pin: {...}} from the DEF's head, in database units; the file is read up to END PINS"""
+    die = None
+    scale = None
+    pins = {}
+    try:
+        with path.open() as handle:
+            lines = iter(enumerate(handle, 1))
+            for number, line in lines:
+                words = line.split()
+                if not words:
+                    continue
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    scale = int(words[3])
+                elif words[0] == "DIEAREA":
+                    points = [int(value) for value in re.findall(r"-?\d+", line)]
+                    if len(points) != 4:
+                        raise ReadError(f"{path.name} line {number}: only a rectangular die area is read")
+                    die = (min(points[0], points[2]), min(points[1], points[3]),
+                           max(points[0], points[2]), max(points[1], points[3]))
+                elif words[0] == "PINS":
+                    pins = read_def_pins(path, lines)
+                    break
+                elif words[:2] == ["END", "DESIGN"]:
+                    break
+    except (OSError, UnicodeDecodeError) as error:
+        raise ReadError(f"{path}: {error}")
+    if scale is None or die is None or not pins:
+        raise ReadError(f"{path.name}: no UNITS, DIEAREA or PINS")
+    if scale != 1000:
+        factor = 1000 / scale
+        die = tuple(round(value * factor) for value in die)
+        for pin in pins.values():
+            for layer, rects in pin["shapes"].items():
+                pin["shapes"][layer] = [tuple(round(value * factor) for value in rect) for rect in rects]
+    return die, pins
+
+
+def read_def_pins(path, lines):
+    pins = {}
+    statement = []
+    start = None
+    for number, line in lines:
+        if line.split()[:2] == ["END", "PINS"]:
+            if statement:
+                raise ReadError(f"{path.name} line {start}: pin without ';'")
+            return pins
+        if start is None:
+            start = number
+        statement += line.replace("(", " ( ").replace(")", " ) ").split()
+        if statement and statement[-1] == ";":
+            name, pin = def_pin(path, start, statement[:-1])
+            pins[name] = pin
+            statement = []
+            start = None
+    raise ReadError(f"{path.name}: no END PINS")
+
+
+def def_pin(path, number, words):
+    if words[0] != "-":
+        raise ReadError(f"{path.name} line {number}: pin entry begins with {words[0]}")
+    name = words[1]
+    pin = {"direction": None, "use": "SIGNAL", "shapes": defaultdict(list), "line": number}
+    ports = []
+    shapes = []
+    index = 2
+    while index < len(words):
+        word = words[index]
+        if word != "+":
+            raise ReadError(f"{path.name} line {number}: unread {word!r} in pin {name}")
+        key = words[index + 1]
+        index += 2
+        if key == "NET":
+            index += 1
+        elif key == "SPECIAL":
+            pass
+        elif key == "DIRECTION":
+            pin["direction"] = words[index]
+            index += 1
+        elif key == "USE":
+            pin["use"] = words[index]
+            index += 1
+        elif key == "PORT":
+            if shapes:
+                raise ReadError(f"{path.name} line {number}: pin {name} has a port without a placement")
+        elif key == "LAYER":
+            layer = words[index]
+            index += 1
+            while words[index] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                index += 2
+            coordinates = []
+            while index < len(words) and words[index] == "(":
+                coordinates += [int(words[index + 1]), int(words[index + 2])]
+                index += 4
+            if len(coordinates) != 4:
+                raise ReadError(f"{path.name} line {number}: pin {name} layer {layer} shape")
+            shapes.append((layer, coordinates))
+        elif key in ("FIXED", "PLACED", "COVER"):
+            x, y, orientation = int(words[index + 1]), int(words[index + 2]), words[index + 4]
+            index += 5
+            if orientation not in ORIENTATIONS:
+                raise ReadError(f"{path.name} line {number}: pin {name} orientation {orientation} is not read")
+            turn = ORIENTATIONS[orientation]
+            for layer, (x1, y1, x2, y2) in shapes:
+                ax, ay = turn(x1, y1)
+                bx, by = turn(x2, y2)
+                pin["shapes"][layer].append((min(ax, bx) + x, min(ay, by) + y, max(ax, bx) + x, max(ay, by) + y))
+            ports.append((x, y))
+            shapes = []
+        else:
+            raise ReadError(f"{path.name} line {number}: pin {name} has '+ {key}', which is not read")
+    if shapes or not ports:
+        raise ReadError(f"{path.name} line {number}: pin {name} is not placed")
+    return name, pin
+
+
+def inside(inner, outer):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
+
+
+def microns(rect):
+    return "(" + " ".join(f"{value / 1000:g}" for value in rect) + ")"
+
+
+def covered_area(rects, window):
+    """area of window covered by the union of rects"""
+    clipped = []
+    for x1, y1, x2, y2 in rects:
+        x1, y1 = max(x1, window[0]), max(y1, window[1])
+        x2, y2 = min(x2, window[2]), min(y2, window[3])
+        if x1 < x2 and y1 < y2:
+            clipped.append((x1, y1, x2, y2))
+    xs = sorted({value for rect in clipped for value in (rect[0], rect[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in clipped if rect[0] <= left and right <= rect[2])
+        length = 0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                length += high - low
+                top = high
+            elif high > top:
+                length += high - top
+                top = high
+        area += length * (right - left)
+    return area
+
+
+def compare_shapes(name, lef_shapes, def_shapes, faults):
+    """(equal, inside) counts; a LEF shape must equal or lie inside a DEF shape on its layer, and every DEF
+    shape must hold a LEF shape"""
+    equal = within = 0
+    if set(lef_shapes) != set(def_shapes):
+        faults.append(f"{name}: layers {' '.join(sorted(lef_shapes))} in the LEF, {' '.join(sorted(def_shapes))} in the DEF")
+        return equal, within
+    for layer in sorted(def_shapes):
+        for rect in lef_shapes[layer]:
+            if rect in def_shapes[layer]:
+                equal += 1
+            elif any(inside(rect, outer) for outer in def_shapes[layer]):
+                within += 1
+            else:
+                faults.append(f"{name}: LEF shape {layer} {microns(rect)} is outside every DEF shape "
+                              f"{' '.join(microns(outer) for outer in def_shapes[layer])}")
+        for outer in def_shapes[layer]:
+            if not any(inside(rect, outer) for rect in lef_shapes[layer]):
+                faults.append(f"{name}: DEF shape {layer} {microns(outer)} has no LEF shape")
+    return equal, within
+
+
+def main():
+    if len(sys.argv) != 3:
+        print("usage: check_lef.py LEF DEF")
+        sys.exit(2)
+    lef_path, def_path = Path(sys.argv[1]), Path(sys.argv[2])
+    try:
+        macro = read_lef(lef_path)
+        die, def_pins = read_def(def_path)
+    except ReadError as error:
+        print(f"check_lef: cannot read: {error}")
+        sys.exit(2)
+    lines = []
+    total = 0
+
+    # outline
+    faults = []
+    width, height = die[2] - die[0], die[3] - die[1]
+    if macro["size"] != (width, height):
+        faults.append(f"SIZE {macro['size'][0] / 1000:g} BY {macro['size'][1] / 1000:g}, "
+                      f"DIEAREA {width / 1000:g} by {height / 1000:g}")
+    if macro["origin"] != (0, 0) or die[:2] != (0, 0):
+        faults.append(f"origin {macro['origin']} in the LEF, die corner {die[:2]} in the DEF")
+    lines.append(f"outline: SIZE {macro['size'][0] / 1000:g} BY {macro['size'][1] / 1000:g}, "
+                 f"DIEAREA {width / 1000:g} by {height / 1000:g}, {len(faults)} faults")
+    lines += [f"  FAULT {fault}" for fault in faults]
+    total += len(faults)
+
+    # signal pins
+    faults = []
+    lef_signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    def_signals = {name: pin for name, pin in def_pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(def_signals) - set(lef_signals)):
+        faults.append(f"{name}: in the DEF, not in the LEF")
+    for name in sorted(set(lef_signals) - set(def_signals)):
+        faults.append(f"{name}: in the LEF, not in the DEF")
+    equal = within = 0
+    for name in sorted(set(lef_signals) & set(def_signals)):
+        lef_pin, def_pin = lef_signals[name], def_signals[name]
+        if lef_pin["direction"] != def_pin["direction"]:
+            faults.append(f"{name}: DIRECTION {lef_pin['direction']} in the LEF, {def_pin['direction']} in the DEF")
+        if lef_pin["use"] != def_pin["use"]:
+            faults.append(f"{name}: USE {lef_pin['use']} in the LEF, {def_pin['use']} in the DEF")
+        counts = compare_shapes(name, lef_pin["shapes"], def_pin["shapes"], faults)
+        equal += counts[0]
+        within += counts[1]
+    lines.append(f"signal pins: {len(def_signals)} in the DEF, {len(lef_signals)} in the LEF, shapes {equal} equal "
+                 f"and {within} inside the DEF's, {len(faults)} faults")
+    lines += [f"  FAULT {fault}" for fault in faults]
+    total += len(faults)
+
+    # supply pins
+    faults = []
+    equal = within = 0
+    for name, use in SUPPLY.items():
+        lef_pin = macro["pins"].get(name)
+        if lef_pin is None:
+            faults.append(f"{name}: not in the LEF")
+            continue
+        if lef_pin["use"] != use:
+            faults.append(f"{name}: USE {lef_pin['use']} in the LEF, not {use}")
+        layers = sorted(lef_pin["shapes"])
+        if layers != [SUPPLY_LAYER]:
+            faults.append(f"{name}: shapes on {' '.join(layers) or 'no layer'}, not on {SUPPLY_LAYER} only")
+        def_pin = def_pins.get(name)
+        if def_pin is None:
+            faults.append(f"{name}: not among the DEF's pins")
+            continue
+        counts = compare_shapes(name, lef_pin["shapes"], def_pin["shapes"], faults)
+        equal += counts[0]
+        within += counts[1]
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") and name not in SUPPLY:
+            faults.append(f"{name}: supply pin other than {' and '.join(SUPPLY)}")
+    stripes = " and ".join(f"{name} {sum(len(rects) for rects in macro['pins'][name]['shapes'].values())}"
+                           for name in SUPPLY if name in macro["pins"])
+    lines.append(f"supply pins: {stripes} shapes, {equal} equal and {within} inside the DEF's, "
+                 f"{len(faults)} faults")
+    lines += [f"  FAULT {fault}" for fault in faults]
+    total += len(faults)
+
+    # obstructions
+    faults = []
+    outline = (0, 0) + macro["size"]
+    full = outline[2] * outline[3]
+    shares = []
+    for layer in BLOCKED_LAYERS:
+        share = covered_area(macro["obs"].get(layer, []), outline) / full
+        shares.append(f"{layer} {100 * share:.1f}%")
+        if share < 1:
+            faults.append(f"{layer}: obstruction covers {100 * share:.2f}% of the outline")
+    others = sorted(set(macro["obs"]) - set(BLOCKED_LAYERS))
+    lines.append(f"obstructions: {', '.join(shares)} of the outline"
+                 f"{'; also on ' + ' '.join(others) if others else ''}, {len(faults)} faults")
+    lines += [f"  FAULT {fault}" for fault in faults]
+    total += len(faults)
+
+    print("\n".join(lines))
+    print(f"{total} faults")
+    sys.exit(1 if total else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,227 @@
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+HANDOFF = ROOT / "build/handoff"
+WORK = ROOT / "build/views/test"
+CORNER = "TT"
+
+
+def run(*command, cwd=ROOT):
+    result = subprocess.run([str(part) for part in command], cwd=cwd, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def check_lef(lef, layout_def):
+    return run(sys.executable, ROOT / "scripts/check_lef.py", lef, layout_def)
+
+
+def check_liberty(flat_dir, liberty_dir):
+    return run(sys.executable, ROOT / "scripts/check_liberty.py", flat_dir, liberty_dir, CORNER)
+
+
+def layout_results():
+    # the views' own log names the database they were written from
+    log = HANDOFF / f"views_{CORNER}.log"
+    assert log.is_file(), f"no {log}: make handoff first"
+    found = re.search(r"^read (\S+)/6_final\.odb", log.read_text(), re.M)
+    assert found, f"{log} names no 6_final.odb"
+    return Path(found.group(1))
+
+
+def make_value(expression):
+    code, out = run("make", "-s", "-f", "flow/flow.mk", "FLOW_THREADS=4", "--eval",
+                    f"views-value: ; @echo {expression}", "views-value")
+    assert code == 0, out
+    return out.strip()
+
+
+@pytest.fixture(scope="module")
+def layout_def():
+    path = layout_results() / "6_final.def"
+    assert path.is_file()
+    return path
+
+
+@pytest.fixture(scope="module")
+def flat_dir():
+    results = layout_results()
+    WORK.mkdir(parents=True, exist_ok=True)
+    router = make_value("'$(PNR_RUN)'").split()
+    libraries = make_value(f"'$(call handoff_libs,{CORNER})'")
+    environment = {"LIBERTY_CHECK_CORNER": CORNER, "LIBERTY_CHECK_LIBS": libraries,
+                   "LIBERTY_CHECK_DB": str(results / "6_final.odb"), "LIBERTY_CHECK_SPEF": str(results / "6_final.spef"),
+                   "LIBERTY_CHECK_SDC": str(HANDOFF / "views.sdc"), "LIBERTY_CHECK_OUT": str(WORK / f"flat_{CORNER}.tsv")}
+    result = subprocess.run(router + ["-log", str(WORK / f"liberty_{CORNER}.log"), str(ROOT / "flow/check_liberty.tcl")],
+                            cwd=WORK, capture_output=True, text=True,
+                            env={**os.environ, **environment}, timeout=600)
+    assert result.returncode == 0, result.stdout[-2000:] + result.stderr[-2000:]
+    return WORK
+
+
+def mutated_lef(name, change):
+    text = (HANDOFF / "body_demod.lef").read_text()
+    changed = change(text)
+    assert changed != text, f"{name}: the mutation found nothing to change"
+    path = WORK / f"{name}.lef"
+    WORK.mkdir(parents=True, exist_ok=True)
+    path.write_text(changed)
+    return path
+
+
+def pin_moved(text):
+    # one track up
+    def move(match):
+        return f"{match.group(1)}{float(match.group(2)) + 0.192:g} {match.group(3)} {float(match.group(4)) + 0.192:g}"
+    return re.sub(r"(PIN apb_paddr\[0\].*?RECT\s+\S+\s+)(\S+) (\S+) (\S+)", move, text, count=1, flags=re.S)
+
+
+def pin_shrunk(text):
+    # a LEF shape inside the DEF's is allowed
+    return re.sub(r"(PIN apb_paddr\[0\].*?RECT\s+\S+\s+\S+\s+)(\S+)",
+                  lambda m: m.group(1) + f"{float(m.group(2)) - 0.02:g}", text, count=1, flags=re.S)
+
+
+def direction_flipped(text):
+    return re.sub(r"(PIN apb_psel\s+DIRECTION )INPUT", r"\1OUTPUT", text, count=1)
+
+
+def pin_dropped(text):
+    return re.sub(r"  PIN smp_valid\n.*?  END smp_valid\n", "", text, count=1, flags=re.S)
+
+
+def pin_layer(text):
+    return re.sub(r"(PIN car_ready.*?LAYER )M\d", r"\1M5", text, count=1, flags=re.S)
+
+
+def supply_layer(text):
+    return re.sub(r"(PIN VSS.*?LAYER )M7", r"\1M6", text, count=1, flags=re.S)
+
+
+def supply_use(text):
+    return re.sub(r"(PIN VDD\s+DIRECTION INOUT ;\s+USE )POWER", r"\1SIGNAL", text, count=1)
+
+
+def size_changed(text):
+    return re.sub(r"SIZE (\S+) BY", lambda m: f"SIZE {float(m.group(1)) + 0.054:g} BY", text, count=1)
+
+
+def in_obstructions(change):
+    def apply(text):
+        head, tail = text.split("\n  OBS\n")
+        return head + "\n  OBS\n" + change(tail)
+    return apply
+
+
+obstruction_dropped = in_obstructions(lambda text: re.sub(r"    LAYER M3 ;\n     RECT [^\n]*\n", "", text, count=1))
+obstruction_cut = in_obstructions(lambda text: re.sub(r"(LAYER M6 ;\n     RECT  0 0 )\S+", r"\g<1>200", text, count=1))
+
+
+def test_lef_real(layout_def):
+    code, out = check_lef(HANDOFF / "body_demod.lef", layout_def)
+    assert code == 0, out
+    assert out.rstrip().endswith("\n0 faults")
+    assert "918 equal and 0 inside" in out
+
+
+def test_lef_inside_allowed(layout_def):
+    code, out = check_lef(mutated_lef("lef_pin_shrunk", pin_shrunk), layout_def)
+    assert code == 0, out
+    assert "917 equal and 1 inside" in out
+
+
+@pytest.mark.parametrize("name, change, wanted", [
+    ("pin_moved", pin_moved, r"FAULT apb_paddr\[0\]: LEF shape M4 \(0 73\.968 0\.084 73\.992\) is outside"),
+    ("direction_flipped", direction_flipped, r"FAULT apb_psel: DIRECTION OUTPUT in the LEF, INPUT in the DEF"),
+    ("pin_dropped", pin_dropped, r"FAULT smp_valid: in the DEF, not in the LEF"),
+    ("pin_layer", pin_layer, r"FAULT car_ready: layers M5 in the LEF, M4 in the DEF"),
+    ("supply_layer", supply_layer, r"FAULT VSS: shapes on M6, not on M7 only"),
+    ("supply_use", supply_use, r"FAULT VDD: USE SIGNAL in the LEF, not POWER"),
+    ("size_changed", size_changed, r"FAULT SIZE 239\.814 BY 159\.84, DIEAREA 239\.76 by 159\.84"),
+    ("obstruction_dropped", obstruction_dropped, r"FAULT M3: obstruction covers 0\.00% of the outline"),
+    ("obstruction_cut", obstruction_cut, r"FAULT M6: obstruction covers 83\.\d\d% of the outline"),
+])
+def test_lef_refused(layout_def, name, change, wanted):
+    code, out = check_lef(mutated_lef(f"lef_{name}", change), layout_def)
+    assert code == 1, out
+    assert re.search(wanted, out), out
+
+
+def test_lef_unreadable(layout_def):
+    cut = WORK / "lef_cut.lef"
+    WORK.mkdir(parents=True, exist_ok=True)
+    text = (HANDOFF / "body_demod.lef").read_text()
+    cut.write_text(text[: len(text) // 2])
+    code, out = check_lef(cut, layout_def)
+    assert code == 2, out
+    code, out = check_lef(HANDOFF / "body_demod.lef", WORK / "missing.def")
+    assert code == 2, out
+
+
+def liberty_copy(name, change=None):
+    folder = WORK / name
+    folder.mkdir(parents=True, exist_ok=True)
+    text = (HANDOFF / f"body_demod_{CORNER}.lib").read_text()
+    if change:
+        changed = change(text)
+        assert changed != text, f"{name}: the mutation found nothing to change"
+        text = changed
+    (folder / f"body_demod_{CORNER}.lib").write_text(text)
+    return folder
+
+
+def setup_shifted(text):
+    # every entry of one setup table 50 ps later
+    pattern = r'(pin\("thru_in_data\[7\]"\).*?timing_type : setup_rising;\s+rise_constraint\([^)]*\) \{\s+)(values\(.*?\);)'
+    def shift(match):
+        values = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) + 50:.2f}", match.group(2))
+        return match.group(1) + values
+    return re.sub(pattern, shift, text, count=1, flags=re.S)
+
+
+def hold_dropped(text):
+    return re.sub(r'(pin\("smp_valid"\).*?)timing\(\) \{\s+related_pin : "clk_core";\s+timing_type : hold_rising;'
+                  r'.*?\n      \}\n', r"\1", text, count=1, flags=re.S)
+
+
+def test_liberty_real(flat_dir):
+    code, out = check_liberty(flat_dir, HANDOFF)
+    assert code == 0, "\n".join(line for line in out.splitlines() if "FAULT" not in line)
+
+
+def test_liberty_inputs_real(flat_dir):
+    # setup and hold of every input group agree, whatever the outputs show
+    code, out = check_liberty(flat_dir, HANDOFF)
+    assert code in (0, 1), out
+    lines = [line for line in out.splitlines() if "hold/setup:" in line]
+    assert len(lines) >= 20, out
+    assert all(line.endswith(" ok") for line in lines), "\n".join(lines)
+    assert not re.search(r"FAULT \S+: (setup|hold) ", out)
+
+
+def test_liberty_setup_shifted(flat_dir):
+    code, out = check_liberty(flat_dir, liberty_copy("liberty_setup_shifted", setup_shifted))
+    assert code == 1, out
+    assert re.search(r"FAULT thru_in_data\[7\]: setup rise view \S+ ps, flat \S+ ps \(to \S+\), differs by \+50\.0 ps", out), out
+    assert re.search(r"thru_in_data\[\*\] +clk_core 288 pins, hold/setup: worst difference \+50\.00 ps at thru_in_data\[7\] "
+                     r"setup rise .* FAIL", out), out
+
+
+def test_liberty_arc_dropped(flat_dir):
+    code, out = check_liberty(flat_dir, liberty_copy("liberty_hold_dropped", hold_dropped))
+    assert code == 1, out
+    assert re.search(r"FAULT smp_valid: flat hold rise \S+ ps against clk_core to \S+, no arc in the view", out), out
+    assert re.search(r"smp_valid +clk_core +1 pins, hold/setup: .* FAIL \(2 faults\)", out), out
+
+
+def test_liberty_unreadable(flat_dir):
+    folder = liberty_copy("liberty_cut", lambda text: text[: len(text) // 2])
+    code, out = check_liberty(flat_dir, folder)
+    assert code == 2, out
+    code, out = check_liberty(WORK / "missing", HANDOFF)
+    assert code == 2, out
