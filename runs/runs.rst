@@ -119,3 +119,11 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - 239.76 x 159.84 um, 99,915 cells, 2,376 hold buffers
+   * - 09 release 1.0
+     - SIGNOFF PASS with ``--release``, views checked
+     - +18.3
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 239.76 x 159.84 um, 99,915 cells

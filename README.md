@@ -9,8 +9,9 @@ block passes through it with two register stages.
 
 <img src="runs/r08_units.jpg" width="560" alt="placed body_demod by unit: SRAM pairs in the corners, lanes in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge">
 
-The design is **signed off**: the whole sign-off run of `make signoff` (run 08) ended in SIGNOFF PASS in
-both modes, and the project's own checks passed on the final netlist and DEF.
+**Release 1.0** is signed off: the whole sign-off run of `make signoff` (run 08) and the release run
+(`signoff run --release`, run 09) ended in SIGNOFF PASS in both modes, and the project's own checks and the
+checks of the hand-off views passed. The release is the commit that adds runs/r09_release.rst.
 
 ## Targets
 
@@ -35,6 +36,8 @@ Figures come from the run named in each row, made at the commit given. Run 08 is
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 08 | 923baf3 |
 | Coverage, mutants | sign-off bars | 100% lines, 98.3% branches; 93% and 90% of mutants caught | 08 | 923baf3 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | 08 | 923baf3 |
+| Release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks passed, record within 2% | 09 | 923baf3 layout |
+| Hand-off views | LEF and Liberty match the layout | 0 faults; Liberty within 2 ps of flat timing at SS, TT and FF | 09 | 923baf3 layout |
 
 ## Status
 
@@ -45,6 +48,11 @@ Figures come from the run named in each row, made at the commit given. Run 08 is
   now load through clock gates, the APB chain's scan data is gated by `scan_en`, the core chains are
   stitched again by clock leaf after the tree, the SRAMs are clocked 80 ps ahead of their registers and
   hold is padded once after global routing, which brought it to 2,376 (runs 05 to 08).
+- Release 1.0 hands over GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and the constraints of both
+  modes, built by `make handoff` and checked by `make view-checks`; doc/integration.rst lists them.
+- Listed and not closed: L = 6 is not built in the RTL (its schedule model passes); the four mutant
+  survivors, argued unreachable from the ports; the core-first reset release order (design review R6),
+  which the integration notes forbid and which is not simulated.
 - Weak points: setup has 18.3 ps of margin at SS, set by the lanes' constant multiplications; the block
   is 88,482 synthesized cells against the planned 50,000; the SRAM view alone charges 3.03 to 3.14 mW per
   SRAM in the drop run, since the sign-off command takes no negative macro power; four mutant survivors
@@ -79,8 +87,9 @@ constraints and taps, and the project's checks on the placed netlist. It took 12
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`
 (GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/handoff),
-`make signoff` (everything from a clean checkout to GDS, the path report, then the whole sign-off run and
-the project's checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv), `make checks` (SLVT share, outline,
+`make view-checks` (the LEF and Liberty views against the layout), `make signoff` (everything from a clean
+checkout to GDS, the views and their checks, the path report, then the whole sign-off run and the project's
+checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `SIGNOFF_ARGS=--release` makes a release run), `make checks` (SLVT share, outline,
 SRAM power, four-state reset, scan shift), `make path-report` (worst paths, hold padding by class, clock
 arrival and chains of the routed layout), `make unit-picture STAGE=6_final OUT=NAME.jpg` (the layout by
 unit).
