@@ -54,5 +54,5 @@ Pins that no timed path reaches, in the views as in the flat run: ``apb_pwdata[3
 them), ``scan_en`` and ``test_mode`` (constant in ``func``), and ``scan_in[15]`` and ``scan_out[15]``,
 whose paths pass the APB chain's scan gates, constant in ``func``.
 
-Release 1.0 is the commit that adds this record; its RTL, constraints and layout scripts are those of
+Release 1.0 is commit a1e3bf9, which adds this record; its RTL, constraints and layout scripts are those of
 run 08.

@@ -11,7 +11,7 @@ block passes through it with two register stages.
 
 **Release 1.0** is signed off: the whole sign-off run of `make signoff` (run 08) and the release run
 (`signoff run --release`, run 09) ended in SIGNOFF PASS in both modes, and the project's own checks and the
-checks of the hand-off views passed. The release is the commit that adds runs/r09_release.rst.
+checks of the hand-off views passed. The release is commit a1e3bf9.
 
 ## Targets
 
