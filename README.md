@@ -83,7 +83,7 @@ The test command, which CI runs from a clean checkout:
 It runs the reference-model and schedule tests, the vector check, the kernel, core and unit tests, the
 sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the flow through
 detailed placement with its floorplan, scan and equivalence checks, the early sign-off of the placed
-constraints and taps, and the project's checks on the placed netlist. It took 12 minutes on 15 cores.
+constraints and taps, and the project's checks on the placed netlist. It took 13 minutes on 15 cores.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`
 (GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/handoff),
