@@ -73,6 +73,28 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_OUT) $(LAYOUT_SDC)
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 
+# cells by unit and the lanes' cells by engine and part, from synthesis of the RTL in UNIT_TREE (another work
+# tree, say) with fixed borders around UNIT_MODULES; an empty UNIT_MODULES gives the flow's own grouping
+UNIT_TREE ?= $(FLOW_PROJECT)
+UNIT_LANES ?= 2
+UNIT_DIR ?= $(FLOW_PROJECT)/build/units/lanes$(UNIT_LANES)
+UNIT_MODULES ?= lane_array dft3_kernel dft4_kernel dft5_kernel dft7_kernel dft9_kernel twiddle_mult round_shift_sat
+UNIT_PARTS ?= $(FLOW_PROJECT)/scripts/lane_parts_1.0.txt
+UNIT_SCOPE ?= core.lanes
+
+unit-cells: export SYNTH_FILES = $(shell python3 $(FLOW_PROJECT)/flow/design_files.py $(abspath $(UNIT_TREE)))
+unit-cells: export SYNTH_SDC = $(abspath $(UNIT_TREE))/constraints/func.sdc
+unit-cells: export SYNTH_PARAMETERS = LANES=$(UNIT_LANES)
+unit-cells: export SYNTH_UNIT_MODULES = $(UNIT_MODULES)
+unit-cells: UNIT_OUT = $(abspath $(UNIT_DIR))
+unit-cells:
+	@test -n "$(SYNTH_FILES)" || { echo "unit-cells: no RTL file list in $(UNIT_TREE)"; exit 1; }
+	$(call synthesize,$(UNIT_OUT)/body_demod.v,$(UNIT_OUT),$(TOOLS_DIR)/synth_units.tcl)
+	python3 $(FLOW_PROJECT)/scripts/cell_parts.py $(UNIT_OUT)/body_demod.v --depth 2 > $(UNIT_OUT)/units.txt
+	python3 $(FLOW_PROJECT)/scripts/cell_parts.py $(UNIT_OUT)/body_demod.v --scope $(UNIT_SCOPE) \
+	  --parts $(abspath $(UNIT_PARTS)) > $(UNIT_OUT)/lane_parts.txt
+	cat $(UNIT_OUT)/units.txt $(UNIT_OUT)/lane_parts.txt
+
 # floorplan, a database for each step: outline, pins and scan swap; SRAMs; taps; grid
 FLOW_SCRIPTS := $(FLOW_PROJECT)/flow
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_CONFIG) \
@@ -275,4 +297,4 @@ flow-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt place flow-check-test
 	python3 $(FLOW_PROJECT)/tests/check_floorplan_test.py $(FLOW_RESULTS)/3_place.def $(FLOW_CONFIG)
 	$(call equivalence,$(SYNTH_OUT),$(FLOW_RESULTS)/3_place.v,$(EQUIV_DIR))
 
-.PHONY: synth floorplan place cts global-route route final handoff view-checks signoff path-report flow-ci flow-check-test flow-picture FORCE
+.PHONY: synth unit-cells floorplan place cts global-route route final handoff view-checks signoff path-report flow-ci flow-check-test flow-picture FORCE

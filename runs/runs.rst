@@ -127,3 +127,11 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - 239.76 x 159.84 um, 99,915 cells
+   * - 10 lanes of release 1.0 by engine
+     - synthesis only, L = 2 and 4
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - lanes 58,135 of 88,482 cells at L = 2, by engine and part
