@@ -17,6 +17,7 @@ cases-check:
 # unit tests of the kernels, the core and the stream units
 kernel-test:
 	$(PYTHON) tests/kernels/run_kernels.py
+	$(PYTHON) tests/kernels/run_engines.py
 
 core-test:
 	$(PYTHON) tests/core/run_core.py --lanes 2

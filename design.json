@@ -23,6 +23,9 @@
     "rtl/dft9_kernel.sv",
     "rtl/twiddle_mult.sv",
     "rtl/round_shift_sat.sv",
+    "rtl/rounded_product.sv",
+    "rtl/row_engine.sv",
+    "rtl/column_engine.sv",
     "rtl/lane_array.sv",
     "rtl/body_core.sv",
     "rtl/body_demod.sv"

@@ -38,7 +38,7 @@ TRANSPOSE_ROWS = 6
 # early entries of each transpose column, for the rows of the next group that arrive before the
 # column is read (lane_array.sv keeps the same table for L = 2 and 4)
 TRANSPOSE_EARLY = {
-    2: (0, 0, 0, 0, 1, 1, 1, 1, 2),
+    2: (0, 0, 1, 1, 2, 2, 2, 3, 3),
     4: (0, 1, 1, 2, 2, 2, 3, 3, 4),
     6: (0, 1, 2, 2, 3, 4, 4, 5, 6),
 }
@@ -48,8 +48,12 @@ TRANSPOSE_EARLY = {
 KERNEL_DELAY = {2: (0, 0, 0), 4: (0, 4, 0), 6: (0, 0, 0)}
 
 # words a bank write queue holds (body_memory.sv QUEUE_DEPTH)
-QUEUE_DEPTH = {2: 3, 4: 2, 6: 6}
+QUEUE_DEPTH = {2: 1, 4: 2, 6: 6}
 PAIRING_RESULTS = 8
+
+# release 1.0 sizes at L = 2, for the whole-row engines that the model can still run there
+WHOLE_EARLY_L2 = (0, 0, 0, 0, 1, 1, 1, 1, 2)
+WHOLE_QUEUE_L2 = 3
 
 # pass 2 reads its 27 words as x = 9 (i mod 3) + 3 ((i div 3) mod 3) + i div 9
 PASS2_X_ORDER = [9 * (i % 3) + 3 * ((i // 3) % 3) + i // 9 for i in range(27)]
@@ -68,21 +72,57 @@ class ScheduleError(Exception):
     pass
 
 
-def lane_latencies(path=None):
+# lane_pkg.sv timing of each engine kind
+WHOLE_NAMES = ("DFT3_LATENCY", "DFT4_LATENCY", "DFT5_LATENCY", "DFT7_LATENCY", "DFT9_LATENCY",
+               "TWIDDLE_LATENCY", "ROUND_LATENCY")
+FOLDED_NAMES = ("ROW4_LATENCY", "ROW9_LATENCY", "ROW7_LATENCY", "ROW9_INTERVAL", "ROW7_INTERVAL",
+                "COLUMN27_LATENCY", "COLUMN5_LATENCY", "COLUMN_INTERVAL", "ROUND_LATENCY")
+
+
+def lane_engines(lanes):
+    return "folded" if lanes == 2 else "whole"
+
+
+def lane_latencies(lanes, path=None, engines=None):
     path = path or os.path.join(ROOT, "rtl", "lane_pkg.sv")
+    engines = engines or lane_engines(lanes)
     text = open(path).read()
     values = {}
-    for name, expr in re.findall(r"localparam\s+int\s+(\w+_LATENCY)\s*=\s*([^;]+);", text):
-        values[name] = eval(expr, {}, dict(values))
+    for name, expr in re.findall(r"localparam\s+int\s+(\w+_(?:LATENCY|INTERVAL))\s*=\s*([^;]+);", text):
+        values[name] = eval(expr, {"__builtins__": {}}, dict(values))
+    needed = FOLDED_NAMES if engines == "folded" else WHOLE_NAMES
+    missing = [name for name in needed if name not in values]
+    if missing:
+        raise ScheduleError("%s has no %s for the %s engines at L = %d" % (path, ", ".join(missing), engines, lanes))
+    if engines == "folded":
+        return {
+            "engines": engines,
+            "dft4": values["ROW4_LATENCY"],
+            "dft9": values["ROW9_LATENCY"],
+            "dft7": values["ROW7_LATENCY"],
+            "row_interval": {"dft9": values["ROW9_INTERVAL"], "dft7": values["ROW7_INTERVAL"]},
+            "column2": values["COLUMN27_LATENCY"],
+            "column3": values["COLUMN5_LATENCY"],
+            "column_interval": values["COLUMN_INTERVAL"],
+            "round": values["ROUND_LATENCY"],
+        }
     return {
-        "dft3": values["DFT3_LATENCY"],
+        "engines": engines,
         "dft4": values["DFT4_LATENCY"],
-        "dft5": values["DFT5_LATENCY"],
-        "dft7": values["DFT7_LATENCY"],
         "dft9": values["DFT9_LATENCY"],
-        "twiddle": values["TWIDDLE_LATENCY"],
+        "dft7": values["DFT7_LATENCY"],
+        "row_interval": {},
+        "column2": values["TWIDDLE_LATENCY"] + values["DFT3_LATENCY"],
+        "column3": values["DFT5_LATENCY"],
+        "column_interval": 1,
         "round": values["ROUND_LATENCY"],
     }
+
+
+def lane_sizes(lanes, engines):
+    if lanes == 2 and engines == "whole":
+        return WHOLE_EARLY_L2, WHOLE_QUEUE_L2
+    return TRANSPOSE_EARLY[lanes], QUEUE_DEPTH[lanes]
 
 
 # keys, banks and addresses
@@ -284,8 +324,10 @@ class Options:
         self.masks = None
         self.operand_entries = OPERAND_ENTRIES
         self.transpose_early = None
-        self.column_interval = 1
-        self.fifo_depth = QUEUE_DEPTH[lanes]
+        self.engines = lane_engines(lanes)
+        self.package = None
+        self.column_interval = None
+        self.fifo_depth = None
         self.skip_prologue = False
         self.kernel_start = None
         self.pass2_x_order = None
@@ -309,6 +351,8 @@ class Stats:
         self.words_out = 0
         self.engine_a = 0
         self.engine_b = 0
+        self.vectors = 0
+        self.columns = 0
 
 
 def sat_width(value, width, what):
@@ -325,8 +369,14 @@ class PassSim:
         self.log = log
         self.lanes = options.lanes
         self.ports = options.lanes // 2
-        self.latency = options.latencies or lane_latencies()
+        self.latency = options.latencies or lane_latencies(self.lanes, options.package, options.engines)
+        self.folded = self.latency["engines"] == "folded"
+        self.column_interval = options.column_interval or self.latency["column_interval"]
+        early, depth = lane_sizes(self.lanes, self.latency["engines"])
+        self.transpose_early = early if options.transpose_early is None else options.transpose_early
+        self.fifo_depth = depth if options.fifo_depth is None else options.fifo_depth
         self.shift = PASS_SHIFTS[plan.number - 1]
+        self.words = WORDS
         self.stats = Stats()
         self.overflow = False
         self.engines_a = -(-self.lanes // len(plan.vectors[0].points))
@@ -367,6 +417,7 @@ class PassSim:
             for slot, point in enumerate(vector.points):
                 stream.append((index, slot, point))
         kernel_cycles = -(-len(stream) // lanes)
+        self.kernel_cycles = kernel_cycles
 
         # last operand read of every point, for the live count
         last_read = {}
@@ -381,7 +432,7 @@ class PassSim:
         early = {}
         owner = [0] * TRANSPOSE_COLUMNS
         turning = {}
-        early_depth = self.options.transpose_early or TRANSPOSE_EARLY[lanes]
+        early_depth = self.transpose_early
         group_rows = [0] * len(plan.groups)
         group_ready = [None] * len(plan.groups)
         stage_b = {}
@@ -390,11 +441,13 @@ class PassSim:
         written = 0
         fire_group = 0
         fire_column = 0
+        last_fire = None
+        last_vector = None
         pairing = {"prev": None, "first": None, "shared": None, "deferred": None}
         read_seen = set()
         cycle = 0
         limit = read_cycles + kernel_cycles + 400
-        while written < WORDS:
+        while written < self.words:
             if cycle > limit:
                 raise ScheduleError("pass %d did not finish" % plan.number)
 
@@ -474,6 +527,11 @@ class PassSim:
             # stage A
             for index in completed:
                 vector = plan.vectors[index]
+                interval = self.latency["row_interval"].get(vector.kind)
+                if interval and last_vector is not None and cycle - last_vector < interval:
+                    raise ScheduleError("pass %d cycle %d: stage-A vectors %d cycles apart, the row engine needs %d" % (plan.number, cycle, cycle - last_vector, interval))
+                last_vector = cycle
+                self.stats.vectors += 1
                 if self.log is not None:
                     self.log.append((self.start + cycle, "vector", plan.number, vector.kind, vector.group, vector.row))
                 gathered = vector_points.pop(index)
@@ -529,8 +587,14 @@ class PassSim:
             self.stats.transpose_live = max(self.stats.transpose_live, live)
 
             # stage B, one column a firing in the group order
+            # the folded column engine counts COLUMN_INTERVAL cycles from its last firing, and the
+            # whole engines keep fixed firing cycles
             fired = 0
-            while fire_group < len(plan.groups) and fired < self.engines_b and cycle % self.options.column_interval == 0:
+            if self.folded:
+                open_slot = last_fire is None or cycle - last_fire >= self.column_interval
+            else:
+                open_slot = cycle % self.column_interval == 0
+            while fire_group < len(plan.groups) and fired < self.engines_b and open_slot:
                 ready = group_ready[fire_group]
                 if ready is None or ready > cycle - 1:
                     break
@@ -546,7 +610,11 @@ class PassSim:
                     values[entry[1]] = entry[2]
                 turning.setdefault(cycle + 1, []).append(bank_index)
                 self.stage_b(fire_group, column, values, cycle, results)
+                if self.log is not None:
+                    self.log.append((self.start + cycle, "column", plan.number, fire_group, column))
+                last_fire = cycle
                 fired += 1
+                self.stats.columns += 1
                 fire_column += 1
                 if fire_column == len(group["columns"]):
                     fire_column = 0
@@ -580,12 +648,13 @@ class PassSim:
                 seen_banks[b] = seen_banks.get(b, 0) + 1
                 if seen_banks[b] > self.queue_ports:
                     raise ScheduleError("pass %d cycle %d: %d words for bank queue %d" % (plan.number, cycle, seen_banks[b], b))
-                if len(fifo[b]) > self.options.fifo_depth:
+                if len(fifo[b]) > self.fifo_depth:
                     raise ScheduleError("pass %d cycle %d: bank queue %d overflows" % (plan.number, cycle, b))
                 self.stats.fifo_depth = max(self.stats.fifo_depth, len(fifo[b]))
             self.stats.words_out = max(self.stats.words_out, len(words))
             cycle += 1
 
+        pass_end_check(plan.number, main, early, turning, pairing, fifo, results, engine_out)
         self.read_cycles = read_cycles
         self.cycles = self.last_write + 1
         return self.cycles
@@ -611,12 +680,12 @@ class PassSim:
                     sat_width(z[1], 20, "twiddle")
                     column_values.append(z)
                 out.append(kernels.dft_odd(column_values))
-            done = cycle + 1 + self.latency["twiddle"] + self.latency["dft3"] + self.latency["round"]
+            done = cycle + 1 + self.latency["column2"] + self.latency["round"]
             results.setdefault(done, []).append(("pass2", (q, m, column), out))
         else:
             q, x = group["key"]
             out = kernels.dft_odd(values)
-            done = cycle + 1 + self.latency["dft5"] + self.latency["round"]
+            done = cycle + 1 + self.latency["column3"] + self.latency["round"]
             results.setdefault(done, []).append(("pass3", (q, x, column), out))
 
     def pair(self, item, pairing):
@@ -667,6 +736,28 @@ class PassSim:
         return words
 
 
+def pass_end_check(number, main, early, turning, pairing, fifo, results, engine_out):
+    # the next pass starts with empty lanes, so nothing of this pass may be left
+    left = []
+    unread = sum(1 for entry in main.values() if not entry[3])
+    if unread:
+        left.append("%d transpose entries" % unread)
+    if early:
+        left.append("%d early transpose entries" % len(early))
+    held = [name for name, value in pairing.items() if value is not None]
+    if held:
+        left.append("pairing %s" % ", ".join(held))
+    if any(turning.values()):
+        left.append("turning columns")
+    queued = sum(len(queue) for queue in fifo)
+    if queued:
+        left.append("%d queued words" % queued)
+    if any(results.values()) or any(engine_out.values()):
+        left.append("results in flight")
+    if left:
+        raise ScheduleError("pass %d ends with %s" % (number, ", ".join(left)))
+
+
 def run_body(samples, options=None, log=None):
     options = options or Options()
     store = {key: None for key in all_keys()}
@@ -701,9 +792,11 @@ def run_body(samples, options=None, log=None):
             "read_cycles": sim.read_cycles,
             "kernel_start": sim.kernel_start_cycle,
             "cycles": length,
+            "kernel_cycles": sim.kernel_cycles,
             "stats": sim.stats,
             "engines": (sim.engines_a, sim.engines_b),
         })
+        report["lane_engines"] = sim.latency["engines"]
         overflow = overflow or sim.overflow
         last_write = cycle + length - 1
         cycle = last_write + FIFO_TO_ISSUE
@@ -784,7 +877,7 @@ def unload_latency_estimate(report, unload_latency):
 
 
 def print_report(lanes, report, unload_latency=3):
-    print("lanes %d" % lanes)
+    print("lanes %d, %s engines" % (lanes, report["lane_engines"]))
     print("%-6s %7s %7s %7s %7s %8s %9s %8s %6s %7s" % (
         "pass", "start", "reads", "kernel", "cycles", "operand", "transpose", "pairing", "queue", "engines"))
     for p in report["passes"]:
@@ -798,9 +891,56 @@ def print_report(lanes, report, unload_latency=3):
         TRANSPOSE_COLUMNS * TRANSPOSE_ROWS + sum(early)))
     passes = report["passes_done"] - report["loaded"]
     bound = 3 * BODY_SIZE // lanes
-    print("body loaded to passes done: %d cycles (bound %d)" % (passes, bound + 320))
+    print("passes_done at cycle %d, body loaded to passes done: %d cycles (bound %d)" % (
+        report["passes_done"], passes, bound + 320))
     body = unload_latency_estimate(report, unload_latency)
     print("body cycles (estimate with unload latency %d): %d (bound %d)" % (unload_latency, body, bound + 4100))
+
+
+# engine parts and the cycles each takes for one stage-A row or stage-B column, by pass
+BUSY_PARTS = {
+    "whole": [
+        ("4-point engine", {1: ("rows", 1)}),
+        ("9-point engine", {2: ("rows", 1)}),
+        ("7-point engine", {3: ("rows", 1)}),
+        ("pass-2 column engine", {2: ("columns", 1)}),
+        ("5-point engine", {3: ("columns", 1)}),
+    ],
+    "folded": [
+        ("row engine, 4-point", {1: ("rows", 1)}),
+        ("row engine, 3-point kernels", {2: ("rows", 3)}),
+        ("row engine, shared products", {2: ("rows", 2), 3: ("rows", 2)}),
+        ("column engine", {2: ("columns", 2), 3: ("columns", 2)}),
+    ],
+}
+
+
+def busy_table(report, engines):
+    table = []
+    for name, work in BUSY_PARTS[engines]:
+        fractions = []
+        for p in report["passes"]:
+            count, cycles = work.get(p["pass"], ("rows", 0))
+            done = p["stats"].vectors if count == "rows" else p["stats"].columns
+            # the work of a pass spreads over its whole engines, at L = 6 two in passes 1 and 3
+            copies = p["engines"][0 if count == "rows" else 1] if engines == "whole" else 1
+            fractions.append(done * cycles / (p["kernel_cycles"] * max(copies, 1)))
+        table.append((name, fractions))
+    return table
+
+
+def print_busy(lanes, report):
+    print("busy at L = %d: cycles in which a part works / kernel cycles of the pass (stream points / L, %s)" % (
+        lanes, " ".join(str(p["kernel_cycles"]) for p in report["passes"])))
+    print("  a whole-row engine takes one row or one column a cycle, and two engines share the work at L = 6")
+    print("  the folded row engine takes 3 cycles of its 3-point kernels for a 9-point row, 2 cycles of its")
+    print("  8 shared real products for a 9- or 7-point row and 1 cycle for a 4-point row")
+    print("  the folded column engine takes 2 cycles a column, and over 1.000 a part cannot keep up")
+    print("%-30s %7s %7s %7s" % ("part", "pass 1", "pass 2", "pass 3"))
+    for engines, title in (("whole", "release 1.0 whole-row engines"), ("folded", "release 1.1 folded engines")):
+        print(title)
+        for name, fractions in busy_table(report, engines):
+            print("%-30s %s" % (name, " ".join("%7.3f" % f for f in fractions)))
 
 
 def main():
@@ -809,6 +949,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--case", help="a case of tests/cases instead of random samples")
     parser.add_argument("--trace", help="write the cycle-by-cycle streams of the last lane count here")
+    parser.add_argument("--engines", choices=("whole", "folded"), help="lane engines, folded at L = 2 and whole otherwise")
+    parser.add_argument("--package", help="lane_pkg.sv to take the engine timing from")
+    parser.add_argument("--busy", action="store_true", help="print the share of each pass that every engine part works")
     args = parser.parse_args()
     if args.case:
         samples = read_case(args.case)
@@ -818,10 +961,13 @@ def main():
     for lanes in args.lanes:
         log = []
         try:
-            report = check_body(samples, Options(lanes=lanes), log)
+            options = Options(lanes=lanes, engines=args.engines or lane_engines(lanes), package=args.package)
+            report = check_body(samples, options, log)
             print_report(lanes, report)
             print("bank check: pass, %d accesses" % report["accesses"])
             print("data check: pass")
+            if args.busy:
+                print_busy(lanes, report)
         except ScheduleError as error:
             print("lanes %d: FAIL %s" % (lanes, error))
             failed = True

@@ -37,7 +37,7 @@ module body_core #(
   localparam int WORD_LANES = 5;
   localparam int OPERAND_ENTRIES = 48;
   localparam int OPERAND_ROWS = OPERAND_ENTRIES / LANES;
-  localparam int QUEUE_DEPTH = (LANES == 2) ? 3 : 2;
+  localparam int QUEUE_DEPTH = (LANES == 2) ? 1 : 2;
 
   logic        active;
   logic [1:0]  pass;

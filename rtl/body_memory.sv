@@ -48,7 +48,7 @@ module body_memory #(
   localparam int BANKS = 8;
   localparam int HUB_DELAY = 3;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
-  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam int POINTER_BITS = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
 
   // bank rotation masks, bit i belongs to x = i, m = i or m >> 1 = i; they are zero-extended to
   // the full range of their index, so that no read can pass their end

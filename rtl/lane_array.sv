@@ -33,8 +33,16 @@ module lane_array
   localparam int ROUNDERS = 6;
   localparam int COLUMNS = 9;
   localparam int TRANSPOSE_ROWS = 6;
-  localparam int A_DEPTH = DFT9_LATENCY;
-  localparam int B_DEPTH = TWIDDLE_LATENCY + DFT3_LATENCY;
+  // at L = 2 the engines fold their rows and columns over several cycles and serve every pass;
+  // at L = 4 rows come too often for that, and each pass keeps whole-row engines
+  localparam bit FOLDED = LANES == 2;
+  localparam int ROW4_DEPTH = FOLDED ? ROW4_LATENCY : DFT4_LATENCY;
+  localparam int ROW9_DEPTH = FOLDED ? ROW9_LATENCY : DFT9_LATENCY;
+  localparam int ROW7_DEPTH = FOLDED ? ROW7_LATENCY : DFT7_LATENCY;
+  localparam int COLUMN27_DEPTH = FOLDED ? COLUMN27_LATENCY : TWIDDLE_LATENCY + DFT3_LATENCY;
+  localparam int COLUMN5_DEPTH = FOLDED ? COLUMN5_LATENCY : DFT5_LATENCY;
+  localparam int A_DEPTH = ROW9_DEPTH;
+  localparam int B_DEPTH = COLUMN27_DEPTH;
 
   typedef struct packed {
     logic       parity;
@@ -160,65 +168,7 @@ module lane_array
     end
   end
 
-  // stage A
-  logic signed [IN_WIDTH-1:0] vector_re [SLOTS];
-  logic signed [IN_WIDTH-1:0] vector_im [SLOTS];
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_split
-    assign vector_re[s] = vector[s][15:0];
-    assign vector_im[s] = vector[s][31:16];
-  end
-
-  logic signed [IN_WIDTH-1:0] dft4_re [4];
-  logic signed [IN_WIDTH-1:0] dft4_im [4];
-  logic signed [IN_WIDTH+DFT4_GROWTH-1:0] dft4_out_re [4];
-  logic signed [IN_WIDTH+DFT4_GROWTH-1:0] dft4_out_im [4];
-  logic signed [IN_WIDTH-1:0] dft7_re [7];
-  logic signed [IN_WIDTH-1:0] dft7_im [7];
-  logic signed [IN_WIDTH+DFT7_GROWTH-1:0] dft7_out_re [7];
-  logic signed [IN_WIDTH+DFT7_GROWTH-1:0] dft7_out_im [7];
-  logic signed [ROW_WIDTH-1:0] dft9_out_re [9];
-  logic signed [ROW_WIDTH-1:0] dft9_out_im [9];
-
-  for (genvar s = 0; s < 4; s++) begin : g_dft4_in
-    assign dft4_re[s] = vector_re[s];
-    assign dft4_im[s] = vector_im[s];
-  end
-
-  for (genvar s = 0; s < 7; s++) begin : g_dft7_in
-    assign dft7_re[s] = vector_re[s];
-    assign dft7_im[s] = vector_im[s];
-  end
-
-  dft4_kernel #(.IN_WIDTH(IN_WIDTH)) row_dft4 (
-    .clk  (gated_clk),
-    .x_re (dft4_re),
-    .x_im (dft4_im),
-    .X_re (dft4_out_re),
-    .X_im (dft4_out_im)
-  );
-
-  dft9_kernel #(.IN_WIDTH(IN_WIDTH)) row_dft9 (
-    .clk  (gated_clk),
-    .x_re (vector_re),
-    .x_im (vector_im),
-    .X_re (dft9_out_re),
-    .X_im (dft9_out_im)
-  );
-
-  dft7_kernel #(.IN_WIDTH(IN_WIDTH)) row_dft7 (
-    .clk  (gated_clk),
-    .x_re (dft7_re),
-    .x_im (dft7_im),
-    .X_re (dft7_out_re),
-    .X_im (dft7_out_im)
-  );
-
-  // tags follow the rows through stage A, and a new pass drops what is left of the last one
-  logic a_valid [A_DEPTH];
-  tag_t a_tag [A_DEPTH];
-  logic row_valid;
-  tag_t row_tag;
+  // a new pass drops what is left of the last one, and the engines clear their phases
   logic [1:0] pass_seen;
   logic pass_change;
 
@@ -227,6 +177,98 @@ module lane_array
   always_ff @(posedge gated_clk) begin
     pass_seen <= pass;
   end
+
+  // stage A
+  logic signed [IN_WIDTH+DFT4_GROWTH-1:0] four_re [4];
+  logic signed [IN_WIDTH+DFT4_GROWTH-1:0] four_im [4];
+  logic signed [ROW_WIDTH-1:0] row_re [9];
+  logic signed [ROW_WIDTH-1:0] row_im [9];
+  logic pass_start;
+
+  assign pass_start = active && pass_change;
+
+  if (FOLDED) begin : g_row_engine
+    row_engine stage_a (
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .active       (active),
+      .pass         (pass),
+      .pass_start   (pass_start),
+      .vector_valid (vector_valid),
+      .vector       (vector),
+      .four_re      (four_re),
+      .four_im      (four_im),
+      .row_re       (row_re),
+      .row_im       (row_im)
+    );
+  end else begin : g_row_kernels
+    logic signed [IN_WIDTH-1:0] vector_re [SLOTS];
+    logic signed [IN_WIDTH-1:0] vector_im [SLOTS];
+    logic signed [IN_WIDTH-1:0] dft4_re [4];
+    logic signed [IN_WIDTH-1:0] dft4_im [4];
+    logic signed [IN_WIDTH-1:0] dft7_re [7];
+    logic signed [IN_WIDTH-1:0] dft7_im [7];
+    logic signed [IN_WIDTH+DFT7_GROWTH-1:0] dft7_out_re [7];
+    logic signed [IN_WIDTH+DFT7_GROWTH-1:0] dft7_out_im [7];
+    logic signed [ROW_WIDTH-1:0] dft9_out_re [9];
+    logic signed [ROW_WIDTH-1:0] dft9_out_im [9];
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_split
+      assign vector_re[s] = vector[s][15:0];
+      assign vector_im[s] = vector[s][31:16];
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_dft4_in
+      assign dft4_re[s] = vector_re[s];
+      assign dft4_im[s] = vector_im[s];
+    end
+
+    for (genvar s = 0; s < 7; s++) begin : g_dft7_in
+      assign dft7_re[s] = vector_re[s];
+      assign dft7_im[s] = vector_im[s];
+    end
+
+    dft4_kernel #(.IN_WIDTH(IN_WIDTH)) row_dft4 (
+      .clk  (gated_clk),
+      .x_re (dft4_re),
+      .x_im (dft4_im),
+      .X_re (four_re),
+      .X_im (four_im)
+    );
+
+    dft9_kernel #(.IN_WIDTH(IN_WIDTH)) row_dft9 (
+      .clk  (gated_clk),
+      .x_re (vector_re),
+      .x_im (vector_im),
+      .X_re (dft9_out_re),
+      .X_im (dft9_out_im)
+    );
+
+    dft7_kernel #(.IN_WIDTH(IN_WIDTH)) row_dft7 (
+      .clk  (gated_clk),
+      .x_re (dft7_re),
+      .x_im (dft7_im),
+      .X_re (dft7_out_re),
+      .X_im (dft7_out_im)
+    );
+
+    for (genvar s = 0; s < 9; s++) begin : g_row
+      if (s < 7) begin : g_shared
+        assign row_re[s] = (pass == 2'd3) ? dft7_out_re[s] : dft9_out_re[s];
+        assign row_im[s] = (pass == 2'd3) ? dft7_out_im[s] : dft9_out_im[s];
+      end else begin : g_nine
+        assign row_re[s] = dft9_out_re[s];
+        assign row_im[s] = dft9_out_im[s];
+      end
+    end
+  end
+
+  // tags follow the rows through stage A, and a new pass drops what is left of the last one
+  logic a_valid [A_DEPTH];
+  tag_t a_tag [A_DEPTH];
+  logic row_valid;
+  tag_t row_tag;
 
   always_ff @(posedge gated_clk) begin
     if (rst || pass_change) begin
@@ -251,16 +293,16 @@ module lane_array
   always_comb begin
     case (pass)
       2'd1: begin
-        row_valid = a_valid[DFT4_LATENCY-1];
-        row_tag = a_tag[DFT4_LATENCY-1];
+        row_valid = a_valid[ROW4_DEPTH-1];
+        row_tag = a_tag[ROW4_DEPTH-1];
       end
       2'd2: begin
-        row_valid = a_valid[DFT9_LATENCY-1];
-        row_tag = a_tag[DFT9_LATENCY-1];
+        row_valid = a_valid[ROW9_DEPTH-1];
+        row_tag = a_tag[ROW9_DEPTH-1];
       end
       default: begin
-        row_valid = a_valid[DFT7_LATENCY-1];
-        row_tag = a_tag[DFT7_LATENCY-1];
+        row_valid = a_valid[ROW7_DEPTH-1];
+        row_tag = a_tag[ROW7_DEPTH-1];
       end
     endcase
   end
@@ -268,7 +310,7 @@ module lane_array
   // transpose buffer, one bank a stage-B column in firing order (pass 3 uses banks 2 to 8)
   // each bank holds its group by arrival order, and a few early entries take the rows of the
   // next group that arrive before the bank is read
-  localparam logic [COLUMNS-1:0][2:0] EARLY_L2 = {3'd2, 3'd1, 3'd1, 3'd1, 3'd1, 3'd0, 3'd0, 3'd0, 3'd0};
+  localparam logic [COLUMNS-1:0][2:0] EARLY_L2 = {3'd3, 3'd3, 3'd2, 3'd2, 3'd2, 3'd1, 3'd1, 3'd0, 3'd0};
   localparam logic [COLUMNS-1:0][2:0] EARLY_L4 = {3'd4, 3'd3, 3'd3, 3'd2, 3'd2, 3'd2, 3'd1, 3'd1, 3'd0};
   localparam logic [COLUMNS-1:0][2:0] EARLY = (LANES == 2) ? EARLY_L2 : EARLY_L4;
   localparam int PASS3_BANK = 2;
@@ -298,11 +340,11 @@ module lane_array
     logic direct;
 
     if (b >= PASS3_BANK) begin : g_shared
-      assign row_value = (pass == 2'd2) ? {dft9_out_im[PASS2_COLUMN], dft9_out_re[PASS2_COLUMN]}
-                                        : {dft7_out_im[b - PASS3_BANK], dft7_out_re[b - PASS3_BANK]};
+      assign row_value = (pass == 2'd2) ? {row_im[PASS2_COLUMN], row_re[PASS2_COLUMN]}
+                                        : {row_im[b - PASS3_BANK], row_re[b - PASS3_BANK]};
       assign bank_write = write_row;
     end else begin : g_nine
-      assign row_value = {dft9_out_im[PASS2_COLUMN], dft9_out_re[PASS2_COLUMN]};
+      assign row_value = {row_im[PASS2_COLUMN], row_re[PASS2_COLUMN]};
       assign bank_write = write_row && pass == 2'd2;
     end
 
@@ -366,7 +408,9 @@ module lane_array
   logic [11:0] fire_key;
 
   assign rows_needed = (pass == 2'd2) ? 3'd6 : 3'd5;
-  assign fire_now = (pass == 2'd2 || pass == 2'd3) && rows_written[fire_slot] == rows_needed;
+  // the folded column engine takes a column every other cycle
+  assign fire_now = (pass == 2'd2 || pass == 2'd3) && rows_written[fire_slot] == rows_needed
+                 && !(FOLDED && fire_valid);
 
   // pass 2 takes the columns as 0, 3, 6, 1, 4, 7, 2, 5, 8
   always_comb begin
@@ -456,7 +500,9 @@ module lane_array
   end
 
   always_ff @(posedge gated_clk) begin
-    column_value <= row_column;
+    if (fire_valid) begin
+      column_value <= row_column;
+    end
     column_index <= fire_column;
     column_key <= fire_key;
   end
@@ -477,78 +523,112 @@ module lane_array
     assign column_im[r] = column_value[r][2*ROW_WIDTH-1:ROW_WIDTH];
   end
 
-  // pass 2 twiddles on rows b = 1 and 2 of both transforms, row 0 waits
-  logic signed [ROW_WIDTH:0] twiddled_re [TRANSPOSE_ROWS];
-  logic signed [ROW_WIDTH:0] twiddled_im [TRANSPOSE_ROWS];
-  logic signed [ROW_WIDTH-1:0] dft3_re [2][3];
-  logic signed [ROW_WIDTH-1:0] dft3_im [2][3];
-  logic signed [ROW_WIDTH+DFT3_GROWTH-1:0] dft3_out_re [2][3];
-  logic signed [ROW_WIDTH+DFT3_GROWTH-1:0] dft3_out_im [2][3];
-  logic [4:0] twiddle_index [3];
+  // stage B
+  logic signed [RESULT_WIDTH-1:0] column_result_re [6];
+  logic signed [RESULT_WIDTH-1:0] column_result_im [6];
 
-  // the twiddle takes the column one cycle ahead of the column's values
-  assign twiddle_index[0] = '0;
-  assign twiddle_index[1] = {1'b0, fire_column};
-  assign twiddle_index[2] = {fire_column, 1'b0};
+  if (FOLDED) begin : g_column_engine
+    column_engine stage_b (
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .active       (active),
+      .pass         (pass),
+      .pass_start   (pass_start),
+      .column_valid (column_valid),
+      .column_index (column_index),
+      .column_re    (column_re),
+      .column_im    (column_im),
+      .result_re    (column_result_re),
+      .result_im    (column_result_im)
+    );
+  end else begin : g_column_kernels
+    // pass 2 twiddles on rows b = 1 and 2 of both transforms, row 0 waits
+    logic signed [ROW_WIDTH:0] twiddled_re [TRANSPOSE_ROWS];
+    logic signed [ROW_WIDTH:0] twiddled_im [TRANSPOSE_ROWS];
+    logic signed [ROW_WIDTH-1:0] dft3_re [2][3];
+    logic signed [ROW_WIDTH-1:0] dft3_im [2][3];
+    logic signed [ROW_WIDTH+DFT3_GROWTH-1:0] dft3_out_re [2][3];
+    logic signed [ROW_WIDTH+DFT3_GROWTH-1:0] dft3_out_im [2][3];
+    logic [4:0] twiddle_index [3];
+    logic signed [ROW_WIDTH-1:0] dft5_re [5];
+    logic signed [ROW_WIDTH-1:0] dft5_im [5];
+    logic signed [ROW_WIDTH+DFT5_GROWTH-1:0] dft5_out_re [5];
+    logic signed [ROW_WIDTH+DFT5_GROWTH-1:0] dft5_out_im [5];
 
-  for (genvar d = 0; d < 2; d++) begin : g_pass2_column
-    logic signed [ROW_WIDTH-1:0] wait_re [TWIDDLE_LATENCY];
-    logic signed [ROW_WIDTH-1:0] wait_im [TWIDDLE_LATENCY];
+    // the twiddle takes the column one cycle ahead of the column's values
+    assign twiddle_index[0] = '0;
+    assign twiddle_index[1] = {1'b0, fire_column};
+    assign twiddle_index[2] = {fire_column, 1'b0};
 
-    always_ff @(posedge gated_clk) begin
-      wait_re[0] <= column_re[3 * d];
-      wait_im[0] <= column_im[3 * d];
-      for (int s = 1; s < TWIDDLE_LATENCY; s++) begin
-        wait_re[s] <= wait_re[s-1];
-        wait_im[s] <= wait_im[s-1];
+    for (genvar d = 0; d < 2; d++) begin : g_pass2_column
+      logic signed [ROW_WIDTH-1:0] wait_re [TWIDDLE_LATENCY];
+      logic signed [ROW_WIDTH-1:0] wait_im [TWIDDLE_LATENCY];
+
+      always_ff @(posedge gated_clk) begin
+        wait_re[0] <= column_re[3 * d];
+        wait_im[0] <= column_im[3 * d];
+        for (int s = 1; s < TWIDDLE_LATENCY; s++) begin
+          wait_re[s] <= wait_re[s-1];
+          wait_im[s] <= wait_im[s-1];
+        end
+      end
+
+      assign dft3_re[d][0] = wait_re[TWIDDLE_LATENCY-1];
+      assign dft3_im[d][0] = wait_im[TWIDDLE_LATENCY-1];
+
+      for (genvar b = 1; b < 3; b++) begin : g_twiddle
+        twiddle_mult #(.N(27), .IN_WIDTH(ROW_WIDTH)) rotate (
+          .clk         (gated_clk),
+          .index_early (twiddle_index[b]),
+          .x_re        (column_re[3 * d + b]),
+          .x_im        (column_im[3 * d + b]),
+          .y_re        (twiddled_re[3 * d + b]),
+          .y_im        (twiddled_im[3 * d + b])
+        );
+
+        // a twiddled row keeps the width of the 9-point output
+        assign dft3_re[d][b] = twiddled_re[3 * d + b][ROW_WIDTH-1:0];
+        assign dft3_im[d][b] = twiddled_im[3 * d + b][ROW_WIDTH-1:0];
+      end
+
+      dft3_kernel #(.IN_WIDTH(ROW_WIDTH)) column_dft3 (
+        .clk  (gated_clk),
+        .x_re (dft3_re[d]),
+        .x_im (dft3_im[d]),
+        .X_re (dft3_out_re[d]),
+        .X_im (dft3_out_im[d])
+      );
+    end
+
+    // pass 3 columns
+    for (genvar r = 0; r < 5; r++) begin : g_dft5_in
+      assign dft5_re[r] = column_re[r];
+      assign dft5_im[r] = column_im[r];
+    end
+
+    dft5_kernel #(.IN_WIDTH(ROW_WIDTH)) column_dft5 (
+      .clk  (gated_clk),
+      .x_re (dft5_re),
+      .x_im (dft5_im),
+      .X_re (dft5_out_re),
+      .X_im (dft5_out_im)
+    );
+
+    for (genvar j = 0; j < 3; j++) begin : g_result
+      if (j < 2) begin : g_five_shared
+        assign column_result_re[j] = (pass == 2'd3) ? dft5_out_re[j] : RESULT_WIDTH'(dft3_out_re[0][j]);
+        assign column_result_im[j] = (pass == 2'd3) ? dft5_out_im[j] : RESULT_WIDTH'(dft3_out_im[0][j]);
+        assign column_result_re[j + 3] = (pass == 2'd3) ? dft5_out_re[j + 3] : RESULT_WIDTH'(dft3_out_re[1][j]);
+        assign column_result_im[j + 3] = (pass == 2'd3) ? dft5_out_im[j + 3] : RESULT_WIDTH'(dft3_out_im[1][j]);
+      end else begin : g_five_last
+        assign column_result_re[j] = (pass == 2'd3) ? dft5_out_re[j] : RESULT_WIDTH'(dft3_out_re[0][j]);
+        assign column_result_im[j] = (pass == 2'd3) ? dft5_out_im[j] : RESULT_WIDTH'(dft3_out_im[0][j]);
+        assign column_result_re[j + 3] = RESULT_WIDTH'(dft3_out_re[1][j]);
+        assign column_result_im[j + 3] = RESULT_WIDTH'(dft3_out_im[1][j]);
       end
     end
-
-    assign dft3_re[d][0] = wait_re[TWIDDLE_LATENCY-1];
-    assign dft3_im[d][0] = wait_im[TWIDDLE_LATENCY-1];
-
-    for (genvar b = 1; b < 3; b++) begin : g_twiddle
-      twiddle_mult #(.N(27), .IN_WIDTH(ROW_WIDTH)) rotate (
-        .clk   (gated_clk),
-        .index_early (twiddle_index[b]),
-        .x_re  (column_re[3 * d + b]),
-        .x_im  (column_im[3 * d + b]),
-        .y_re  (twiddled_re[3 * d + b]),
-        .y_im  (twiddled_im[3 * d + b])
-      );
-
-      // a twiddled row keeps the width of the 9-point output
-      assign dft3_re[d][b] = twiddled_re[3 * d + b][ROW_WIDTH-1:0];
-      assign dft3_im[d][b] = twiddled_im[3 * d + b][ROW_WIDTH-1:0];
-    end
-
-    dft3_kernel #(.IN_WIDTH(ROW_WIDTH)) column_dft3 (
-      .clk  (gated_clk),
-      .x_re (dft3_re[d]),
-      .x_im (dft3_im[d]),
-      .X_re (dft3_out_re[d]),
-      .X_im (dft3_out_im[d])
-    );
   end
-
-  // pass 3 columns
-  logic signed [ROW_WIDTH-1:0] dft5_re [5];
-  logic signed [ROW_WIDTH-1:0] dft5_im [5];
-  logic signed [ROW_WIDTH+DFT5_GROWTH-1:0] dft5_out_re [5];
-  logic signed [ROW_WIDTH+DFT5_GROWTH-1:0] dft5_out_im [5];
-
-  for (genvar r = 0; r < 5; r++) begin : g_dft5_in
-    assign dft5_re[r] = column_re[r];
-    assign dft5_im[r] = column_im[r];
-  end
-
-  dft5_kernel #(.IN_WIDTH(ROW_WIDTH)) column_dft5 (
-    .clk  (gated_clk),
-    .x_re (dft5_re),
-    .x_im (dft5_im),
-    .X_re (dft5_out_re),
-    .X_im (dft5_out_im)
-  );
 
   // tags follow the columns through stage B
   logic        b_valid [B_DEPTH];
@@ -586,9 +666,9 @@ module lane_array
       result_column_b = b_column[B_DEPTH-1];
       result_key_b = b_key[B_DEPTH-1];
     end else begin
-      result_valid_b = b_valid[DFT5_LATENCY-1];
-      result_column_b = b_column[DFT5_LATENCY-1];
-      result_key_b = b_key[DFT5_LATENCY-1];
+      result_valid_b = b_valid[COLUMN5_DEPTH-1];
+      result_column_b = b_column[COLUMN5_DEPTH-1];
+      result_key_b = b_key[COLUMN5_DEPTH-1];
     end
   end
 
@@ -607,24 +687,22 @@ module lane_array
     case (pass)
       2'd1: begin
         for (int j = 0; j < 4; j++) begin
-          round_re[j] = RESULT_WIDTH'(dft4_out_re[j]);
-          round_im[j] = RESULT_WIDTH'(dft4_out_im[j]);
+          round_re[j] = RESULT_WIDTH'(four_re[j]);
+          round_im[j] = RESULT_WIDTH'(four_im[j]);
         end
         round_used = 6'b001111;
       end
       2'd2: begin
-        for (int j = 0; j < 3; j++) begin
-          round_re[j] = RESULT_WIDTH'(dft3_out_re[0][j]);
-          round_im[j] = RESULT_WIDTH'(dft3_out_im[0][j]);
-          round_re[j + 3] = RESULT_WIDTH'(dft3_out_re[1][j]);
-          round_im[j + 3] = RESULT_WIDTH'(dft3_out_im[1][j]);
+        for (int j = 0; j < 6; j++) begin
+          round_re[j] = column_result_re[j];
+          round_im[j] = column_result_im[j];
         end
         round_used = 6'b111111;
       end
       default: begin
         for (int j = 0; j < 5; j++) begin
-          round_re[j] = RESULT_WIDTH'(dft5_out_re[j]);
-          round_im[j] = RESULT_WIDTH'(dft5_out_im[j]);
+          round_re[j] = column_result_re[j];
+          round_im[j] = column_result_im[j];
         end
         round_used = 6'b011111;
       end

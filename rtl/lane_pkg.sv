@@ -28,6 +28,17 @@ package lane_pkg;
   localparam int DFT9_LATENCY = 2 * DFT3_LATENCY + DFT9_TWIDDLE_LATENCY;
   localparam int ROUND_LATENCY = 1;
 
+  // folded engines at L = 2, from the vector or column strobe to the whole row or column, and the
+  // least spacing of the strobes that they take
+  localparam int ROW4_LATENCY = 1;
+  localparam int ROW9_LATENCY = 13;
+  localparam int ROW7_LATENCY = 5;
+  localparam int ROW9_INTERVAL = 4;
+  localparam int ROW7_INTERVAL = 2;
+  localparam int COLUMN27_LATENCY = 8;
+  localparam int COLUMN5_LATENCY = 5;
+  localparam int COLUMN_INTERVAL = 2;
+
   typedef logic signed [COEF_WIDTH-1:0] coef_t;
 
   // round(cos(2 pi m / P) * 2^14) and round(sin(2 pi m / P) * 2^14), m = 0 .. P-1

@@ -43,6 +43,50 @@ module gate_watch #(
 
 endmodule
 
+// a lane part's clock runs in its own passes and at a pass start only
+module pass_gate_watch #(
+  parameter string NAME = "",
+  parameter logic [3:0] PASSES = 4'b0000
+) (
+  input logic gated_clk,
+  input logic in_reset,
+  input logic [1:0] pass,
+  input logic pass_start,
+  input logic [31:0] cycle
+);
+
+  int own_edges = 0;
+  int other_edges = 0;
+  int start_edges = 0;
+
+  always @(posedge gated_clk) begin
+    if (in_reset !== 1'b1) begin
+      if (pass_start) start_edges++;
+      else if (PASSES[pass]) own_edges++;
+      else begin
+        if (other_edges == 0) $display("FAIL %0t: %s clock has a rising edge in pass %0d", $time, NAME, pass);
+        other_edges++;
+      end
+    end
+  end
+
+  function automatic int report();
+    int failures = 0;
+    $display("FIGURE pass_gate_%s own %0d start %0d other %0d", NAME, own_edges, start_edges, other_edges);
+    if (own_edges == 0) begin
+      $display("FAIL %s clock never ran in its own passes", NAME);
+      failures++;
+    end
+    if (start_edges == 0) begin
+      $display("FAIL %s clock never ran at a pass start", NAME);
+      failures++;
+    end
+    if (other_edges != 0) failures++;
+    return failures;
+  endfunction
+
+endmodule
+
 module gate_harness;
 
   localparam int LANES = 2;
@@ -184,6 +228,51 @@ module gate_harness;
   gate_watch #(.NAME("registers")) registers_watch (
     .gated_clk (dut.registers.gate.gated_clk), .in_reset (dut.rst_apb),
     .working (working), .idle (idle), .cycle (cycle));
+
+  // lane parts at L = 2, each also watched by pass
+  gate_watch #(.NAME("row_four")) row_four_watch (
+    .gated_clk (dut.core.lanes.g_row_engine.stage_a.four_gate.gated_clk), .in_reset (dut.rst_core),
+    .working (working), .idle (idle), .cycle (cycle));
+  gate_watch #(.NAME("row_nine")) row_nine_watch (
+    .gated_clk (dut.core.lanes.g_row_engine.stage_a.nine_gate.gated_clk), .in_reset (dut.rst_core),
+    .working (working), .idle (idle), .cycle (cycle));
+  gate_watch #(.NAME("row_seven")) row_seven_watch (
+    .gated_clk (dut.core.lanes.g_row_engine.stage_a.seven_gate.gated_clk), .in_reset (dut.rst_core),
+    .working (working), .idle (idle), .cycle (cycle));
+  gate_watch #(.NAME("row_product")) row_product_watch (
+    .gated_clk (dut.core.lanes.g_row_engine.stage_a.product_gate.gated_clk), .in_reset (dut.rst_core),
+    .working (working), .idle (idle), .cycle (cycle));
+  gate_watch #(.NAME("column_three")) column_three_watch (
+    .gated_clk (dut.core.lanes.g_column_engine.stage_b.three_gate.gated_clk), .in_reset (dut.rst_core),
+    .working (working), .idle (idle), .cycle (cycle));
+  gate_watch #(.NAME("column_five")) column_five_watch (
+    .gated_clk (dut.core.lanes.g_column_engine.stage_b.five_gate.gated_clk), .in_reset (dut.rst_core),
+    .working (working), .idle (idle), .cycle (cycle));
+  gate_watch #(.NAME("column_product")) column_product_watch (
+    .gated_clk (dut.core.lanes.g_column_engine.stage_b.product_gate.gated_clk), .in_reset (dut.rst_core),
+    .working (working), .idle (idle), .cycle (cycle));
+
+  pass_gate_watch #(.NAME("row_four"), .PASSES(4'b0010)) row_four_pass (
+    .gated_clk (dut.core.lanes.g_row_engine.stage_a.four_gate.gated_clk), .in_reset (dut.rst_core),
+    .pass (dut.core.lanes.pass), .pass_start (dut.core.lanes.pass_start), .cycle (cycle));
+  pass_gate_watch #(.NAME("row_nine"), .PASSES(4'b0100)) row_nine_pass (
+    .gated_clk (dut.core.lanes.g_row_engine.stage_a.nine_gate.gated_clk), .in_reset (dut.rst_core),
+    .pass (dut.core.lanes.pass), .pass_start (dut.core.lanes.pass_start), .cycle (cycle));
+  pass_gate_watch #(.NAME("row_seven"), .PASSES(4'b1000)) row_seven_pass (
+    .gated_clk (dut.core.lanes.g_row_engine.stage_a.seven_gate.gated_clk), .in_reset (dut.rst_core),
+    .pass (dut.core.lanes.pass), .pass_start (dut.core.lanes.pass_start), .cycle (cycle));
+  pass_gate_watch #(.NAME("row_product"), .PASSES(4'b1100)) row_product_pass (
+    .gated_clk (dut.core.lanes.g_row_engine.stage_a.product_gate.gated_clk), .in_reset (dut.rst_core),
+    .pass (dut.core.lanes.pass), .pass_start (dut.core.lanes.pass_start), .cycle (cycle));
+  pass_gate_watch #(.NAME("column_three"), .PASSES(4'b0100)) column_three_pass (
+    .gated_clk (dut.core.lanes.g_column_engine.stage_b.three_gate.gated_clk), .in_reset (dut.rst_core),
+    .pass (dut.core.lanes.pass), .pass_start (dut.core.lanes.pass_start), .cycle (cycle));
+  pass_gate_watch #(.NAME("column_five"), .PASSES(4'b1000)) column_five_pass (
+    .gated_clk (dut.core.lanes.g_column_engine.stage_b.five_gate.gated_clk), .in_reset (dut.rst_core),
+    .pass (dut.core.lanes.pass), .pass_start (dut.core.lanes.pass_start), .cycle (cycle));
+  pass_gate_watch #(.NAME("column_product"), .PASSES(4'b1100)) column_product_pass (
+    .gated_clk (dut.core.lanes.g_column_engine.stage_b.product_gate.gated_clk), .in_reset (dut.rst_core),
+    .pass (dut.core.lanes.pass), .pass_start (dut.core.lanes.pass_start), .cycle (cycle));
 
   // data gates opened by their own valid, without the reset
   gate_watch #(.NAME("si_burst"), .RESET_ENABLE(1'b0)) si_burst_watch (
@@ -337,6 +426,20 @@ module gate_harness;
     failures += si_ring_watch.report(work_end);
     failures += thru_first_watch.report(work_end);
     failures += thru_second_watch.report(work_end);
+    failures += row_four_watch.report(work_end);
+    failures += row_nine_watch.report(work_end);
+    failures += row_seven_watch.report(work_end);
+    failures += row_product_watch.report(work_end);
+    failures += column_three_watch.report(work_end);
+    failures += column_five_watch.report(work_end);
+    failures += column_product_watch.report(work_end);
+    failures += row_four_pass.report();
+    failures += row_nine_pass.report();
+    failures += row_seven_pass.report();
+    failures += row_product_pass.report();
+    failures += column_three_pass.report();
+    failures += column_five_pass.report();
+    failures += column_product_pass.report();
     if (failures == 0) $display("PASS gates");
     else $error("%0d failures in gates", failures);
     $finish;
