@@ -909,7 +909,8 @@ BUSY_PARTS = {
     "folded": [
         ("row engine, 4-point", {1: ("rows", 1)}),
         ("row engine, 3-point kernels", {2: ("rows", 3)}),
-        ("row engine, shared products", {2: ("rows", 2), 3: ("rows", 2)}),
+        ("row engine, W9 products", {2: ("rows", 2)}),
+        ("row engine, 7-point", {3: ("rows", 1)}),
         ("column engine", {2: ("columns", 2), 3: ("columns", 2)}),
     ],
 }
@@ -933,9 +934,10 @@ def print_busy(lanes, report):
     print("busy at L = %d: cycles in which a part works / kernel cycles of the pass (stream points / L, %s)" % (
         lanes, " ".join(str(p["kernel_cycles"]) for p in report["passes"])))
     print("  a whole-row engine takes one row or one column a cycle, and two engines share the work at L = 6")
-    print("  the folded row engine takes 3 cycles of its 3-point kernels for a 9-point row, 2 cycles of its")
-    print("  8 shared real products for a 9- or 7-point row and 1 cycle for a 4-point row")
-    print("  the folded column engine takes 2 cycles a column, and over 1.000 a part cannot keep up")
+    print("  the folded row engine takes 3 cycles of its 3-point kernels and 2 cycles of its W9 products for a")
+    print("  9-point row, and 1 cycle for a 4- or 7-point row")
+    print("  the folded column engine takes 2 cycles a column for its 8 shared products, and over 1.000 a part")
+    print("  cannot keep up")
     print("%-30s %7s %7s %7s" % ("part", "pass 1", "pass 2", "pass 3"))
     for engines, title in (("whole", "release 1.0 whole-row engines"), ("folded", "release 1.1 folded engines")):
         print(title)

@@ -45,7 +45,7 @@ def test_sizes(lanes, engines):
 
 # cycles of each pass and from body_loaded to passes_done, the whole-row engines as in release 1.0
 PASS_CYCLES = [
-    (2, "folded", (1901, 1943, 1931), 5782),
+    (2, "folded", (1901, 1941, 1929), 5778),
     (2, "whole", (1901, 1924, 1921), 5753),
     (4, "whole", (955, 981, 973), 2916),
     (6, "whole", (641, 661, 655), 1964),
@@ -93,7 +93,8 @@ def test_busy_report():
             shares[lanes, engines] = dict(schedule.busy_table(report, engines))
     assert shares[4, "whole"]["4-point engine"] == [1.0, 0.0, 0.0]
     assert shares[2, "folded"]["column engine"] == pytest.approx([0.0, 2 / 3, 0.8])
-    assert shares[2, "folded"]["row engine, shared products"] == pytest.approx([0.0, 4 / 9, 4 / 7])
+    assert shares[2, "folded"]["row engine, W9 products"] == pytest.approx([0.0, 4 / 9, 0.0])
+    assert shares[2, "folded"]["row engine, 7-point"] == pytest.approx([0.0, 0.0, 2 / 7])
     # the folded engines keep up at L = 2 only
     assert max(max(f) for f in shares[2, "folded"].values()) <= 1
     assert max(max(f) for f in shares[4, "folded"].values()) > 1

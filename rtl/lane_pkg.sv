@@ -31,10 +31,10 @@ package lane_pkg;
   // folded engines at L = 2, from the vector or column strobe to the whole row or column, and the
   // least spacing of the strobes that they take
   localparam int ROW4_LATENCY = 1;
-  localparam int ROW9_LATENCY = 13;
-  localparam int ROW7_LATENCY = 5;
+  localparam int ROW9_LATENCY = 11;
+  localparam int ROW7_LATENCY = 3;
   localparam int ROW9_INTERVAL = 4;
-  localparam int ROW7_INTERVAL = 2;
+  localparam int ROW7_INTERVAL = 1;
   localparam int COLUMN27_LATENCY = 8;
   localparam int COLUMN5_LATENCY = 5;
   localparam int COLUMN_INTERVAL = 2;
