@@ -377,10 +377,15 @@ most 2^w plus the rounding. The largest product, N0 of the 5-point kernel, stays
 Pipelines
 ---------
 
-Every kernel is a fixed-latency pipeline without reset on its data. Every stage synthesizes within 500 ps
-at the slow corner, which leaves room for placement, wires and the scan flops' setup time within the
-918.58 ps period. A product by a coefficient wider than 8 bits is split into two coefficient halves in
-one stage, and the rounding and the sums follow in the next.
+Every kernel is a fixed-latency pipeline without reset on its data. The products of the 3-point kernel, of
+the 9-point kernel's inner twiddles and of the W27 twiddle are split into two coefficient halves in one
+stage, and the rounding and the sums follow in the next. The Winograd products of the 5- and 7-point kernels
+are formed and rounded in one stage. In release 1.0 every stage synthesized within 500 ps at the slow
+corner, which left room for placement, wires and the scan flops' setup time within the 918.58 ps period.
+
+At L = 4 the lanes use these kernels whole, one of each for every row or column. At L = 2 the row and
+column engines (section Lane engines) use the 3-, 4- and 7-point kernels and the general product below as
+their parts, and do not use the 5-point, 9-point and twiddle kernels.
 
 .. list-table::
    :header-rows: 1
@@ -407,12 +412,19 @@ one stage, and the rounding and the sums follow in the next.
    * - W27 twiddle
      - 2
      - the four products as half products by the two 8-bit coefficient halves; the rounded complex sums
+   * - general product (``rounded_product``)
+     - 2
+     - the half products of a registered operand by the two 8-bit halves of a registered coefficient; the
+       rounded sum
    * - rounding and saturation
      - 1
      -
 
 In the 5-point kernel x0 + T + mulc(T, c) is formed as (T (c + 2^14) + 2^14 x0 + 2^13) >>> 14, which is
 exact because 2^14 x0 is a whole multiple of the rounding step.
+
+The general product gives mulc(x, c) exactly. It drops the low 8 bits of x c[7:0] before the sum, and these
+never carry into the rounded result, because the rounding constant 2^13 has no bit below bit 8.
 
 Widths
 ------
@@ -690,10 +702,11 @@ x = 3a + b. Pass 3 sends the rows n1 = 0..4 of a DFT, each as n2 = 0..6 at p3 = 
 The lanes gather the stream into whole rows and start a row in the cycle after its last point
 arrives, so at L = 4 at most one row starts a cycle.
 
-Stage B takes one column a cycle once every row of its group is in the transpose buffer: pass 2 in
-the column order 0, 3, 6, 1, 4, 7, 2, 5, 8 with both DFTs of the group side by side, pass 3 in the
-order 0..6. The pass-2 twiddle W27^(bc) is applied to rows b = 1 and 2 as they leave the transpose
-buffer, which gives the same values as applying it after stage A.
+Stage B takes the columns of a group once every row of the group is in the transpose buffer, one a
+cycle at L = 4 and at most one every two cycles at L = 2 (section Lane engines): pass 2 in the column
+order 0, 3, 6, 1, 4, 7, 2, 5, 8 with both DFTs of the group side by side, pass 3 in the order 0..6.
+The pass-2 twiddle W27^(bc) is applied to rows b = 1 and 2 as they leave the transpose buffer, which
+gives the same values as applying it after stage A.
 
 Operand file
 ------------
@@ -729,6 +742,303 @@ Pass 2 at L = 4 starts four cycles later than its points allow. This moves its r
 cycles in which their banks are not read, so the bank queues need two words instead of five, at the
 cost of four cycles a body.
 
+Lane engines
+------------
+
+Stage A (the rows) and stage B (the columns) of every pass run on engines that depend on L. At L = 4 the
+lanes keep release 1.0's whole-row engines: the 4-, 9- and 7-point kernels for stage A, and for stage B
+four W27 twiddles with two 3-point kernels (pass 2) and the 5-point kernel (pass 3). Each takes a whole row
+or column in one cycle, with the latencies of the section Pipelines. At L = 2 a row engine
+(``row_engine``) takes the rows of all three passes and a column engine (``column_engine``) the columns of
+passes 2 and 3. The parameter ``LANES`` selects the engines. A 9-point row holds the row engine for 4
+cycles and a column holds the column engine for 2. At L = 2 a 9-point row arrives every 4.5 cycles on
+average, but at L = 4 one arrives every 2.25 cycles and pass 3 fires a column in 80% of its kernel
+cycles, so L = 4 keeps the whole-row engines.
+
+.. list-table:: Engine timing at L = 2 (``lane_pkg``)
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``ROW4_LATENCY``
+     - 1
+     - vector cycle V to the 4-point row on ``four_re``, ``four_im``
+   * - ``ROW9_LATENCY``
+     - 11
+     - V to the 9-point row on ``row_re``, ``row_im``
+   * - ``ROW7_LATENCY``
+     - 3
+     - V to the 7-point row on elements 0 to 6 of ``row_re``, ``row_im``
+   * - ``ROW9_INTERVAL``
+     - 4
+     - least spacing of two pass-2 vectors
+   * - ``ROW7_INTERVAL``
+     - 1
+     - least spacing of two pass-3 vectors
+   * - ``COLUMN27_LATENCY``
+     - 8
+     - column cycle C to the six pass-2 results
+   * - ``COLUMN5_LATENCY``
+     - 5
+     - C to the five pass-3 results
+   * - ``COLUMN_INTERVAL``
+     - 2
+     - least spacing of two columns of pass 2 or 3
+
+Pass-1 vectors may come in every cycle. Outputs carry no valid flag. An output is valid in cycle V or C
+plus its latency, and the lanes take it in that cycle, timed by their own tag pipelines of the same depth.
+A closer spacing than the table allows is a schedule error in the model, and the engines assert it in
+simulation (pass-2 vectors, and columns one cycle apart).
+
+Both engines take ``pass_start``, which is asserted for one cycle, the first in which ``active`` is set and
+``pass`` has a new value. The parts with phase flags (the row engine's 9-point part and the column
+engine's 3- and 5-point parts) clear them in that cycle and in reset. A ``vector_valid`` or
+``column_valid`` in the cycle of ``pass_start`` is therefore lost, and the first vector or column of a
+pass must come at least one cycle after ``pass_start``. The kernel stream starts 5 or more cycles after the
+first read of a pass (section Operand file), so the lanes keep this rule with a margin. The passes never
+overlap (section Timing of a pass), so no row or column of the last pass is in an engine at a pass start.
+
+Each part of an engine has its own clock gate (section Clock gating), so outside reset, its passes and
+the pass starts a part holds its registers.
+
+Row engine
+~~~~~~~~~~
+
+.. list-table:: Ports of ``row_engine``
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - ``clk_core``, ungated; each part has a gate of its own
+   * - ``rst``
+     - in
+     - 1
+     - synchronized core reset
+   * - ``scan_en``
+     - in
+     - 1
+     - test pin of the part gates
+   * - ``active``, ``pass``
+     - in
+     - 1, 2
+     - a pass runs, and its number 1 to 3
+   * - ``pass_start``
+     - in
+     - 1
+     - first cycle of a pass
+   * - ``vector_valid``
+     - in
+     - 1
+     - a new row in ``vector`` in this cycle V
+   * - ``vector[0:8]``
+     - in
+     - 9 x 32
+     - input n of the row in element n as {im[15:0], re[15:0]}: p1 = 0..3 in pass 1, n = 0..8 of the
+       9-point kernel in pass 2, n2 = 0..6 in pass 3
+   * - ``four_re[0:3]``, ``four_im[0:3]``
+     - out
+     - 18, signed
+     - the 4-point row in V + ``ROW4_LATENCY``
+   * - ``row_re[0:8]``, ``row_im[0:8]``
+     - out
+     - 20, signed
+     - X[0..8] of the 9-point row in V + ``ROW9_LATENCY`` (pass 2), or X[0..6] of the 7-point row in
+       elements 0 to 6 in V + ``ROW7_LATENCY`` (pass 3)
+
+``vector`` must keep its value from V to V + 2 in pass 2, because the 9-point part takes one of its three
+rows in each of these cycles. The 4- and 7-point parts take it in V only. The lanes load ``vector`` only
+together with ``vector_valid``, so it holds until the next vector.
+
+.. list-table:: Parts of ``row_engine``
+   :header-rows: 1
+
+   * - Part
+     - Gate
+     - Pass
+     - Contents
+   * - 4-point
+     - ``four_gate``
+     - 1
+     - a 4-point kernel on elements 0 to 3
+   * - 9-point
+     - ``nine_gate``
+     - 2
+     - phase flags, a row input register, a 3-point kernel for the rows, the twiddle register with three
+       constant complex products, the twiddled rows, a column input register, a 3-point kernel for the
+       columns and the held outputs of columns 0 and 1
+   * - 7-point
+     - ``seven_gate``
+     - 3
+     - a 7-point kernel on elements 0 to 6
+
+The 9-point part computes the 9-point kernel of the section Kernels, a 3-point row b or column c a cycle:
+
+.. list-table:: 9-point row, cycles after V
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - V + 1 to V + 3
+     - the row register holds x[3a + b], a = 0..2, for b = 0, 1, 2
+   * - V + 3 to V + 5
+     - the row kernel gives T[b][c] for b = 0, 1, 2
+   * - V + 4 to V + 6
+     - the twiddle register holds row b = 0, 1, 2 turned by W9^(bc)
+   * - V + 7 to V + 9
+     - the column register holds column c = 0, 1, 2 of the turned rows
+   * - V + 9 to V + 11
+     - the column kernel gives X[c + 3d], d = 0..2, for c = 0, 1, 2
+   * - V + 11
+     - ``row_re``, ``row_im`` carry X[0..8], columns 0 and 1 from their hold registers and column 2
+       from the kernel
+
+The twiddle stage forms three constant complex products in one cycle: W9^1 on output 1 of row 1, W9^4 on
+output 2 of row 2, and W9^2 on output 2 of row 1 or on output 1 of row 2. Output 0 of every row and the
+whole of row 0 pass unturned. Each product is the twiddle of the section Kernels with CC9[m] and SS9[m],
+and its products and rounded sums take one stage, unsplit. The rows and twiddled rows are 18 bits wide, as
+in the 9-point kernel, and the columns' outputs 20 bits. The row register takes the three rows of a vector
+in three cycles, and the next vector replaces the twiddled rows at the edge at which the last column takes
+them, so pass-2 vectors must be ``ROW9_INTERVAL`` cycles apart.
+
+Column engine
+~~~~~~~~~~~~~
+
+.. list-table:: Ports of ``column_engine``
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst``, ``scan_en``, ``active``, ``pass``, ``pass_start``
+     - in
+     -
+     - as for ``row_engine``
+   * - ``column_valid``
+     - in
+     - 1
+     - a new column in this cycle C
+   * - ``column_index``
+     - in
+     - 4
+     - pass-2 column c, 0 to 8, valid in C
+   * - ``column_re[0:5]``, ``column_im[0:5]``
+     - in
+     - 20, signed
+     - pass 2: row b of D0 in element b and row b of D1 in element b + 3; pass 3: rows n1 = 0..4 in
+       elements 0 to 4
+   * - ``result_re[0:5]``, ``result_im[0:5]``
+     - out
+     - 23, signed
+     - pass 2: output d of D0's 3-point kernel, X[c + 9d], in element d and that of D1 in element d + 3, in
+       C + ``COLUMN27_LATENCY``; pass 3: X[k1], k1 = 0..4, of the 5-point kernel in elements 0 to 4, in
+       C + ``COLUMN5_LATENCY``
+
+The column inputs must keep their values in C and C + 1. The lanes load their stage-B input register only
+together with ``column_valid``, so it holds until the next column.
+
+.. list-table:: Parts of ``column_engine``
+   :header-rows: 1
+
+   * - Part
+     - Gate
+     - Passes
+     - Contents
+   * - products
+     - ``product_gate``
+     - 2, 3
+     - eight general products with their operand and coefficient registers, 3 cycles from the operand
+       selection to the rounded product
+   * - 3-point
+     - ``three_gate``
+     - 2
+     - phase flags, the column index, the delay of row 0, the twiddled rows, one 3-point kernel and the
+       held outputs of D0
+   * - 5-point
+     - ``five_gate``
+     - 3
+     - phase flags, the 5-point operands, the DC sum, the terms and the outputs
+
+.. list-table:: Pass-2 column, cycles after C
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - C
+     - the products take row 1 of D0 and D1 with CC27[c] and SS27[c] (Y.re CC, Y.im SS, Y.im CC and Y.re SS
+       for each)
+   * - C + 1
+     - the products take row 2 of D0 and D1 with CC27[2c] and SS27[2c], and row 0 of both is registered
+   * - C + 3, C + 4
+     - twiddled rows 1 and 2, the sum and difference of the rounded products, 20 bits
+   * - C + 5, C + 6
+     - the 3-point kernel's input register holds rows 0 to 2 of D0, then of D1
+   * - C + 8
+     - the results, D0 from the hold register and D1 from the kernel
+
+.. list-table:: Pass-3 column, cycles after C
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - C
+     - products 2k and 2k + 1 (k = 0..3) take the real and imaginary parts of T, s1 - s2, d1 - d2 and d2
+       with W5[k]
+   * - C + 1
+     - products 0 and 1 take d1 with W5[4] (products 2 to 7 take it too and are not used); X0 = x0 + T is
+       registered
+   * - C + 3
+     - U = X0 + mulc(T, W5[0]), M1, N0 and N1 are registered
+   * - C + 4
+     - with N2, A_k and B_k are formed and the outputs registered
+   * - C + 5
+     - the results
+
+The operands of the products are 22 bits wide and the products 23 bits. The pass-2 3-point outputs are 22
+bits and the 5-point outputs 23 bits. U = X0 + mulc(T, W5[0]) is the same value as the 5-point kernel's
+folded form.
+
+Rounding
+~~~~~~~~
+
+The engines round at exactly the products of release 1.0's kernels, each by ``mulc`` on the real and the
+imaginary part separately, and every other operation is exact:
+
+.. list-table:: Rounded products of the engines
+   :header-rows: 1
+
+   * - Engine and pass
+     - Products
+     - Same as
+   * - row engine, pass 1
+     - none
+     - the 4-point kernel
+   * - row engine, pass 2
+     - mulc(s, C3[1]) and mulc(d, S3[1]) in each 3-point row and column; mulc by CC9[m] and SS9[m] for
+       m = bc = 1, 2 and 4
+     - the 9-point kernel
+   * - row engine, pass 3
+     - the eight products by W7[0..7]
+     - the 7-point kernel
+   * - column engine, pass 2
+     - mulc by CC27[bc] and SS27[bc] for b = 1 and 2 (row 0 is not turned); mulc(s, C3[1]) and
+       mulc(d, S3[1]) in the 3-point kernel
+     - the W27 twiddle and the 3-point kernel
+   * - column engine, pass 3
+     - the five products by W5[0..4]
+     - the 5-point kernel
+
+Every engine output therefore equals the model's kernels bit for bit: ``kernels.dft4``, ``kernels.dft9``
+and ``kernels.dft7`` for the rows, ``kernels.dft5`` for the pass-3 columns, and for the pass-2 columns
+``kernels.dft_odd`` of the three rows b = 0..2 of a DFT, each turned by ``kernels.twiddle`` with CC27[bc]
+and SS27[bc]. The rounding and saturation at the end of the pass follows unchanged.
+
 Transpose buffer and pairing
 ----------------------------
 
@@ -755,8 +1065,8 @@ schedule model reports it:
      - bank 0 to 8
      - entries in all
    * - 2
-     - 0, 0, 0, 0, 1, 1, 1, 1, 2
-     - 60
+     - 0, 0, 1, 1, 2, 2, 2, 3, 3
+     - 68
    * - 4
      - 0, 1, 1, 2, 2, 2, 3, 3, 4
      - 72
@@ -764,9 +1074,11 @@ schedule model reports it:
      - 0, 1, 2, 2, 3, 4, 4, 5, 6
      - 81
 
-The model fails a body if any bank has one early entry less, and the RTL asserts that no row finds
-its early entry missing. At most 57 values are live at L = 4, but a row is written to all banks in
-one cycle, so each bank must be sized for its own worst case.
+Release 1.0 had 0, 0, 0, 0, 1, 1, 1, 1, 2 at L = 2 (60 entries). The row and column engines of release 1.1
+read each bank later, so more rows of the next group arrive before the read. The model fails a body if any
+bank has one early entry less, and the RTL asserts that no row finds its early entry missing. At most 57
+values are live at L = 4, but a row is written to all banks in one cycle, so each bank must be sized for its
+own worst case.
 
 Results become words as follows. Pass 2 gives three complete words a column, X[c + 9d] of D0 and D1
 for d = 0..2. Pass 1 holds the four results of DFT j until DFT j+1 gives the other halves. In pass 3
@@ -774,10 +1086,10 @@ column k2 holds the results k = (21 k1 + 15 k2) mod 35, which are the k with k m
 partner of an odd k is in the previous column. The pairing register holds the previous column (five
 results), X[21] and X[7] of column 0, and X[34] of A until B completes the shared word. X[6] and
 X[20] of column 6 pair with X[7] and X[21] of column 0. Their two words leave one cycle after column
-6, read straight from the pairing register, in the cycle in which the next DFT's column 0 gives no
-words, so that at most one word a cycle goes to a bank queue.
+6, read straight from the pairing register, in a cycle in which no column gives words at L = 2 and the
+next DFT's column 0 gives none at L = 4, so that at most one word a cycle goes to a bank queue.
 
-.. list-table:: Sizes, maximum over a body (model/schedule.py --lanes 2 4 6)
+.. list-table:: Sizes, maximum over a body (``python3 model/schedule.py --lanes 2 4 6``)
    :header-rows: 1
 
    * - L
@@ -789,7 +1101,7 @@ words, so that at most one word a cycle goes to a bank queue.
      - 16
      - 54
      - 8
-     - 3
+     - 1
    * - 4
      - 32
      - 57
@@ -801,11 +1113,12 @@ words, so that at most one word a cycle goes to a bank queue.
      - 8
      - 6
 
-The schedule does not depend on the data, so one body gives the exact maxima. Each bank queue has
-the depth of this table, and the model fails a body with one word less. The operand file keeps 48
-entries although at most 32 are live. Its entry is the read position modulo 48, and the half of a
-shared word that the next pass-3 DFT takes stays for many cycles, so the model finds an overwrite
-with 40 entries at L = 4 and with 36 at L = 2.
+The schedule does not depend on the data, so one body gives the exact maxima. Each bank queue has the depth
+of this table, and the model fails a body with one word less. At L = 2 the queues hold one word, against
+three in release 1.0, because columns at least two cycles apart spread the result words over more cycles.
+The operand file keeps 48 entries although at most 32 are live. Its entry is the read position modulo 48,
+and the half of a shared word that the next pass-3 DFT takes stays for many cycles, so the model finds an
+overwrite with 40 entries at L = 4 and with 36 at L = 2.
 
 At L = 6 two stage-A rows (pass 1) and two stage-B columns (pass 3) can start in one cycle, and each
 bank queue takes two words a cycle. The RTL supports L = 2 and 4.
@@ -826,16 +1139,21 @@ All offsets below are clock cycles and the RTL keeps them exactly.
      - 4
    * - operand read address to the kernel input register (lane input register, row gather)
      - 2
-   * - stage A
-     - DFT4_LATENCY, DFT9_LATENCY or DFT7_LATENCY of lane_pkg.sv
+   * - stage A, from the kernel input register (V)
+     - ``ROW4_LATENCY``, ``ROW9_LATENCY`` or ``ROW7_LATENCY`` at L = 2, ``DFT4_LATENCY``,
+       ``DFT9_LATENCY`` or ``DFT7_LATENCY`` at L = 4
    * - stage A output to the transpose buffer
      - 1
    * - last row in the transpose buffer to the first column read
-     - 1
-   * - column read to the rounded result, pass 2 (stage-B input register, twiddle, 3-point, rounding)
-     - 1 + TWIDDLE_LATENCY + DFT3_LATENCY + ROUND_LATENCY
-   * - column read to the rounded result, pass 3 (stage-B input register, 5-point, rounding)
-     - 1 + DFT5_LATENCY + ROUND_LATENCY
+     - 1, or later while stage B still reads the previous group
+   * - column read to the next column read
+     - at least ``COLUMN_INTERVAL`` at L = 2, at least 1 at L = 4
+   * - column read to the rounded result, pass 2 (stage-B input register, stage B, rounding)
+     - 1 + ``COLUMN27_LATENCY`` + ``ROUND_LATENCY`` = 10 at L = 2, 1 + ``TWIDDLE_LATENCY`` +
+       ``DFT3_LATENCY`` + ``ROUND_LATENCY`` = 6 at L = 4
+   * - column read to the rounded result, pass 3 (stage-B input register, stage B, rounding)
+     - 1 + ``COLUMN5_LATENCY`` + ``ROUND_LATENCY`` = 7 at L = 2, 1 + ``DFT5_LATENCY`` +
+       ``ROUND_LATENCY`` = 5 at L = 4
    * - rounded result to the bank queue
      - 1
    * - bank queue to the SRAM (queue pop, SRAM input register)
@@ -847,20 +1165,61 @@ All offsets below are clock cycles and the RTL keeps them exactly.
    * - unload request to unload_data (UNLOAD_LATENCY)
      - 3
 
-A pass ends when 1,890 words have been written, and the next pass starts then, so the passes never
-overlap in the store or in the lanes.
+The latencies are constants of ``lane_pkg``. Stage A takes 1, 11 or 3 cycles at L = 2 and 1, 6 or 3 at
+L = 4. A pass ends when 1,890 words have been written, and the next pass starts then, so the passes never
+overlap in the store or in the lanes. The model checks that no transpose entry, pairing result, queued word
+or result in flight is left at a pass end.
 
 Throughput
 ----------
 
-At L = 4 the passes read 946, 945 and 945 cycles. With the fill and drain of each pass the model
-gives 2,916 cycles from body_loaded to passes_done, against 3 x 3,780 / 4 + 320 = 3,155. At L = 2
-it gives 5,753 cycles against 5,990, and at L = 6 1,964 cycles against 2,210. The core testbench
-(tests/core/run_core.py, with --lanes 2 for L = 2) measured the same figures on every case of
-tests/cases. With 1,890 cycles of load, 1,890 of unload and the three-cycle unload latency a body
-takes 6,700 cycles at L = 4 and 9,537 cycles at L = 2 in that testbench, from the first load word to
-the last carrier, against bounds of 6,935 and 9,770. These figures use the kernel latencies of
-lane_pkg.sv (3-point 2, 4-point 1, 5-point 2, 7-point 3, 9-point 5, twiddle 2, rounding 1).
+The schedule model gives the length of each pass, from its first read to its last write, and the cycles
+from body_loaded to passes_done:
+
+.. list-table:: Pass lengths in cycles (``python3 model/schedule.py --lanes 2 4 6``, commit a18aafe)
+   :header-rows: 1
+
+   * - L
+     - pass 1
+     - pass 2
+     - pass 3
+     - body_loaded to passes_done
+     - bound 3 x 3,780 / L + 320
+   * - 2
+     - 1,901
+     - 1,941
+     - 1,929
+     - 5,778
+     - 5,990
+   * - 2, release 1.0 (``--engines whole``)
+     - 1,901
+     - 1,924
+     - 1,921
+     - 5,753
+     - 5,990
+   * - 4
+     - 955
+     - 981
+     - 973
+     - 2,916
+     - 3,155
+   * - 6 (model only)
+     - 641
+     - 661
+     - 655
+     - 1,964
+     - 2,210
+
+The passes read 1,892, 1,890 and 1,890 cycles at L = 2 and 946, 945 and 945 at L = 4. At L = 2 passes 2
+and 3 take 17 and 8 cycles more than in release 1.0, for the longer engine latencies and the spacing of
+the columns. The core testbench (``tests/core/run_core.py``, with ``--lanes 2`` for L = 2) measured the
+model's 5,778 and 2,916 cycles on every case of ``tests/cases`` at commit a18aafe.
+
+With 1,890 cycles of load, 1,890 of unload and the three-cycle unload latency, the model estimates 9,565
+cycles from the first load word to the last carrier at L = 2 and 6,703 at L = 4, against bounds of 9,770
+and 6,935. The core testbench measured 6,700 at L = 4, as in release 1.0. The top-level testbench's
+workload run at commit a18aafe gives a body latency of 9,566 cycles and a body interval of 9,568 at L = 2
+(release 1.0: 9,541 and 9,543), against the bound of 9,770 and the 12,600 cycles that 48 channels need.
 
 Units
 =====
@@ -879,56 +1238,171 @@ Units
    * - loader
      - ``sample_loader``
      - stream framing and errors, position counters, word packing
-     - 304
+     - 287
    * - body store
      - ``body_memory``, ``sram_256x64``
      - SRAM wrappers, key, bank and address functions, crossbar, bank write queues, load and
        unload ports
-     - 11,351
+     - 6,877
    * - sequencer
      - ``pass_sequencer``
      - pass, group and kernel schedule, read addresses, pass-1 carries
-     - 934
+     - 866
    * - operand file
      - ``operand_file``
      - 48 complex entries, L write ports from the crossbar, L read ports with registered addresses
-     - 5,302
+     - 5,249
    * - lanes
-     - ``lane_array`` and the kernels
-     - stage-A and stage-B kernels, W27 twiddles, transpose buffer, rounding, saturation, overflow,
-       result pairing
-     - 55,023
+     - ``lane_array``, ``row_engine``, ``column_engine`` and the kernels
+     - row gather, stage-A and stage-B engines (section Lane engines), transpose buffer, rounding,
+       saturation, overflow, result pairing
+     - 47,787
    * - unloader
      - ``carrier_unloader``
      - output-map counters, SI diversion, data-carrier packing, output buffer
-     - 2,544
+     - 2,854
    * - SI unit
      - ``si_decoder``
      - burst buffer and association rule, weighting, Walsh correlation, decision and margin
-     - 5,787
+     - 5,698
    * - control
      - ``apb_registers``, ``cdc_apb_to_core``, ``cdc_core_to_apb``, ``reset_sync``, ``sync_2ff``
      - APB registers, the two crossings, reset synchronizers
-     - 811
+     - 588
+   * - core glue
+     - ``body_core``
+     - the core's own logic between its units
+     - 869
+   * - top level
+     - ``body_demod``
+     - the top's own logic and the count gate
+     - 984
    * - total
      -
      -
-     - 84,863
+     - 72,928
 
-The counts are those of the synthesis recorded in run 01 (no scan, clock tree or repair). Every unit has
-its own clock gate, whose enable includes the domain's reset.
+The counts are those of the flow's synthesis (``make synth``) of commit a18aafe at L = 2, grouped by
+unit, with no scan, clock tree or repair. Synthesis itself reports 72,938 cells, ten more than the
+grouping finds. Release 1.0 had 88,482 cells (run 08). Every unit has its own clock gate, whose enable
+includes the domain's reset, and each part of the row and column engines has one more (section Clock
+gating).
 
 Size and choice of L
 --------------------
 
-The plan sized the block at about 50,000 cells with L = 4. Synthesis gave 91,606 cells at L = 4 and
-84,863 at L = 2 after the kernels and buffers were cut to what the schedule needs, so L is 2, the value
-nearer the planned size. Every pass needs one kernel engine of each size whatever L is, and the engines
-and their pipelines are most of the lanes; only the twiddle multipliers, the stage-B 3-point engines, the
-operand-file ports and the crossbar scale with L. The locked cell ceiling is 100,000.
+The plan sized the block at about 50,000 cells with L = 4. Release 1.0 synthesized to 91,606 cells at L = 4
+and 84,863 at L = 2 (run 01) and was signed off at L = 2 with 88,482 cells (run 08), of which the lanes
+held 58,135 (run 10). Each of its whole-row engines worked in one pass only. Release 1.1 folds the lane
+engines at L = 2 and keeps them whole at L = 4 (section Lane engines):
 
-At L = 2 the body latency is 9,541 cycles in the testbench's workload run against the bound of 9,770,
-and a body can start every 9,543 cycles against the 12,600 needed for 48 channels.
+.. list-table:: Standard cells of the flow's synthesis (``make synth``) of commit a18aafe
+   :header-rows: 1
+
+   * - L
+     - lane engines
+     - cells
+     - lanes
+     - body store
+     - operand file
+     - synthesis estimate of the 918.58 ps period
+   * - 2
+     - row and column engines
+     - 72,928
+     - 47,787
+     - 6,877
+     - 5,249
+     - missed by 6 ps
+   * - 4 (``FLOW_PARAMETERS=LANES=4``)
+     - whole-row
+     - 92,680
+     - 64,561
+     - 9,378
+     - 5,060
+     - missed by 8 ps
+
+L is 2, the value nearer the planned 50,000. The locked cell ceiling is 100,000. The counts are grouped by
+unit, and synthesis itself reports ten cells more in each build (72,938 and 92,690). The estimates include
+wires, the clock tree and port buffers. The latest path runs inside the 7-point kernel's output stage at
+L = 2 and inside a pass-2 3-point column kernel at L = 4.
+
+Release 1.1 aimed at 66,000 cells at L = 2, and the 72,928 cells miss that by 6,928. Most of the lanes'
+cells are in the two engines, which count 32,653 with fixed borders around the engines and kernels
+(``make unit-cells`` at commit a18aafe):
+
+.. list-table:: Cells of the lane engines at L = 2 with fixed borders
+   :header-rows: 1
+
+   * - Engine or part
+     - Cells
+     - What limits it
+   * - row engine
+     - 16,859
+     -
+   * - 7-point kernel
+     - 7,422
+     - kept whole, because its eight constant products cost less than general products shared over the
+       row (commit a18aafe), though it works in 29% of pass 3
+   * - 3-point kernels of the rows and of the columns
+     - 1,532 and 1,829
+     - one each, working in 67% of pass 2
+   * - 4-point kernel
+     - 946
+     - exact, pass 1 only
+   * - own logic
+     - 5,124
+     - the three constant W9 products, the row, twiddle and column registers, the held rows and columns and
+       the output selection
+   * - column engine
+     - 15,794
+     -
+   * - eight general products
+     - about 930 each
+     - 22-bit operands by any 16-bit coefficient in two stages, with registered operands and coefficients,
+       working in 67% of pass 2 and 80% of pass 3
+   * - 3-point kernel
+     - 2,044
+     - 20-bit inputs
+   * - own logic
+     - 6,475
+     - operand and coefficient selection and registers, the row-0 delay and twiddled rows of pass 2, the
+       5-point operands, sums and outputs, the result hold
+
+A second fixed-border build of the same RTL, in which synthesis settled on another effort level, gave 17,239
+cells for the row engine and 15,939 for the column engine, so these counts hold to about 2%. The rest of the
+lanes holds the row gather, the transpose buffer with its 68 entries, the twelve rounding instances and the
+pairing. The body store's bank queues of one word instead of three (section Transpose buffer and pairing)
+took it from 12,083 cells in release 1.0 (run 10) to 6,877.
+
+The model gives the share of each pass's kernel cycles (1,890 at L = 2) in which an engine part works:
+
+.. list-table:: Busy share of the engine parts at L = 2 (``python3 model/schedule.py --lanes 2 --busy``)
+   :header-rows: 1
+
+   * - Part
+     - pass 1
+     - pass 2
+     - pass 3
+   * - row engine, 4-point
+     - 0.500
+     - 0
+     - 0
+   * - row engine, 3-point kernels
+     - 0
+     - 0.667
+     - 0
+   * - row engine, W9 products
+     - 0
+     - 0.444
+     - 0
+   * - row engine, 7-point
+     - 0
+     - 0
+     - 0.286
+   * - column engine
+     - 0
+     - 0.667
+     - 0.800
 
 Clocks, resets and modes
 ========================
@@ -1072,13 +1546,13 @@ typical-only SRAM view and are estimates.
 RTL freeze
 ==========
 
-The RTL is frozen at commit e0fe353. The die outline is 239.76 um x 159.84 um (38,323 um2), with a core of
-235.44 um x 155.52 um. The last RTL changes before the freeze came from the runs: a further pipeline stage
-in the kernels' long products (placement), a reset on car_index (four-state simulation) and element
-loops for the lanes' whole-array copies (the sign-off rtl check). A later RTL change needs a reason from a
-report, a review or a failing test, and is recorded with that reason.
+The RTL of release 1.0 was frozen at commit e0fe353. The die outline is 239.76 um x 159.84 um (38,323 um2),
+with a core of 235.44 um x 155.52 um. The last RTL changes before the freeze came from the runs: a further
+pipeline stage in the kernels' long products (placement), a reset on car_index (four-state simulation) and
+element loops for the lanes' whole-array copies (the sign-off rtl check). A later RTL change needs a reason
+from a report, a review or a failing test, and is recorded with that reason.
 
-Changes after the freeze, none of which changes the interface:
+Changes after the release 1.0 freeze, none of which changes the interface:
 
 .. list-table::
    :header-rows: 1
@@ -1097,6 +1571,43 @@ Changes after the freeze, none of which changes the interface:
    * - The first stage of ``sync_2ff`` without a reset
      - run 07: the padding of the APB reset's path into the first stage lay on the bounded crossing path
        (shift setup +75 ps)
+
+Release 1.1
+-----------
+
+The RTL of release 1.1 is frozen at its first full sign-off pass, with the outline.
+
+.. list-table:: RTL changes of release 1.1, none of which changes the interface
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - At L = 2 a row engine takes the 4-, 9- and 7-point rows and a column engine the pass-2 and pass-3
+       columns, each folded over several cycles and shared between the passes. L = 4 keeps the whole-row
+       engines (commit 89714f5).
+     - run 10: the lanes held 58,135 of release 1.0's 88,482 cells, and each whole-row engine worked in one
+       pass only, at L = 2 in a quarter to two fifths of that pass's kernel cycles
+   * - The column engine's eight two-stage general products are shared by the pass-2 W27 twiddles and the
+       pass-3 5-point products (commit 89714f5).
+     - run 10: the four W27 twiddle multipliers held 12,254 cells and worked in 11% of the kernel cycles
+   * - The row engine turns its W9 twiddles by three constant complex products, one W9^2 product shared,
+       and takes the 7-point rows on the whole-row 7-point kernel, in place of eight general products
+       (commit a18aafe).
+     - synthesis at L = 2: 76,069 cells with the row engine's general products (commit 89714f5), 72,928
+       with the constant products
+   * - Stage-B columns at L = 2 at least two cycles apart, and the stage-B input register loaded only with
+       a column (commit 89714f5).
+     - the column engine takes a column over two cycles and reads its inputs in both
+   * - Early entries of the transpose banks at L = 2: 0, 0, 1, 1, 2, 2, 2, 3, 3 (commit 89714f5).
+     - the schedule model with the engines' latencies and column spacing
+   * - ``pass_start`` to the engines, which clear their phase flags on it, and a clock gate for each engine
+       part enabled in reset, at a pass start and in its own passes (commit 89714f5).
+     - the parts' clocks stop outside their passes, so no phase of an earlier or cut pass may wait in a
+       part for its next pass
+   * - Bank queues of one word at L = 2, and a queue pointer that allows one word (commit 89714f5).
+     - the schedule model with the engines: one word a queue instead of three
+   * - The engines' latencies and least spacings in ``lane_pkg`` (commits 89714f5 and a18aafe).
+     - the lanes, the model and the engine tests take the engines' timing from there
 
 Verification
 ============
@@ -1117,14 +1628,20 @@ design with the model or with a rule of this document. A check that cannot run f
    * - Schedule model
      - ``python3 model/schedule.py --lanes 2 4 6``
      - For every cycle of a body at L = 2, 4 and 6: no bank accessed twice, no slot written before it
-       is read, the sizes of the operand file, transpose buffer, pairing register and bank queues, the
-       data against the reference model, and the cycle count against the bound
+       is read, the engines' least spacing, nothing of a pass left in the lanes at its end, the sizes of
+       the operand file, transpose buffer, pairing register and bank queues, the data against the
+       reference model, and the cycle count against the bound
    * - Vectors
      - ``python3 model/make_cases.py --check``
      - The committed vectors equal a fresh run of the generator
    * - Kernels
      - ``python3 tests/kernels/run_kernels.py``
      - Every kernel bit-exact against the model on random and full-scale vectors, latency included
+   * - Engines
+     - ``python3 tests/kernels/run_engines.py``
+     - The row and column engines of L = 2 through passes in every order, cut passes and resets, at the
+       least and at irregular spacing, every output bit-exact against the model's kernels at the
+       latencies of ``lane_pkg``
    * - Core
      - ``python3 tests/core/run_core.py``
      - ``body_core`` bit-exact on every case, back to back, with the cycle count of the schedule model
@@ -1208,8 +1725,9 @@ one chip reset does. Both clocks run from the start. Each run then idles for 2,0
 body through the block.
 
 Assertions in the RTL stop a simulation on a bank accessed twice in a cycle, two words for one bank
-queue in a cycle, and an overflow of a bank queue, the operand file, the transpose buffer or the
-pairing register.
+queue in a cycle, an overflow of a bank queue, the operand file, the transpose buffer or the pairing
+register, a pass-2 vector less than ``ROW9_INTERVAL`` cycles after the last, and two columns in
+consecutive cycles at L = 2.
 
 Clock gating
 ------------
@@ -1251,6 +1769,46 @@ output of each clock gate below, through hierarchical references into ``body_dem
    * - through pipeline
      - ``thru.first_gate``, ``thru.second_gate``
      - no
+   * - row engine parts (L = 2)
+     - ``core.lanes.g_row_engine.stage_a.four_gate``, ``nine_gate``, ``seven_gate``
+     - yes
+   * - column engine parts (L = 2)
+     - ``core.lanes.g_column_engine.stage_b.three_gate``, ``five_gate``, ``product_gate``
+     - yes
+
+The six engine part gates take ``clk_core`` directly, beside the lanes' own gate:
+
+.. list-table:: Engine part gates
+   :header-rows: 1
+
+   * - Gate
+     - Passes
+     - Enable
+   * - ``four_gate``
+     - 1
+     - ``rst | pass_start | (active & pass == 1)``
+   * - ``nine_gate``
+     - 2
+     - ``rst | pass_start | (active & pass == 2)``
+   * - ``seven_gate``
+     - 3
+     - ``rst | pass_start | (active & pass == 3)``
+   * - ``three_gate``
+     - 2
+     - ``rst | pass_start | (active & pass == 2)``
+   * - ``five_gate``
+     - 3
+     - ``rst | pass_start | (active & pass == 3)``
+   * - ``product_gate``
+     - 2 and 3
+     - ``rst | pass_start | (active & pass[1])``
+
+``pass_start`` opens every part gate at the start of every pass, so that the parts with phase flags clear
+them then (section Lane engines). Besides the unit rule, the harness checks each part gate by pass: its
+clock must run in its own passes and at a pass start, and must have no rising edge in another pass outside a
+pass start. At commit a18aafe the harness still refers to the row engine's product gate, which that commit
+removed with the row engine's general products, so it does not build and the check of the part gates has not
+run on that RTL.
 
 The APB-side register gates (``registers.response_gate``, ``registers.enable_gate``,
 ``registers.count_gate`` and ``status_crossing.target_gate``) are not in the harness. They open for a bus
@@ -1287,6 +1845,14 @@ kernels' long products were split into two halves afterwards. The whole sign-off
 with the gated APB registers, left the same four, drawn there as 1, 13, 95 and 107. No survivor changes
 a port.
 
+The mutant run on the first release 1.1 RTL (commit 89714f5) caught all 30 mutants of its general draw and
+19 of the 20 of its control draw. The survivor, number 96 of the control draw, is the expression of mutant
+95 in the same place, and the argument below holds for it unchanged. That run also drew the expression of
+mutant 1 (as number 3), and the single-body test caught it. The argument for mutant 1 rests on release
+1.0's single early entry in bank 6 at L = 2, which release 1.1 raised to two. The expressions of 12 and 106
+were not drawn. No mutant run of commit a18aafe, which changed the row engine and its latencies, is
+recorded. The clock gating check that kills 106 does not build at that commit (section Clock gating).
+
 .. list-table::
    :header-rows: 1
    :widths: 8 32 60
@@ -1294,12 +1860,12 @@ a port.
    * - Mutant
      - Change
      - Why no port sees it
-   * - 1
+   * - 1 (release 1.0)
      - ``lane_array``, transpose bank 6: ``early_write[b] && arrival == 3'(a)``, the write condition of
        its early entry, stuck at 1
-     - Bank 6 has one early entry at L = 2. Stuck on, the entry takes the stage-A output in every
-       cycle instead of only when the next group's first row arrives before the bank is read, and the
-       entry is read only in the cycle in which the bank is read. At most one row of the next group
+     - In release 1.0 bank 6 had one early entry at L = 2. Stuck on, the entry takes the stage-A output
+       in every cycle instead of only when the next group's first row arrives before the bank is read,
+       and the entry is read only in the cycle in which the bank is read. At most one row of the next group
        arrives before that read, which the schedule model and an RTL assertion hold, and no other row
        leaves stage A in between, because the current group is complete by then. The stage-A output
        registers keep a row until the next row leaves, so the entry still holds the right row at the
@@ -1315,7 +1881,7 @@ a port.
      - The rounding stage takes the 4-point kernel's results in pass 1 only. Pass 1 reads the loaded
        samples, whose components are the 12-bit inputs shifted left by 4, so bits 3 to 0 of every
        kernel input in pass 1 are 0.
-   * - 95
+   * - 95 (96 on commit 89714f5)
      - ``lane_array`` result pairing: ``column_point(w, result_column) == 6'd34`` inverted in the
        write condition of ``shared``
      - ``shared`` is written in column 6 of a pass-3 A transform, in a loop over the result lanes w.

@@ -239,9 +239,6 @@ module gate_harness;
   gate_watch #(.NAME("row_seven")) row_seven_watch (
     .gated_clk (dut.core.lanes.g_row_engine.stage_a.seven_gate.gated_clk), .in_reset (dut.rst_core),
     .working (working), .idle (idle), .cycle (cycle));
-  gate_watch #(.NAME("row_product")) row_product_watch (
-    .gated_clk (dut.core.lanes.g_row_engine.stage_a.product_gate.gated_clk), .in_reset (dut.rst_core),
-    .working (working), .idle (idle), .cycle (cycle));
   gate_watch #(.NAME("column_three")) column_three_watch (
     .gated_clk (dut.core.lanes.g_column_engine.stage_b.three_gate.gated_clk), .in_reset (dut.rst_core),
     .working (working), .idle (idle), .cycle (cycle));
@@ -260,9 +257,6 @@ module gate_harness;
     .pass (dut.core.lanes.pass), .pass_start (dut.core.lanes.pass_start), .cycle (cycle));
   pass_gate_watch #(.NAME("row_seven"), .PASSES(4'b1000)) row_seven_pass (
     .gated_clk (dut.core.lanes.g_row_engine.stage_a.seven_gate.gated_clk), .in_reset (dut.rst_core),
-    .pass (dut.core.lanes.pass), .pass_start (dut.core.lanes.pass_start), .cycle (cycle));
-  pass_gate_watch #(.NAME("row_product"), .PASSES(4'b1100)) row_product_pass (
-    .gated_clk (dut.core.lanes.g_row_engine.stage_a.product_gate.gated_clk), .in_reset (dut.rst_core),
     .pass (dut.core.lanes.pass), .pass_start (dut.core.lanes.pass_start), .cycle (cycle));
   pass_gate_watch #(.NAME("column_three"), .PASSES(4'b0100)) column_three_pass (
     .gated_clk (dut.core.lanes.g_column_engine.stage_b.three_gate.gated_clk), .in_reset (dut.rst_core),
@@ -429,14 +423,12 @@ module gate_harness;
     failures += row_four_watch.report(work_end);
     failures += row_nine_watch.report(work_end);
     failures += row_seven_watch.report(work_end);
-    failures += row_product_watch.report(work_end);
     failures += column_three_watch.report(work_end);
     failures += column_five_watch.report(work_end);
     failures += column_product_watch.report(work_end);
     failures += row_four_pass.report();
     failures += row_nine_pass.report();
     failures += row_seven_pass.report();
-    failures += row_product_pass.report();
     failures += column_three_pass.report();
     failures += column_five_pass.report();
     failures += column_product_pass.report();

@@ -43,9 +43,20 @@ if [ "$(diff "$root/rtl/body_memory.sv" "$mutant" | grep -c '^>')" -ne 1 ]; then
 fi
 mutant_core=$(echo "$core" | sed "s#^$root/rtl/body_memory.sv\$#$mutant#")
 
+# the row engine's 9-point part clocked in every pass, which the gate harness must refuse
+row_mutant=$build/row_mutant/row_engine.sv
+mkdir -p "$build/row_mutant"
+sed -f "$root/tests/cases/row_gate_stuck.sed" "$root/rtl/row_engine.sv" > "$row_mutant"
+if [ "$(diff "$root/rtl/row_engine.sv" "$row_mutant" | grep -c '^>')" -ne 1 ]; then
+  echo "FAIL the row gate mutation does not change exactly one line of rtl/row_engine.sv"
+  exit 1
+fi
+row_mutant_core=$(echo "$core" | sed "s#^$root/rtl/row_engine.sv\$#$row_mutant#")
+
 build_one top_harness "$root/tests/units/top_harness.sv" $core
 build_one gate_harness "$root/tests/units/gate_harness.sv" $core
 (build="$build/mutant"; build_one gate_harness "$root/tests/units/gate_harness.sv" $mutant_core)
+(build="$build/row_mutant"; build_one gate_harness "$root/tests/units/gate_harness.sv" $row_mutant_core)
 build_one cdc_harness "$root/tests/units/cdc_harness.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sync_2ff.sv" "$root/rtl/cdc_core_to_apb.sv" "$root/rtl/cdc_apb_to_core.sv"
 build_one si_harness "$root/tests/units/si_harness.sv" "$root/rtl/clock_gate.sv" "$root/rtl/si_decoder.sv"
 
@@ -64,6 +75,13 @@ if "$build/mutant/gate_harness/gate_harness" +case="$cases/body1" > "$build/gate
   status=1
 else
   echo "pass gates_mutant (the stuck memory clock request fails)"
+fi
+if "$build/row_mutant/gate_harness/gate_harness" +case="$cases/body1" > "$build/gates_row_mutant.out" 2>&1 \
+  || ! grep -q '^FAIL .*row_nine clock has a rising edge in pass' "$build/gates_row_mutant.out"; then
+  echo "FAIL gates_row_mutant: the row engine's 9-point clock in every pass passed (see $build/gates_row_mutant.out)"
+  status=1
+else
+  echo "pass gates_row_mutant (the 9-point clock in every pass fails)"
 fi
 run_one si_decode "$build/si_harness/si_harness" +vectors="$build/vectors/si.vec"
 exit $status
