@@ -47,6 +47,10 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+# each unit of the plan in a region of its own, filled to the placement density, because emptier regions
+# spread their units and crowd the lanes around them (placement TNS several times worse at 0.5)
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/unit_regions.tcl
+export UNIT_REGION_UTILIZATION = $(PLACE_DENSITY)
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
@@ -62,6 +66,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# the unit regions hold only the global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/release_regions.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -95,13 +95,14 @@ unit-cells:
 	  --parts $(abspath $(UNIT_PARTS)) > $(UNIT_OUT)/lane_parts.txt
 	cat $(UNIT_OUT)/units.txt $(UNIT_OUT)/lane_parts.txt
 
-# floorplan, a database for each step: outline, pins and scan swap; SRAMs; taps; grid
+# floorplan, a database for each step: outline, pins and scan swap; SRAMs and unit regions; taps; grid
 FLOW_SCRIPTS := $(FLOW_PROJECT)/flow
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_CONFIG) \
     $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl pins.tcl scan_swap.tcl)
 	$(FLOW_MAKE) do-1_synth do-2_1_floorplan
 
-$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_SCRIPTS)/macros.tcl
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb \
+    $(addprefix $(FLOW_SCRIPTS)/,macros.tcl unit_regions.tcl)
 	$(FLOW_MAKE) do-2_2_floorplan_macro
 
 $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_SCRIPTS)/tapcell.tcl
@@ -112,8 +113,9 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLO
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-# placement: first global placement and chain stitching, timing-driven global placement
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/scan_stitch.tcl
+# placement: first global placement and chain stitching, timing-driven global placement in the unit regions
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb \
+    $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl release_regions.tcl)
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # then repair and detailed placement

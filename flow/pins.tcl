@@ -36,14 +36,25 @@ proc pin_pitch {span count track} {
   return [expr {min($tracks, 4) * $track}]
 }
 
-proc place_row {names layer edge low high track offset} {
+# routing tracks of a layer along an edge, offset and pitch in um
+proc tracks {layer axis} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  if {$grid eq "NULL"} { utl::error FLW 805 "no tracks on $layer" }
+  lassign [$grid getGridPattern$axis 0] origin count step
+  return [list [expr {double($origin) / $dbu}] [expr {double($step) / $dbu}]]
+}
+
+proc place_row {names layer edge low high} {
+  lassign $edge side position
+  lassign [tracks $layer [expr {$side eq "x" ? "Y" : "X"}]] offset track
   set count [llength $names]
   set pitch [pin_pitch [expr {$high - $low}] $count $track]
   set first [expr {($low + $high - ($count - 1) * $pitch) / 2.0}]
   set first [expr {$offset + round(($first - $offset) / $track) * $track}]
   set places {}
   foreach name $names {
-    lassign $edge side position
     if {$side eq "x"} {
       set location [list $position $first]
     } else {
@@ -61,7 +72,7 @@ set thru_in [ports_matching {thru_in_valid thru_in_data*}]
 set thru_out [ports_matching {thru_out_valid thru_out_data*}]
 set north_low [expr {$core_left + $pair_width + $halo}]
 set north_high [expr {$core_right - $pair_width - $halo}]
-set columns [place_row $thru_in M5 [list y $die_height] $north_low $north_high 0.048 0.012]
+set columns [place_row $thru_in M5 [list y $die_height] $north_low $north_high]
 foreach name $thru_out x $columns {
   place_pin -pin_name $name -layer M5 -location [list $x 0.0] -force_to_die_boundary
 }
@@ -70,11 +81,11 @@ foreach name $thru_out x $columns {
 set west [ports_matching {smp_* chv_* rst_core_n clk_core clk_apb rst_apb_n scan_en test_mode scan_in* scan_out* apb_*}]
 set side_low [expr {$core_bottom + $sram_height + $halo}]
 set side_high [expr {$core_top - $sram_height - $halo}]
-place_row [lreverse $west] M4 [list x 0.0] $side_low $side_high 0.048 0.012
+place_row [lreverse $west] M4 [list x 0.0] $side_low $side_high
 
 # east edge: carriers and system information
 set east [ports_matching {car_* si_*}]
-place_row [lreverse $east] M4 [list x $die_width] $side_low $side_high 0.048 0.012
+place_row [lreverse $east] M4 [list x $die_width] $side_low $side_high
 
 # every signal port placed once
 set placed [concat $thru_in $thru_out $west $east]
