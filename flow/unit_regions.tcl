@@ -1,5 +1,5 @@
-# units of the plan in regions for global placement; the lanes, the crossbar's lane side, the through
-# pipeline and the top level's own cells stay free, because a region keeps every other cell out
+# units of the plan in regions for global placement; the lanes, the crossbar's lane side and the top level's
+# own cells stay free, because a region keeps every other cell out
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -132,9 +132,14 @@ foreach inst [$block getInsts] {
     dict lappend members west $inst
   } elseif {[regexp {^(unloader|si)\.} $name]} {
     dict lappend members east $inst
+  } elseif {[regexp {^thru\.first_} $name]} {
+    dict lappend members thru_first $inst
+  } elseif {[regexp {^thru\.(out_|second_gate)} $name]} {
+    dict lappend members thru_second $inst
   }
 }
-foreach region {slice_north_west slice_north_east slice_south_west slice_south_east hub sequencer west east} {
+foreach region {slice_north_west slice_north_east slice_south_west slice_south_east hub sequencer west east
+                thru_first thru_second} {
   if {![dict exists $members $region]} { utl::error FLW 834 "region $region has no cells" }
   dict set needed $region [expr {[cell_area [dict get $members $region]] / $utilization}]
 }
@@ -196,6 +201,28 @@ dict set boxes hub [list [list $left $bottom [expr {$left + $width}] [expr {$bot
 set rows [expr {int(ceil([dict get $needed sequencer] / $width / $row_height))}]
 dict set boxes sequencer [list [list $left [expr {$bottom + $height}] [expr {$left + $width}] \
   [expr {$bottom + $height + $rows * $row_height}]]]
+
+# through pipeline: the first stage along the north edge under its pins and the second along the south edge
+# over its own, so that the hop between them crosses the die and needs no hold padding
+foreach {region ports edge} {thru_first thru_in_* north thru_second thru_out_* south} {
+  set xs {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $ports [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+  }
+  if {![llength $xs]} { utl::error FLW 837 "no port matches $ports" }
+  set low [snap [tcl::mathfunc::min {*}$xs] $site_width [$core xMin] down]
+  set high [snap [tcl::mathfunc::max {*}$xs] $site_width [$core xMin] up]
+  set rows [expr {int(ceil([dict get $needed $region] / ($high - $low) / $row_height))}]
+  if {$edge eq "north"} {
+    set top [snap [$core yMax] $row_height [$core yMin] down]
+    dict set boxes $region [list [list $low [expr {$top - $rows * $row_height}] $high $top]]
+  } else {
+    set bottom [$core yMin]
+    dict set boxes $region [list [list $low $bottom $high [expr {$bottom + $rows * $row_height}]]]
+  }
+}
 
 # every box inside the core, clear of the SRAM halos and of every other region
 set taken {}
