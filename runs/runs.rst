@@ -135,3 +135,11 @@ DRC are given once the stage that produces them has run.
      - not run
      - not run
      - lanes 58,135 of 88,482 cells at L = 2, by engine and part
+   * - 11 folded lane engines, L = 2 and 4
+     - synthesis only, locked bench passes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 72,928 cells at L = 2 (92,680 at L = 4); mutants on the first version 30 of 30, 19 of 20
