@@ -225,3 +225,93 @@ script.
        ``+resets=together`` releases both resets in one instant after four
        ``clk_apb`` cycles, as one chip reset does. Releasing the core reset
        first stays excluded by the integration notes and is not tested.
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1, which folds the lane engines at L = 2 and shares them
+between the passes, was reviewed against release 1.0's synthesis and layout
+before the RTL was changed. Rows A1 to A5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - A1
+     - A product unit that takes a different coefficient in each cycle is a
+       general product, not a constant one. At L = 2 the 7-point products
+       would need three shared units, and the column engine would take 5-point
+       coefficients and W27 twiddles. Release 1.0's only general products,
+       its twiddle multipliers, cost about 760 cells a real product in two
+       stages, and a selection multiplexer added to the 7-point output adders,
+       then the worst path at +13.9 ps, would fail setup.
+     - high
+     - A shared unit is either a product by a small constant set or a
+       two-stage general product with its operand and coefficient registered
+       a stage ahead, and it is used only where it is smaller than the
+       constant products it replaces. The first release 1.1 RTL shared eight
+       general products in the row engine as well; they cost more than the
+       constant products, so the row engine turns its W9 twiddles by three
+       constant complex products and keeps the 7-point row whole. Only the
+       column engine shares eight general products, between the W27 twiddles
+       and the 5-point products.
+     - Run 11: cells by engine against release 1.0 (row engine 16,859 with
+       fixed borders, column engine 15,794, against 21,791 and 21,024 for
+       release 1.0's stage A and stage B). Setup at SS after the clock tree
+       and its repair, before routing, +12.3 ps in the flow's estimate, and
+       +23.4 ps at sign-off (run 12).
+   * - A2
+     - A stage B that takes a column only every few cycles lets the rows of
+       the next group reach the transpose buffer before the banks are read,
+       so release 1.0's early entries (0 0 0 0 1 1 1 1 2) overflow in the
+       second group of pass 2.
+     - medium
+     - The schedule model sizes the early entries at the new engine timing
+       (0 0 1 1 2 2 2 3 3 with a column every other cycle) and the bank
+       queues (one word), and the RTL copies both.
+     - The schedule model's tests, which fail a body with one early entry
+       fewer in a column that uses its entries and with release 1.0's
+       entries, and the transpose assertions of the RTL in the workload run
+       of the locked bench.
+   * - A3
+     - Gating a part by its pass leaves its phase state as the last pass left
+       it, because the clock gate latches its enable: clears written for an
+       inactive pass never act. A fold counter left at a pass length modulo
+       its fold fails the next body while the first passes.
+     - high
+     - Each engine part's gate is enabled by the reset, the pass-start strobe
+       and its own pass, and every phase flag clears on the pass-start
+       strobe. The model checks that no lane state is left at a pass end.
+     - Engine unit tests (``tests/kernels/run_engines.py``): every pass
+       after every other pass, passes cut with rows in flight, and resets in
+       mid-pass. The locked bench's workload (back-to-back bodies) and
+       core_reset runs. The gate harness (``tests/units/run.sh``), which
+       checks each part's clock in reset, at pass starts and in its own
+       passes only, and fails on a 9-point part clocked in every pass.
+   * - A4
+     - A smaller outline moves the LEF outline, the through-bus pins, the M7
+       straps and the insertion delay, so the chip sees a new abstract,
+       where the plan said nothing changes for the chip.
+     - medium
+     - Release 1.1 is a new physical abstract with the same logical
+       interface. Pins keep their edges and order, the through-bus pins stay
+       centred and aligned, the strap pitches stay, and the integration notes
+       give a table of changes from release 1.0.
+     - The LEF and Liberty view checks of release 1.1 (``make view-checks``)
+       and the integration notes' table of changes.
+   * - A5
+     - The release must catch 26 of 30 drawn mutants and 14 of 20 in control
+       with the design's own bench. A clock-gate enable whose fault changes
+       only power is invisible to it, and every new per-pass gate adds such a
+       mutant.
+     - medium
+     - One gate enable for each engine part (six in all), and the mutant
+       check run on the first release 1.1 RTL.
+     - The mutant check on the first release 1.1 RTL (commit 89714f5, run
+       11): 30 of 30 and 19 of 20 caught. The sign-off mutant check of run
+       12: 29 of 30 and 19 of 20.

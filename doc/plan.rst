@@ -1806,9 +1806,8 @@ The six engine part gates take ``clk_core`` directly, beside the lanes' own gate
 ``pass_start`` opens every part gate at the start of every pass, so that the parts with phase flags clear
 them then (section Lane engines). Besides the unit rule, the harness checks each part gate by pass: its
 clock must run in its own passes and at a pass start, and must have no rising edge in another pass outside a
-pass start. At commit a18aafe the harness still refers to the row engine's product gate, which that commit
-removed with the row engine's general products, so it does not build and the check of the part gates has not
-run on that RTL.
+pass start. It is seen to fail on a copy of the row engine whose 9-point gate takes ``active`` in place of
+its pass term (``tests/cases/row_gate_stuck.sed``), and passes on commit a18aafe.
 
 The APB-side register gates (``registers.response_gate``, ``registers.enable_gate``,
 ``registers.count_gate`` and ``status_crossing.target_gate``) are not in the harness. They open for a bus
@@ -1850,8 +1849,9 @@ The mutant run on the first release 1.1 RTL (commit 89714f5) caught all 30 mutan
 95 in the same place, and the argument below holds for it unchanged. That run also drew the expression of
 mutant 1 (as number 3), and the single-body test caught it. The argument for mutant 1 rests on release
 1.0's single early entry in bank 6 at L = 2, which release 1.1 raised to two. The expressions of 12 and 106
-were not drawn. No mutant run of commit a18aafe, which changed the row engine and its latencies, is
-recorded. The clock gating check that kills 106 does not build at that commit (section Clock gating).
+were not drawn. The sign-off mutant run of run 12, on commit a18aafe, caught 29 of 30 and 19 of 20. Its
+survivors are number 96 of the control draw, as above, and number 19 of the general draw, a stuck bit of
+the column engine's general product below its rounding point.
 
 .. list-table::
    :header-rows: 1
@@ -1890,6 +1890,11 @@ recorded. The clock gating check that kills 106 does not build at that commit (s
        a write of that lane's result under the same condition as the write of ``y[4]``, which comes
        later in the loop and replaces it at the same edge. Inverted for w = 4 it would leave
        ``shared`` unwritten and the shared carrier words wrong.
+   * - 19 (run 12)
+     - ``rounded_product`` of the column engine's product 7: bit 2 of ``high + low`` stuck at 1
+     - The rounded product is ``(high + low + 2^5) >> 6``. The constant has no bit below bit 5, so the
+       addition never carries out of bits 0 to 4, and those bits never reach the result, whatever the
+       operands.
    * - 106 (107 in run 08)
      - ``body_memory``: ``queues_busy | (queue_count[b] != '0)`` stuck at 1 in the clock request
      - The body store's gated clock never stops, which changes power and no function. The sign-off
