@@ -143,3 +143,11 @@ DRC are given once the stage that produces them has run.
      - not run
      - not run
      - 72,928 cells at L = 2 (92,680 at L = 4); mutants on the first version 30 of 30, 19 of 20
+   * - 12 first whole sign-off of release 1.1
+     - SIGNOFF FAIL on record only (release 1.0's figures)
+     - +23.4
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 223.56 x 149.04 um, 88,580 cells, 3,541 hold buffers
