@@ -11,7 +11,13 @@ block passes through it with two register stages.
 
 **Release 1.0** is signed off: the whole sign-off run of `make signoff` (run 08) and the release run
 (`signoff run --release`, run 09) ended in SIGNOFF PASS in both modes, and the project's own checks and the
-checks of the hand-off views passed. The release is commit a1e3bf9.
+checks of the hand-off views passed. The release is commit a1e3bf9, and the table below gives its figures.
+
+**Release 1.1**, which folds the lane engines at L = 2 and shares them between the passes, is under way
+and not signed off. Its RTL synthesizes to 72,928 cells against release 1.0's 88,482 (run 11), the locked
+testbench passes with a body latency of 9,566 cycles, and its first whole sign-off run passed every check
+except the comparison with release 1.0's recorded figures (run 12: setup +23.4 ps at SS, hold +10.8 ps at
+FF, 49.7 mW, a 223.56 x 149.04 um die). The goal of 66,000 cells is missed; run 11 shows what limits it.
 
 ## Targets
 
