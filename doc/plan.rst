@@ -1486,21 +1486,32 @@ Floorplan
 =========
 
 The die is a rectangle 3:2 wide to high, sized so that the cells and macros of the synthesized netlist
-fill 52% of the core: 239.76 um x 159.84 um for the 90,146 synthesized cells of run 03 (51.9% at the
-start, 60.8% after scan, clock tree, hold and timing repair; 51.6% and 58.5% in run 08). The eight SRAMs (16.72 um x 42.0 um, pins on one long edge
+fill 52% of the core. Release 1.1 has 223.56 um x 149.04 um for its 72,928 synthesized cells (52.0% at the
+start and 60.6% after scan, clock tree, hold and timing repair in run 12). Release 1.0 had 239.76 um x
+159.84 um for 88,482 cells (51.6% and 58.5% in run 08). The eight SRAMs (16.72 um x 42.0 um, pins on one long edge
 on M4) stand in four pairs, one pair in each corner of the core, flush with the core edges. The two SRAMs
 of a pair face each other across a 20 um channel, with orientations MY and R0, so that both pin edges face
 the channel, which opens toward the middle of the die. The channels carry soft placement blockages, so
-that the channel is left to the SRAM pins' wiring. The plan put the crossbar logic of each pair at the
-channel's mouth, where its wires to both SRAMs are equally short; the placer is not held to that, and in
-run 08 it gathered the body store's logic between the north pairs, so the south pairs' wires are long.
-Their paths keep several hundred picoseconds of setup slack.
+that the channel is left to the SRAM pins' wiring. The crossbar slice of each pair, its queue and bank
+registers, its SRAM wrappers and the logic that feeds only them, stands at the channel's mouth, where its
+wires to both SRAMs are equally short. In release 1.0 the placer was not held there and gathered the body
+store's logic between the north pairs.
 
 This leaves a cross of free area. Its centre holds the hub: the operand file, the lane array and the
 crossbar's lane side. The west arm holds the loader, the APB registers and the crossings next to their
 pins, and the east arm the unloader and the SI unit. The through bus has its pins in the middle of the
 north and south edges at the same x positions. Its first stage stands at the north edge and its second
 at the south edge, and the register-to-register hop crosses the die over the hub on M7.
+
+Global placement holds each of these places in a region of its own (``flow/unit_regions.tcl``): one for
+each crossbar slice at its mouth, the width of its pair; one for each arm beside its edge; the operand
+file at the core's centre with the sequencer north of it; and a band for each through-pipeline stage at
+its own edge under its pins. The members are found by their hierarchy names, and each region is sized
+from its cells' area at the placement density of 60%. The lanes and the crossbar's lane side stay free.
+The regions are removed after the timing-driven global placement (``flow/release_regions.tcl``), because
+a region keeps every other cell out, and the legalizer would push the repair and clock buffers of its
+own nets to its edge. Run 12 left the through pipeline free, and the placer put both stages side by side
+near the north edge, so its hop took hold padding on 232 bits; the bands came in after it.
 
 Pins are placed by interface: ``thru_in_*`` north and ``thru_out_*`` south, the sample and channel-value
 streams, APB, clocks, resets and scan on the west edge between the SRAM pairs, and the carrier and SI
@@ -1575,7 +1586,11 @@ Changes after the release 1.0 freeze, none of which changes the interface:
 Release 1.1
 -----------
 
-The RTL of release 1.1 is frozen at its first full sign-off pass, with the outline.
+The RTL of release 1.1 was frozen at commit a18aafe after its first whole sign-off run (run 12), which
+passed every check but the comparison with release 1.0's recorded figures. Its outline is 223.56 um x
+149.04 um (33,319 um2) with a core of 219.24 um x 144.72 um, from 52% starting utilization at 3:2 on the
+72,928 synthesized cells. The locked outline goal of 38,324 um2 holds. Later RTL changes follow the rule
+above.
 
 .. list-table:: RTL changes of release 1.1, none of which changes the interface
    :header-rows: 1
