@@ -1,11 +1,67 @@
 Integration notes
 =================
 
-body_demod is hardened flat in ASAP7 as one level of the same name. Its
-outline is 239.76 um by 159.84 um, and the LEF gives the pin shapes. Signals
-use M1 to M7, and M8 and M9 are left to the chip's grid. The behaviour at the
-ports and registers is given in the interface specification. The figures
-below come from the signed-off layout of run 08.
+body_demod is hardened flat in ASAP7 as one level of the same name. In
+release 1.1 its outline is 223.56 um by 149.04 um, and the LEF gives the pin
+shapes. Signals use M1 to M7, and M8 and M9 are left to the chip's grid. The
+behaviour at the ports and registers is given in the interface
+specification. The figures below come from the layout of release 1.1 made by
+run 13, whose sign-off passed.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is a new physical abstract of the same block. The lanes are
+smaller, so the die shrinks and every pin, strap and clock figure moves. The
+logical interface is unchanged: the ports, their protocols, the registers and
+the timing budgets at the ports are those of release 1.0, and so are the
+clocks and the registers at the functional ports (901 on ``clk_core`` and 43
+on ``clk_apb``). The chip takes the new LEF and timing models and balances
+its clock tree against the new insertion delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - Release 1.0, run 08
+     - Release 1.1, run 13
+   * - Outline and area
+     - 239.76 x 159.84 um, 38,323 um2
+     - 223.56 x 149.04 um, 33,319 um2
+   * - Through bus, north and south (M5)
+     - x = 92.22 to 147.52 um
+     - x = 84.16 to 139.45 um, so 8.064 um further west with the same
+       pitch and order
+   * - West pins (M4)
+     - y = 58.43 to 101.44 um
+     - y = 53.00 to 96.01 um, every pin 5.424 um lower in the same order
+   * - East pins (M4)
+     - y = 68.99 to 90.88 um
+     - y = 63.56 to 85.45 um, every pin 5.424 um lower in the same order
+   * - M7 straps, 10.8 um pitch
+     - 22 a rail, VDD at x = 5.248 to 232.048 um, VSS at x = 4.160 to
+       230.960 um
+     - 21 a rail, VDD at x = 4.324 to 220.324 um, VSS at x = 3.236 to
+       219.236 um
+   * - Feed points on the assumed M8 grid
+     - 176 on VDD, 154 on VSS
+     - 147 on each rail
+   * - ``clk_core`` insertion delay, SS, TT and FF
+     - 288.9, 213.1 and 170.2 ps
+     - 280.2, 205.9 and 163.7 ps
+   * - ``clk_apb`` insertion delay, SS, TT and FF
+     - 87.2, 63.1 and 49.6 ps
+     - 84.0, 61.2 and 48.4 ps
+   * - Power at TT on the workload
+     - 55.5 mW, of which the SRAMs 24.6 mW
+     - 49.9 mW, of which the SRAMs 24.4 mW
+   * - Static drop on VDD
+     - 0.73% (5.1 mV)
+     - 0.69% (4.9 mV)
+   * - ``clk_core`` scan chains
+     - 15 chains of 1,278 or 1,279 flops
+     - 14 chains of 1,111 flops and one of 1,112
 
 Pins and sides
 --------------
@@ -17,26 +73,35 @@ Pins and sides
    * - Side
      - Pins, layer and span along the edge
    * - North
-     - ``thru_in_valid`` and ``thru_in_data[287:0]`` on M5, x = 92.22 to
-       147.52 um
+     - ``thru_in_valid`` and ``thru_in_data[287:0]`` on M5, x = 84.16 to
+       139.45 um
    * - South
      - ``thru_out_valid`` and ``thru_out_data[287:0]`` on M5, at the same x
        positions as the north pins
    * - West, on M4
      - ``apb_pwrite``, ``apb_pwdata``, ``apb_pslverr``, ``apb_psel``,
        ``apb_pready``, ``apb_prdata``, ``apb_penable`` and ``apb_paddr`` from
-       y = 58.43 to 73.79 um; ``scan_out`` 73.98 to 76.86; ``scan_in`` 77.05
-       to 79.93; ``test_mode``, ``scan_en``, ``rst_apb_n``, ``clk_apb``,
-       ``clk_core`` and ``rst_core_n`` 80.12 to 81.08; the channel-value
-       stream (``chv_*``) 81.28 to 89.72; the sample stream (``smp_*``) 89.92
-       to 101.44
+       y = 53.00 to 68.36 um; ``scan_out`` 68.56 to 71.44; ``scan_in`` 71.63
+       to 74.51; ``test_mode``, ``scan_en``, ``rst_apb_n``, ``clk_apb``,
+       ``clk_core`` and ``rst_core_n`` 74.70 to 75.66; the channel-value
+       stream (``chv_*``) 75.85 to 84.30; the sample stream (``smp_*``) 84.49
+       to 96.01
    * - East, on M4
-     - The SI result (``si_*``) from y = 68.99 to 74.75 um and the carrier
-       stream (``car_*``) from 74.94 to 90.88
+     - The SI result (``si_*``) from y = 63.56 to 69.32 um and the carrier
+       stream (``car_*``) from 69.52 to 85.45
+
+The spans run from the first to the last pin centre, measured from the die's
+lower left corner, as in the DEF of run 13 and the LEF made from it. Every pin
+shape is 0.024 um along the edge and 0.084 um deep, so the shapes reach
+0.012 um beyond each figure. Along every edge the pins stand 0.192 um apart,
+with no gap between groups.
 
 The through bus runs straight from north to south, so the neighbour's write
-path can pass the block without a detour. Its first register stage stands at
-the north edge and its second at the south edge.
+path can pass the block without a detour. Each ``thru_out`` pin lies at the
+same x as the ``thru_in`` pin of the same bit. The bus is centred on the die,
+the middle of its span (x = 111.80 um) lying 0.02 um east of the die's centre
+line. Its first register stage stands at the north edge and its second at the
+south edge.
 
 Clocks
 ------
@@ -64,7 +129,7 @@ latencies of the interface specification assume the frequencies above.
 
 The chip's tree must balance the block's insertion delay. The table gives the
 mean clock arrival at the registers from the clock pin, without on-chip
-variation, as the Liberty views carry it (``make view-checks``, run 08):
+variation, as the Liberty views carry it (``make view-checks``, run 13):
 
 .. list-table::
    :header-rows: 1
@@ -74,26 +139,26 @@ variation, as the Liberty views carry it (``make view-checks``, run 08):
      - TT
      - FF
    * - ``clk_core``
-     - 288.9 ps (260.7 to 354.8)
-     - 213.1 ps (191.3 to 261.4)
-     - 170.2 ps (151.1 to 209.9)
+     - 280.2 ps (248.9 to 328.8)
+     - 205.9 ps (182.6 to 246.6)
+     - 163.7 ps (144.9 to 200.5)
    * - ``clk_apb``
-     - 87.2 ps (80.1 to 98.3)
-     - 63.1 ps (58.3 to 70.5)
-     - 49.6 ps (45.2 to 55.1)
+     - 84.0 ps (74.0 to 89.4)
+     - 61.2 ps (53.5 to 64.8)
+     - 48.4 ps (41.8 to 51.0)
 
-The ranges are those of the views' clock-tree paths.
-Every port register lies within 5% of the ``clk_core`` period of that mean
-(sign-off clock check).
+The ranges are those of the views' clock-tree paths. Every port register lies
+within 5% of the ``clk_core`` period of that mean (sign-off clock check,
+run 13).
 
 Port timing
 -----------
 
 The budgets count from the mean clock arrival at the port registers, and
-were met as timed in both modes at SS, TT and FF with extracted parasitics.
-Inputs are timed with a BUFx4_ASAP7_75t_R driver and outputs with a 5 fF
-load. The minimum input and output delays are 0, so an input may change at
-the mean clock arrival and an output holds until then.
+were met in run 13 as timed in both modes at SS, TT and FF with extracted
+parasitics. Inputs are timed with a BUFx4_ASAP7_75t_R driver and outputs
+with a 5 fF load. The minimum input and output delays are 0, so an input may
+change at the mean clock arrival and an output holds until then.
 
 .. list-table::
    :header-rows: 1
@@ -211,32 +276,61 @@ A low ``si_ready`` stops the next body at the start of its unload, and a low
 Supply
 ------
 
-The block's supply pins are its vertical M7 straps for VDD and VSS. The chip's
-grid lands on them from horizontal M8 straps. The drop analysis of the block
-assumes M8 straps at a pitch of 20 um for each rail, VDD at y = 10 + 20k um
-and VSS at y = 20 + 20k um from the die's lower edge, with a feed point at
-every crossing of a block M7 strap with a chip M8 strap. A chip grid with a
-wider M8 pitch or other strap positions needs a new drop run.
+The block's supply pins are its vertical M7 straps for VDD and VSS, each
+0.544 um wide and running from y = 2.151 to 146.889 um. The positions are
+strap centres in the DEF of run 13, measured from the die's lower left
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - M7 straps
+     - Pitch
+     - First and last strap, x
+     - Feed points
+   * - VDD
+     - 21
+     - 10.8 um
+     - 4.324 and 220.324 um
+     - 147
+   * - VSS
+     - 21
+     - 10.8 um
+     - 3.236 and 219.236 um
+     - 147
+
+The chip's grid lands on the straps from horizontal M8 straps. The drop
+analysis of the block assumes M8 straps at a pitch of 20 um for each rail,
+VDD at y = 10 + 20k um and VSS at y = 20 + 20k um from the die's lower edge,
+with a feed point at every crossing of a block M7 strap with a chip M8 strap.
+Over release 1.1's outline that makes seven M8 straps a rail (VDD at y = 10
+to 130 um, VSS at y = 20 to 140 um) and the feed points of the table. A chip
+grid with a wider M8 pitch or other strap positions needs a new drop run.
 
 The static IR-drop limit of 3% per rail is measured from these feed points,
 so it does not include the drop in the chip's grid, which adds to it. The 3%
 is the block's whole share unless the chip assigns it a smaller one, in which
 case the block's drop run is repeated against that figure. The drop run
 charges each of the eight SRAMs with at least 3 mW: the SRAM's own view gives
-3.03 to 3.13 mW on the workload, so nothing is added, because the sign-off
+3.04 to 3.06 mW on the workload, so nothing is added, because the sign-off
 command takes no negative macro power to bring it to exactly 3 mW.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run 08, TT on the workload
+   * - Figure, run 13, TT on the workload
      - Value
    * - Power
-     - 55.5 mW (about 79 mA at 0.70 V), of which the SRAMs 24.6 mW
+     - 49.9 mW (about 71 mA at 0.70 V), of which the SRAMs 24.4 mW
    * - Static drop on VDD
-     - 0.73% (5.1 mV)
+     - 0.69% (4.9 mV)
+   * - Static drop on VSS
+     - 0.49% (3.4 mV)
 
-Both figures are estimates, since they rest on the typical-only SRAM view.
+The figures are estimates, since the SRAM's power rests on its typical-only
+view. Glitch power is left out, because the activity comes from a simulation
+without cell delays.
 
 Scan
 ----
@@ -252,18 +346,24 @@ both clocks run at 200 MHz from the tester, and ``scan_en`` and
      - Clock
      - Length
      - Output polarity
-   * - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 14
+   * - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 13
      - ``clk_core``
-     - 1,278 flops (i = 0, 1, 3, 5, 6, 8, 10, 11, 13), 1,279 (the others)
-     - true for even lengths, inverted for odd ones
+     - 1,111 flops
+     - inverted
+   * - ``scan_in[14]`` to ``scan_out[14]``
+     - ``clk_core``
+     - 1,112 flops
+     - true
    * - ``scan_in[15]`` to ``scan_out[15]``
      - ``clk_apb``
      - 145 flops
      - inverted
 
 Each scan flop has only an inverted output, so a chain inverts once for
-each flop. The ``clk_apb`` chain's scan data passes a gate on ``scan_en``
-before each flop, and ``scan_out[15]`` is 0 in functional mode.
+each flop. The project's scan check shifted through every chain of run 13's
+final netlist with these lengths and polarities. The ``clk_apb`` chain's scan
+data passes a gate on ``scan_en`` before each flop, and ``scan_out[15]`` is 0
+in functional mode.
 
 Views
 -----
@@ -308,6 +408,6 @@ obstructions) and each Liberty view with the flat timing of the routed block
 under the views' own constraints: the setup and hold constraint of every input
 and the clock-to-output delay of every output, read at 0 ps input transition
 and at the port's own capacitance plus 5 fF. It allows 2 ps, because setup and
-hold agree within 0.1 ps and clock-to-output within 1.2 ps, the rest being the
-tables' interpolation. Both checks passed on the views of run 08, and
+hold agree within 0.1 ps and clock-to-output within 1.6 ps, the rest being the
+tables' interpolation. Both checks passed on the views of run 13, and
 ``tests/views_test.py`` shows each refusing a changed view.

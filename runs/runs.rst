@@ -151,3 +151,11 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - 223.56 x 149.04 um, 88,580 cells, 3,541 hold buffers
+   * - 13 release 1.1, whole sign-off from a clean checkout, recorded
+     - SIGNOFF PASS
+     - +20.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 223.56 x 149.04 um, 89,647 cells, 3,656 hold buffers
