@@ -44,6 +44,6 @@ checks:
 
 # each check refuses a bad input
 checks-test:
-	cd $(CHECKS_PROJECT) && python3 -m pytest -q tests/checks_test.py
+	cd $(CHECKS_PROJECT) && python3 -m pytest -q tests/checks_test.py tests/cell_parts_test.py
 
 .PHONY: checks checks-test $(CHECKS)
