@@ -78,8 +78,8 @@ synth: $(FLOW_RESULTS)/1_2_yosys.v
 UNIT_TREE ?= $(FLOW_PROJECT)
 UNIT_LANES ?= 2
 UNIT_DIR ?= $(FLOW_PROJECT)/build/units/lanes$(UNIT_LANES)
-UNIT_MODULES ?= lane_array dft3_kernel dft4_kernel dft5_kernel dft7_kernel dft9_kernel twiddle_mult round_shift_sat
-UNIT_PARTS ?= $(FLOW_PROJECT)/scripts/lane_parts_1.0.txt
+UNIT_MODULES ?= row_engine column_engine rounded_product dft3_kernel dft4_kernel dft7_kernel round_shift_sat
+UNIT_PARTS ?= $(FLOW_PROJECT)/scripts/lane_parts_1.1.txt
 UNIT_SCOPE ?= core.lanes
 
 unit-cells: export SYNTH_FILES = $(shell python3 $(FLOW_PROJECT)/flow/design_files.py $(abspath $(UNIT_TREE)))

@@ -339,16 +339,18 @@ The counts come from ``make unit-cells``, which can build the RTL of another wor
 .. code-block:: text
 
    git worktree add --detach build/baseline/head 537134d
-   make unit-cells UNIT_TREE=build/baseline/head UNIT_LANES=2 UNIT_DIR=build/baseline/units_l2
-   make unit-cells UNIT_TREE=build/baseline/head UNIT_LANES=4 UNIT_DIR=build/baseline/units_l4
-   make unit-cells UNIT_TREE=build/baseline/head UNIT_LANES=2 UNIT_MODULES= UNIT_DIR=build/baseline/flow_l2
+   RELEASE_10="UNIT_PARTS=scripts/lane_parts_1.0.txt UNIT_MODULES='lane_array dft3_kernel dft4_kernel \
+     dft5_kernel dft7_kernel dft9_kernel twiddle_mult round_shift_sat'"
+   eval make unit-cells UNIT_TREE=build/baseline/head UNIT_LANES=2 UNIT_DIR=build/baseline/units_l2 $RELEASE_10
+   eval make unit-cells UNIT_TREE=build/baseline/head UNIT_LANES=4 UNIT_DIR=build/baseline/units_l4 $RELEASE_10
+   make unit-cells UNIT_TREE=build/baseline/head UNIT_LANES=2 UNIT_MODULES= UNIT_PARTS=scripts/lane_parts_1.0.txt \
+     UNIT_DIR=build/baseline/flow_l2
 
 An empty ``UNIT_MODULES`` gives the flow's own build. At L = 2 it produced the same netlist as
 ``make synth``. Each run writes ``units.txt`` (cells by instance path, two levels) and ``lane_parts.txt``
-(the lanes by instance and by part) in ``UNIT_DIR``. Release 1.1 has different modules and registers in the
-lanes. It needs ``UNIT_MODULES`` to name its modules (``row_engine`` and ``column_engine`` at L = 2,
-``lane_array_whole`` at L = 4) and ``UNIT_PARTS`` to give a rules file for its register names. With the
-release 1.0 rules the script stops at the first register that no rule names.
+(the lanes by instance and by part) in ``UNIT_DIR``. The target's defaults now name release 1.1's engine
+modules and rules (``scripts/lane_parts_1.1.txt``), so a release 1.0 tree needs the two settings above.
+With the wrong rules the script stops at the first register that no rule names.
 
 Not checked
 -----------
