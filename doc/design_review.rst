@@ -144,7 +144,12 @@ script.
        ``thru_in_data``), 544 at the APB output ports, 509 on ``clk_apb``
        register paths, 322 at ``clk_apb`` input ports, 229 on scan paths, 42
        on other ``clk_core`` register paths and 35 at SRAM pins. Hold slack
-       in sign-off +9.3 ps at FF (run 08).
+       in sign-off +9.3 ps at FF (run 08). Release 1.1 (run 13): 3,656
+       buffers, above the range. The APB classes take 1,399 as before, and
+       1,890 are at ``clk_core`` input ports, most on ``thru_in_data``,
+       whose first stage now stands under its pins with no wire to give
+       hold delay; run 13 accounts for each class. Hold slack +9.2 ps at
+       FF.
    * - R1
      - One bad channel-value burst misaligns the SI decoding of every later
        body. Where the SI unit waits for a complete burst instead, one lost
