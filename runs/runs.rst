@@ -159,3 +159,11 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - 223.56 x 149.04 um, 89,647 cells, 3,656 hold buffers
+   * - 14 release 1.1
+     - SIGNOFF PASS with ``--release``, views checked
+     - +20.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 223.56 x 149.04 um, 89,647 cells

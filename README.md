@@ -7,72 +7,79 @@ DFTs, sends the 3,744 data carriers in natural order and decodes the 6-bit syste
 other 36 carriers. One instance is time-shared by up to 48 channels, and a 288-bit bus of a neighbouring
 block passes through it with two register stages.
 
-<img src="runs/r08_units.jpg" width="560" alt="placed body_demod by unit: SRAM pairs in the corners, lanes in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge">
+<img src="runs/r13_units.jpg" width="560" alt="placed body_demod of release 1.1 by unit: SRAM pairs in the corners with the crossbar slices at their channel mouths, lanes and operand file in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge, the through pipeline's stages at the north and south edges">
 
-**Release 1.0** is signed off: the whole sign-off run of `make signoff` (run 08) and the release run
-(`signoff run --release`, run 09) ended in SIGNOFF PASS in both modes, and the project's own checks and the
-checks of the hand-off views passed. The release is commit a1e3bf9, and the table below gives its figures.
+**Release 1.1** is signed off. It folds the lane engines at L = 2 into a row
+engine and a column engine shared between the passes, which brings the block from 88,482 to 72,930
+synthesized cells and the die from 239.76 x 159.84 um to 223.56 x 149.04 um with the same function,
+logical interface, clock and targets. `make signoff` from a clean checkout ended in SIGNOFF PASS with the
+project's checks and the view checks passing (run 13), and the release run (`signoff run --release`, run
+14) ended in SIGNOFF PASS. The new outline is a new physical abstract for the chip; the integration notes
+list what changed.
 
-**Release 1.1**, which folds the lane engines at L = 2 and shares them between the passes, is under way
-and not signed off. Its RTL synthesizes to 72,928 cells against release 1.0's 88,482 (run 11), the locked
-testbench passes with a body latency of 9,566 cycles, and its first whole sign-off run passed every check
-except the comparison with release 1.0's recorded figures (run 12: setup +23.4 ps at SS, hold +10.8 ps at
-FF, 49.7 mW, a 223.56 x 149.04 um die). The goal of 66,000 cells is missed; run 11 shows what limits it.
+**Release 1.0** (commit a1e3bf9, runs 08 and 09) stays buildable: `git worktree add ../release-1.0 a1e3bf9`,
+then `make signoff` in that tree builds and signs it off from its own files.
 
 ## Targets
 
-Figures come from the run named in each row, made at the commit given. Run 08 is the whole sign-off run.
+Figures come from the run named in each column: run 13 is release 1.1's whole sign-off run from a clean
+checkout at commit e19c5a6 (RTL of commit a18aafe), and run 08 is release 1.0's at commit 923baf3.
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +18.3 ps (TT +173.8, FF +254.8) | 08 | 923baf3 |
-| Hold at SS, TT and FF | no negative slack | +27.4, +15.5, +9.3 ps, both modes | 08 | 923baf3 |
-| Setup in `shift` (200 MHz) | no negative slack | +693.6 ps at SS (a crossing's 900 ps bound) | 08 | 923baf3 |
-| Port-register skew | within 5% of the period of the mean | passed, 55.7 ps spread | 08 | 923baf3 |
-| SLVT share | at most 32% of cells | 15.7% | 08 | 923baf3 |
-| Outline | 3:2 from 52% starting utilization, die at most 38,324 um2 | 239.76 x 159.84 um (38,323 um2), 51.6% starting, 58.5% final | 08 | 923baf3 |
-| Signal layers | M1 to M7 | M1 to M7, supply pins on M7 | 08 | 923baf3 |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.73% on VDD, each SRAM 3.03 to 3.13 mW (estimate: typical-only SRAM view) | 08 | 923baf3 |
-| Body latency | 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2 | 9,541 cycles | 08, bench workload | 923baf3 |
-| Body interval | at most 12,600 cycles | 9,543 cycles | 08, bench workload | 923baf3 |
-| Through-bus latency | exactly two `clk_core` stages | two, beat by beat across a core reset | 08, bench thru | 923baf3 |
-| Size | about 50,000 cells (estimate), ceiling 100,000 | 88,482 synthesized, 99,915 placed with scan, tree and repair | 08 | 923baf3 |
-| Hold padding | 1,500 to 3,000 cells (design review B3) | 2,376 hold buffers | 08 | 923baf3 |
-| Power at TT, workload | none set | 55.5 mW, SRAMs 24.6 mW (estimate) | 08 | 923baf3 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 08 | 923baf3 |
-| Coverage, mutants | sign-off bars | 100% lines, 98.3% branches; 93% and 90% of mutants caught | 08 | 923baf3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | 08 | 923baf3 |
-| Release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks passed, record within 2% | 09 | 923baf3 layout |
-| Hand-off views | LEF and Liberty match the layout | 0 faults; Liberty within 2 ps of flat timing at SS, TT and FF | 09 | 923baf3 layout |
+| Target | Limit | Release 1.1 (run 13) | Release 1.0 (run 08) |
+|---|---|---|---|
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +20.5 ps (TT +179.0, FF +245.7) | +18.3 ps (TT +173.8, FF +254.8) |
+| Hold at SS, TT and FF | no negative slack | +17.9, +13.7, +9.2 ps, both modes | +27.4, +15.5, +9.3 ps, both modes |
+| Setup in `shift` (200 MHz) | no negative slack | +695.4 ps at SS (a crossing's 900 ps bound) | +693.6 ps at SS |
+| Port-register skew | within 5% of the period of the mean | passed, 39.8 ps spread | passed, 55.7 ps spread |
+| SLVT share | at most 32% of cells | 17.3% | 15.7% |
+| Outline | 3:2 from 52% starting utilization, die at most 38,324 um2 | 223.56 x 149.04 um (33,319 um2), 52.0% starting, 60.7% final | 239.76 x 159.84 um (38,323 um2), 51.6% starting, 58.5% final |
+| Signal layers | M1 to M7 | M1 to M7, supply pins on M7 | M1 to M7, supply pins on M7 |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.69% on VDD, each SRAM 3.04 to 3.06 mW (estimate: typical-only SRAM view) | 0.73%, each SRAM 3.03 to 3.13 mW (estimate) |
+| Body latency | 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2 | 9,566 cycles | 9,541 cycles |
+| Body interval | at most 12,600 cycles | 9,568 cycles | 9,543 cycles |
+| Through-bus latency | exactly two `clk_core` stages | two, beat by beat across a core reset | two |
+| Size | release 1.1 goal 66,000 synthesized cells; ceiling 100,000 | 72,930 synthesized (goal missed, run 11), 89,647 placed | 88,482 synthesized, 99,915 placed |
+| Hold padding | 1,500 to 3,000 cells (design review B3), or accounted by class | 3,656 hold buffers, accounted by class in run 13 | 2,376 hold buffers |
+| Power at TT, workload | none set | 49.9 mW, SRAMs 24.4 mW (estimate) | 55.5 mW, SRAMs 24.6 mW (estimate) |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | clean |
+| Coverage, mutants | sign-off bars | 100% lines, 98.2% branches; 96.7% and 95% of mutants caught | 100%, 98.3%; 93% and 90% |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed |
+| Release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks passed, record within 2% (run 14) | SIGNOFF PASS, 29 checks (run 09) |
+| Hand-off views | LEF and Liberty match the layout | 0 faults; Liberty within 2 ps of flat timing at SS, TT and FF (run 13) | 0 faults, within 2 ps (run 09) |
 
 ## Status
 
 - The RTL is complete at full size with `L = 2`, the value whose cell count is nearest the planned 50,000
-  (run 01). It passes the top-level testbench (11 runs), coverage and mutants, and the unit tests, among
-  them a check that every unit's gated clock stops while the unit is idle.
-- Run 08 is signed off. The hold padding report of run 03 showed 10,683 hold buffers; the APB registers
-  now load through clock gates, the APB chain's scan data is gated by `scan_en`, the core chains are
-  stitched again by clock leaf after the tree, the SRAMs are clocked 80 ps ahead of their registers and
-  hold is padded once after global routing, which brought it to 2,376 (runs 05 to 08).
-- Release 1.0 hands over GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and the constraints of both
-  modes, built by `make handoff` and checked by `make view-checks`; doc/integration.rst lists them.
-- Listed and not closed: L = 6 is not built in the RTL (its schedule model passes); the four mutant
-  survivors, argued unreachable from the ports; the core-first reset release order (design review R6),
-  which the integration notes forbid and which is not simulated.
-- Weak points: setup has 18.3 ps of margin at SS, set by the lanes' constant multiplications; the block
-  is 88,482 synthesized cells against the planned 50,000; the SRAM view alone charges 3.03 to 3.14 mW per
-  SRAM in the drop run, since the sign-off command takes no negative macro power; four mutant survivors
-  are argued unreachable from the ports in the plan, section Mutant survivors; the core-first reset
-  release order is not allowed and not simulated (design review R6); the placement of the body store's
-  crossbar logic is far from the south SRAM pairs (run 08).
+  (72,930 at L = 2, 92,680 at L = 4, where the lanes keep whole-row engines; run 11). It passes the locked
+  top-level testbench (11 runs), coverage and mutants, the engines' unit tests in every pass and pass
+  order, and the unit tests, among them a check that every unit's and every engine part's gated clock
+  stops while it has no work.
+- The RTL of release 1.1 was frozen at commit a18aafe with its outline after its first whole sign-off run
+  (run 12); the plan, section RTL freeze, lists its changes with their reasons.
+- Release 1.1 hands over GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and the constraints of both
+  modes, built by `make handoff` and checked by `make view-checks`; doc/integration.rst lists them and
+  the changes from release 1.0.
+- Listed and not closed: the release 1.1 goal of 66,000 synthesized cells is missed by 6,930; run 11 shows
+  that the 7-point kernel, the column engine's eight general products, the transpose buffer and the
+  folded engines' row and column registers limit it. L = 6 is not built in the RTL (its schedule model
+  passes). Two mutant survivors of the sign-off draw (a stuck bit below the column engine's rounding point
+  and the pass-3 shared-word compare) are argued unreachable in the plan, section Mutant survivors. The
+  core-first reset release order (design review R6) is forbidden by the integration notes and not
+  simulated.
+- Weak points: the hold padding (3,656 buffers) is above design review row B3's range; most of it is the
+  through bus's 289 input bits, whose first stage stands right under the pins, and the 300 ps hold
+  uncertainty of the APB side. Setup has 20.5 ps of margin at SS, set by the 7-point kernel's constant
+  products. The SRAM view alone charges 3.04 to 3.06 mW per SRAM in the drop run, since the sign-off
+  command takes no negative macro power. A mutant that drops one of the engines' phase-flag clears survives
+  the engine unit tests, because a drained pass leaves every flag at zero and the pass-start cycle itself
+  moves any flag of a cut pass past the selections; the clears guard state that the sequencing already
+  empties. The CI flow stops at placement, so no CI step proves the clock-tree stage's netlist.
 
 ## RTL freeze
 
-The RTL was frozen at commit e0fe353 with the die outline 239.76 um x 159.84 um (38,323 um2), which the
-locked limits now hold. Four changes followed, each with the report that asked for it, and none changes the
-interface: gated clocks for the APB registers, the status word without a reset, the clock-gate enables of
-the loader and the SI unit, and the synchronizer's first stage without a reset. The plan, section RTL
-freeze, lists them.
+Release 1.0's RTL was frozen at commit e0fe353 with the outline 239.76 x 159.84 um, and release 1.1's at
+commit a18aafe with 223.56 x 149.04 um. The plan, section RTL freeze, lists the changes after each freeze
+with their reasons.
 
 ## Using the repository
 
@@ -86,7 +93,7 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the reference-model and schedule tests, the vector check, the kernel, core and unit tests, the
+It runs the reference-model and schedule tests, the vector check, the kernel, engine, core and unit tests, the
 sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the flow through
 detailed placement with its floorplan, scan and equivalence checks, the early sign-off of the placed
 constraints and taps, and the project's checks on the placed netlist. It took 13 minutes on 15 cores.
@@ -98,7 +105,7 @@ checkout to GDS, the views and their checks, the path report, then the whole sig
 checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv, `SIGNOFF_ARGS=--release` makes a release run), `make checks` (SLVT share, outline,
 SRAM power, four-state reset, scan shift), `make path-report` (worst paths, hold padding by class, clock
 arrival and chains of the routed layout), `make unit-picture STAGE=6_final OUT=NAME.jpg` (the layout by
-unit).
+unit), `make unit-cells` (synthesis with fixed borders, cells by unit and by lane engine part).
 
 ## Documents
 
