@@ -9,7 +9,7 @@ block passes through it with two register stages.
 
 <img src="runs/r13_units.jpg" width="560" alt="placed body_demod of release 1.1 by unit: SRAM pairs in the corners with the crossbar slices at their channel mouths, lanes and operand file in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge, the through pipeline's stages at the north and south edges">
 
-**Release 1.1** is signed off. It folds the lane engines at L = 2 into a row
+**Release 1.1** is signed off and is commit 147a8cc. It folds the lane engines at L = 2 into a row
 engine and a column engine shared between the passes, which brings the block from 88,482 to 72,930
 synthesized cells and the die from 239.76 x 159.84 um to 223.56 x 149.04 um with the same function,
 logical interface, clock and targets. `make signoff` from a clean checkout ended in SIGNOFF PASS with the
