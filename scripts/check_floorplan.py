@@ -349,7 +349,7 @@ class Checker:
         if stray:
             self.fault(f"{len(stray)} scan flops on no clock port, such as {stray[0]}")
 
-        buffers = lambda master, owner: "A" if re.match(r"(BUF|HB|INV)", master) else None
+        buffers = lambda master, owner: "A" if re.match(r"(BUF|HB|INV|CKINV)", master) else None
         for name, component in components.items():
             if component["master"].startswith(("SDF", "ICG")):
                 driver, inversions = self.trace(self.pin_net.get((name, "SE")), buffers)
@@ -360,7 +360,7 @@ class Checker:
 
         def first_stage(flop):
             def through(master, owner):
-                return "A" if re.match(r"(BUF|INV|HB)", master) else None
+                return "A" if re.match(r"(BUF|INV|HB|CKINV)", master) else None
             driver, _ = self.trace(self.pin_net.get((flop, "D")), through, limit=8)
             if driver is None:
                 return False
@@ -376,7 +376,7 @@ class Checker:
                 driver, inversions = self.trace(self.pin_net.get((name, "B")), buffers)
                 if driver == ("PIN", "scan_en") and inversions % 2 == 0:
                     scan_gates.add(name)
-        chain_cells = lambda master, owner: "A" if owner in scan_gates or re.match(r"(BUF|HB|INV)", master) else None
+        chain_cells = lambda master, owner: "A" if owner in scan_gates or re.match(r"(BUF|HB|INV|CKINV)", master) else None
 
         chains = int(self.settings["SCAN_CHAINS"])
         apb_chains = int(self.settings["SCAN_APB_CHAINS"])
@@ -388,7 +388,7 @@ class Checker:
                     continue
                 if pin == "SI" and owner in flops:
                     si_loads[net].append(owner)
-                elif pin == "A" and (owner in scan_gates or re.match(r"(BUF|HB|INV)", self.master(owner))):
+                elif pin == "A" and (owner in scan_gates or re.match(r"(BUF|HB|INV|CKINV)", self.master(owner))):
                     repeaters[net].append(owner)
 
         def next_flops(net):
