@@ -48,5 +48,6 @@ Versions
 
 The tools' versions are those of tools/README.rst, the same as for release 1.0, and the sign-off command is
 version 1.6d. Later commits up to the release change only documents, the CI test list and the cell count
-target's defaults; none changes the RTL, the constraints or the layout scripts. Release 1.1 is commit
-147a8cc.
+target's defaults and the floorplan check's tracing of scan chains through clock inverters, which CI found
+stopping a chain at a repair inverter of the placed netlist; none changes the RTL, the constraints or the
+layout scripts. Release 1.1 is commit 5c94d44, at which a clean clone passes CI.

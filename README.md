@@ -9,7 +9,7 @@ block passes through it with two register stages.
 
 <img src="runs/r13_units.jpg" width="560" alt="placed body_demod of release 1.1 by unit: SRAM pairs in the corners with the crossbar slices at their channel mouths, lanes and operand file in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge, the through pipeline's stages at the north and south edges">
 
-**Release 1.1** is signed off and is commit 147a8cc. It folds the lane engines at L = 2 into a row
+**Release 1.1** is signed off and is commit 5c94d44. It folds the lane engines at L = 2 into a row
 engine and a column engine shared between the passes, which brings the block from 88,482 to 72,930
 synthesized cells and the die from 239.76 x 159.84 um to 223.56 x 149.04 um with the same function,
 logical interface, clock and targets. `make signoff` from a clean checkout ended in SIGNOFF PASS with the
@@ -96,7 +96,8 @@ The test command, which CI runs from a clean checkout:
 It runs the reference-model and schedule tests, the vector check, the kernel, engine, core and unit tests, the
 sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the flow through
 detailed placement with its floorplan, scan and equivalence checks, the early sign-off of the placed
-constraints and taps, and the project's checks on the placed netlist. It took 13 minutes on 15 cores.
+constraints and taps, and the project's checks on the placed netlist. A clean clone with an empty HOME
+passed it in 12 minutes on 15 cores at commit 5c94d44.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`
 (GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/handoff),
