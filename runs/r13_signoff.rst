@@ -26,12 +26,12 @@ Verdict
    PASS  ir           2 of 2 items passed
    PASS  drc          3 of 3 items passed
    PASS  mutants      2 of 2 items passed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS body_demod: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    checks passed
 
-The clone had no lock folder beside it, so the lock comparison did not apply; the release run compares it.
+The clone had no locked files beside it to compare with, so the lock check did not apply (N/A); the release
+run compares them.
 The project's checks passed on the final netlist and DEF: SLVT share 17.29% (at most 32%), starting
 utilization 51.97%, SRAM power, four-state reset in both release orders, and the scan shift of all 16
 chains. The view checks passed: LEF with 0 faults, Liberty within 2 ps of the flat timing at SS, TT and FF.
