@@ -39,7 +39,26 @@ gatesyn ref --top "$EQUIV_TOP" "${options[@]}" --remove-port scan_out \
 cp "$work/rtl/in/reference.v.boxes" "$work/layout/in/boxes.v"
 without_scan_out "$synthesized" "$work/rtl/in/synthesized.v"
 cp "$work/rtl/in/synthesized.v" "$work/layout/in/synthesized.v"
-without_scan_out "$layout" "$work/layout/in/layout.v"
+without_scan_out "$layout" "$work/layout/layout_ports.v"
+
+# Spare cells have no partner in the synthesized netlist. Their flops feed only the scan inputs of the next
+# chain links, which scan_en = 0 leaves unread, so the copy drops them and ties what they drove low.
+python3 - "$work/layout/layout_ports.v" "$work/layout/in/layout.v" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+cell = re.compile(r"^\s*\w+\s+(\\?spare_\S+)\s*\((.*?)\);\n", re.M | re.S)
+driven = set()
+for name, body in cell.findall(text):
+    driven.update(net.strip() for pin, net in re.findall(r"\.(QN|Q|Y|L|H)\(([^()]*)\)", body))
+text, count = cell.subn("", text)
+if not count:
+    sys.exit("equivalence: no spare cells in " + sys.argv[1])
+driven.discard("")
+for net in driven:
+    text = re.sub(r"\.(\w+)\(" + re.escape(net) + r"\s*\)", r".\1(1'b0)", text)
+open(sys.argv[2], "w").write(text)
+print(f"equivalence: {count} spare cells left out of the layout netlist")
+EOF
 cp -r "$EQUIV_STAGES" "$work/rtl/in/stages"
 
 # an x in the reference may take any value only where the RTL leaves one
