@@ -52,6 +52,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/unit_regions.tcl
 export UNIT_REGION_UTILIZATION = $(PLACE_DENSITY)
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+# spare cells after the taps, a cluster every 16 um in both directions, about 1.5% of the cells; the APB
+# arm's clusters carry hold delay cells, since a new clk_apb endpoint needs about 273 ps of padding at FF
+export SPARE_PITCH_X = 16.0
+export SPARE_PITCH_Y = 16.0
+export SPARE_CLUSTER_WIDTH = 8.0
+export SPARE_APB_DELAY_CELLS = 6
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # routing layers
@@ -88,8 +94,8 @@ export SRAM_CLOCK_LEAD_PS = 80
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
-# routing, then a repair of the last misses on extracted wires; the hook holds the router's own commands
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
+# routing, then a repair of the last misses on extracted wires; the hooks hold the router's own commands
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/global_route_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 export ROUTED_SETUP_MARGIN = 3
 export ROUTED_HOLD_MARGIN = 3

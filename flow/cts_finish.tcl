@@ -119,6 +119,7 @@ estimate_parasitics -placement
 global_connect
 
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+protect_spare_flops 1
 
 # port budgets follow the tree, so the constraints are read again before the repair
 set ::clock_tree_built 1

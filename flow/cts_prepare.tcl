@@ -1,3 +1,6 @@
+source $::env(FLOW_SCRIPTS)/scan_common.tcl
+protect_spare_flops 0
+
 # the SRAM clock pins leave the tree, so that the tree builder does not balance them on a macro tree of
 # their own; flow/cts_finish.tcl hangs them on their register tree once it stands
 set block [ord::get_db_block]

@@ -95,7 +95,8 @@ unit-cells:
 	  --parts $(abspath $(UNIT_PARTS)) > $(UNIT_OUT)/lane_parts.txt
 	cat $(UNIT_OUT)/units.txt $(UNIT_OUT)/lane_parts.txt
 
-# floorplan, a database for each step: outline, pins and scan swap; SRAMs and unit regions; taps; grid
+# floorplan, a database for each step: outline, pins and scan swap; SRAMs and unit regions; taps and spare
+# cells; grid
 FLOW_SCRIPTS := $(FLOW_PROJECT)/flow
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_CONFIG) \
     $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl pins.tcl scan_swap.tcl)
@@ -105,7 +106,8 @@ $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb \
     $(addprefix $(FLOW_SCRIPTS)/,macros.tcl unit_regions.tcl)
 	$(FLOW_MAKE) do-2_2_floorplan_macro
 
-$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_SCRIPTS)/tapcell.tcl
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb \
+    $(addprefix $(FLOW_SCRIPTS)/,tapcell.tcl spare_cells.tcl)
 	$(FLOW_MAKE) do-2_3_floorplan_tapcell
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_SCRIPTS)/pdn.tcl
@@ -115,7 +117,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # placement: first global placement and chain stitching, timing-driven global placement in the unit regions
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb \
-    $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl release_regions.tcl)
+    $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl scan_common.tcl release_regions.tcl)
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # then repair and detailed placement
@@ -143,13 +145,14 @@ place: $(FLOW_REPORTS)/3_place_check.txt
 
 # clock tree, with the SRAM clock pins hung on the register tree and timing repaired against the tree
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(LAYOUT_SDC) \
-    $(addprefix $(FLOW_SCRIPTS)/,cts_prepare.tcl cts_finish.tcl clock_report.tcl)
+    $(addprefix $(FLOW_SCRIPTS)/,cts_prepare.tcl cts_finish.tcl scan_common.tcl clock_report.tcl)
 	$(FLOW_MAKE) do-4_1_cts do-4_cts
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 # global route, with its repairs; it must end without overflow
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/global_route_prepare.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/global_route_prepare.tcl \
+    $(TOOLS_DIR)/global_route_repair.tcl
 	$(FLOW_MAKE) do-5_1_grt
 
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
@@ -198,6 +201,8 @@ $(HANDOFF_DIR)/body_demod_%.sdc: $(FLOW_RESULTS)/6_final.def $(FLOW_CONSTRAINTS)
 # checks of the views against the routed layout: the LEF against the DEF, and the Liberty at each corner
 # against the flat timing of the routed block under the views' own constraints
 VIEWS_CHECK_DIR := $(FLOW_DIR)/views
+# the view checks' own tests of bad inputs, run with the base's views
+VIEWS_SELF_TEST ?= 1
 $(VIEWS_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/body_demod_%.lib $(FLOW_SCRIPTS)/check_liberty.tcl
 	mkdir -p $(VIEWS_CHECK_DIR)
 	cd $(VIEWS_CHECK_DIR) && LIBERTY_CHECK_CORNER=$* LIBERTY_CHECK_LIBS='$(call handoff_libs,$*)' \
@@ -211,7 +216,7 @@ view-checks: handoff $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/flat
 	  > $(VIEWS_CHECK_DIR)/lef.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/lef.txt; test $$status -eq 0
 	python3 $(FLOW_PROJECT)/scripts/check_liberty.py $(VIEWS_CHECK_DIR) $(HANDOFF_DIR) \
 	  > $(VIEWS_CHECK_DIR)/liberty.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/liberty.txt; test $$status -eq 0
-	cd $(FLOW_PROJECT) && python3 -m pytest -q tests/views_test.py
+	$(if $(VIEWS_SELF_TEST),cd $(FLOW_PROJECT) && python3 -m pytest -q tests/views_test.py)
 
 # the kit has one set of extraction rules, so each corner's SPEF is the same extraction
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/body_demod_$(corner).lib) \
@@ -243,16 +248,20 @@ path-report: $(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPTS)/path_report.tcl $(FLOW_
 	cat $(FLOW_REPORTS)/path_summary.txt
 
 # the whole flow to GDS and the views, then every sign-off check in both modes and the project's own
-# checks; the feed points of the drop analysis follow the final DEF
+# checks, for the base layout and then for its metal-only fix; the feed points of the drop analysis follow
+# the final DEF
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 FLOW_FOLDER := $(patsubst $(FLOW_PROJECT)/%,%,$(FLOW_DIR))
-signoff: $(FLOW_RESULTS)/6_final.gds handoff view-checks path-report
+signoff: signoff-base signoff-eco
+
+signoff-base: $(FLOW_RESULTS)/6_final.gds handoff view-checks path-report
 	python3 $(FLOW_PROJECT)/scripts/power_sources.py $(FLOW_RESULTS)/6_final.def \
 	  $(FLOW_PROJECT)/signoff/body_demod_power.toml
 	cd $(FLOW_PROJECT) && { signoff run signoff/body_demod.toml -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); verdict=$$?; \
-	  $(MAKE) --no-print-directory -f scripts/checks.mk checks CHECKS_FLOW=$(FLOW_DIR) CHECKS_STAGE=6_final; checks=$$?; \
+	  $(MAKE) --no-print-directory -f scripts/checks.mk checks CHECKS_FLOW=$(FLOW_DIR) CHECKS_STAGE=6_final \
+	    CHECKS='$$(CHECKS_COMMON) check-base-core-first'; checks=$$?; \
 	  test $$verdict -eq 0 && test $$checks -eq 0; }
 
 # picture of the placed design, drawn by OpenROAD from the DEF
@@ -299,4 +308,4 @@ flow-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt place flow-check-test
 	python3 $(FLOW_PROJECT)/tests/check_floorplan_test.py $(FLOW_RESULTS)/3_place.def $(FLOW_CONFIG)
 	$(call equivalence,$(SYNTH_OUT),$(FLOW_RESULTS)/3_place.v,$(EQUIV_DIR))
 
-.PHONY: synth unit-cells floorplan place cts global-route route final handoff view-checks signoff path-report flow-ci flow-check-test flow-picture FORCE
+.PHONY: synth unit-cells floorplan place cts global-route route final handoff view-checks signoff signoff-base path-report flow-ci flow-check-test flow-picture FORCE

@@ -58,3 +58,12 @@ proc first_stage {inst domain asynchronous} {
   }
   return 0
 }
+
+# spare flops are protected from repair, but the stitching and the tree builder must reach them
+proc protect_spare_flops {protect} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch $protect
+    }
+  }
+}

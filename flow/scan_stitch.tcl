@@ -11,6 +11,7 @@ if {$placed < [llength [$block getInsts]] / 2} {
 }
 
 source $::env(FLOW_SCRIPTS)/scan_common.tcl
+protect_spare_flops 0
 
 set core_clock clk_core
 set apb_clock clk_apb
@@ -140,6 +141,8 @@ foreach {clock first_chain count} $plan {
 }
 close $report
 puts "scan: [expr {[llength [dict get $flops $core_clock]] + [llength [dict get $flops $apb_clock]]}] flops on $chains chains"
+
+protect_spare_flops 1
 
 # the scan gates are new cells, so they join the supply nets here
 global_connect

@@ -5,3 +5,5 @@ tapcell \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(SRAM_HALO) \
   -halo_width_y $::env(SRAM_HALO)
+
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl

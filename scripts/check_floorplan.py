@@ -15,6 +15,10 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 CLOCKS = ("clk_core", "clk_apb")
 WEST = ("smp_", "chv_", "apb_", "clk_", "rst_", "scan_", "test_mode")
 EAST = ("car_", "si_")
+# contents of a spare cluster by name, with the functions that each may have; LVT or RVT
+SPARE_KINDS = {"flop0": "SDFH", "flop1": "SDFH", "nand": "NAND2", "nor": "NOR2", "and": "AND2", "inv0": "INV",
+               "inv1": "INV", "buf": "BUF", "aoi": "AOI21", "oai": "OAI21", "mux": "AO22"}
+SPARE_SHARE = (0.010, 0.020)
 
 
 class Unreadable(Exception):
@@ -29,7 +33,8 @@ def read_settings(path):
             settings[found.group(1)] = found.group(2)
     needed = ["FLOOR_UTILIZATION", "FLOOR_ASPECT", "FLOOR_MARGIN", "FLOOR_MAX_UTILIZATION", "SRAM_MASTER",
               "SRAM_CHANNEL", "SRAM_HALO", "SCAN_CHAINS", "SCAN_APB_CHAINS", "SCAN_ASYNC_INPUTS",
-              "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]
+              "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SPARE_PITCH_X", "SPARE_PITCH_Y", "SPARE_CLUSTER_WIDTH",
+              "SPARE_APB_DELAY_CELLS"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise Unreadable(f"{path}: no setting {', '.join(missing)}")
@@ -443,6 +448,103 @@ class Checker:
         if missing:
             self.fault(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
 
+    def spares(self):
+        components = self.design["components"]
+        clusters = defaultdict(dict)
+        for name, component in components.items():
+            found = re.match(r"spare_(\d+)_(\d+)_(\w+)$", name)
+            if found:
+                clusters[(int(found.group(1)), int(found.group(2)))][found.group(3)] = name
+        if not clusters:
+            self.fault("no spare cells")
+            return
+        pitch_x, pitch_y = float(self.settings["SPARE_PITCH_X"]), float(self.settings["SPARE_PITCH_Y"])
+        reach = float(self.settings["SPARE_CLUSTER_WIDTH"])
+        delays = int(self.settings["SPARE_APB_DELAY_CELLS"])
+        core = self.core()
+        ties = {net for net, driver in self.net_driver.items()
+                if driver[0] != "PIN" and self.master(driver[0]).startswith("TIELO")}
+        places = []
+        count = 0
+        for (column, line), members in sorted(clusters.items()):
+            label = f"spare cluster {column} {line}"
+            count += len(members)
+            for kind, function in SPARE_KINDS.items():
+                master = components[members[kind]]["master"] if kind in members else None
+                if master is None:
+                    self.fault(f"{label} has no {kind}")
+                elif not re.match(rf"{function}x\w*_ASAP7_75t_[LR]$", master):
+                    self.fault(f"{label}: {kind} is {master}, not an LVT or RVT {function}")
+            grid_x = core[0] + pitch_x / 2 + column * pitch_x
+            grid_y = core[1] + pitch_y / 2 + line * pitch_y
+            for kind, name in members.items():
+                component = components[name]
+                if component["status"] not in ("FIRM", "FIXED"):
+                    self.fault(f"spare {name} is {component['status']}, not fixed in place")
+                x, y = component["at"]
+                if not (grid_x - 0.3 <= x <= grid_x + reach and grid_y - 0.3 <= y <= grid_y + 4 * 0.27):
+                    self.fault(f"spare {name} at ({x:.2f}, {y:.2f}) is off its grid point ({grid_x:.2f}, {grid_y:.2f})")
+                if kind.startswith(("flop", "tie")):
+                    continue
+                cell = self.cells[component["master"]]
+                for pin, direction in cell["pins"].items():
+                    if direction == "INPUT" and self.pin_net.get((name, pin)) not in ties:
+                        self.fault(f"input {pin} of spare {name} is not tied off")
+            clock = None
+            for kind in ("flop0", "flop1"):
+                if kind in members:
+                    flop = members[kind]
+                    clock = self.clock_of(flop)
+                    if self.pin_net.get((flop, "D")) not in ties:
+                        self.fault(f"input D of spare {flop} is not tied off")
+            if clock == "clk_apb":
+                held = sum(1 for kind in members if kind.startswith("delay")
+                           and components[members[kind]]["master"].startswith("HB"))
+                if held < 2 * delays:
+                    self.fault(f"{label} on clk_apb has {held} delay cells, not {2 * delays}")
+            elif clock != "clk_core":
+                self.fault(f"{label} has its flops on {clock}")
+            places.append((grid_x, grid_y))
+
+        # every grid point outside the SRAM halos has its cluster
+        master = self.settings["SRAM_MASTER"]
+        width, height = self.cells[master]["size"]
+        halo = float(self.settings["SRAM_HALO"])
+        blocked = [(c["at"][0] - halo, c["at"][1] - halo, c["at"][0] + width + halo, c["at"][1] + height + halo)
+                   for c in components.values() if c["master"] == master]
+        columns = int((core[2] - core[0]) // pitch_x)
+        lines = int((core[3] - core[1]) // pitch_y)
+        for column in range(columns):
+            for line in range(lines):
+                x = core[0] + pitch_x / 2 + column * pitch_x
+                y = core[1] + pitch_y / 2 + line * pitch_y
+                free = not any(b[0] <= x + reach and x <= b[2] and b[1] <= y + 3 * 0.27 and y <= b[3] for b in blocked)
+                if free and (column, line) not in clusters:
+                    self.fault(f"grid point ({x:.2f}, {y:.2f}) has no spare cluster")
+
+        # every cell of the design has a cluster nearby
+        logic = 0
+        farthest = (0.0, None)
+        limit = pitch_x + pitch_y
+        for name, component in components.items():
+            cell = self.cells[component["master"]]
+            if (cell["class"].startswith("BLOCK") or "WELLTAP" in cell["class"] or "SPACER" in cell["class"]
+                    or cell["class"].startswith("CORE ENDCAP") or component["at"] is None):
+                continue
+            logic += 1
+            x, y = component["at"]
+            nearest = min(abs(x - px) + abs(y - py) for px, py in places)
+            if nearest > farthest[0]:
+                farthest = (nearest, name)
+        if farthest[0] > limit:
+            self.fault(f"cell {farthest[1]} is {farthest[0]:.1f} um from the nearest spare cluster, over {limit:.0f}")
+        share = count / logic
+        self.notes.append(f"spare cells: {count} in {len(clusters)} clusters, {100 * share:.2f}% of {logic} cells; "
+                          f"farthest cell {farthest[0]:.1f} um from a cluster")
+        if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+            self.fault(f"spare cells are {100 * share:.2f}% of the cells, outside {100 * SPARE_SHARE[0]:.0f} to "
+                       f"{100 * SPARE_SHARE[1]:.0f}%")
+
 
 def main():
     if len(sys.argv) != 3:
@@ -458,7 +560,7 @@ def main():
         if unknown:
             raise Unreadable(f"no LEF for {', '.join(sorted(unknown))}")
         checker = Checker(design, settings, cells)
-        for step in (checker.outline, checker.macros, checker.pins, checker.layers, checker.scan):
+        for step in (checker.outline, checker.macros, checker.pins, checker.layers, checker.scan, checker.spares):
             step()
     except (OSError, Unreadable, ValueError, KeyError, IndexError, TypeError) as error:
         print(f"check_floorplan: cannot read: {error}", file=sys.stderr)

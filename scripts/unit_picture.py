@@ -28,6 +28,7 @@ UNITS = {
     "thru": ("through pipeline", "thru", "#008080"),
     "buffers": ("clock tree and repair", "clkbuf, hold, rebuffer, remap, input, output", "#8c8c8c"),
     "fill": ("fill, decap and taps", "FILLER, DECAP, TAPCELL", "#dedede"),
+    "spares": ("spare cells", "spare_*", "#000075"),
 }
 DARK = "#1a1a1a"
 
@@ -62,6 +63,8 @@ def unit_of(name, master):
         return "fill"
     path = name.replace("\\", "").split(".")
     if len(path) == 1:
+        if path[0].startswith("spare_"):
+            return "spares"
         if path[0].startswith("scan_gate_"):
             return "control"
         return "counters" if SYNTHESIZED.search(path[0]) else "buffers"

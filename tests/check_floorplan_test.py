@@ -58,6 +58,35 @@ def settings_chains(text):
     return re.sub(r"SCAN_APB_CHAINS = \d+", "SCAN_APB_CHAINS = 2", text)
 
 
+def spare_moved(text):
+    # a spare cluster's mux stands 20 um east of its grid point
+    def move(match):
+        return f"{match.group(1)}{int(match.group(2)) + 20000}"
+    return re.sub(r"(- spare_\d+_\d+_mux \S+ \+ FIXED \( )(\d+)", move, text, count=1)
+
+
+def spare_untied(text):
+    # a spare NAND's input leaves its tie cell
+    return re.sub(r" \( spare_\d+_\d+_nand A \)", "", text, count=1)
+
+
+def spare_gone(text):
+    # a cluster loses its inverter, and the nets their pin on it
+    name = re.search(r"    - (spare_\d+_\d+_inv1) ", text).group(1)
+    text = re.sub(rf"    - {name} [^;]*;\n", "", text)
+    return re.sub(rf" \( {name} \w+ \)", "", text)
+
+
+def spare_delays_gone(text):
+    # the APB clusters lose their hold delay cells
+    text = re.sub(r"    - spare_\d+_\d+_delay\d+ [^;]*;\n", "", text)
+    return re.sub(r" \( spare_\d+_\d+_delay\d+ \w+ \)", "", text)
+
+
+def settings_spare_pitch(text):
+    return re.sub(r"SPARE_PITCH_X = [\d.]+", "SPARE_PITCH_X = 32.0", text)
+
+
 CASES = [
     ("sram_mirrored", sram_mirrored, None, 1, "orientations"),
     ("pin_on_east", pin_on_east, None, 1, "pin smp_valid is on the east edge"),
@@ -69,6 +98,11 @@ CASES = [
     ("settings_layer", None, settings_layer, 1, "MAX_ROUTING_LAYER is M8"),
     ("settings_aspect", None, settings_aspect, 1, "is not 1.3:1"),
     ("settings_chains", None, settings_chains, 1, "not only clk_apb"),
+    ("spare_moved", spare_moved, None, 1, "off its grid point"),
+    ("spare_untied", spare_untied, None, 1, "is not tied off"),
+    ("spare_gone", spare_gone, None, 1, "has no inv1"),
+    ("spare_delays_gone", spare_delays_gone, None, 1, "delay cells"),
+    ("settings_spare_pitch", None, settings_spare_pitch, 1, "off its grid point"),
 ]
 
 
