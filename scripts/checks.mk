@@ -1,12 +1,19 @@
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-CHECKS_DIR := $(CHECKS_PROJECT)/build/checks
-# the flow folder and the stage that the checks read: 3_place in CI, 6_final after routing
+CHECKS_DIR ?= $(CHECKS_PROJECT)/build/checks
+# the flow folder and the stage that the checks read: 3_place in CI, 6_final after routing; the layout's
+# variant, base or eco, with the design file, sign-off run and reset orders that go with it
 CHECKS_FLOW ?= $(CHECKS_PROJECT)/build/flow
 CHECKS_STAGE ?= 3_place
-CHECKS_RESULTS = $(CHECKS_FLOW)/results/asap7/body_demod/base
+CHECKS_VARIANT ?= base
+CHECKS_RESULTS = $(CHECKS_FLOW)/results/asap7/body_demod/$(CHECKS_VARIANT)
+CHECKS_BASE_RESULTS = $(CHECKS_FLOW)/results/asap7/body_demod/base
 CHECKS_REPORTS = $(CHECKS_FLOW)/reports/asap7/body_demod/base
-CHECKS_SIGNOFF := $(CHECKS_PROJECT)/build/signoff/body_demod
-CHECKS := check-slvt check-outline check-sram-power check-four-state check-four-state-netlist check-scan
+CHECKS_SIGNOFF ?= $(CHECKS_PROJECT)/build/signoff/body_demod
+CHECKS_CONFIG ?= $(CHECKS_PROJECT)/signoff/body_demod.toml
+CHECKS_DESIGN ?= $(CHECKS_PROJECT)/design.json
+CHECKS_ORDERS ?= apb_first,together
+CHECKS_COMMON := check-slvt check-outline check-sram-power check-four-state check-four-state-netlist check-scan
+CHECKS ?= $(CHECKS_COMMON)
 
 # each check keeps its lines in build/checks/NAME.txt and fails on a miss or on a file it cannot read
 check_run = mkdir -p $(CHECKS_DIR) && set -o pipefail && $(1) 2>&1 | tee $(CHECKS_DIR)/$(2).txt
@@ -16,18 +23,37 @@ check-slvt:
 
 check-outline:
 	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/outline.py $(CHECKS_RESULTS)/$(CHECKS_STAGE).def \
-	  --netlist $(CHECKS_RESULTS)/1_2_yosys.v --config $(CHECKS_PROJECT)/flow/config.mk,outline)
+	  --netlist $(CHECKS_BASE_RESULTS)/1_2_yosys.v --config $(CHECKS_PROJECT)/flow/config.mk,outline)
 
 check-sram-power:
 	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/sram_power.py $(CHECKS_SIGNOFF) \
-	  --config $(CHECKS_PROJECT)/signoff/body_demod.toml,sram_power)
+	  --config $(CHECKS_CONFIG),sram_power)
 
 check-four-state:
-	$(call check_run,$(CHECKS_PROJECT)/scripts/four_state.sh,four_state)
+	$(call check_run,$(CHECKS_PROJECT)/scripts/four_state.sh --design $(CHECKS_DESIGN) --out $(CHECKS_DIR)/four_state \
+	  +resets=$(CHECKS_ORDERS),four_state)
 
 check-four-state-netlist:
 	$(call check_run,$(CHECKS_PROJECT)/scripts/four_state.sh --netlist $(CHECKS_RESULTS)/$(CHECKS_STAGE).v \
-	  --out $(CHECKS_DIR)/four_state_netlist,four_state_netlist)
+	  --out $(CHECKS_DIR)/four_state_netlist +resets=$(CHECKS_ORDERS),four_state_netlist)
+
+# the base's known miss (design review R6): its netlist, released core first, must still show the unknown
+# smp_ready that the metal-only fix removes, so that the fix is seen to act
+check-base-core-first:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(CHECKS_PROJECT)/scripts/four_state.sh --netlist $(CHECKS_BASE_RESULTS)/$(CHECKS_STAGE).v \
+	    --out $(CHECKS_DIR)/four_state_core_first +resets=core_first > $(CHECKS_DIR)/base_core_first.txt 2>&1; then \
+	  echo "FAIL the base netlist passes the core-first release order, so the fix is not seen to act"; exit 1; \
+	elif grep -q '^UNKNOWN.*smp_ready' $(CHECKS_DIR)/base_core_first.txt; then \
+	  echo "known miss of the base: $$(grep -m1 '^UNKNOWN.*smp_ready' $(CHECKS_DIR)/base_core_first.txt)"; \
+	else \
+	  echo "FAIL the base netlist fails the core-first order without an unknown smp_ready:"; \
+	  tail -5 $(CHECKS_DIR)/base_core_first.txt; exit 1; \
+	fi
+
+# the handshake's own test on the fixed RTL
+check-handshake:
+	$(call check_run,$(CHECKS_PROJECT)/tests/units/run_handshake.sh $(CHECKS_HANDSHAKE_RTL),handshake)
 
 check-scan:
 	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/scan_shift.py --netlist $(CHECKS_RESULTS)/$(CHECKS_STAGE).v \
@@ -46,4 +72,4 @@ checks:
 checks-test:
 	cd $(CHECKS_PROJECT) && python3 -m pytest -q tests/checks_test.py tests/cell_parts_test.py
 
-.PHONY: checks checks-test $(CHECKS)
+.PHONY: checks checks-test $(CHECKS_COMMON) check-base-core-first check-handshake

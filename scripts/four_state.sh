@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# four_state.sh [--netlist [NETLIST.v]] [--rtl FILE.sv ...] [--out DIR] [+resets=ORDER] [+apb_reset_cycles=N]
-#   [+body=CASE|none] [+idle=CYCLES]
+# four_state.sh [--netlist [NETLIST.v]] [--rtl FILE.sv ...] [--design FILE.json] [--out DIR] [+resets=ORDER,...]
+#   [+apb_reset_cycles=N] [+body=CASE|none] [+idle=CYCLES]
 # Runs the top from an unknown start through both resets, idle cycles and one body, and fails when a control
-# output is unknown after reset. The RTL is design.json's file list unless --rtl names other files. Both reset
-# orders run, apb_first and together, unless +resets names one.
+# output is unknown after reset. The RTL is design.json's file list unless --rtl names other files or --design
+# another design file. Both reset orders run, apb_first and together, unless +resets names others of
+# apb_first, together and core_first.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,6 +12,7 @@ placed=$root/build/flow/results/asap7/body_demod/base/3_place.v
 out=$root/build/checks/four_state
 netlist=
 rtl=()
+design=$root/design.json
 plusargs=()
 orders=(apb_first together)
 while [ $# -gt 0 ]; do
@@ -20,7 +22,15 @@ while [ $# -gt 0 ]; do
       if [ $# -gt 1 ] && [ "${2#-}" = "$2" ] && [ "${2#+}" = "$2" ]; then netlist=$(realpath "$2"); shift; fi ;;
     --rtl) rtl+=("$(realpath "$2")"); shift ;;
     --out) out=$(realpath -m "$2"); shift ;;
-    +resets=*) orders=("${1#+resets=}") ;;
+    --design) design=$(realpath -s "$2"); shift ;;
+    +resets=*)
+      IFS=, read -r -a orders <<< "${1#+resets=}"
+      for order in "${orders[@]}"; do
+        case $order in
+          apb_first | together | core_first) ;;
+          *) echo "four_state: unknown reset order $order" >&2; exit 1 ;;
+        esac
+      done ;;
     +*) plusargs+=("$1") ;;
     *) echo "four_state: unknown argument $1" >&2; exit 1 ;;
   esac
@@ -41,11 +51,11 @@ if [ -n "$netlist" ]; then
 elif [ ${#rtl[@]} -gt 0 ]; then
   printf '%s\n' "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "${rtl[@]}" > "$list"
 else
-  python3 - "$root" > "$list" <<'EOF' || { echo "four_state: cannot read design.json"; exit 1; }
+  python3 - "$root" "$design" > "$list" <<'EOF' || { echo "four_state: cannot read $design"; exit 1; }
 import json, sys
 from pathlib import Path
 root = Path(sys.argv[1])
-design = json.loads((root / "design.json").read_text())
+design = json.loads(Path(sys.argv[2]).read_text())
 for name in design["files"] + ["tb/fakeram_256x64.sv"]:
     print(root / name)
 EOF

@@ -189,10 +189,22 @@ def test_four_state_together(tmp_path):
     assert code == 1 and list(four_state_runs(output)) == ["together"], output
 
 
-def test_four_state_unknown_order(tmp_path):
-    code, output = four_state(tmp_path, CASES / "four_state_stub.sv", "+resets=core_first")
+def test_four_state_orders_listed(tmp_path):
+    code, output = four_state(tmp_path, CASES / "four_state_stub.sv", "+resets=apb_first,together,core_first")
+    assert code == 0, output
+    assert list(four_state_runs(output)) == ["apb_first", "together", "core_first"], output
+
+
+def test_four_state_design_missing(tmp_path):
+    code, output = run(SCRIPTS / "four_state.sh", "--design", tmp_path / "none.json", "--out", tmp_path / "run")
     assert code == 1, output
-    assert "FAIL four-state simulation, resets core_first" in output
+    assert "cannot read" in output
+
+
+def test_four_state_unknown_order(tmp_path):
+    code, output = four_state(tmp_path, CASES / "four_state_stub.sv", "+resets=apb_first,backwards")
+    assert code == 1, output
+    assert "unknown reset order backwards" in output
 
 
 # scan shift

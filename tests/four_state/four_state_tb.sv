@@ -8,6 +8,7 @@ module four_state_tb;
   // in the apb_first order the core reset ends after the APB domain's reset has acted, because a core
   // that leaves reset first samples the APB side's request before it is known
   localparam int CORE_RESET_CYCLES = 48;
+  localparam int CORE_FIRST_CYCLES = 4;
   localparam realtime CORE_HALF = 0.45929ns;
   localparam realtime APB_HALF = 5ns;
 
@@ -155,7 +156,9 @@ module four_state_tb;
     end
   end
 
-  // reset order: apb_first, or together for one chip reset released in a single instant
+  // reset order: apb_first, together for one chip reset released in a single instant, or core_first
+  // in core_first the core leaves reset near 5 ns, two clk_apb cycles before the APB domain's flops take
+  // their reset at the third rising clk_apb edge (25 ns)
   string resets;
   int apb_reset_cycles;
 
@@ -178,6 +181,12 @@ module four_state_tb;
       "together": begin
         repeat (apb_reset_cycles) @(negedge clk_apb);
         rst_core_n = 1'b1;
+        rst_apb_n = 1'b1;
+      end
+      "core_first": begin
+        repeat (CORE_FIRST_CYCLES) @(negedge clk_core);
+        rst_core_n = 1'b1;
+        repeat (apb_reset_cycles) @(negedge clk_apb);
         rst_apb_n = 1'b1;
       end
       default: begin
