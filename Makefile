@@ -4,6 +4,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := ci
 

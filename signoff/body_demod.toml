@@ -28,6 +28,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains are stitched after the first global placement"
 
+# The spare cells (spare_*) are tied off, and their flops feed only scan inputs, which scan_en = 0 holds
+# unread; the structure and equivalence checks find nothing to list for them, so they have no entry here.
+
 # the register fields sit in bits 5:0, so no register reads the upper write data
 [[allow]]
 what = "unread_input"
