@@ -201,8 +201,10 @@ $(HANDOFF_DIR)/body_demod_%.sdc: $(FLOW_RESULTS)/6_final.def $(FLOW_CONSTRAINTS)
 # checks of the views against the routed layout: the LEF against the DEF, and the Liberty at each corner
 # against the flat timing of the routed block under the views' own constraints
 VIEWS_CHECK_DIR := $(FLOW_DIR)/views
-# the view checks' own tests of bad inputs, run with the base's views
+# the view checks' own tests of bad inputs, run with the base's views, and an earlier abstract whose outline
+# and pins the LEF must keep
 VIEWS_SELF_TEST ?= 1
+VIEWS_LEF_AGAINST ?=
 $(VIEWS_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/body_demod_%.lib $(FLOW_SCRIPTS)/check_liberty.tcl
 	mkdir -p $(VIEWS_CHECK_DIR)
 	cd $(VIEWS_CHECK_DIR) && LIBERTY_CHECK_CORNER=$* LIBERTY_CHECK_LIBS='$(call handoff_libs,$*)' \
@@ -213,6 +215,7 @@ $(VIEWS_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/body_demod_%.lib $(FLOW_SCRIPTS)/c
 
 view-checks: handoff $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).tsv)
 	python3 $(FLOW_PROJECT)/scripts/check_lef.py $(HANDOFF_DIR)/body_demod.lef $(FLOW_RESULTS)/6_final.def \
+	  $(if $(VIEWS_LEF_AGAINST),--against $(VIEWS_LEF_AGAINST)) \
 	  > $(VIEWS_CHECK_DIR)/lef.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/lef.txt; test $$status -eq 0
 	python3 $(FLOW_PROJECT)/scripts/check_liberty.py $(VIEWS_CHECK_DIR) $(HANDOFF_DIR) \
 	  > $(VIEWS_CHECK_DIR)/liberty.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/liberty.txt; test $$status -eq 0

@@ -183,7 +183,7 @@ class Checker:
                 self.fault(f"core is {gap:.3f} um from the die on the {side}, not {margin}")
 
         core_area = (core[2] - core[0]) * (core[3] - core[1])
-        logic = macros = 0.0
+        logic = macros = spares = 0.0
         for name, component in self.design["components"].items():
             cell = self.cells.get(component["master"])
             if cell is None or cell["size"] is None:
@@ -193,11 +193,14 @@ class Checker:
                 macros += area
             elif "WELLTAP" not in cell["class"] and "SPACER" not in cell["class"] and not cell["class"].startswith("CORE ENDCAP"):
                 logic += area
+                if name.startswith("spare_"):
+                    spares += area
         utilization = (logic + macros) / core_area
         least = float(self.settings["FLOOR_UTILIZATION"]) - 0.01
         most = float(self.settings["FLOOR_MAX_UTILIZATION"])
         self.notes.append(f"die {width:.3f} x {height:.3f} um, utilization {100 * utilization:.1f}% "
-                          f"({logic:.0f} um2 of cells, {macros:.0f} um2 of SRAM)")
+                          f"({logic:.0f} um2 of cells, {macros:.0f} um2 of SRAM), "
+                          f"{100 * (logic + macros - spares) / core_area:.1f}% without the {spares:.0f} um2 of spare cells")
         if not least <= utilization <= most:
             self.fault(f"utilization {100 * utilization:.1f}% lies outside {100 * least:.0f} to {100 * most:.0f}%")
 

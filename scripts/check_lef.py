@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Compare the block's abstract LEF with its routed DEF.
+"""Compare the block's abstract LEF with its routed DEF, and with the LEF of an earlier layout.
 
-Usage: check_lef.py LEF DEF
+Usage: check_lef.py LEF DEF [--against EARLIER.lef]
+With --against the outline and every pin's shapes must equal the earlier LEF's.
 
 Exit 0 when they agree, 1 on a fault, 2 when a file can't be read.
 """
@@ -299,19 +300,48 @@ def compare_shapes(name, lef_shapes, def_shapes, faults):
     return equal, within
 
 
+def compare_lefs(macro, earlier):
+    """faults where the outline or a pin's shapes differ from the earlier abstract"""
+    faults = []
+    if macro["size"] != earlier["size"]:
+        faults.append(f"SIZE {macro['size'][0] / 1000:g} BY {macro['size'][1] / 1000:g}, earlier "
+                      f"{earlier['size'][0] / 1000:g} BY {earlier['size'][1] / 1000:g}")
+    for name in sorted(set(macro["pins"]) ^ set(earlier["pins"])):
+        faults.append(f"{name}: in {'this' if name in macro['pins'] else 'the earlier'} LEF only")
+    for name in sorted(set(macro["pins"]) & set(earlier["pins"])):
+        now = {layer: sorted(rects) for layer, rects in macro["pins"][name]["shapes"].items()}
+        before = {layer: sorted(rects) for layer, rects in earlier["pins"][name]["shapes"].items()}
+        if now != before:
+            faults.append(f"{name}: shapes differ from the earlier LEF")
+    return faults
+
+
 def main():
-    if len(sys.argv) != 3:
-        print("usage: check_lef.py LEF DEF")
+    arguments = sys.argv[1:]
+    against = None
+    if len(arguments) == 4 and arguments[2] == "--against":
+        against = Path(arguments[3])
+        arguments = arguments[:2]
+    if len(arguments) != 2:
+        print("usage: check_lef.py LEF DEF [--against EARLIER.lef]")
         sys.exit(2)
-    lef_path, def_path = Path(sys.argv[1]), Path(sys.argv[2])
+    lef_path, def_path = Path(arguments[0]), Path(arguments[1])
     try:
         macro = read_lef(lef_path)
         die, def_pins = read_def(def_path)
+        earlier = read_lef(against) if against else None
     except ReadError as error:
         print(f"check_lef: cannot read: {error}")
         sys.exit(2)
     lines = []
     total = 0
+
+    # the earlier layout's abstract
+    if earlier:
+        faults = compare_lefs(macro, earlier)
+        lines.append(f"against {against}: outline and {len(earlier['pins'])} pins, {len(faults)} faults")
+        lines += [f"  FAULT {fault}" for fault in faults[:20]]
+        total += len(faults)
 
     # outline
     faults = []

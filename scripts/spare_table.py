@@ -82,13 +82,13 @@ def main():
     print()
     print("Clusters by the unit around them")
     print()
-    print("================================ ======== ===== ================ ===============")
+    print("================================ ======== ===== ================= ================")
     print("Unit                             Clusters Cells Flops on clk_core Flops on clk_apb")
-    print("================================ ======== ===== ================ ===============")
+    print("================================ ======== ===== ================= ================")
     for unit, row in sorted(by_unit.items(), key=lambda item: -item[1]["clusters"]):
         label = UNITS[unit][0] if unit in UNITS else "no unit near (SRAM channel)"
-        print(f"{label:<32} {row['clusters']:>8} {row['cells']:>5} {2 * row['core']:>16} {2 * row['apb']:>15}")
-    print("================================ ======== ===== ================ ===============")
+        print(f"{label:<32} {row['clusters']:>8} {row['cells']:>5} {2 * row['core']:>17} {2 * row['apb']:>16}")
+    print("================================ ======== ===== ================= ================")
 
     # reach: for each unit, the cell farthest from its nearest cluster, in um along the axes
     places = [min(spot for _, _, spot in members) for members in clusters.values()]
@@ -99,15 +99,15 @@ def main():
         nearest = min(abs(x - px) + abs(y - py) for px, py in places)
         farthest[unit] = max(farthest[unit], nearest)
     print()
-    print("Reach of the clusters")
+    print("Reach of the clusters: the farthest cell of each unit from its nearest cluster, um")
     print()
-    print("================================ ===============")
-    print("Unit                             Farthest cell um")
-    print("================================ ===============")
+    print("================================ ================")
+    print("Unit                             Farthest cell")
+    print("================================ ================")
     for unit in UNITS:
         if unit in farthest:
-            print(f"{UNITS[unit][0]:<32} {farthest[unit]:>15.1f}")
-    print("================================ ===============")
+            print(f"{UNITS[unit][0]:<32} {farthest[unit]:>16.1f}")
+    print("================================ ================")
     return 0
 
 

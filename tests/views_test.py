@@ -152,6 +152,17 @@ def test_lef_refused(layout_def, name, change, wanted):
     assert re.search(wanted, out), out
 
 
+def test_lef_against_earlier(layout_def):
+    code, out = run(sys.executable, ROOT / "scripts/check_lef.py", HANDOFF / "body_demod.lef", layout_def,
+                    "--against", HANDOFF / "body_demod.lef")
+    assert code == 0 and "outline and 920 pins, 0 faults" in out, out
+    moved = mutated_lef("lef_against_moved", pin_moved)
+    code, out = run(sys.executable, ROOT / "scripts/check_lef.py", HANDOFF / "body_demod.lef", layout_def,
+                    "--against", moved)
+    assert code == 1, out
+    assert re.search(r"FAULT apb_paddr\[0\]: shapes differ from the earlier LEF", out), out
+
+
 def test_lef_unreadable(layout_def):
     cut = WORK / "lef_cut.lef"
     WORK.mkdir(parents=True, exist_ok=True)
