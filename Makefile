@@ -24,8 +24,9 @@ core-test:
 	$(PYTHON) tests/core/run_core.py --lanes 2
 	$(PYTHON) tests/core/run_core.py --lanes 4
 
-unit-test:
+unit-test: eco-sources
 	sh tests/units/run.sh
+	sh tests/units/run_handshake.sh $(ECO_SOURCES)/rtl
 
 # sign-off checks that need only the sources
 signoff-function:

@@ -202,9 +202,9 @@ $(HANDOFF_DIR)/body_demod_%.sdc: $(FLOW_RESULTS)/6_final.def $(FLOW_CONSTRAINTS)
 # against the flat timing of the routed block under the views' own constraints
 VIEWS_CHECK_DIR := $(FLOW_DIR)/views
 # the view checks' own tests of bad inputs, run with the base's views, and an earlier abstract whose outline
-# and pins the LEF must keep
+# and pins the LEF must keep: release 1.1's for the base
 VIEWS_SELF_TEST ?= 1
-VIEWS_LEF_AGAINST ?=
+VIEWS_LEF_AGAINST ?= $(FLOW_PROJECT)/tests/cases/release_1_1.lef
 $(VIEWS_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/body_demod_%.lib $(FLOW_SCRIPTS)/check_liberty.tcl
 	mkdir -p $(VIEWS_CHECK_DIR)
 	cd $(VIEWS_CHECK_DIR) && LIBERTY_CHECK_CORNER=$* LIBERTY_CHECK_LIBS='$(call handoff_libs,$*)' \
