@@ -56,7 +56,7 @@ eco: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH)
 ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 ECO_VIEWS = $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
   HANDOFF_DIR=$(ECO_HANDOFF_DIR) VIEWS_CHECK_DIR=$(ECO_DIR)/views VIEWS_SELF_TEST= \
-  VIEWS_LEF_AGAINST=$(HANDOFF_DIR)/body_demod.lef \
+  VIEWS_LEF_AGAINST=$(HANDOFF_DIR)/body_demod.lef VIEWS_ASYNC_INPUTS=rst_apb_n=900.0 \
   FLOW_SDC=$(ECO_SOURCES)/constraints/func.sdc FLOW_CONSTRAINTS=$(ECO_SOURCES)/constraints \
   -o $(ECO_RESULTS)/6_final.def -o $(ECO_RESULTS)/6_final.gds
 eco-handoff: eco

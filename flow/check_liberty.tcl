@@ -78,14 +78,20 @@ proc register_path {port transition side clock} {
   return ""
 }
 
-# setup and hold requirement of each input, for a rising and a falling input
-foreach {port clock} $inputs {
-  set name [get_full_name $port]
-  if {$clock eq ""} {
-    puts $out "input\t$name\t-\tuntimed"
-    continue
+# An asynchronous input has no budget but a maximum delay (LIBERTY_CHECK_ASYNC, PORT=BOUND in ps), and the
+# view gives it a setup arc against each clock whose registers it reaches. Its setup requirement counts
+# from that bound in place of the clock's period.
+set asynchronous [dict create]
+if {[info exists ::env(LIBERTY_CHECK_ASYNC)]} {
+  foreach entry $::env(LIBERTY_CHECK_ASYNC) {
+    lassign [split $entry =] name bound
+    dict set asynchronous $name $bound
   }
-  set period [get_property [get_clocks $clock] period]
+}
+
+# setup and hold requirement of each input, for a rising and a falling input
+proc input_lines {out port clock period} {
+  set name [get_full_name $port]
   foreach transition {rise fall} {
     foreach {check side} {setup max hold min} {
       set path [register_path $port $transition $side $clock]
@@ -105,6 +111,26 @@ foreach {port clock} $inputs {
         [get_full_name [get_property $path endpoint]]]
     }
   }
+}
+
+foreach {port clock} $inputs {
+  set name [get_full_name $port]
+  if {[dict exists $asynchronous $name]} {
+    puts $out "asynchronous\t$name"
+    foreach clock [all_clocks] {
+      input_lines $out $port [get_name $clock] [dict get $asynchronous $name]
+    }
+    dict unset asynchronous $name
+    continue
+  }
+  if {$clock eq ""} {
+    puts $out "input\t$name\t-\tuntimed"
+    continue
+  }
+  input_lines $out $port $clock [get_property [get_clocks $clock] period]
+}
+if {[dict size $asynchronous]} {
+  error "LIBERTY_CHECK_ASYNC names no input: [dict keys $asynchronous]"
 }
 
 # clock-to-output delay of each output: arrival at the port with the clock edge at its port at time 0

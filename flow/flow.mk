@@ -205,9 +205,12 @@ VIEWS_CHECK_DIR := $(FLOW_DIR)/views
 # and pins the LEF must keep: release 1.1's for the base
 VIEWS_SELF_TEST ?= 1
 VIEWS_LEF_AGAINST ?= $(FLOW_PROJECT)/tests/cases/release_1_1.lef
+# inputs timed by a maximum delay alone, PORT=BOUND in ps, which the Liberty check times against every clock
+VIEWS_ASYNC_INPUTS ?=
 $(VIEWS_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/body_demod_%.lib $(FLOW_SCRIPTS)/check_liberty.tcl
 	mkdir -p $(VIEWS_CHECK_DIR)
 	cd $(VIEWS_CHECK_DIR) && LIBERTY_CHECK_CORNER=$* LIBERTY_CHECK_LIBS='$(call handoff_libs,$*)' \
+	  LIBERTY_CHECK_ASYNC='$(VIEWS_ASYNC_INPUTS)' \
 	  LIBERTY_CHECK_DB=$(FLOW_RESULTS)/6_final.odb LIBERTY_CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  LIBERTY_CHECK_SDC=$(HANDOFF_DIR)/views.sdc LIBERTY_CHECK_OUT=$@ \
 	  $(PNR_RUN) -log $(VIEWS_CHECK_DIR)/liberty_$*.log $(FLOW_SCRIPTS)/check_liberty.tcl > /dev/null

@@ -232,6 +232,7 @@ def read_flat(path):
     values = {}
     clocks = {}
     ends = {}
+    asynchronous = set()
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise LibertyError(f"{path.name} was cut short")
@@ -241,6 +242,8 @@ def read_flat(path):
             corner = fields[1]
         elif fields[0] == "insertion" and len(fields) == 3:
             insertion[fields[1]] = float(fields[2])
+        elif fields[0] == "asynchronous" and len(fields) == 2:
+            asynchronous.add(fields[1])
         elif fields[0] in ("input", "output") and len(fields) == 4 and fields[3] == "untimed":
             clocks[fields[1]] = None
         elif fields[0] in ("input", "output") and len(fields) == 6 and fields[5] == "none":
@@ -255,7 +258,7 @@ def read_flat(path):
             raise LibertyError(f"{path.name} line {number}: {line!r}")
     if corner is None or not insertion or not values:
         raise LibertyError(f"{path.name} is incomplete")
-    return corner, insertion, clocks, values, ends
+    return corner, insertion, clocks, values, ends, asynchronous
 
 
 def group_name(pin):
@@ -264,7 +267,7 @@ def group_name(pin):
 
 def compare(corner, flat_path, liberty_path):
     try:
-        flat_corner, insertion, clocks, flat, paths = read_flat(flat_path)
+        flat_corner, insertion, clocks, flat, paths, asynchronous = read_flat(flat_path)
         directions, arcs, tree = liberty_arcs(liberty_path)
     except (OSError, UnicodeDecodeError, ValueError, LibertyError) as error:
         fail_read(f"{corner}: {error}")
@@ -307,10 +310,14 @@ def compare(corner, flat_path, liberty_path):
             entry["faults"] += 1
             continue
         difference = reference - value
-        if abs(difference) > TOLERANCE_PS:
+        # the view may be stricter than the flat run for an asynchronous input, whose false paths it keeps
+        one_sided = pin in asynchronous and check == "setup"
+        if difference < -TOLERANCE_PS or difference > TOLERANCE_PS and not one_sided:
             faults.append(f"{pin}: {check} {transition} view {reference:.1f} ps, flat {value:.1f} ps ({paths[key]}), "
                           f"differs by {difference:+.1f} ps")
             entry["faults"] += 1
+        elif one_sided and difference > TOLERANCE_PS:
+            entry["stricter"] = max(entry.get("stricter", 0.0), difference)
         if check in ("max", "min") and reference > 0:
             entry["ratios"].append(value / reference)
         if entry["worst"] is None or abs(difference) > abs(entry["worst"][0]):
@@ -325,6 +332,8 @@ def compare(corner, flat_path, liberty_path):
             continue
         difference, pin, check, transition, reference, value = entry["worst"]
         status = f"FAIL ({entry['faults']} faults)" if entry["faults"] else "ok"
+        if not entry["faults"] and entry.get("stricter"):
+            status = f"ok, asynchronous input: the view is stricter by up to {entry['stricter']:.1f} ps"
         ratios = f"; flat/view {min(entry['ratios']):.3f} to {max(entry['ratios']):.3f}" if entry["ratios"] else ""
         lines.append(f"{corner} {name:<16} {clock:<8} {len(entry['pins']):3d} pins, {'/'.join(sorted(entry['checks']))}: "
                      f"worst difference {difference:+6.2f} ps at {pin} {check} {transition} "

@@ -230,6 +230,34 @@ def test_liberty_arc_dropped(flat_dir):
     assert re.search(r"smp_valid +clk_core +1 pins, hold/setup: .* FAIL \(2 faults\)", out), out
 
 
+def flat_copy(flat_dir, name, shift):
+    # rst_core_n marked asynchronous, with its flat setup requirement moved by shift ps
+    folder = WORK / name
+    folder.mkdir(parents=True, exist_ok=True)
+    lines = (flat_dir / f"flat_{CORNER}.tsv").read_text().splitlines()
+    changed = []
+    for line in lines:
+        fields = line.split("\t")
+        if fields[:2] == ["input", "rst_core_n"] and len(fields) == 7 and fields[3] == "setup":
+            fields[5] = f"{float(fields[5]) + shift:.3f}"
+        changed.append("\t".join(fields))
+    changed.insert(1, "asynchronous\trst_core_n")
+    (folder / f"flat_{CORNER}.tsv").write_text("\n".join(changed) + "\n")
+    return folder
+
+
+def test_liberty_asynchronous_stricter(flat_dir):
+    code, out = check_liberty(flat_copy(flat_dir, "flat_async_stricter", -100.0), HANDOFF)
+    assert code == 0, out
+    assert re.search(r"rst_core_n +clk_core .* ok, asynchronous input: the view is stricter by up to 100\.0 ps", out), out
+
+
+def test_liberty_asynchronous_looser(flat_dir):
+    code, out = check_liberty(flat_copy(flat_dir, "flat_async_looser", 100.0), HANDOFF)
+    assert code == 1, out
+    assert re.search(r"FAULT rst_core_n: setup rise view \S+ ps, flat \S+ ps \(to \S+\), differs by -100\.0 ps", out), out
+
+
 def test_liberty_unreadable(flat_dir):
     folder = liberty_copy("liberty_cut", lambda text: text[: len(text) // 2])
     code, out = check_liberty(flat_dir, folder)
