@@ -149,7 +149,12 @@ script.
        1,890 are at ``clk_core`` input ports, most on ``thru_in_data``,
        whose first stage now stands under its pins with no wire to give
        hold delay; run 13 accounts for each class. Hold slack +9.2 ps at
-       FF.
+       FF. Release 1.2's base (run 15): 2,603 buffers, within the range,
+       once the repair pads to its margin and no further (row E5): 1,023 at
+       ``clk_core`` input ports (887 on ``thru_in_data``), 561 at the
+       output ports, 505 on ``clk_apb`` register paths, 332 at ``clk_apb``
+       input ports, 169 on scan paths and 13 on other ``clk_core``
+       register paths. Hold slack +3.1 ps at FF.
    * - R1
      - One bad channel-value burst misaligns the SI decoding of every later
        body. Where the SI unit waits for a complete burst instead, one lost
@@ -215,21 +220,20 @@ script.
        simulation of the placed netlist shows ``smp_ready`` unknown from the
        sixth cycle.
      - low
-     - No logic change. The APB side re-sends CTRL and CHAN_COUNT when its
-       own reset ends, which overwrites any false copy. The integration
-       notes require both clocks to run, each reset pin to be low for at
-       least four cycles of its own clock, and ``rst_apb_n`` to be released
-       together with ``rst_core_n`` or first, so that the APB domain is in
-       reset before the core leaves it. Released together after only two
-       ``clk_apb`` cycles (``scripts/four_state.sh --netlist
-       +resets=together +apb_reset_cycles=2``), the placed netlist again
-       shows ``smp_ready`` unknown from the sixth cycle.
-     - The four-state simulation of the RTL and of the placed netlist
-       (``make check-four-state``, ``check-four-state-netlist``) in two
-       runs: ``+resets=apb_first`` releases the APB reset first, and
-       ``+resets=together`` releases both resets in one instant after four
-       ``clk_apb`` cycles, as one chip reset does. Releasing the core reset
-       first stays excluded by the integration notes and is not tested.
+     - Up to release 1.1 no logic change: the integration notes required
+       ``rst_apb_n`` to be released together with ``rst_core_n`` or first.
+       Release 1.2 fixes it by a metal-only change on the base layout
+       (rows E1 to E5): the pin is synchronized into ``clk_core`` by two
+       flops that the core reset clears, and until it is seen released the
+       core side of the handshake neither loads nor drops its acknowledge.
+       Either release order is then allowed, with both clocks running.
+     - The four-state simulation of the placed netlist
+       (``make check-four-state-netlist``) in the orders ``apb_first``,
+       ``together`` and ``core_first``: the base fails ``core_first`` with
+       ``smp_ready`` unknown, kept in view as its known miss by
+       ``check-base-core-first``, and the fixed layout passes all three
+       (run 15). The handshake unit test
+       (``tests/units/run_handshake.sh``) in every order.
 
 Release 1.1 review
 ------------------
@@ -320,3 +324,95 @@ before the RTL was changed. Rows A1 to A5 are its findings.
      - The mutant check on the first release 1.1 RTL (commit 89714f5, run
        11): 30 of 30 and 19 of 20 caught. The sign-off mutant check of run
        12: 29 of 30 and 19 of 20.
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, which adds spare cells to the base layout and fixes
+R6 by a metal-only change, was reviewed against release 1.1's layout before
+the scripts were written. Rows E1 to E5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - E1
+     - Under its APB input budget (4.0 ns in ``func``, 2.0 ns in
+       ``shift``) the path of ``rst_apb_n`` to a new ``clk_core`` flop
+       falls under the 900 ps bound from ``clk_apb`` to ``clk_core`` and
+       misses it by about 3.1 ns. Timed as an asynchronous input, the pin's
+       existing path into ``apb_reset.rst_first`` fits neither the
+       synchronizer nor the reset scheme, because that first stage also
+       times ``apb_pready``'s first cycle after an APB reset.
+     - medium
+     - The fixed design's constraints time the pin by a maximum delay of
+       900 ps with no hold check in both modes. Its path into the APB reset
+       synchronizer is listed under its own scheme with this reason, and the
+       new path as a two-stage synchronizer. Two more cases came up in the
+       layout: the base had padded the pin's input buffer with 21 hold
+       buffers (850 ps at SS) for its synchronous budget, so the change moves
+       that buffer to the pin; and synthesis merged the test-mode reset
+       bypass into the APB flops' reset gates, so the pin keeps structural
+       paths to 36 APB flops and four clock gates, which ``test_mode`` = 0
+       closes. Those paths are false in the constraints and listed as one
+       more crossing, with that reason.
+     - The fixed layout's sign-off run: crossings, constrained, exceptions
+       and slack in both modes (run 15).
+   * - E2
+     - A change that adds a CTRL bit from ``apb_pwdata[6]`` on a spare
+       ``clk_apb`` flop needs about 273 ps of added delay at FF (300 ps of
+       hold uncertainty, minimum input delay 0). A cluster's buffer and
+       inverters give about 15 ps each, and no cell may be added, so hold
+       misses by about 230 ps.
+     - medium
+     - The APB arm's two clusters carry six ``HB4xp67`` delay cells for
+       each spare flop, about 38 ps each at FF.
+     - The spare-cell table of run 15 and the integration notes, section
+       Spare cells, on what a metal-only change can reach in each domain.
+   * - E3
+     - With both pins low and ``clk_apb`` running but ``clk_core``
+       stopped, ``rst_apb_n`` can rise first. An unclocked
+       ``status_crossing.request`` that powered up at 1 then makes the APB
+       side load a random status word, so STATUS and the counts read random
+       values until the core sends, where the specification says they read
+       zero.
+     - medium
+     - The integration notes free only the release order: both clocks still
+       run while either pin is low.
+     - The integration notes, section Resets, and the four-state runs in
+       every release order with both clocks running (run 15).
+   * - E4
+     - Forcing the request low instead of freezing the core side
+       double-loads a word. A CLEAR write crosses and the core raises its
+       acknowledge; a two-cycle APB reset then forces the request low, the
+       core drops its acknowledge while the APB request is still high, and
+       when the mask lifts, before the APB flops take their reset, the core
+       reloads the word, so a second clear erases a count made in between.
+     - low
+     - Until the pin is seen released the core side is frozen: no load, and
+       the acknowledge keeps its value.
+     - The handshake unit test with an APB reset of the minimum length at
+       942 offsets over every phase of a transfer, which fails a mutant that
+       drops the acknowledge (87 words loaded twice), and the locked bench on
+       the fixed layout's netlist (run 15).
+   * - E5
+     - Each ``thru_in_data`` bit needs about 28 ps of hold padding at FF.
+       Two buffers give about 31 ps, but the repair after global routing
+       aims at 38 ps with its 10 ps margin, so even a corrected estimate
+       leaves three buffers a bit: about 580 of run 13's 3,656 buffers
+       saved, about 3,078 left, above row B3's range.
+     - low
+     - The base expects three buffers a bit and claims B3 only if the other
+       classes fall too. The cause proved to be the repair rather than the
+       estimate (run 15): the estimate was 3.6 ps from the extraction, but
+       with both corners in its session the repair kept slack in hand past
+       its margin and put five or six buffers on a bit. Padded to the margin
+       and no further, the bus takes three buffers on 265 bits and four on
+       23, 887 in all against 1,631, and the block 2,603 hold buffers, within
+       B3.
+     - The base run record's hold padding by class against run 13 (run 15).

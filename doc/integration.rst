@@ -204,20 +204,24 @@ conditions:
    * - Assertion
      - Each pin is low for at least four cycles of its own clock.
    * - Release
-     - Both pins in the same instant, as from one chip reset, or
-       ``rst_apb_n`` first.
+     - In either order, or both in the same instant.
 
 Four cycles cover the three edges after which the flops take the reset and
 the edge that a fall in the setup window can cost, so each domain has taken
-its reset before either pin rises. The core leaves reset two ``clk_core`` cycles after
-its pin rises and then samples the APB-to-core request, which is therefore
-already reset when both pins rise together.
+its reset before either pin rises. The core also synchronizes ``rst_apb_n``
+itself, and until it sees the pin released it neither loads a configuration
+from the APB side nor changes its acknowledge. A core that leaves reset
+first therefore waits for the APB domain's reset to end, and the APB side
+then sends its registers. Up to release 1.1 the core sampled the APB side's
+request as soon as it left reset, so ``rst_core_n`` could not be released
+first (design review, finding R6).
 
-Releasing ``rst_core_n`` first is not allowed. The core can then leave reset
-before the APB domain has taken its own, synchronize an unknown request from
-the APB domain and apply an unknown configuration until the APB side re-sends
-its registers at the end of its reset (design review, finding R6). This order
-is not simulated.
+Both clocks must run while either pin is low, also in release 1.2. With
+``clk_core`` stopped and ``clk_apb`` running, the core-to-APB status
+handshake has the mirror of that hazard: its request flop is not yet reset,
+and the APB side can load a random status word, so STATUS and the counts read
+random values until the core sends, where they must read zero (design
+review, finding E3).
 
 Once both domains are out of reset, either domain can be reset alone at any
 time, with its pin low for at least two cycles of its own clock, and the
@@ -364,6 +368,90 @@ each flop. The project's scan check shifted through every chain of run 13's
 final netlist with these lengths and polarities. The ``clk_apb`` chain's scan
 data passes a gate on ``scan_en`` before each flop, and ``scan_out[15]`` is 0
 in functional mode.
+
+Spare cells
+-----------
+
+From release 1.2 the base layout carries spare cells for later changes in
+the metal layers alone: 93 clusters on a 16 um grid over the core, 1,330
+cells, 1.6% of the placed cells. Their inputs are tied low by tie cells,
+their outputs float, and their flops sit in the scan chains with ``SE`` and
+``SI`` wired, so a change rewires only ``D`` and ``QN``. The tables come from
+the final DEF of run 15 (``scripts/spare_table.py``). The unit around a
+cluster is the unit of most cells within 6 um of it.
+
+Spare cells by type
+
+=============== =====
+Cell            Count
+=============== =====
+AND2x2             93
+AO22x1             93
+AOI21x1            93
+BUFx2              93
+HB4xp67            24
+INVx1             186
+NAND2x1            93
+NOR2x1             93
+OAI21x1            93
+SDFHx1            186
+TIELOx1           283
+all              1330
+=============== =====
+
+Clusters by the unit around them
+
+================================ ======== ===== ================= ================
+Unit                             Clusters Cells Flops on clk_core Flops on clk_apb
+================================ ======== ===== ================= ================
+lanes                                  61   854               122                0
+bank crossbar and queues                9   126                18                0
+operand file                            7    98                14                0
+SI unit                                 6    84                12                0
+no unit near (SRAM channel)             4    56                 8                0
+carrier unloader                        3    42                 6                0
+APB registers, crossings, resets        2    56                 0                4
+sample loader                           1    14                 2                0
+================================ ======== ===== ================= ================
+
+Reach of the clusters: the farthest cell of each unit from its nearest cluster, um
+
+================================ ================
+Unit                             Farthest cell
+================================ ================
+sample loader                                14.6
+bank crossbar and queues                     31.3
+pass sequencer                               16.0
+operand file                                 15.8
+lanes                                        17.6
+core glue                                    22.0
+carrier unloader                             19.1
+SI unit                                      26.4
+APB registers, crossings, resets             16.6
+status counters                              26.3
+through pipeline                             16.5
+================================ ================
+
+A metal-only change can reach the following in each clock domain:
+
+- ``clk_core``: two flops and nine gates in each of 91 clusters, the flops
+  on the core tree without a clock gate. Every cell of the design lies
+  within 32 um of a cluster, and a change that needs more gates takes them
+  from the clusters around it, 16 um apart. New paths are timed against the
+  918.58 ps period with 8 ps of hold uncertainty, so a cluster's buffer or
+  inverters cover their hold.
+- ``clk_apb``: four flops in the two clusters of the APB arm, beside the APB
+  registers and ports, each with six ``HB4xp67`` delay cells of about 38 ps
+  at FF. With the cluster's buffer and inverters they give the about 273 ps
+  that a new endpoint needs against the 300 ps hold uncertainty, so each
+  flop can take a new register bit from an APB input port (design review,
+  finding E2).
+- Not reachable: a new clock gate, port or SRAM connection, a flop on a
+  gated branch of either tree, and a change in the SRAMs. A spare flop has
+  no asynchronous reset, so a reset comes through its data logic.
+
+Release 1.2's own change used one ``clk_core`` cluster, 14 um from the
+APB-to-core handshake, and left the other 92 free.
 
 Views
 -----

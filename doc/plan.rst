@@ -1523,6 +1523,41 @@ analysis feeds each rail at the crossings of the block's M7 straps with the chip
 pitch given in the integration notes. The SRAM grid is joined by M5 straps over the macros. The vias
 between M6 and M7 use a cut pitch of 0.078 um, which keeps the via spacing rule.
 
+Spare cells
+-----------
+
+From release 1.2 the base layout carries spare cells, so that a functional fix after tape-out can be made
+in the metal layers alone. They are added after the taps (``flow/spare_cells.tcl``), as physical additions
+like the taps, so the synthesized netlist and the starting utilization stay those of release 1.1. A
+cluster stands at each point of a 16 um grid over the core whose rows are clear of the SRAM halos, the
+unit regions, the channels and the port bands included: 93 clusters, 1,330 cells, 1.6% of the placed
+cells.
+
+.. list-table:: Contents of a cluster
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - Two ``SDFHx1`` scan flip-flops
+     - new registers; their ``CLK``, ``SE`` and ``SI`` are wired, so a change rewires only ``D`` and ``QN``
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, two ``INVx1``, ``BUFx2``, ``AOI21x1``, ``OAI21x1``
+     - next-state and enable logic
+   * - ``AO22x1``
+     - a 2-to-1 multiplexer with one of the inverters, since the library has no multiplexer cell
+   * - ``TIELOx1``, one for every eight inputs
+     - ties every spare input low
+   * - Six ``HB4xp67`` a flop, in the APB arm's clusters only
+     - hold delay for a new ``clk_apb`` endpoint, which needs about 273 ps at FF under the 300 ps hold
+       uncertainty, where a metal-only change can add no cell
+
+The cells are RVT. Their flops hang on the clock ports' own nets before the tree is built, ``clk_core``
+everywhere but in the two clusters of the APB arm, which take ``clk_apb``, so the tree balances them with
+the registers. They are stitched into the scan chains by location like every other flop. Spare cells are
+placed fixed and marked do-not-touch, so that no repair or removal step resizes, moves or removes them;
+the marks come off the flops only for the chain stitching and the tree. Their outputs float, except the
+flops' scan outputs. The floorplan check holds the grid, the contents, the tie-offs, the clocks and the
+reach: every cell of the design lies within 32 um of a cluster along the axes.
+
 Clock tree
 ----------
 
@@ -1538,6 +1573,9 @@ After the tree the constraints are read again, because the port budgets count fr
 at the port registers, and setup is repaired at the slow and fast corners. Hold is repaired once, after
 global routing, with a margin of 10 ps. Padded after the tree, on that stage's estimate of the leaf
 wires, the clock-to-clock hold paths kept up to 60 ps more slack than they needed once routed (run 05).
+Until release 1.1 the repair also kept slack in hand past the margin at every end that it padded, which
+with both corners in its session put five or six buffers on each through-bus input bit; from release 1.2
+it pads to the margin and no further (run 15).
 Shift-mode hold is repaired from a flow constraint file that leaves ``scan_en`` and ``test_mode`` free.
 After detailed routing a repair on extracted wires takes setup and hold to 3 ps of margin, routes the
 changed nets again and keeps a round only if it gains.
@@ -1623,6 +1661,34 @@ above.
      - the schedule model with the engines: one word a queue instead of three
    * - The engines' latencies and least spacings in ``lane_pkg`` (commits 89714f5 and a18aafe).
      - the lanes, the model and the engine tests take the engines' timing from there
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's RTL, outline, pins and straps, adds the spare cells to the base layout and
+makes one functional change as a metal-only change on the signed-off base layout. The base's RTL and scripts
+stay as they are, so that ``make`` rebuilds the base database exactly, and the change is a patch in
+``eco/`` that ``make eco`` applies to a copy of the sources.
+
+.. list-table:: The change of release 1.2
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The ``rst_apb_n`` pin is synchronized into ``clk_core`` by two flops that the core reset clears.
+       Until the pin is seen released, the core side of the APB-to-core handshake loads nothing and keeps
+       its acknowledge. The pin is timed as an asynchronous input in both modes.
+     - design review R6: a core that leaves reset before the APB domain has taken its own loads an
+       unknown request; forcing the request low instead would drop the acknowledge early and load a word
+       twice after a short APB reset (review row E4)
+
+The change is made from spare cells (``eco/reset_order.tcl``): the nearest free core-clocked cluster
+gives the two flops, an inverter and a NOR2 for the first stage's input, an AOI21 for the second's, an
+inverter for the released level, and an AO22 that hands the core side its own acknowledge as the request
+until the pin is seen released. With the acknowledge as the request the core side neither loads nor
+changes the acknowledge, which is the frozen state the RTL describes. The pin's input buffer also moves
+from the end of the base's hold padding to the pin, because the pin has no hold check now and the
+padding alone would use up the 900 ps bound.
 
 Verification
 ============

@@ -167,3 +167,19 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - 223.56 x 149.04 um, 89,647 cells
+   * - 15a release 1.2 base, spare cells, whole sign-off
+     - all checks but the record (wire length 2.4% under run 13's)
+     - +23.2
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 223.56 x 149.04 um, 89,245 cells of which 1,330 spare, 2,603 hold buffers
+   * - 15b release 1.2 metal-only fix on the base of 15a
+     - SIGNOFF PASS, frozen against the base
+     - +23.2
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - no cell added, moved or resized; 15 nets rerouted
