@@ -1790,13 +1790,20 @@ input.
    * - Four-state reset
      - ``make check-four-state``
      - no control output unknown from the first cycle after reset, from an all-unknown start, with
-       ``rst_apb_n`` released first and with both resets released together
+       ``rst_apb_n`` released first and with both resets released together; on the fixed layout also
+       with ``rst_core_n`` released first, which the base must still fail (``check-base-core-first``)
+   * - Handshake
+     - ``tests/units/run_handshake.sh``
+     - the fixed APB-to-core handshake in every release order, with core resets alone and APB resets of
+       the least length in every phase of a transfer; a mutant that drops the acknowledge and the
+       crossing without the fix must fail
    * - Scan shift
      - ``make check-scan``
      - every chain of the stitched netlist shifts a pattern through in exactly its length
    * - Floorplan rules
      - ``scripts/check_floorplan.py``
-     - utilization, keep-outs, pin sides, macro orientation, chains by clock domain, routing layers
+     - utilization, keep-outs, pin sides, macro orientation, chains by clock domain, routing layers, and
+       the spare cells' grid, contents, tie-offs, clocks and reach
 
 The four-state check runs the RTL, or with ``check-four-state-netlist`` the placed netlist, once for each
 reset order that the integration notes allow. The harness selects the order with ``+resets``:
