@@ -1,23 +1,25 @@
 include = ["signoff/body_demod.limits.toml", "signoff/body_demod_power.toml"]
 name = "body_demod_eco"
-design = "build/eco/design.json"
+design = "$eco/design.json"
 
-# the metal-only fix of the reset order on the signed-off base layout; make eco builds both
+# the metal-only fix of the reset order on the signed-off base layout; make eco builds the fixed sources and
+# layout, and a run in other folders gives -D flow=FOLDER -D eco=FOLDER
 [vars]
 flow = "build/flow"
+eco = "build/eco"
 
 [files]
-synth = "build/eco/synth/body_demod.v"
+synth = "$eco/synth/body_demod.v"
 def = "$flow/results/asap7/body_demod/eco/6_final.def"
 gds = "$flow/results/asap7/body_demod/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["build/eco/src/constraints/func.sdc"]
+sdc = ["$eco/src/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco/src/constraints/shift.sdc"]
+sdc = ["$eco/src/constraints/shift.sdc"]
 
 # base layers, clock tree, pins and outline as in the base layout; only wires and vias change
 [frozen]
