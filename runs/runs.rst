@@ -183,3 +183,11 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - no cell added, moved or resized; 15 nets rerouted
+   * - 16 release 1.2, base and fix, whole sign-off from a clean checkout, recorded
+     - SIGNOFF PASS for both
+     - +23.2
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 223.56 x 149.04 um, 89,245 cells of which 1,330 spare, 2,603 hold buffers
