@@ -1,12 +1,55 @@
 Integration notes
 =================
 
-body_demod is hardened flat in ASAP7 as one level of the same name. In
-release 1.1 its outline is 223.56 um by 149.04 um, and the LEF gives the pin
-shapes. Signals use M1 to M7, and M8 and M9 are left to the chip's grid. The
-behaviour at the ports and registers is given in the interface
-specification. The figures below come from the layout of release 1.1 made by
-run 13, whose sign-off passed.
+body_demod is hardened flat in ASAP7 as one level of the same name. Its
+outline is 223.56 um by 149.04 um, and the LEF gives the pin shapes. Signals
+use M1 to M7, and M8 and M9 are left to the chip's grid. The behaviour at the
+ports and registers is given in the interface specification. Release 1.2
+hands over the layout with the reset-order fix made in the metal layers on
+the base layout with spare cells (``make eco-handoff``). The figures below
+come from that layout, made by run 16, whose sign-off passed.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 has the same physical abstract as release 1.1: the LEF's outline
+and all 920 pins equal release 1.1's, and so do the M7 straps and the feed
+points. What the chip sees change is the reset-order rule, the timing of
+``rst_apb_n``, and clock and power figures that moved by a few ps and a few
+percent with the new placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - Release 1.1, run 13
+     - Release 1.2, run 16
+   * - Reset release
+     - ``rst_apb_n`` first, or both together
+     - in either order, or both together
+   * - ``rst_apb_n``
+     - timed against ``clk_apb``, 40% of the period
+     - asynchronous, a maximum delay of 900 ps to the two synchronizers'
+       first stages, no hold check
+   * - ``clk_core`` insertion delay, SS, TT and FF
+     - 280.2, 205.9 and 163.7 ps
+     - 272.9, 200.5 and 159.7 ps
+   * - ``clk_apb`` insertion delay, SS, TT and FF
+     - 84.0, 61.2 and 48.4 ps
+     - 82.8, 60.6 and 48.1 ps
+   * - Power at TT on the workload
+     - 49.9 mW, of which the SRAMs 24.4 mW
+     - 50.5 mW, of which the SRAMs 24.3 mW
+   * - Static drop on VDD
+     - 0.69% (4.9 mV)
+     - 0.64% (4.4 mV)
+   * - ``clk_core`` scan chains
+     - 14 chains of 1,111 flops and one of 1,112
+     - 12 chains of 1,123 flops and three of 1,124, spare flops included
+   * - Spare cells
+     - none
+     - 1,330 in 93 clusters, section Spare cells
 
 Changes from release 1.0
 ------------------------
@@ -91,7 +134,8 @@ Pins and sides
        stream (``car_*``) from 69.52 to 85.45
 
 The spans run from the first to the last pin centre, measured from the die's
-lower left corner, as in the DEF of run 13 and the LEF made from it. Every pin
+lower left corner, as in the DEF of run 13 and the LEF made from it, which
+run 16's equals. Every pin
 shape is 0.024 um along the edge and 0.084 um deep, so the shapes reach
 0.012 um beyond each figure. Along every edge the pins stand 0.192 um apart,
 with no gap between groups.
@@ -129,7 +173,7 @@ latencies of the interface specification assume the frequencies above.
 
 The chip's tree must balance the block's insertion delay. The table gives the
 mean clock arrival at the registers from the clock pin, without on-chip
-variation, as the Liberty views carry it (``make view-checks``, run 13):
+variation, as the Liberty views carry it (``make eco-handoff``, run 16):
 
 .. list-table::
    :header-rows: 1
@@ -139,23 +183,23 @@ variation, as the Liberty views carry it (``make view-checks``, run 13):
      - TT
      - FF
    * - ``clk_core``
-     - 280.2 ps (248.9 to 328.8)
-     - 205.9 ps (182.6 to 246.6)
-     - 163.7 ps (144.9 to 200.5)
+     - 272.9 ps (244.9 to 331.1)
+     - 200.5 ps (179.9 to 249.8)
+     - 159.7 ps (143.1 to 204.1)
    * - ``clk_apb``
-     - 84.0 ps (74.0 to 89.4)
-     - 61.2 ps (53.5 to 64.8)
-     - 48.4 ps (41.8 to 51.0)
+     - 82.8 ps (76.4 to 88.7)
+     - 60.6 ps (55.6 to 65.0)
+     - 48.1 ps (43.6 to 51.8)
 
 The ranges are those of the views' clock-tree paths. Every port register lies
 within 5% of the ``clk_core`` period of that mean (sign-off clock check,
-run 13).
+run 16).
 
 Port timing
 -----------
 
 The budgets count from the mean clock arrival at the port registers, and
-were met in run 13 as timed in both modes at SS, TT and FF with extracted
+were met in run 16 as timed in both modes at SS, TT and FF with extracted
 parasitics. Inputs are timed with a BUFx4_ASAP7_75t_R driver and outputs
 with a 5 fF load. The minimum input and output delays are 0, so an input may
 change at the mean clock arrival and an output holds until then.
@@ -282,7 +326,7 @@ Supply
 
 The block's supply pins are its vertical M7 straps for VDD and VSS, each
 0.544 um wide and running from y = 2.151 to 146.889 um. The positions are
-strap centres in the DEF of run 13, measured from the die's lower left
+strap centres in the DEF of run 16, measured from the die's lower left
 corner.
 
 .. list-table::
@@ -308,29 +352,30 @@ The chip's grid lands on the straps from horizontal M8 straps. The drop
 analysis of the block assumes M8 straps at a pitch of 20 um for each rail,
 VDD at y = 10 + 20k um and VSS at y = 20 + 20k um from the die's lower edge,
 with a feed point at every crossing of a block M7 strap with a chip M8 strap.
-Over release 1.1's outline that makes seven M8 straps a rail (VDD at y = 10
-to 130 um, VSS at y = 20 to 140 um) and the feed points of the table. A chip
-grid with a wider M8 pitch or other strap positions needs a new drop run.
+Over the outline of releases 1.1 and 1.2 that makes seven M8 straps a rail
+(VDD at y = 10 to 130 um, VSS at y = 20 to 140 um) and the feed points of the
+table. A chip grid with a wider M8 pitch or other strap positions needs a new
+drop run.
 
 The static IR-drop limit of 3% per rail is measured from these feed points,
 so it does not include the drop in the chip's grid, which adds to it. The 3%
 is the block's whole share unless the chip assigns it a smaller one, in which
 case the block's drop run is repeated against that figure. The drop run
 charges each of the eight SRAMs with at least 3 mW: the SRAM's own view gives
-3.04 to 3.06 mW on the workload, so nothing is added, because the sign-off
+3.04 to 3.05 mW on the workload, so nothing is added, because the sign-off
 command takes no negative macro power to bring it to exactly 3 mW.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run 13, TT on the workload
+   * - Figure, run 16, TT on the workload
      - Value
    * - Power
-     - 49.9 mW (about 71 mA at 0.70 V), of which the SRAMs 24.4 mW
+     - 50.5 mW (about 72 mA at 0.70 V), of which the SRAMs 24.3 mW
    * - Static drop on VDD
-     - 0.69% (4.9 mV)
+     - 0.64% (4.4 mV)
    * - Static drop on VSS
-     - 0.49% (3.4 mV)
+     - 0.50% (3.5 mV)
 
 The figures are estimates, since the SRAM's power rests on its typical-only
 view. Glitch power is left out, because the activity comes from a simulation
@@ -350,21 +395,21 @@ both clocks run at 200 MHz from the tester, and ``scan_en`` and
      - Clock
      - Length
      - Output polarity
-   * - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 13
+   * - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 14 but 4, 9 and 14
      - ``clk_core``
-     - 1,111 flops
+     - 1,123 flops
      - inverted
-   * - ``scan_in[14]`` to ``scan_out[14]``
+   * - ``scan_in[i]`` to ``scan_out[i]``, i = 4, 9 and 14
      - ``clk_core``
-     - 1,112 flops
+     - 1,124 flops
      - true
    * - ``scan_in[15]`` to ``scan_out[15]``
      - ``clk_apb``
-     - 145 flops
+     - 149 flops
      - inverted
 
 Each scan flop has only an inverted output, so a chain inverts once for
-each flop. The project's scan check shifted through every chain of run 13's
+each flop. The project's scan check shifted through every chain of run 16's
 final netlist with these lengths and polarities. The ``clk_apb`` chain's scan
 data passes a gate on ``scan_en`` before each flop, and ``scan_out[15]`` is 0
 in functional mode.
@@ -374,7 +419,7 @@ Spare cells
 
 From release 1.2 the base layout carries spare cells for later changes in
 the metal layers alone: 93 clusters on a 16 um grid over the core, 1,330
-cells, 1.6% of the placed cells. Their inputs are tied low by tie cells,
+cells, 1.5% of the placed cells. Their inputs are tied low by tie cells,
 their outputs float, and their flops sit in the scan chains with ``SE`` and
 ``SI`` wired, so a change rewires only ``D`` and ``QN``. The tables come from
 the final DEF of run 15 (``scripts/spare_table.py``). The unit around a
@@ -456,8 +501,9 @@ APB-to-core handshake, and left the other 92 free.
 Views
 -----
 
-``make handoff`` builds every view from the signed-off database into
-build/handoff. Views are not committed.
+``make eco-handoff`` builds every view of release 1.2 from the signed-off
+database of the fixed layout into build/eco/handoff, and ``make handoff``
+those of the base into build/handoff. Views are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -497,5 +543,17 @@ under the views' own constraints: the setup and hold constraint of every input
 and the clock-to-output delay of every output, read at 0 ps input transition
 and at the port's own capacitance plus 5 fF. It allows 2 ps, because setup and
 hold agree within 0.1 ps and clock-to-output within 1.6 ps, the rest being the
-tables' interpolation. Both checks passed on the views of run 13, and
-``tests/views_test.py`` shows each refusing a changed view.
+tables' interpolation. The fixed layout's LEF must also equal the base's in
+its outline and every pin, and the base's release 1.1's. Both checks passed
+on the views of run 16, and ``tests/views_test.py`` shows each refusing a
+changed view.
+
+``rst_apb_n`` is an asynchronous input in release 1.2, and the chip should
+time it as the block does, by a maximum delay. The Liberty views still give it
+a setup arc against each clock. The arc against ``clk_core`` equals the flat
+timing into the new synchronizer. The arc against ``clk_apb`` is stricter than
+the flat timing by up to 1.23 ns at SS, because the view keeps the paths
+through the test-mode reset bypass that the block's constraints declare false,
+so a chip that times the pin against ``clk_apb`` by the view over-constrains
+it. The check allows an asynchronous input's arc to be stricter, never
+looser.

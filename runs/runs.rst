@@ -191,3 +191,11 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - 223.56 x 149.04 um, 89,245 cells of which 1,330 spare, 2,603 hold buffers
+   * - 17 release 1.2
+     - SIGNOFF PASS with ``--release`` on the fix, views checked
+     - +23.2
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - no cell added, moved or resized against the base
