@@ -9,7 +9,7 @@ block passes through it with two register stages.
 
 <img src="runs/r15_units.jpg" width="560" alt="routed body_demod of release 1.2 by unit: SRAM pairs in the corners with the crossbar slices at their channel mouths, lanes and operand file in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge, the through pipeline's stages at the north and south edges, and the spare-cell clusters as short navy marks on a 16 um grid">
 
-**Release 1.2** is signed off (runs 16 and 17). It keeps release 1.1's RTL, outline, pins and
+**Release 1.2** is signed off and is commit d6517b6 (runs 16 and 17). It keeps release 1.1's RTL, outline, pins and
 straps, adds 1,330 spare cells to the base layout in 93 clusters on a 16 um grid, and fixes the reset
 order (design review R6) by a change in the metal layers alone: the core synchronizes `rst_apb_n` and
 leaves the APB-to-core handshake alone until it sees the pin released, so either reset pin may be released
@@ -111,7 +111,7 @@ It runs the reference-model and schedule tests, the vector check, the kernel, en
 sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the flow through
 detailed placement with its floorplan, scan and equivalence checks, the early sign-off of the placed
 constraints and taps, and the project's checks on the placed netlist. A clean clone with an empty HOME
-passed it in 12 minutes on 15 cores at commit 5c94d44.
+passed it in 20 minutes on 15 cores at commit d6517b6.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`
 (the base's GDS), `make handoff` (the base's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in
