@@ -2,7 +2,11 @@
 """Compare the block's abstract LEF with its routed DEF, and with the LEF of an earlier layout.
 
 Usage: check_lef.py LEF DEF [--against EARLIER.lef]
-With --against the outline and every pin's shapes must equal the earlier LEF's.
+       check_lef.py LEF DEF|- --order-against EARLIER.lef
+With --against the outline and every pin's shapes must equal the earlier LEF's. With --order-against the
+outline and the pins' positions may differ, but every signal pin must keep its edge, its place in the order
+along that edge, its layers and its shapes' width and depth; a DEF of - leaves out the comparison with the
+layout.
 
 Exit 0 when they agree, 1 on a fault, 2 when a file can't be read.
 """
@@ -14,6 +18,7 @@ from pathlib import Path
 
 SUPPLY = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M7"
+EDGES = ("left", "right", "bottom", "top")
 BLOCKED_LAYERS = [f"M{number}" for number in range(1, 8)]
 
 
@@ -316,20 +321,141 @@ def compare_lefs(macro, earlier):
     return faults
 
 
+def pin_sides(pins, size, which, faults):
+    """{name: (edge, position along it, sorted (layer, width, depth) of its shapes)}; a pin must touch exactly
+    one edge"""
+    sides = {}
+    for name, pin in pins.items():
+        rects = [(layer, rect) for layer in sorted(pin["shapes"]) for rect in pin["shapes"][layer]]
+        edges = set()
+        for layer, (x1, y1, x2, y2) in rects:
+            edges.update(edge for edge, touches in zip(EDGES, (x1 == 0, x2 == size[0], y1 == 0, y2 == size[1]))
+                         if touches)
+        if len(edges) != 1:
+            faults.append(f"{name}: touches {' and '.join(sorted(edges)) or 'no'} "
+                          f"edge{'s' if len(edges) > 1 else ''} in {which} LEF")
+            continue
+        edge = edges.pop()
+        upright = edge in ("left", "right")
+        shapes = sorted((layer, y2 - y1, x2 - x1) if upright else (layer, x2 - x1, y2 - y1)
+                        for layer, (x1, y1, x2, y2) in rects)
+        position = min(rect[1] if upright else rect[0] for layer, rect in rects)
+        sides[name] = (edge, position, shapes)
+    return sides
+
+
+def shape_sizes(shapes):
+    return ", ".join(f"{layer} {width / 1000:g} by {depth / 1000:g}" for layer, width, depth in shapes)
+
+
+def out_of_order(now, before):
+    """indices of the names in now that lie outside its longest run in the order of before"""
+    rank = {name: index for index, name in enumerate(before)}
+    ranks = [rank[name] for name in now]
+    length = [1] * len(ranks)
+    previous = [None] * len(ranks)
+    for index, value in enumerate(ranks):
+        for other in range(index):
+            if ranks[other] < value and length[other] + 1 > length[index]:
+                length[index] = length[other] + 1
+                previous[index] = other
+    kept = set()
+    index = max(range(len(ranks)), key=lambda candidate: length[candidate]) if ranks else None
+    while index is not None:
+        kept.add(index)
+        index = previous[index]
+    return [index for index in range(len(now)) if index not in kept]
+
+
+def compare_order(macro, earlier):
+    """faults where a signal pin left its edge or its place along it, or changed its layers or shapes, and
+    notes on the outline and on the count of supply straps; pins are counted along an edge from its lower or
+    left end"""
+    faults = []
+    notes = []
+    if macro["size"] != earlier["size"]:
+        notes.append(f"SIZE {macro['size'][0] / 1000:g} BY {macro['size'][1] / 1000:g}, earlier "
+                     f"{earlier['size'][0] / 1000:g} BY {earlier['size'][1] / 1000:g}")
+    for which, lef in (("this", macro), ("the earlier", earlier)):
+        if lef["origin"] != (0, 0):
+            faults.append(f"ORIGIN {lef['origin'][0] / 1000:g} {lef['origin'][1] / 1000:g} in {which} LEF, "
+                          f"edges are read from 0 0")
+
+    # signal pins
+    now_pins = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    before_pins = {name: pin for name, pin in earlier["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(now_pins) ^ set(before_pins)):
+        faults.append(f"{name}: in {'this' if name in now_pins else 'the earlier'} LEF only")
+    now = pin_sides(now_pins, macro["size"], "this", faults)
+    before = pin_sides(before_pins, earlier["size"], "the earlier", faults)
+    kept = []
+    for name in sorted(set(now) & set(before)):
+        if now[name][0] != before[name][0]:
+            faults.append(f"{name}: on the {now[name][0]} edge, earlier on the {before[name][0]}")
+            continue
+        now_layers = sorted({shape[0] for shape in now[name][2]})
+        before_layers = sorted({shape[0] for shape in before[name][2]})
+        if now_layers != before_layers:
+            faults.append(f"{name}: layers {' '.join(now_layers)}, earlier {' '.join(before_layers)}")
+        elif now[name][2] != before[name][2]:
+            faults.append(f"{name}: shapes {shape_sizes(now[name][2])} (width by depth), "
+                          f"earlier {shape_sizes(before[name][2])}")
+        kept.append(name)
+
+    # order along each edge
+    for edge in EDGES:
+        names = [name for name in kept if now[name][0] == edge]
+        now_order = sorted(names, key=lambda name: (now[name][1], name))
+        before_order = sorted(names, key=lambda name: (before[name][1], name))
+        place = {name: index for index, name in enumerate(before_order)}
+        for index in out_of_order(now_order, before_order):
+            name = now_order[index]
+            neighbour = now_order[index - 1] if index else None
+            if neighbour and place[neighbour] > place[name]:
+                earlier_where = "before it"
+            else:
+                earlier_where = f"after {before_order[place[name] - 1]}" if place[name] else "first"
+            faults.append(f"{name}: {'after ' + neighbour if neighbour else 'first'} along the {edge} edge "
+                          f"(pin {index + 1} of {len(now_order)}), earlier {earlier_where} (pin {place[name] + 1})")
+
+    # supply pins
+    for name in SUPPLY:
+        now_pin, before_pin = macro["pins"].get(name), earlier["pins"].get(name)
+        if now_pin is None or before_pin is None:
+            where = "this LEF only" if now_pin else "the earlier LEF only" if before_pin else "neither LEF"
+            faults.append(f"{name}: in {where}")
+            continue
+        if sorted(now_pin["shapes"]) != sorted(before_pin["shapes"]):
+            faults.append(f"{name}: layers {' '.join(sorted(now_pin['shapes']))}, "
+                          f"earlier {' '.join(sorted(before_pin['shapes']))}")
+        now_count = sum(len(rects) for rects in now_pin["shapes"].values())
+        before_count = sum(len(rects) for rects in before_pin["shapes"].values())
+        if now_count != before_count:
+            notes.append(f"{name}: {now_count} shapes, earlier {before_count}")
+    edges = len({side[0] for side in before.values()})
+    return faults, notes, len(before_pins), edges
+
+
 def main():
     arguments = sys.argv[1:]
-    against = None
+    against = order_against = None
     if len(arguments) == 4 and arguments[2] == "--against":
         against = Path(arguments[3])
         arguments = arguments[:2]
-    if len(arguments) != 2:
-        print("usage: check_lef.py LEF DEF [--against EARLIER.lef]")
+    elif len(arguments) == 4 and arguments[2] == "--order-against":
+        order_against = Path(arguments[3])
+        arguments = arguments[:2]
+    if len(arguments) != 2 or (arguments[1] == "-" and not order_against):
+        print("usage: check_lef.py LEF DEF [--against EARLIER.lef]\n"
+              "       check_lef.py LEF DEF|- --order-against EARLIER.lef")
         sys.exit(2)
-    lef_path, def_path = Path(arguments[0]), Path(arguments[1])
+    lef_path = Path(arguments[0])
+    def_path = None if arguments[1] == "-" else Path(arguments[1])
     try:
         macro = read_lef(lef_path)
-        die, def_pins = read_def(def_path)
+        die, def_pins = read_def(def_path) if def_path else (None, None)
         earlier = read_lef(against) if against else None
+        order_earlier = read_lef(order_against) if order_against else None
     except ReadError as error:
         print(f"check_lef: cannot read: {error}")
         sys.exit(2)
@@ -343,41 +469,52 @@ def main():
         lines += [f"  FAULT {fault}" for fault in faults[:20]]
         total += len(faults)
 
-    # outline
-    faults = []
-    width, height = die[2] - die[0], die[3] - die[1]
-    if macro["size"] != (width, height):
-        faults.append(f"SIZE {macro['size'][0] / 1000:g} BY {macro['size'][1] / 1000:g}, "
-                      f"DIEAREA {width / 1000:g} by {height / 1000:g}")
-    if macro["origin"] != (0, 0) or die[:2] != (0, 0):
-        faults.append(f"origin {macro['origin']} in the LEF, die corner {die[:2]} in the DEF")
-    lines.append(f"outline: SIZE {macro['size'][0] / 1000:g} BY {macro['size'][1] / 1000:g}, "
-                 f"DIEAREA {width / 1000:g} by {height / 1000:g}, {len(faults)} faults")
-    lines += [f"  FAULT {fault}" for fault in faults]
-    total += len(faults)
+    # earlier abstract, pins by edge and order
+    if order_earlier:
+        faults, notes, pins, edges = compare_order(macro, order_earlier)
+        lines.append(f"order against {order_against}: {pins} pins on {edges} edges, {len(faults)} faults")
+        lines += [f"  NOTE {note}" for note in notes]
+        lines += [f"  FAULT {fault}" for fault in faults[:20]]
+        total += len(faults)
 
-    # signal pins
-    faults = []
-    lef_signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
-    def_signals = {name: pin for name, pin in def_pins.items() if pin["use"] not in ("POWER", "GROUND")}
-    for name in sorted(set(def_signals) - set(lef_signals)):
-        faults.append(f"{name}: in the DEF, not in the LEF")
-    for name in sorted(set(lef_signals) - set(def_signals)):
-        faults.append(f"{name}: in the LEF, not in the DEF")
-    equal = within = 0
-    for name in sorted(set(lef_signals) & set(def_signals)):
-        lef_pin, def_pin = lef_signals[name], def_signals[name]
-        if lef_pin["direction"] != def_pin["direction"]:
-            faults.append(f"{name}: DIRECTION {lef_pin['direction']} in the LEF, {def_pin['direction']} in the DEF")
-        if lef_pin["use"] != def_pin["use"]:
-            faults.append(f"{name}: USE {lef_pin['use']} in the LEF, {def_pin['use']} in the DEF")
-        counts = compare_shapes(name, lef_pin["shapes"], def_pin["shapes"], faults)
-        equal += counts[0]
-        within += counts[1]
-    lines.append(f"signal pins: {len(def_signals)} in the DEF, {len(lef_signals)} in the LEF, shapes {equal} equal "
-                 f"and {within} inside the DEF's, {len(faults)} faults")
-    lines += [f"  FAULT {fault}" for fault in faults]
-    total += len(faults)
+    if def_pins is None:
+        lines.append("DEF: none given, so the outline and the pins are not compared with the layout")
+    else:
+        # outline
+        faults = []
+        width, height = die[2] - die[0], die[3] - die[1]
+        if macro["size"] != (width, height):
+            faults.append(f"SIZE {macro['size'][0] / 1000:g} BY {macro['size'][1] / 1000:g}, "
+                          f"DIEAREA {width / 1000:g} by {height / 1000:g}")
+        if macro["origin"] != (0, 0) or die[:2] != (0, 0):
+            faults.append(f"origin {macro['origin']} in the LEF, die corner {die[:2]} in the DEF")
+        lines.append(f"outline: SIZE {macro['size'][0] / 1000:g} BY {macro['size'][1] / 1000:g}, "
+                     f"DIEAREA {width / 1000:g} by {height / 1000:g}, {len(faults)} faults")
+        lines += [f"  FAULT {fault}" for fault in faults]
+        total += len(faults)
+
+        # signal pins
+        faults = []
+        lef_signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+        def_signals = {name: pin for name, pin in def_pins.items() if pin["use"] not in ("POWER", "GROUND")}
+        for name in sorted(set(def_signals) - set(lef_signals)):
+            faults.append(f"{name}: in the DEF, not in the LEF")
+        for name in sorted(set(lef_signals) - set(def_signals)):
+            faults.append(f"{name}: in the LEF, not in the DEF")
+        equal = within = 0
+        for name in sorted(set(lef_signals) & set(def_signals)):
+            lef_pin, def_pin = lef_signals[name], def_signals[name]
+            if lef_pin["direction"] != def_pin["direction"]:
+                faults.append(f"{name}: DIRECTION {lef_pin['direction']} in the LEF, {def_pin['direction']} in the DEF")
+            if lef_pin["use"] != def_pin["use"]:
+                faults.append(f"{name}: USE {lef_pin['use']} in the LEF, {def_pin['use']} in the DEF")
+            counts = compare_shapes(name, lef_pin["shapes"], def_pin["shapes"], faults)
+            equal += counts[0]
+            within += counts[1]
+        lines.append(f"signal pins: {len(def_signals)} in the DEF, {len(lef_signals)} in the LEF, shapes {equal} equal "
+                     f"and {within} inside the DEF's, {len(faults)} faults")
+        lines += [f"  FAULT {fault}" for fault in faults]
+        total += len(faults)
 
     # supply pins
     faults = []
@@ -392,6 +529,8 @@ def main():
         layers = sorted(lef_pin["shapes"])
         if layers != [SUPPLY_LAYER]:
             faults.append(f"{name}: shapes on {' '.join(layers) or 'no layer'}, not on {SUPPLY_LAYER} only")
+        if def_pins is None:
+            continue
         def_pin = def_pins.get(name)
         if def_pin is None:
             faults.append(f"{name}: not among the DEF's pins")
@@ -404,8 +543,8 @@ def main():
             faults.append(f"{name}: supply pin other than {' and '.join(SUPPLY)}")
     stripes = " and ".join(f"{name} {sum(len(rects) for rects in macro['pins'][name]['shapes'].values())}"
                            for name in SUPPLY if name in macro["pins"])
-    lines.append(f"supply pins: {stripes} shapes, {equal} equal and {within} inside the DEF's, "
-                 f"{len(faults)} faults")
+    compared = f"{equal} equal and {within} inside the DEF's" if def_pins is not None else "no DEF"
+    lines.append(f"supply pins: {stripes} shapes, {compared}, {len(faults)} faults")
     lines += [f"  FAULT {fault}" for fault in faults]
     total += len(faults)
 

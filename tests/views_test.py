@@ -8,6 +8,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
 HANDOFF = ROOT / "build/handoff"
+RELEASE_1_2 = ROOT / "tests/cases/release_1_2.lef"
 WORK = ROOT / "build/views/test"
 CORNER = "TT"
 
@@ -19,6 +20,10 @@ def run(*command, cwd=ROOT):
 
 def check_lef(lef, layout_def):
     return run(sys.executable, ROOT / "scripts/check_lef.py", lef, layout_def)
+
+
+def check_order(lef, earlier=RELEASE_1_2):
+    return run(sys.executable, ROOT / "scripts/check_lef.py", lef, "-", "--order-against", earlier)
 
 
 def check_liberty(flat_dir, liberty_dir):
@@ -64,8 +69,8 @@ def flat_dir():
     return WORK
 
 
-def mutated_lef(name, change):
-    text = (HANDOFF / "body_demod.lef").read_text()
+def mutated_lef(name, change, source=HANDOFF / "body_demod.lef"):
+    text = source.read_text()
     changed = change(text)
     assert changed != text, f"{name}: the mutation found nothing to change"
     path = WORK / f"{name}.lef"
@@ -109,6 +114,49 @@ def supply_use(text):
 
 def size_changed(text):
     return re.sub(r"SIZE (\S+) BY", lambda m: f"SIZE {float(m.group(1)) + 0.054:g} BY", text, count=1)
+
+
+def outline_shrunk(text):
+    # 3.24 um narrower and 1.08 um lower, the west and east pins 1.5 um lower, the north and south pins
+    # 2 um further west, and the east VDD strap dropped because it would stick out
+    width, height = (float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", text).groups())
+    narrower, lower = round(width - 3.24, 3), round(height - 1.08, 3)
+
+    def slide(match):
+        x1, y1, x2, y2 = (float(value) for value in match.group(2).split())
+        if x1 == 0 or x2 == width:
+            y1, y2 = y1 - 1.5, y2 - 1.5
+            if x2 == width:
+                x1, x2 = x1 - 3.24, x2 - 3.24
+        else:
+            x1, x2 = x1 - 2.0, x2 - 2.0
+            if y2 == height:
+                y1, y2 = y1 - 1.08, y2 - 1.08
+        return match.group(1) + " ".join(f"{round(value, 3):g}" for value in (x1, y1, x2, y2))
+
+    def pin(match):
+        if "USE SIGNAL ;" not in match.group(0):
+            return match.group(0)
+        return re.sub(r"(RECT\s+)(\S+ \S+ \S+ \S+)", slide, match.group(0))
+
+    text = re.sub(r"  PIN (\S+)\n.*?  END \1\n", pin, text, flags=re.S)
+    text = text.replace(f"SIZE {width:g} BY {height:g} ;", f"SIZE {narrower:g} BY {lower:g} ;")
+    text = text.replace(f"RECT  0 0 {width:g} {height:g} ;", f"RECT  0 0 {narrower:g} {lower:g} ;")
+    return re.sub(r"(PIN VDD.*?)        RECT  220\.052 [^\n]*\n", r"\1", text, count=1, flags=re.S)
+
+
+def pins_swapped(text):
+    # apb_paddr[0] and apb_paddr[1] trade places on the west edge
+    first = re.search(r"PIN apb_paddr\[0\]\n.*?(RECT\s[^\n]*)", text, re.S)
+    second = re.search(r"PIN apb_paddr\[1\]\n.*?(RECT\s[^\n]*)", text, re.S)
+    (start, end), (later_start, later_end) = sorted([first.span(1), second.span(1)])
+    earlier_rect, later_rect = text[start:end], text[later_start:later_end]
+    return text[:start] + later_rect + text[end:later_start] + earlier_rect + text[later_end:]
+
+
+def pin_to_east(text):
+    return re.sub(r"(PIN smp_valid\n.*?RECT\s+)0 (\S+) 0\.084 (\S+)", r"\g<1>223.476 \2 223.56 \3", text,
+                  count=1, flags=re.S)
 
 
 def in_obstructions(change):
@@ -161,6 +209,42 @@ def test_lef_against_earlier(layout_def):
                     "--against", moved)
     assert code == 1, out
     assert re.search(r"FAULT apb_paddr\[0\]: shapes differ from the earlier LEF", out), out
+
+
+def test_lef_order_itself():
+    code, out = check_order(RELEASE_1_2)
+    assert code == 0, out
+    assert f"order against {RELEASE_1_2}: 918 pins on 4 edges, 0 faults" in out, out
+    assert "DEF: none given" in out and out.rstrip().endswith("\n0 faults"), out
+    code, out = run(sys.executable, ROOT / "scripts/check_lef.py", RELEASE_1_2, "-", "--against", RELEASE_1_2)
+    assert code == 2, out
+
+
+def test_lef_order_shrunk():
+    shrunk = mutated_lef("lef_order_shrunk", outline_shrunk, RELEASE_1_2)
+    text = shrunk.read_text()
+    assert "RECT  0 66.852 0.084 66.876 ;" in text and "RECT  220.236 68.196 220.32 68.22 ;" in text
+    code, out = check_order(shrunk)
+    assert code == 0, out
+    assert "918 pins on 4 edges, 0 faults" in out, out
+    assert "NOTE SIZE 220.32 BY 147.96, earlier 223.56 BY 149.04" in out, out
+    assert "NOTE VDD: 20 shapes, earlier 21" in out, out
+
+
+@pytest.mark.parametrize("name, change, wanted", [
+    ("pins_swapped", pins_swapped, r"FAULT apb_paddr\[1\]: after apb_paddr\[0\] along the left edge \(pin \d+ of 225\), "
+                                   r"earlier before it"),
+    ("pin_to_east", pin_to_east, r"FAULT smp_valid: on the right edge, earlier on the left"),
+    ("pin_layer", pin_layer, r"FAULT car_ready: layers M5, earlier M4"),
+    ("pin_dropped", pin_dropped, r"FAULT smp_valid: in the earlier LEF only"),
+    ("pin_shrunk", pin_shrunk, r"FAULT apb_paddr\[0\]: shapes M4 0\.024 by 0\.064 \(width by depth\), "
+                               r"earlier M4 0\.024 by 0\.084"),
+    ("supply_layer", supply_layer, r"FAULT VSS: layers M6, earlier M7"),
+])
+def test_lef_order_refused(name, change, wanted):
+    code, out = check_order(mutated_lef(f"lef_order_{name}", change, RELEASE_1_2))
+    assert code == 1, out
+    assert re.search(wanted, out), out
 
 
 def test_lef_unreadable(layout_def):
