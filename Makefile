@@ -4,7 +4,6 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 .DEFAULT_GOAL := ci
 
@@ -24,9 +23,10 @@ core-test:
 	$(PYTHON) tests/core/run_core.py --lanes 2
 	$(PYTHON) tests/core/run_core.py --lanes 4
 
-unit-test: eco-sources
+unit-test:
 	sh tests/units/run.sh
-	sh tests/units/run_handshake.sh $(ECO_SOURCES)/rtl
+	sh tests/units/run_handshake.sh
+	sh tests/units/run_core_reset.sh
 
 # sign-off checks that need only the sources
 signoff-function:
@@ -63,3 +63,14 @@ unit-picture:
 	convert $(UNIT_PNG) -resize 960x -quality 85 $(OUT)
 
 .PHONY: run-picture unit-picture
+
+# power of a sign-off run by unit, cell class and clock gate:
+# make power-table POWER_RUN=build/signoff/body_demod [POWER_AGAINST='RUN NETLIST']
+POWER_RUN ?= build/signoff/body_demod
+POWER_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+POWER_AGAINST ?=
+power-table:
+	$(PYTHON) scripts/power_table.py $(POWER_RUN) $(POWER_NETLIST) --label "$(notdir $(POWER_RUN))" \
+	  $(if $(POWER_AGAINST),--against $(POWER_AGAINST))
+
+.PHONY: power-table

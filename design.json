@@ -4,6 +4,7 @@
     "rtl/lane_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
+    "rtl/reset_select.sv",
     "rtl/reset_sync.sv",
     "rtl/thru_pipe.sv",
     "rtl/apb_registers.sv",

@@ -88,13 +88,26 @@ set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -max 4000.0 $apb_out
 set_output_delay {*}$apb_outside -min 0.0 $apb_out
 
-# APB reset and the APB scan chain, at 40% of the period
+# APB scan chain, at 40% of the period
 set apb_share [expr {ceil(0.40 * $apb_period * 10.0) / 10.0}]
-set apb_test_in [get_ports {rst_apb_n scan_in[15]}]
+set apb_test_in [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_outside -max $apb_share $apb_test_in
 set_input_delay {*}$apb_outside -min 0.0 $apb_test_in
 set_output_delay {*}$apb_outside -max $apb_share [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[15]}]
+
+# APB reset pin
+# The pin is sampled by two synchronizers, apb_reset in clk_apb and the APB-to-core handshake in clk_core, so
+# it is an asynchronous input with no input delay and the crossings' bound. With test_mode at 0 the reset
+# bypass cells block every other path from it. The bound names the two first stages, because synthesis does
+# not carry the case analysis through cells. Bounded from the pin alone, the bypass paths made it miss its
+# estimate by 138 ps and build the clk_core logic about 130 ps slower. The names are those of the flat
+# netlist, and of synthesis, which keeps the hierarchy, where the flat ones find nothing.
+set reset_first_stages [get_cells -quiet {apb_reset.released_first* control_crossing.source_reset_sync.meta*}]
+if {[llength $reset_first_stages] == 0} {
+  set reset_first_stages [get_cells {apb_reset/released_first* control_crossing/source_reset_sync/meta*}]
+}
+set_max_delay 900.0 -ignore_clock_latency -from [get_ports rst_apb_n] -to $reset_first_stages
 
 # clock crossings
 # the APB-to-core handshake holds its data until the synchronized request arrives, so only the bus skew needs a bound

@@ -43,12 +43,17 @@ set_output_delay {*}$core_outside -max 2000.0 $core_out
 set_output_delay {*}$core_outside -min 0.0 $core_out
 
 # APB ports and the APB scan chain
-set apb_in [get_ports {rst_apb_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[15]}]
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[15]}]
 set_input_delay {*}$apb_outside -max 2000.0 $apb_in
 set_input_delay {*}$apb_outside -min 0.0 $apb_in
 set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[15]}]
 set_output_delay {*}$apb_outside -max 2000.0 $apb_out
 set_output_delay {*}$apb_outside -min 0.0 $apb_out
+
+# APB reset pin
+# The pin is an asynchronous input here as in the functional mode. test_mode at 1 opens the reset bypass
+# cells, so the same bound also covers its paths into every APB flop and clock gate that takes the reset.
+set_max_delay 900.0 -ignore_clock_latency -from [get_ports rst_apb_n]
 
 # clock crossings
 # no chain crosses a clock domain, and the functional handshakes keep the same bound as in the functional mode

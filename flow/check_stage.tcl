@@ -34,9 +34,26 @@ source $::env(FLOW_PLATFORM)/setRC.tcl
 estimate_parasitics -placement
 
 # every endpoint constrained, no clock missing
-set setup_check [with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }]
+set setup_check [with_output_to_variable text { check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks }]
 set setup_lines [lsearch -all -inline -not -exact [split $text "\n"] ""]
 foreach line $setup_lines { lappend faults "check_setup: $line" }
+
+# check_setup also lists an end that only an asynchronous input reaches, although the input's set_max_delay
+# bounds it, so an end with a slack passes. The count line goes only when every end in its list passes.
+set setup_check [with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }]
+set end_lines [lsearch -all -inline -not -exact [split $text "\n"] ""]
+set open_lines [lmap line $end_lines {
+  if {![string match "Warning:*" $line]} {
+    set end [get_pins -quiet [string trim $line]]
+    if {![llength $end]} { set end [get_ports -quiet [string trim $line]] }
+    if {[llength $end] && [get_property $end slack_max] < 1e20} continue
+  }
+  set line
+}]
+if {[llength $open_lines] == 1 && [llength $end_lines] > 1 && [string match "Warning:*" [lindex $open_lines 0]]} {
+  set open_lines {}
+}
+foreach line $open_lines { lappend faults "check_setup: $line" }
 
 # supplies; before legalization only the grid itself can be checked
 set grid_options {}

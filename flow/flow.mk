@@ -43,7 +43,8 @@ export SYNTH_SDC := $(FLOW_SDC)
 export SYNTH_SDC_DIR := /opt/signoff
 export SYNTH_LIBS := $(FLOW_LIBS) $(FLOW_MACRO_LIBS)
 export SYNTH_LEFS := $(FLOW_LEFS)
-export SYNTH_DONT_USE := $(FLOW_DONT_USE)
+# synthesis puts clock gates on register enables, which the layout repair never picks
+export SYNTH_DONT_USE := $(filter-out ICG*,$(FLOW_DONT_USE))
 export SYNTH_THREADS := $(FLOW_THREADS)
 
 # the layout steps run OpenROAD-flow-scripts on the synthesized netlist; make keeps its hands off
@@ -201,12 +202,13 @@ $(HANDOFF_DIR)/body_demod_%.sdc: $(FLOW_RESULTS)/6_final.def $(FLOW_CONSTRAINTS)
 # checks of the views against the routed layout: the LEF against the DEF, and the Liberty at each corner
 # against the flat timing of the routed block under the views' own constraints
 VIEWS_CHECK_DIR := $(FLOW_DIR)/views
-# the view checks' own tests of bad inputs, run with the base's views, and an earlier abstract whose outline
-# and pins the LEF must keep: release 1.1's for the base
+# the view checks' own tests of bad inputs, run with the block's views, and the earlier abstract whose pins
+# the LEF must keep on their edges, in their order and with their shapes: release 1.2's, whose outline the
+# new one may differ from, since it follows the synthesized area
 VIEWS_SELF_TEST ?= 1
-VIEWS_LEF_AGAINST ?= $(FLOW_PROJECT)/tests/cases/release_1_1.lef
+VIEWS_LEF_ORDER_AGAINST ?= $(FLOW_PROJECT)/tests/cases/release_1_2.lef
 # inputs timed by a maximum delay alone, PORT=BOUND in ps, which the Liberty check times against every clock
-VIEWS_ASYNC_INPUTS ?=
+VIEWS_ASYNC_INPUTS ?= rst_apb_n=900.0
 $(VIEWS_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/body_demod_%.lib $(FLOW_SCRIPTS)/check_liberty.tcl
 	mkdir -p $(VIEWS_CHECK_DIR)
 	cd $(VIEWS_CHECK_DIR) && LIBERTY_CHECK_CORNER=$* LIBERTY_CHECK_LIBS='$(call handoff_libs,$*)' \
@@ -218,7 +220,7 @@ $(VIEWS_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/body_demod_%.lib $(FLOW_SCRIPTS)/c
 
 view-checks: handoff $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).tsv)
 	python3 $(FLOW_PROJECT)/scripts/check_lef.py $(HANDOFF_DIR)/body_demod.lef $(FLOW_RESULTS)/6_final.def \
-	  $(if $(VIEWS_LEF_AGAINST),--against $(VIEWS_LEF_AGAINST)) \
+	  $(if $(VIEWS_LEF_ORDER_AGAINST),--order-against $(VIEWS_LEF_ORDER_AGAINST)) \
 	  > $(VIEWS_CHECK_DIR)/lef.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/lef.txt; test $$status -eq 0
 	python3 $(FLOW_PROJECT)/scripts/check_liberty.py $(VIEWS_CHECK_DIR) $(HANDOFF_DIR) \
 	  > $(VIEWS_CHECK_DIR)/liberty.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/liberty.txt; test $$status -eq 0
@@ -254,20 +256,19 @@ path-report: $(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPTS)/path_report.tcl $(FLOW_
 	cat $(FLOW_REPORTS)/path_summary.txt
 
 # the whole flow to GDS and the views, then every sign-off check in both modes and the project's own
-# checks, for the base layout and then for its metal-only fix; the feed points of the drop analysis follow
-# the final DEF
+# checks; the feed points of the drop analysis follow the final DEF
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 FLOW_FOLDER := $(patsubst $(FLOW_PROJECT)/%,%,$(FLOW_DIR))
-signoff: signoff-base signoff-eco
+signoff: signoff-base
 
 signoff-base: $(FLOW_RESULTS)/6_final.gds handoff view-checks path-report
 	python3 $(FLOW_PROJECT)/scripts/power_sources.py $(FLOW_RESULTS)/6_final.def \
 	  $(FLOW_PROJECT)/signoff/body_demod_power.toml
 	cd $(FLOW_PROJECT) && { signoff run signoff/body_demod.toml -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) --no-print-directory -f scripts/checks.mk checks CHECKS_FLOW=$(FLOW_DIR) CHECKS_STAGE=6_final \
-	    CHECKS='$$(CHECKS_COMMON) check-base-core-first'; checks=$$?; \
+	    CHECKS='$$(CHECKS_COMMON) check-handshake'; checks=$$?; \
 	  test $$verdict -eq 0 && test $$checks -eq 0; }
 
 # picture of the placed design, drawn by OpenROAD from the DEF
@@ -284,6 +285,7 @@ flow-check-test: $(FLOW_RESULTS)/3_place.odb
 	@passed=0; failed=0; \
 	for case in "unmatched:$(FLOW_CASES)/check_unmatched.sdc::matches nothing" \
 	            "unconstrained:$(FLOW_CASES)/check_unconstrained.sdc::unconstrained endpoint" \
+	            "async_unbounded:$(FLOW_CASES)/check_async_unbounded.sdc::unconstrained endpoint" \
 	            "macro_overlap::$(FLOW_CASES)/check_macro_overlap.tcl:overlap" \
 	            "supply_open::$(FLOW_CASES)/check_supply_open.tcl:supply" \
 	            "cell_off_row::$(FLOW_CASES)/check_cell_off_row.tcl:check_placement"; do \

@@ -340,15 +340,16 @@ module body_demod #(
     .WIDTH        (8),
     .TARGET_RESET ({1'b0, 6'd48, 1'b0})
   ) control_crossing (
-    .clk_apb     (clk_apb),
-    .rst_apb     (rst_apb),
-    .send        (apb_send),
-    .source_data ({apb_clear_pending, apb_chan_count, apb_enable}),
-    .taken       (apb_taken),
-    .clk_core    (clk_core),
-    .rst_core    (rst_core),
-    .target_data (config_word),
-    .target_load (config_load)
+    .clk_apb        (clk_apb),
+    .rst_apb        (rst_apb),
+    .send           (apb_send),
+    .source_data    ({apb_clear_pending, apb_chan_count, apb_enable}),
+    .taken          (apb_taken),
+    .clk_core       (clk_core),
+    .rst_core       (rst_core),
+    .source_reset_n (rst_apb_n),
+    .target_data    (config_word),
+    .target_load    (config_load)
   );
 
   cdc_core_to_apb #(

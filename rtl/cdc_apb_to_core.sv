@@ -10,6 +10,7 @@ module cdc_apb_to_core #(
 
   input  logic             clk_core,
   input  logic             rst_core,
+  input  logic             source_reset_n,
   output logic [WIDTH-1:0] target_data,
   output logic             target_load
 );
@@ -67,11 +68,29 @@ module cdc_apb_to_core #(
     .q   (request_synced)
   );
 
+  // the apb reset pin, synchronized
+  logic source_released;
+
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) source_reset_sync (
+    .clk (clk_core),
+    .rst (rst_core),
+    .d   (source_reset_n),
+    .q   (source_released)
+  );
+
+  // The core side stands still until the apb reset pin is seen released, because the request is unknown
+  // until the apb side has taken its reset. The acknowledge is held rather than dropped, so that
+  // a short apb reset during a transfer cannot make the core load the same word twice.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       acknowledge <= 1'b0;
       target_load <= 1'b0;
       target_data <= TARGET_RESET;
+    end else if (!source_released) begin
+      target_load <= 1'b0;
     end else begin
       target_load <= request_synced && !acknowledge;
       if (request_synced && !acknowledge) begin

@@ -6,17 +6,23 @@ module reset_sync (
   output logic rst_next
 );
 
-  logic rst_first;
-  logic rst_second;
+  logic released_first;
+  logic released_second;
 
   // no asynchronous clear, so assertion and release both act at clock edges
   always_ff @(posedge clk) begin
-    rst_first <= ~rst_n;
-    rst_second <= rst_first;
+    released_first <= rst_n;
+    released_second <= released_first;
   end
 
   // the scan tester drives the pin straight through in test mode
-  assign rst = test_mode ? ~rst_n : rst_second;
-  assign rst_next = test_mode ? ~rst_n : rst_first;
+  reset_select select (
+    .test_mode (test_mode),
+    .rst_n     (rst_n),
+    .first_n   (released_first),
+    .second_n  (released_second),
+    .rst       (rst),
+    .rst_next  (rst_next)
+  );
 
 endmodule

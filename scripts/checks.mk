@@ -1,7 +1,7 @@
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_DIR ?= $(CHECKS_PROJECT)/build/checks
-# the flow folder and the stage that the checks read: 3_place in CI, 6_final after routing; the layout's
-# variant, base or eco, with the design file, sign-off run and reset orders that go with it
+# the flow folder and the stage that the checks read: 3_place in CI, 6_final after routing, and the layout's
+# variant with the design file, sign-off run and reset orders that go with it
 CHECKS_FLOW ?= $(CHECKS_PROJECT)/build/flow
 CHECKS_STAGE ?= 3_place
 CHECKS_VARIANT ?= base
@@ -11,7 +11,8 @@ CHECKS_REPORTS = $(CHECKS_FLOW)/reports/asap7/body_demod/base
 CHECKS_SIGNOFF ?= $(CHECKS_PROJECT)/build/signoff/body_demod
 CHECKS_CONFIG ?= $(CHECKS_PROJECT)/signoff/body_demod.toml
 CHECKS_DESIGN ?= $(CHECKS_PROJECT)/design.json
-CHECKS_ORDERS ?= apb_first,together
+CHECKS_ORDERS ?= apb_first,core_first,together
+CHECKS_HANDSHAKE_RTL ?= $(CHECKS_PROJECT)/rtl
 CHECKS_COMMON := check-slvt check-outline check-sram-power check-four-state check-four-state-netlist check-scan
 CHECKS ?= $(CHECKS_COMMON)
 
@@ -37,21 +38,7 @@ check-four-state-netlist:
 	$(call check_run,$(CHECKS_PROJECT)/scripts/four_state.sh --netlist $(CHECKS_RESULTS)/$(CHECKS_STAGE).v \
 	  --out $(CHECKS_DIR)/four_state_netlist +resets=$(CHECKS_ORDERS),four_state_netlist)
 
-# the base's known miss (design review R6): its netlist, released core first, must still show the unknown
-# smp_ready that the metal-only fix removes, so that the fix is seen to act
-check-base-core-first:
-	@mkdir -p $(CHECKS_DIR)
-	@if $(CHECKS_PROJECT)/scripts/four_state.sh --netlist $(CHECKS_BASE_RESULTS)/$(CHECKS_STAGE).v \
-	    --out $(CHECKS_DIR)/four_state_core_first +resets=core_first > $(CHECKS_DIR)/base_core_first.txt 2>&1; then \
-	  echo "FAIL the base netlist passes the core-first release order, so the fix is not seen to act"; exit 1; \
-	elif grep -q '^UNKNOWN.*smp_ready' $(CHECKS_DIR)/base_core_first.txt; then \
-	  echo "known miss of the base: $$(grep -m1 '^UNKNOWN.*smp_ready' $(CHECKS_DIR)/base_core_first.txt)"; \
-	else \
-	  echo "FAIL the base netlist fails the core-first order without an unknown smp_ready:"; \
-	  tail -5 $(CHECKS_DIR)/base_core_first.txt; exit 1; \
-	fi
-
-# the handshake's own test on the fixed RTL
+# the handshake's own test in every release order
 check-handshake:
 	$(call check_run,$(CHECKS_PROJECT)/tests/units/run_handshake.sh $(CHECKS_HANDSHAKE_RTL),handshake)
 
@@ -72,4 +59,4 @@ checks:
 checks-test:
 	cd $(CHECKS_PROJECT) && python3 -m pytest -q tests/checks_test.py tests/cell_parts_test.py
 
-.PHONY: checks checks-test $(CHECKS_COMMON) check-base-core-first check-handshake
+.PHONY: checks checks-test $(CHECKS_COMMON) check-handshake

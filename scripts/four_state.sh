@@ -41,6 +41,9 @@ mkdir -p "$out"
 list=$out/files.f
 gates=()
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+# the RTL instantiates the kit's clock gate and the reset bypass cells
+cell_models=("$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"
+  "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v")
 
 # sources
 if [ -n "$netlist" ]; then
@@ -49,7 +52,7 @@ if [ -n "$netlist" ]; then
   echo "$netlist" >> "$list"
   gates=(--gates)
 elif [ ${#rtl[@]} -gt 0 ]; then
-  printf '%s\n' "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "${rtl[@]}" > "$list"
+  printf '%s\n' "${cell_models[@]}" "${rtl[@]}" > "$list"
 else
   python3 - "$root" "$design" > "$list" <<'EOF' || { echo "four_state: cannot read $design"; exit 1; }
 import json, sys
@@ -59,8 +62,7 @@ design = json.loads(Path(sys.argv[2]).read_text())
 for name in design["files"] + ["tb/fakeram_256x64.sv"]:
     print(root / name)
 EOF
-  # the RTL instantiates the kit's clock gate cell
-  echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$list"
+  printf '%s\n' "${cell_models[@]}" >> "$list"
 fi
 echo "$root/tests/four_state/four_state_tb.sv" >> "$list"
 while read -r file; do

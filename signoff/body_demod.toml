@@ -55,6 +55,34 @@ from = ["control_crossing.held"]
 to = ["control_crossing.target_data"]
 reason = "held control word, loaded in the core domain when the synchronised request arrives and unchanged until it is acknowledged"
 
+# the APB reset pin, an asynchronous input; test_mode = 0 closes the reset bypass, so in the functional mode it
+# reaches only its two synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_apb_n"]
+to = ["control_crossing.source_reset_sync.meta"]
+modes = ["func"]
+reason = "the APB reset pin seen from the core, through the handshake's two-flop synchroniser that the core reset clears"
+
+# The first stage of the APB reset synchronizer also ends the reset one cycle early for apb_pready, so it fits
+# neither the synchroniser nor the reset scheme. The pin is low for at least four clk_apb cycles with both
+# clocks running, so the stage settles long before the second stage and the ready logic use it.
+[[crossing]]
+scheme = "other"
+from = ["rst_apb_n"]
+to = ["apb_reset.released_first"]
+modes = ["func"]
+reason = "APB reset synchroniser, whose first stage also times apb_pready's first cycle after reset"
+
+# in shift mode test_mode hands the pin through the bypass cells to the APB flops and clock gates, and to the
+# two first stages as before
+[[crossing]]
+scheme = "other"
+from = ["rst_apb_n"]
+to = ["apb_reset.*", "control_crossing.*", "registers.*", "status_crossing.*"]
+modes = ["shift"]
+reason = "reset bypass of test mode; the tester holds the pin through each shift"
+
 # feed points in signoff/body_demod_power.toml; the SRAM view alone gives 3.03 to 3.14 mW an instance in the
 # workload (2.896 internal, 0.129 leakage, 0.007 to 0.115 switching), so nothing is added to reach 3 mW: the
 # difference, -0.083 mW on average, is below the zero that power.macro_mw may not reach

@@ -43,15 +43,16 @@ module cdc_harness;
     .WIDTH        (8),
     .TARGET_RESET (8'h00)
   ) control_crossing (
-    .clk_apb     (clk_apb),
-    .rst_apb     (rst_apb),
-    .send        (send),
-    .source_data ({2{setting}}),
-    .taken       (taken),
-    .clk_core    (clk_core),
-    .rst_core    (rst_core),
-    .target_data (applied),
-    .target_load (applied_load)
+    .clk_apb        (clk_apb),
+    .rst_apb        (rst_apb),
+    .send           (send),
+    .source_data    ({2{setting}}),
+    .taken          (taken),
+    .clk_core       (clk_core),
+    .rst_core       (rst_core),
+    .source_reset_n (!rst_apb),
+    .target_data    (applied),
+    .target_load    (applied_load)
   );
 
   int failures = 0;

@@ -3,7 +3,9 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${UNITS_BUILD:-$root/build/periph/units}
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+# the RTL instantiates the kit's clock gate and the reset bypass cells
+cell_models="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 mkdir -p "$build"
 
 core=$(ls "$root"/rtl/*_pkg.sv; ls "$root"/rtl/*.sv | grep -v '_pkg.sv$'; echo "$root/tb/fakeram_256x64.sv")
@@ -14,7 +16,7 @@ build_one() {
   top=$1
   shift
   verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --Mdir "$build/$top" --top "$top" -o "$top" "$@" "$cells" > "$build/$top.log" 2>&1 || {
+    --Mdir "$build/$top" --top "$top" -o "$top" "$@" $cell_models > "$build/$top.log" 2>&1 || {
     tail -30 "$build/$top.log"
     exit 1
   }

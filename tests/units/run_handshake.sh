@@ -12,29 +12,30 @@ mkdir -p "$build"
 rm -f "$build"/*.out "$build"/*.trace
 status=0
 
-# crossing under test
+# crossing under test, and the kit's models of the reset bypass cells
 crossing=$rtl/cdc_apb_to_core.sv
 [ -f "$crossing" ] || { echo "FAIL no $crossing"; exit 1; }
-if grep -q 'source_reset_n' "$crossing"; then
-  port=
-else
-  port=+define+NO_SOURCE_RESET
-  echo "note: $crossing has no source_reset_n port, so the harness leaves the port out and the cases test the crossing without the reset-order fix"
-fi
+grep -q 'source_reset_n' "$crossing" || { echo "FAIL $crossing has no source_reset_n port"; exit 1; }
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cell_models="$cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+for model in $cell_models; do
+  [ -f "$model" ] || { echo "FAIL no cell model $model"; exit 1; }
+done
 
 # the mutant that drops the acknowledge while the apb pin is not seen released
 mkdir -p "$build/force_low" "$build/base"
 sed -f "$root/tests/cases/handshake_force_low.sed" "$crossing" > "$build/force_low/cdc_apb_to_core.sv"
 mutated=$(diff "$crossing" "$build/force_low/cdc_apb_to_core.sv" | grep -c '^>' || true)
 
-# the crossing as it was before the fix, for the core-first order
+# the crossing without the wait for the apb reset pin, which the core-first order must fail
 sed -f "$root/tests/cases/handshake_without_fix.sed" "$crossing" > "$build/base/cdc_apb_to_core.sv"
 
 build_one() {
   name=$1
   source=$2
   shift 2
-  printf '%s\n' "$@" "$rtl/reset_sync.sv" "$rtl/sync_2ff.sv" "$source" "$harness" > "$build/$name.f"
+  printf '%s\n' "$@" $cell_models "$rtl/reset_select.sv" "$rtl/reset_sync.sv" "$rtl/sync_2ff.sv" "$source" \
+    "$harness" > "$build/$name.f"
   verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --Mdir "$build/$name" --top handshake_harness -o handshake_harness \
     -f "$build/$name.f" > "$build/$name.log" 2>&1 || {
@@ -68,7 +69,7 @@ four_state() {
   grep '^TAKEN\|^LOAD\|^PIN\|^ORDER\|^PASS\|^FAIL' "$build/$name.out" > "$build/$name.trace" || true
 }
 
-build_one under_test "$crossing" $port
+build_one under_test "$crossing"
 build_one base "$build/base/cdc_apb_to_core.sv" +define+NO_SOURCE_RESET
 if [ "$mutated" -eq 1 ]; then
   build_one force_low "$build/force_low/cdc_apb_to_core.sv"
