@@ -19,6 +19,11 @@ foreach setting $env(SYNTH_PARAMETERS) { lappend parameters -parameter $setting 
 read_rtl -top $env(SYNTH_TOP) -unit_per_file {*}$parameters {*}$env(SYNTH_FILES)
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
+# Register enables become clock gates where four bits or more share one. Their test pins are tied low here
+# and taken onto scan_en by the flow's scan swap. The SRAMs' write data registers keep the body store's
+# gate, so that the tree below it keeps the levels from which the SRAM clock pins take their lead.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -except {core/memory/bank_data*}
+
 # the highest effort meets the period by the layout estimate, where the default misses it by 110 ps
 synthesize -effort max -stages $env(SYNTH_STAGES)
 
