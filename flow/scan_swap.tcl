@@ -38,15 +38,39 @@ if {[llength $refused]} {
   utl::error FLW 811 "registers without a scan twin: [join [lrange $refused 0 9] {, }]"
 }
 
-# the clock gates take the scan enable on their test pin
+# the clock gates take the scan enable on their test pin; synthesis ties it low on the gates that it
+# infers from register enables, and the tie cells left without a load go
 set gates 0
+set inferred 0
+set ties {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm SE]
-  if {[$pin getNet] ne $scan_enable} {
-    utl::error FLW 812 "clock gate [$inst getName] has its test pin off scan_en"
+  set net [$pin getNet]
+  if {$net ne $scan_enable} {
+    set driver NULL
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+    }
+    if {$driver eq "NULL" || ![string match TIELO* [[$driver getMaster] getName]]} {
+      utl::error FLW 812 "clock gate [$inst getName] has its test pin off scan_en and not tied low"
+    }
+    $pin disconnect
+    $pin connect $scan_enable
+    dict set ties [$driver getName] $driver
+    incr inferred
   }
   incr gates
 }
+set removed 0
+dict for {name tie} $ties {
+  set net [[$tie findITerm L] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+  odb::dbInst_destroy $tie
+  if {$net ne "NULL" && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+  incr removed
+}
 
-puts "scan: $swapped flip-flops swapped, $gates clock gates on scan_en"
+puts "scan: $swapped flip-flops swapped, $gates clock gates on scan_en ($inferred taken off tie cells, $removed tie cells removed)"
