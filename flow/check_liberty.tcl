@@ -90,10 +90,10 @@ if {[info exists ::env(LIBERTY_CHECK_ASYNC)]} {
 }
 
 # setup and hold requirement of each input, for a rising and a falling input
-proc input_lines {out port clock period} {
+proc input_lines {out port clock period {checks {setup max hold min}}} {
   set name [get_full_name $port]
   foreach transition {rise fall} {
-    foreach {check side} {setup max hold min} {
+    foreach {check side} $checks {
       set path [register_path $port $transition $side $clock]
       if {$path eq ""} {
         puts $out "input\t$name\t$clock\t$check\t$transition\tnone"
@@ -118,7 +118,14 @@ foreach {port clock} $inputs {
   if {[dict exists $asynchronous $name]} {
     puts $out "asynchronous\t$name"
     foreach clock [all_clocks] {
-      input_lines $out $port [get_name $clock] [dict get $asynchronous $name]
+      input_lines $out $port [get_name $clock] [dict get $asynchronous $name] {setup max}
+    }
+    # the view also gives the pin a hold arc against each clock, as timed from that clock's edge at the pin,
+    # so hold is timed the same way here, one clock at a time
+    foreach clock [all_clocks] {
+      set_input_delay 0 -clock $clock $port
+      input_lines $out $port [get_name $clock] 0 {hold min}
+      unset_input_delay -clock $clock $port
     }
     dict unset asynchronous $name
     continue

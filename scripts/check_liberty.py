@@ -310,14 +310,10 @@ def compare(corner, flat_path, liberty_path):
             entry["faults"] += 1
             continue
         difference = reference - value
-        # the view may be stricter than the flat run for an asynchronous input, whose false paths it keeps
-        one_sided = pin in asynchronous and check == "setup"
-        if difference < -TOLERANCE_PS or difference > TOLERANCE_PS and not one_sided:
+        if abs(difference) > TOLERANCE_PS:
             faults.append(f"{pin}: {check} {transition} view {reference:.1f} ps, flat {value:.1f} ps ({paths[key]}), "
                           f"differs by {difference:+.1f} ps")
             entry["faults"] += 1
-        elif one_sided and difference > TOLERANCE_PS:
-            entry["stricter"] = max(entry.get("stricter", 0.0), difference)
         if check in ("max", "min") and reference > 0:
             entry["ratios"].append(value / reference)
         if entry["worst"] is None or abs(difference) > abs(entry["worst"][0]):
@@ -332,8 +328,8 @@ def compare(corner, flat_path, liberty_path):
             continue
         difference, pin, check, transition, reference, value = entry["worst"]
         status = f"FAIL ({entry['faults']} faults)" if entry["faults"] else "ok"
-        if not entry["faults"] and entry.get("stricter"):
-            status = f"ok, asynchronous input: the view is stricter by up to {entry['stricter']:.1f} ps"
+        if entry["pins"] & asynchronous:
+            status = f"asynchronous, setup from its bound, {status}"
         ratios = f"; flat/view {min(entry['ratios']):.3f} to {max(entry['ratios']):.3f}" if entry["ratios"] else ""
         lines.append(f"{corner} {name:<16} {clock:<8} {len(entry['pins']):3d} pins, {'/'.join(sorted(entry['checks']))}: "
                      f"worst difference {difference:+6.2f} ps at {pin} {check} {transition} "

@@ -74,17 +74,19 @@ to = ["apb_reset.released_first"]
 modes = ["func"]
 reason = "APB reset synchroniser, whose first stage also times apb_pready's first cycle after reset"
 
-# in shift mode test_mode hands the pin through the bypass cells to the APB flops and clock gates, and to the
-# two first stages as before
-[[crossing]]
-scheme = "other"
-from = ["rst_apb_n"]
-to = ["apb_reset.*", "control_crossing.*", "registers.*", "status_crossing.*"]
-modes = ["shift"]
-reason = "reset bypass of test mode; the tester holds the pin through each shift"
+# In shift mode test_mode hands the pin through the bypass cells to the APB flops and clock gates. That mode
+# only shifts the chains and is not searched for crossings, so those paths need no entry; the shift
+# constraints bound them by the same 900 ps.
 
 # feed points in signoff/body_demod_power.toml; the SRAM view alone gives 3.03 to 3.14 mW an instance in the
 # workload (2.896 internal, 0.129 leakage, 0.007 to 0.115 switching), so nothing is added to reach 3 mW: the
 # difference, -0.083 mW on average, is below the zero that power.macro_mw may not reach
 [power]
 workload = "test=workload"
+
+# release 1.3's power goal: the standard cells' share of the workload's power at TT, the sign-off figure
+# less the SRAMs' own, which the typical-only view sets and the goal leaves out
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 22.3

@@ -61,7 +61,8 @@ def flat_dir():
     libraries = make_value(f"'$(call handoff_libs,{CORNER})'")
     environment = {"LIBERTY_CHECK_CORNER": CORNER, "LIBERTY_CHECK_LIBS": libraries,
                    "LIBERTY_CHECK_DB": str(results / "6_final.odb"), "LIBERTY_CHECK_SPEF": str(results / "6_final.spef"),
-                   "LIBERTY_CHECK_SDC": str(HANDOFF / "views.sdc"), "LIBERTY_CHECK_OUT": str(WORK / f"flat_{CORNER}.tsv")}
+                   "LIBERTY_CHECK_SDC": str(HANDOFF / "views.sdc"), "LIBERTY_CHECK_OUT": str(WORK / f"flat_{CORNER}.tsv"),
+                   "LIBERTY_CHECK_ASYNC": make_value("'$(VIEWS_ASYNC_INPUTS)'")}
     result = subprocess.run(router + ["-log", str(WORK / f"liberty_{CORNER}.log"), str(ROOT / "flow/check_liberty.tcl")],
                             cwd=WORK, capture_output=True, text=True,
                             env={**os.environ, **environment}, timeout=600)
@@ -332,8 +333,8 @@ def flat_copy(flat_dir, name, shift):
 
 def test_liberty_asynchronous_stricter(flat_dir):
     code, out = check_liberty(flat_copy(flat_dir, "flat_async_stricter", -100.0), HANDOFF)
-    assert code == 0, out
-    assert re.search(r"rst_core_n +clk_core .* ok, asynchronous input: the view is stricter by up to 100\.0 ps", out), out
+    assert code == 1, out
+    assert re.search(r"FAULT rst_core_n: setup rise view \S+ ps, flat \S+ ps \(to \S+\), differs by \+100\.0 ps", out), out
 
 
 def test_liberty_asynchronous_looser(flat_dir):
