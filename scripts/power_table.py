@@ -161,25 +161,26 @@ def cell_class(name, master, clock_nets, connections):
 
 def clock_network(cells, drivers, loads):
     # nets from the clock ports through buffers and gates to the sinks
-    nets, sinks = set(), {}
-    frontier = [(port, port) for port in ("clk_core", "clk_apb")]
+    nets, sinks, roots = set(), {}, {}
+    frontier = [(port, port, port) for port in ("clk_core", "clk_apb")]
     while frontier:
-        net, source = frontier.pop()
+        net, source, root = frontier.pop()
         if net in nets:
             continue
         nets.add(net)
         for name, pin in loads.get(net, []):
             master, connections = cells[name]
             if master.startswith("ICG") and pin == "CLK":
-                frontier.append((connections.get("GCLK"), name))
+                roots[name] = root
+                frontier.append((connections.get("GCLK"), name, root))
             elif BUFFERS.match(master) and pin == "A" and not name.startswith("spare_"):
                 output = connections.get("Y")
                 if output:
-                    frontier.append((output, source))
+                    frontier.append((output, source, root))
             else:
                 sinks[(name, pin)] = source
     nets.discard(None)
-    return nets, sinks
+    return nets, sinks, roots
 
 
 def load_unit(name, cells, loads, units, depth=0):
@@ -210,7 +211,7 @@ def analyse(run, netlist_path):
     rows = read_instances(run)
     activity = read_activity(run)
     cells, drivers, loads = read_netlist(netlist_path)
-    clock_nets, sinks = clock_network(cells, drivers, loads)
+    clock_nets, sinks, roots = clock_network(cells, drivers, loads)
 
     units = {name: hierarchy_unit(name, master) for name, (master, _) in cells.items()}
     hub = set()
@@ -266,9 +267,11 @@ def analyse(run, netlist_path):
             rate = activity.get(f"{name}.GCLK")
             if rate is None:
                 fail(f"no activity for {name}.GCLK")
-            source = activity.get(f"{name}.CLK", 0.0)
+            root = roots.get(name)
+            if root is None:
+                fail(f"clock gate {name} is on no clock port's tree")
             flops = sum(1 for (sink, pin), gate in sinks.items() if gate == name and FLOPS.match(cells[sink][0]))
-            gates.append((name, flops, rate / source if source else 0.0, source))
+            gates.append((name, flops, rate / activity[root], root, units[name]))
     free = Counter()
     free_power = Counter()
     for (sink, pin), source in sinks.items():
@@ -368,10 +371,20 @@ def print_tables(result, label, against):
     print(f"{label}: {len(result['hub'])} registers take SRAM read data, {hub_power:.3f} mW")
 
     print()
-    print(f"{label}: clock gates, share of clk_core or clk_apb edges passed, flip-flops behind each")
-    for name, flops, share, source in sorted(result["gates"], key=lambda gate: -gate[1]):
-        clock = "clk_apb" if source < result["clock_rate"] / 2 else "clk_core"
-        print(f"  {name:<60}{clock:>9}{flops:7d}{100 * share:8.2f}%")
+    print(f"{label}: clock gates of the RTL, share of their clock's edges passed, flip-flops right behind each")
+    inferred = [gate for gate in result["gates"] if "clockgate$" in gate[0]]
+    for name, flops, share, root, unit in sorted(result["gates"], key=lambda gate: -gate[1]):
+        if "clockgate$" not in name:
+            print(f"  {name:<60}{root:>9}{flops:7d}{100 * share:8.2f}%")
+    if inferred:
+        print(f"  gates that synthesis inferred by unit: gates, flip-flops, share of edges weighted by flip-flops")
+        groups = defaultdict(list)
+        for gate in inferred:
+            groups[gate[4]].append(gate)
+        for unit, members in sorted(groups.items(), key=lambda item: -sum(g[1] for g in item[1])):
+            flops = sum(gate[1] for gate in members)
+            share = sum(gate[1] * gate[2] for gate in members) / flops if flops else 0.0
+            print(f"    {unit:<12}{len(members):6d}{flops:7d}{100 * share:8.2f}%")
     print(f"  flip-flops on free-running clocks by unit")
     for (unit, source), count in sorted(result["free"].items(), key=lambda item: -item[1]):
         print(f"    {unit:<12}{source:<10}{count:7d}{result['free_power'][(unit, source)]:9.3f} mW")
