@@ -199,3 +199,35 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - no cell added, moved or resized against the base
+   * - 18 power baseline: release 1.2's fixed layout at TT on the workload, by unit and cell class
+     - tables from run 16's power check
+     -
+     -
+     -
+     -
+     -
+     - standard cells 26.15 mW of 50.50 mW
+   * - 19 clock gating at the register enables, five trials
+     - whole flow; trials 1 and 4 through the power, slack and clock checks
+     - +28.2 (trial 4)
+     - 0
+     - +5.9 (FF, trial 4)
+     - 0
+     - 0
+     - standard cells 19.96 mW (trial 1), 20.56 mW (trial 4, kept)
+   * - 20 release 1.3, whole sign-off in the working tree
+     - all checks passed but crossings (an entry matching nothing, removed) and record (release 1.2's figures)
+     - +16.6
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 220.32 x 146.88 um, 80,079 cells of which 1,204 spare, 3,477 hold buffers, standard cells 20.48 mW
+   * - 21 release 1.3, whole sign-off from a clean checkout, recorded
+     - SIGNOFF PASS, 27 checks; project's checks and view checks passed
+     - +16.6
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - the same DEF as run 20, byte for byte
