@@ -224,16 +224,18 @@ script.
        ``rst_apb_n`` to be released together with ``rst_core_n`` or first.
        Release 1.2 fixes it by a metal-only change on the base layout
        (rows E1 to E5): the pin is synchronized into ``clk_core`` by two
-       flops that the core reset clears, and until it is seen released the
-       core side of the handshake neither loads nor drops its acknowledge.
-       Either release order is then allowed, with both clocks running.
+       flops, and until it is seen released the core side of the handshake
+       neither loads nor drops its acknowledge. Either release order is then
+       allowed, with both clocks running. Release 1.3 has the fix in its RTL
+       (``cdc_apb_to_core`` with a ``sync_2ff`` of the pin), so the row is
+       closed.
      - The four-state simulation of the placed netlist
        (``make check-four-state-netlist``) in the orders ``apb_first``,
-       ``together`` and ``core_first``: the base fails ``core_first`` with
-       ``smp_ready`` unknown, kept in view as its known miss by
-       ``check-base-core-first``, and the fixed layout passes all three
-       (run 15). The handshake unit test
-       (``tests/units/run_handshake.sh``) in every order.
+       ``together`` and ``core_first``: release 1.2's base failed
+       ``core_first`` with ``smp_ready`` unknown and its fixed layout passed
+       all three (run 15); release 1.3's base passes all three (run 20). The
+       handshake unit test (``tests/units/run_handshake.sh``) in every order,
+       on the RTL, which fails the crossing without the fix.
 
 Release 1.1 review
 ------------------
@@ -416,3 +418,95 @@ the scripts were written. Rows E1 to E5 are its findings.
        23, 887 in all against 1,631, and the block 2,603 hold buffers, within
        B3.
      - The base run record's hold padding by class against run 13 (run 15).
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3, which cuts the standard cells' power by 15% in a new
+base and moves release 1.2's reset-order fix into the RTL, was reviewed
+against release 1.2's layout and its power run before any change. Rows P1 to
+P5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - P1
+     - The clock-tree hooks take each SRAM clock pin off its net and hang it
+       on a tap about 80 ps ahead of the bank registers, following only
+       buffer-driven nets. A clock gate in front of each SRAM leaves the
+       recorded net without registers, and a gate that also clocks the bank
+       registers leaves only one or two levels below it, so the lead falls
+       to about 20 to 40 ps at SS and the SRAM pins need hold padding again
+       (961 buffers in run 06).
+     - high
+     - Seen in run 19: with every register enable gated, the SRAMs' write
+       data registers sat behind gates of their own, the SRAM clock arrived
+       after them, and 520 hold buffers went onto SRAM pins. An SRAM clock
+       gate hung on the tree above the body store's gate could not reach
+       the lead either, since that tree has two levels (trials 2 and 3). So
+       no SRAM clock gate is used: the write data registers keep the body
+       store's gate, and the SRAM clock pins take their lead from its tree
+       as before.
+     - The SRAM pins' arrival against their target in the clock-tree stage's
+       log, the SRAM-pin class of the path report's hold padding (none in
+       run 20), and the SRAM clock pins' toggle rate in the power run
+       (98.6% of the edges, the body store's gate, as in run 18).
+   * - P2
+     - A clock gate that takes the core reset into its enable, applied to
+       ``cdc_core_to_apb.held`` (84 bits, loaded on ``start``, no reset),
+       reloads the word on every edge of a core reset while the APB side
+       may still be capturing it, so the captured word is part old and
+       part new, which reopens row L3.
+     - medium
+     - Gates on registers without reset take no reset term. The gates that
+       synthesis adds take each register's own enable from the RTL, which
+       for ``held`` is ``start`` alone.
+     - The unit test ``tests/units/run_core_reset.sh``: core resets of 1 to
+       200 cycles in every phase of a core-to-APB transfer, checking that
+       ``held`` stays unchanged until the APB side drops its acknowledge
+       and that every captured word is whole; it fails three mutants of the
+       held word (loaded in reset, cleared by reset, loaded without the
+       quiet time). The equivalence proof carries the RTL's enables to the
+       netlist.
+   * - P3
+     - The floorplan sets the die from the synthesized area at 52% in steps
+       of eight rows, and keeps release 1.2's outline only while the area
+       stays within about -237 to +253 um2 of it. Gates in place of hold
+       multiplexers move it by more, and the abstract, pins and straps then
+       change.
+     - medium
+     - The gates took 688 um2 off the synthesized area (10,871 to
+       10,183 um2), so release 1.3 has a new abstract set from 52%: 220.32
+       by 146.88 um. The pins keep their edges, order, layers and shapes,
+       and the integration notes give the change table.
+     - The outline check on every synthesis (``make check-outline``), and
+       the LEF view check against release 1.2's LEF by edge and order
+       (``check_lef.py --order-against``, run 20).
+   * - P4
+     - The testbench's SRAM model drives unknown read data on every edge
+       without an access, which the power run turns into values, so the
+       512 registers that take the read data toggle in idle cycles. Gating
+       them would show a gain that a real macro, which holds its output,
+       would not give.
+     - low
+     - Such gains are reported on their own line and not counted. The read
+       registers have no enable and got no gate; their power is the same in
+       the baseline and the release.
+     - The SRAM read registers' row of the power tables in runs 18, 19 and
+       20.
+   * - P5
+     - The workload drives random data on all 288 ``thru_in_data`` bits in
+       every cycle with half the beats valid, runs bodies back to back so
+       that the chip's idle time never appears, and has no glitches, so the
+       figure rests on these assumptions.
+     - low
+     - The baseline states the assumptions beside the figures, no gain that
+       rests on idle time is claimed, and the through pipeline and the
+       SRAMs are rows of their own.
+     - The tables by unit of runs 18 and 20.

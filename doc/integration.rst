@@ -2,15 +2,71 @@ Integration notes
 =================
 
 body_demod is hardened flat in ASAP7 as one level of the same name. Its
-outline is 223.56 um by 149.04 um, and the LEF gives the pin shapes. Signals
+outline is 220.32 um by 146.88 um, and the LEF gives the pin shapes. Signals
 use M1 to M7, and M8 and M9 are left to the chip's grid. The behaviour at the
-ports and registers is given in the interface specification. Release 1.2
-hands over the layout with the reset-order fix made in the metal layers on
-the base layout with spare cells (``make eco-handoff``). The figures below
-come from that layout, made by run 16, whose sign-off passed.
+ports and registers is given in the interface specification. Release 1.3 is a
+new base layout (``make handoff``) with the reset-order fix in its RTL, so
+either reset may be released first. The figures below come from that layout,
+made by run 21, whose sign-off passed.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
+
+Release 1.3 has the same logical interface, clocks and pins as release 1.2.
+Its standard cells draw less power: synthesis turns register enables into
+clock gates, which took 688 um2 off the synthesized area, and the outline is
+set from 52% starting utilization as before, so the abstract is smaller. The
+pins keep their edges, their order along each edge, their layers and their
+shapes, and only their positions move with the smaller outline; the LEF view
+check holds the pins to release 1.2's LEF in this way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - Release 1.2, run 16
+     - Release 1.3, run 21
+   * - Outline
+     - 223.56 um x 149.04 um
+     - 220.32 um x 146.88 um
+   * - Pins
+     - 918 signal pins, spans in run 16's DEF
+     - the same pins on the same edges and in the same order, spans in the
+       table below
+   * - M7 supply straps
+     - 21 a rail at 10.8 um pitch, VDD from x = 4.324 um
+     - 20 a rail at 10.8 um pitch, VDD from x = 8.104 um, VSS from 7.016 um
+   * - Feed points of the drop run
+     - 147 a rail
+     - 140 a rail
+   * - ``rst_apb_n``
+     - asynchronous, a maximum delay of 900 ps, no hold check; the fix's
+       view kept the false bypass paths in its arc against ``clk_apb``
+     - asynchronous, a maximum delay of 900 ps to the two synchronizers'
+       first stages, counted with the clock's arrival there; the view's setup
+       and hold arcs equal the layout's
+   * - ``clk_core`` insertion delay, SS, TT and FF
+     - 272.9, 200.5 and 159.7 ps
+     - 294.3, 216.2 and 171.6 ps
+   * - ``clk_apb`` insertion delay, SS, TT and FF
+     - 82.8, 60.6 and 48.1 ps
+     - 93.8, 69.0 and 54.9 ps
+   * - Power at TT on the workload
+     - 50.5 mW, of which the SRAMs 24.3 mW
+     - 44.8 mW, of which the SRAMs 24.3 mW
+   * - Static drop on VDD
+     - 0.64% (4.4 mV)
+     - 0.62% (4.3 mV)
+   * - ``clk_core`` scan chains
+     - 12 chains of 1,123 flops and three of 1,124
+     - 10 chains of 1,121 flops and five of 1,122
+   * - Spare cells
+     - 1,330 in 93 clusters
+     - 1,204 in 84 clusters, section Spare cells
+
+Changes from release 1.1 to 1.2
+-------------------------------
 
 Release 1.2 has the same physical abstract as release 1.1: the LEF's outline
 and all 920 pins equal release 1.1's, and so do the M7 straps and the feed
@@ -51,8 +107,8 @@ percent with the new placement.
      - none
      - 1,330 in 93 clusters, section Spare cells
 
-Changes from release 1.0
-------------------------
+Changes from release 1.0 to 1.1
+-------------------------------
 
 Release 1.1 is a new physical abstract of the same block. The lanes are
 smaller, so the die shrinks and every pin, strap and clock figure moves. The
@@ -116,34 +172,33 @@ Pins and sides
    * - Side
      - Pins, layer and span along the edge
    * - North
-     - ``thru_in_valid`` and ``thru_in_data[287:0]`` on M5, x = 84.16 to
-       139.45 um
+     - ``thru_in_valid`` and ``thru_in_data[287:0]`` on M5, x = 82.52 to
+       137.82 um
    * - South
      - ``thru_out_valid`` and ``thru_out_data[287:0]`` on M5, at the same x
        positions as the north pins
    * - West, on M4
      - ``apb_pwrite``, ``apb_pwdata``, ``apb_pslverr``, ``apb_psel``,
        ``apb_pready``, ``apb_prdata``, ``apb_penable`` and ``apb_paddr`` from
-       y = 53.00 to 68.36 um; ``scan_out`` 68.56 to 71.44; ``scan_in`` 71.63
-       to 74.51; ``test_mode``, ``scan_en``, ``rst_apb_n``, ``clk_apb``,
-       ``clk_core`` and ``rst_core_n`` 74.70 to 75.66; the channel-value
-       stream (``chv_*``) 75.85 to 84.30; the sample stream (``smp_*``) 84.49
-       to 96.01
+       y = 51.95 to 67.31 um; ``scan_out`` 67.50 to 70.38; ``scan_in`` 70.57
+       to 73.45; ``test_mode``, ``scan_en``, ``rst_apb_n``, ``clk_apb``,
+       ``clk_core`` and ``rst_core_n`` 73.64 to 74.60; the channel-value
+       stream (``chv_*``) 74.80 to 83.24; the sample stream (``smp_*``) 83.44
+       to 94.96
    * - East, on M4
-     - The SI result (``si_*``) from y = 63.56 to 69.32 um and the carrier
-       stream (``car_*``) from 69.52 to 85.45
+     - The SI result (``si_*``) from y = 62.51 to 68.27 um and the carrier
+       stream (``car_*``) from 68.46 to 84.40
 
 The spans run from the first to the last pin centre, measured from the die's
-lower left corner, as in the DEF of run 13 and the LEF made from it, which
-run 16's equals. Every pin
-shape is 0.024 um along the edge and 0.084 um deep, so the shapes reach
+lower left corner, as in the DEF of run 21 and the LEF made from it. Every
+pin shape is 0.024 um along the edge and 0.084 um deep, so the shapes reach
 0.012 um beyond each figure. Along every edge the pins stand 0.192 um apart,
 with no gap between groups.
 
 The through bus runs straight from north to south, so the neighbour's write
 path can pass the block without a detour. Each ``thru_out`` pin lies at the
 same x as the ``thru_in`` pin of the same bit. The bus is centred on the die,
-the middle of its span (x = 111.80 um) lying 0.02 um east of the die's centre
+the middle of its span (x = 110.17 um) lying 0.01 um east of the die's centre
 line. Its first register stage stands at the north edge and its second at the
 south edge.
 
@@ -173,7 +228,7 @@ latencies of the interface specification assume the frequencies above.
 
 The chip's tree must balance the block's insertion delay. The table gives the
 mean clock arrival at the registers from the clock pin, without on-chip
-variation, as the Liberty views carry it (``make eco-handoff``, run 16):
+variation, as the Liberty views carry it (``make handoff``, run 21):
 
 .. list-table::
    :header-rows: 1
@@ -183,23 +238,23 @@ variation, as the Liberty views carry it (``make eco-handoff``, run 16):
      - TT
      - FF
    * - ``clk_core``
-     - 272.9 ps (244.9 to 331.1)
-     - 200.5 ps (179.9 to 249.8)
-     - 159.7 ps (143.1 to 204.1)
+     - 294.3 ps (251.7 to 355.1)
+     - 216.2 ps (183.5 to 258.7)
+     - 171.6 ps (145.3 to 205.6)
    * - ``clk_apb``
-     - 82.8 ps (76.4 to 88.7)
-     - 60.6 ps (55.6 to 65.0)
-     - 48.1 ps (43.6 to 51.8)
+     - 93.8 ps (76.9 to 102.7)
+     - 69.0 ps (55.5 to 75.7)
+     - 54.9 ps (43.3 to 60.3)
 
 The ranges are those of the views' clock-tree paths. Every port register lies
 within 5% of the ``clk_core`` period of that mean (sign-off clock check,
-run 16).
+run 21).
 
 Port timing
 -----------
 
 The budgets count from the mean clock arrival at the port registers, and
-were met in run 16 as timed in both modes at SS, TT and FF with extracted
+were met in run 21 as timed in both modes at SS, TT and FF with extracted
 parasitics. Inputs are timed with a BUFx4_ASAP7_75t_R driver and outputs
 with a 5 fF load. The minimum input and output delays are 0, so an input may
 change at the mean clock arrival and an output holds until then.
@@ -220,9 +275,12 @@ change at the mean clock arrival and an output holds until then.
    * - APB3
      - 4.0 ns each way
      - 2.0 ns
-   * - Clocks, resets and test pins
+   * - ``rst_core_n`` and the test pins
      - 40% of the period
      - 2.0 ns
+   * - ``rst_apb_n``, asynchronous
+     - 900 ps to the synchronizers' first stages
+     - 900 ps to every flop it reaches
 
 Resets
 ------
@@ -256,11 +314,12 @@ its reset before either pin rises. The core also synchronizes ``rst_apb_n``
 itself, and until it sees the pin released it neither loads a configuration
 from the APB side nor changes its acknowledge. A core that leaves reset
 first therefore waits for the APB domain's reset to end, and the APB side
-then sends its registers. Up to release 1.1 the core sampled the APB side's
+then sends its registers. Release 1.2 made this change in the metal layers,
+and release 1.3 has it in the RTL. Up to release 1.1 the core sampled the APB side's
 request as soon as it left reset, so ``rst_core_n`` could not be released
 first (design review, finding R6).
 
-Both clocks must run while either pin is low, also in release 1.2. With
+Both clocks must run while either pin is low, in every release. With
 ``clk_core`` stopped and ``clk_apb`` running, the core-to-APB status
 handshake has the mirror of that hazard: its request flop is not yet reset,
 and the APB side can load a random status word, so STATUS and the counts read
@@ -325,8 +384,8 @@ Supply
 ------
 
 The block's supply pins are its vertical M7 straps for VDD and VSS, each
-0.544 um wide and running from y = 2.151 to 146.889 um. The positions are
-strap centres in the DEF of run 16, measured from the die's lower left
+0.544 um wide and running from y = 2.151 to 144.729 um. The positions are
+strap centres in the DEF of run 21, measured from the die's lower left
 corner.
 
 .. list-table::
@@ -338,23 +397,22 @@ corner.
      - First and last strap, x
      - Feed points
    * - VDD
-     - 21
+     - 20
      - 10.8 um
-     - 4.324 and 220.324 um
-     - 147
+     - 8.104 and 213.304 um
+     - 140
    * - VSS
-     - 21
+     - 20
      - 10.8 um
-     - 3.236 and 219.236 um
-     - 147
+     - 7.016 and 212.216 um
+     - 140
 
 The chip's grid lands on the straps from horizontal M8 straps. The drop
 analysis of the block assumes M8 straps at a pitch of 20 um for each rail,
 VDD at y = 10 + 20k um and VSS at y = 20 + 20k um from the die's lower edge,
 with a feed point at every crossing of a block M7 strap with a chip M8 strap.
-Over the outline of releases 1.1 and 1.2 that makes seven M8 straps a rail
-(VDD at y = 10 to 130 um, VSS at y = 20 to 140 um) and the feed points of the
-table. A chip grid with a wider M8 pitch or other strap positions needs a new
+Over the outline of release 1.3 that makes seven M8 straps a rail (VDD at
+y = 10 to 130 um, VSS at y = 20 to 140 um) and the feed points of the table. A chip grid with a wider M8 pitch or other strap positions needs a new
 drop run.
 
 The static IR-drop limit of 3% per rail is measured from these feed points,
@@ -368,14 +426,15 @@ command takes no negative macro power to bring it to exactly 3 mW.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run 16, TT on the workload
+   * - Figure, run 21, TT on the workload
      - Value
    * - Power
-     - 50.5 mW (about 72 mA at 0.70 V), of which the SRAMs 24.3 mW
+     - 44.8 mW (about 64 mA at 0.70 V), of which the SRAMs 24.3 mW and
+       the standard cells 20.5 mW
    * - Static drop on VDD
-     - 0.64% (4.4 mV)
+     - 0.62% (4.3 mV)
    * - Static drop on VSS
-     - 0.50% (3.5 mV)
+     - 0.49% (3.5 mV)
 
 The figures are estimates, since the SRAM's power rests on its typical-only
 view. Glitch power is left out, because the activity comes from a simulation
@@ -395,13 +454,13 @@ both clocks run at 200 MHz from the tester, and ``scan_en`` and
      - Clock
      - Length
      - Output polarity
-   * - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 14 but 4, 9 and 14
+   * - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 14 but 2, 5, 8, 11 and 14
      - ``clk_core``
-     - 1,123 flops
+     - 1,121 flops
      - inverted
-   * - ``scan_in[i]`` to ``scan_out[i]``, i = 4, 9 and 14
+   * - ``scan_in[i]`` to ``scan_out[i]``, i = 2, 5, 8, 11 and 14
      - ``clk_core``
-     - 1,124 flops
+     - 1,122 flops
      - true
    * - ``scan_in[15]`` to ``scan_out[15]``
      - ``clk_apb``
@@ -409,8 +468,10 @@ both clocks run at 200 MHz from the tester, and ``scan_en`` and
      - inverted
 
 Each scan flop has only an inverted output, so a chain inverts once for
-each flop. The project's scan check shifted through every chain of run 16's
-final netlist with these lengths and polarities. The ``clk_apb`` chain's scan
+each flop. The project's scan check shifted through every chain of run 21's
+final netlist with these lengths and polarities. The clock gates that synthesis
+adds on register enables take ``scan_en`` too, so every chain shifts whatever
+the gates' enables hold. The ``clk_apb`` chain's scan
 data passes a gate on ``scan_en`` before each flop, and ``scan_out[15]`` is 0
 in functional mode.
 
@@ -418,30 +479,31 @@ Spare cells
 -----------
 
 From release 1.2 the base layout carries spare cells for later changes in
-the metal layers alone: 93 clusters on a 16 um grid over the core, 1,330
-cells, 1.5% of the placed cells. Their inputs are tied low by tie cells,
-their outputs float, and their flops sit in the scan chains with ``SE`` and
-``SI`` wired, so a change rewires only ``D`` and ``QN``. The tables come from
-the final DEF of run 15 (``scripts/spare_table.py``). The unit around a
-cluster is the unit of most cells within 6 um of it.
+the metal layers alone. Release 1.3 keeps the scheme on its smaller core: 84
+clusters on a 16 um grid, 1,204 cells, 1.5% of the placed cells. Their inputs
+are tied low by tie cells, their outputs float, and their flops sit in the
+scan chains with ``SE`` and ``SI`` wired, so a change rewires only ``D`` and
+``QN``. The tables come from the final DEF of run 21
+(``scripts/spare_table.py``). The unit around a cluster is the unit of most
+cells within 6 um of it.
 
 Spare cells by type
 
 =============== =====
 Cell            Count
 =============== =====
-AND2x2             93
-AO22x1             93
-AOI21x1            93
-BUFx2              93
+AND2x2             84
+AO22x1             84
+AOI21x1            84
+BUFx2              84
 HB4xp67            24
-INVx1             186
-NAND2x1            93
-NOR2x1             93
-OAI21x1            93
-SDFHx1            186
-TIELOx1           283
-all              1330
+INVx1             168
+NAND2x1            84
+NOR2x1             84
+OAI21x1            84
+SDFHx1            168
+TIELOx1           256
+all              1204
 =============== =====
 
 Clusters by the unit around them
@@ -449,13 +511,14 @@ Clusters by the unit around them
 ================================ ======== ===== ================= ================
 Unit                             Clusters Cells Flops on clk_core Flops on clk_apb
 ================================ ======== ===== ================= ================
-lanes                                  61   854               122                0
-bank crossbar and queues                9   126                18                0
-operand file                            7    98                14                0
-SI unit                                 6    84                12                0
-no unit near (SRAM channel)             4    56                 8                0
-carrier unloader                        3    42                 6                0
+lanes                                  55   770               110                0
+bank crossbar and queues                8   112                16                0
+SI unit                                 7    98                14                0
+operand file                            4    56                 8                0
+no unit near (SRAM channel)             3    42                 6                0
 APB registers, crossings, resets        2    56                 0                4
+pass sequencer                          2    28                 4                0
+carrier unloader                        2    28                 4                0
 sample loader                           1    14                 2                0
 ================================ ======== ===== ================= ================
 
@@ -464,27 +527,29 @@ Reach of the clusters: the farthest cell of each unit from its nearest cluster, 
 ================================ ================
 Unit                             Farthest cell
 ================================ ================
-sample loader                                14.6
-bank crossbar and queues                     31.3
-pass sequencer                               16.0
+sample loader                                15.2
+bank crossbar and queues                     26.2
+pass sequencer                               15.0
 operand file                                 15.8
-lanes                                        17.6
-core glue                                    22.0
-carrier unloader                             19.1
-SI unit                                      26.4
-APB registers, crossings, resets             16.6
-status counters                              26.3
-through pipeline                             16.5
+lanes                                        29.9
+core glue                                    16.0
+carrier unloader                             20.8
+SI unit                                      22.5
+APB registers, crossings, resets             15.7
+status counters                              27.3
+through pipeline                             29.9
 ================================ ================
 
 A metal-only change can reach the following in each clock domain:
 
-- ``clk_core``: two flops and nine gates in each of 91 clusters, the flops
-  on the core tree without a clock gate. Every cell of the design lies
-  within 32 um of a cluster, and a change that needs more gates takes them
-  from the clusters around it, 16 um apart. New paths are timed against the
-  918.58 ps period with 8 ps of hold uncertainty, so a cluster's buffer or
-  inverters cover their hold.
+- ``clk_core``: two flops and nine gates in each of 82 clusters, the flops
+  on the core tree without a clock gate. Every cell of the placed design lies
+  within 32 um of a cluster (30.2 um at most, floorplan check of run 21),
+  and a change that needs more gates takes them from the clusters around it,
+  16 um apart. The clock tree stage later adds a buffer beside each SRAM
+  clock pin, and one of them lies 34.8 um from its nearest cluster. New paths
+  are timed against the 918.58 ps period with 8 ps of hold uncertainty, so a
+  cluster's buffer or inverters cover their hold.
 - ``clk_apb``: four flops in the two clusters of the APB arm, beside the APB
   registers and ports, each with six ``HB4xp67`` delay cells of about 38 ps
   at FF. With the cluster's buffer and inverters they give the about 273 ps
@@ -493,17 +558,16 @@ A metal-only change can reach the following in each clock domain:
   finding E2).
 - Not reachable: a new clock gate, port or SRAM connection, a flop on a
   gated branch of either tree, and a change in the SRAMs. A spare flop has
-  no asynchronous reset, so a reset comes through its data logic.
-
-Release 1.2's own change used one ``clk_core`` cluster, 14 um from the
-APB-to-core handshake, and left the other 92 free.
+  no asynchronous reset, so a reset comes through its data logic. Most
+  registers of release 1.3 sit behind a clock gate that synthesis added for
+  their enable, so a change to such a register's enable term is made in its
+  data path with a spare flop, not in the gate.
 
 Views
 -----
 
-``make eco-handoff`` builds every view of release 1.2 from the signed-off
-database of the fixed layout into build/eco/handoff, and ``make handoff``
-those of the base into build/handoff. Views are not committed.
+``make handoff`` builds every view of release 1.3 from the signed-off
+database into build/handoff. Views are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -543,17 +607,15 @@ under the views' own constraints: the setup and hold constraint of every input
 and the clock-to-output delay of every output, read at 0 ps input transition
 and at the port's own capacitance plus 5 fF. It allows 2 ps, because setup and
 hold agree within 0.1 ps and clock-to-output within 1.6 ps, the rest being the
-tables' interpolation. The fixed layout's LEF must also equal the base's in
-its outline and every pin, and the base's release 1.1's. Both checks passed
-on the views of run 16, and ``tests/views_test.py`` shows each refusing a
-changed view.
+tables' interpolation. The LEF must also keep release 1.2's pins on their
+edges, in their order, on their layers and with their shapes
+(``tests/cases/release_1_2.lef``), while the outline and the positions may
+differ. Both checks passed on the views of run 21, and
+``tests/views_test.py`` shows each refusing a changed view.
 
-``rst_apb_n`` is an asynchronous input in release 1.2, and the chip should
-time it as the block does, by a maximum delay. The Liberty views still give it
-a setup arc against each clock. The arc against ``clk_core`` equals the flat
-timing into the new synchronizer. The arc against ``clk_apb`` is stricter than
-the flat timing by up to 1.23 ns at SS, because the view keeps the paths
-through the test-mode reset bypass that the block's constraints declare false,
-so a chip that times the pin against ``clk_apb`` by the view over-constrains
-it. The check allows an asynchronous input's arc to be stricter, never
-looser.
+``rst_apb_n`` is an asynchronous input, and the chip should time it as the
+block does, by a maximum delay of 900 ps. The Liberty views give it a setup
+and a hold arc against each clock, into the two synchronizers' first stages
+alone, since ``test_mode`` = 0 closes the reset bypass in the timer. The
+check times the pin's setup from its bound and its hold from each clock's
+edge, and both agree with the view within the 2 ps of every other arc.

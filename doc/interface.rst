@@ -841,8 +841,8 @@ including its unload and SI result, and accepts no further body. The counts
 in the core are kept and appear in the shadows with the next snapshot. A
 write or clear not yet delivered to the core is lost.
 
-From release 1.2 the core also synchronizes ``rst_apb_n`` by two flops that
-the core reset clears. From the second ``clk_core`` edge after it sees the
+From release 1.2 the core also synchronizes ``rst_apb_n`` by two flops, the
+second of which the core reset clears. From the second ``clk_core`` edge after it sees the
 pin low until the second edge after it sees the pin high, it applies nothing
 from the APB side and keeps its acknowledge as it was. Each write is applied
 in the core at most once, also when an APB reset of the least length falls
@@ -904,7 +904,7 @@ Concurrent events
    * - Both resets at once
      - Each domain resets as described above. Once both have ended, the APB
        side sends the reset values of CTRL and CHAN_COUNT.
-   * - The core reset ends while ``rst_apb_n`` is still low (release 1.2)
+   * - The core reset ends while ``rst_apb_n`` is still low (from release 1.2)
      - The core keeps the reset values of CTRL and CHAN_COUNT, so enable is
        0, until the APB side sends its registers after its own reset.
    * - A write while a core reset is in progress

@@ -1431,9 +1431,18 @@ Each reset pin is sampled by ``reset_sync``, two flops without an asynchronous
 clear in the pin's own domain, so that both the assertion and the release of
 the reset are launched by the domain clock and are timed to every flop. All
 flops use the synchronized reset synchronously, and the clocks run during
-reset. ``test_mode`` selects the pin instead of the synchronizer. Every unit's
-clock gate has the domain's reset in its enable, so every branch is clocked
-while the reset is asserted.
+reset. ``test_mode`` selects the pin instead of the synchronizer, in
+``reset_select``, which is built from library cells (two AOI22 and an
+inverter) so that synthesis keeps the selection as written and the timer sees
+``test_mode`` = 0 close the pin's path. Every unit's clock gate has the
+domain's reset in its enable, so every branch is clocked while the reset is
+asserted.
+
+The core also synchronizes ``rst_apb_n`` into ``clk_core`` (``sync_2ff`` in
+``cdc_apb_to_core``), and until it sees the pin released the core side of the
+APB-to-core handshake loads nothing and keeps its acknowledge, so that either
+reset may be released first. ``rst_apb_n`` is therefore an asynchronous input,
+bounded by the crossings' 900 ps from the pin to the two first stages.
 
 In the APB domain the read data, CTRL.enable, CHAN_COUNT and the status word
 are loaded through clock gates of their own rather than through hold
@@ -1486,9 +1495,10 @@ Floorplan
 =========
 
 The die is a rectangle 3:2 wide to high, sized so that the cells and macros of the synthesized netlist
-fill 52% of the core. Release 1.1 has 223.56 um x 149.04 um for its 72,928 synthesized cells (52.0% at the
-start and 60.6% after scan, clock tree, hold and timing repair in run 12). Release 1.0 had 239.76 um x
-159.84 um for 88,482 cells (51.6% and 58.5% in run 08). The eight SRAMs (16.72 um x 42.0 um, pins on one long edge
+fill 52% of the core, in steps of eight rows. Release 1.3 has 220.32 um x 146.88 um for its 63,268
+synthesized cells (51.3% at the start, run 20). Releases 1.1 and 1.2 had 223.56 um x 149.04 um for 72,928
+cells (52.0% at the start and 60.6% after scan, clock tree, hold and timing repair in run 12), and release
+1.0 had 239.76 um x 159.84 um for 88,482 cells (51.6% and 58.5% in run 08). The eight SRAMs (16.72 um x 42.0 um, pins on one long edge
 on M4) stand in four pairs, one pair in each corner of the core, flush with the core edges. The two SRAMs
 of a pair face each other across a 20 um channel, with orientations MY and R0, so that both pin edges face
 the channel, which opens toward the middle of the die. The channels carry soft placement blockages, so
@@ -1662,13 +1672,50 @@ above.
    * - The engines' latencies and least spacings in ``lane_pkg`` (commits 89714f5 and a18aafe).
      - the lanes, the model and the engine tests take the engines' timing from there
 
+Release 1.3
+-----------
+
+Release 1.3 is a new base with the same function, logical interface, clocks and pins as release 1.2. Its
+standard cells draw less power, and release 1.2's reset-order fix is in its RTL. The power changes started
+from run 18, which measured release 1.2's fixed layout on the workload by unit and cell class, and each
+was measured in run 19; changes that gained nothing were dropped. The RTL was frozen again after them,
+at commit 38a25d6, and later RTL changes follow the rule above.
+
+.. list-table:: Changes of release 1.3
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The ``rst_apb_n`` pin is synchronized into ``clk_core`` by ``sync_2ff``, and until it is seen
+       released the core side of the APB-to-core handshake loads nothing and keeps its acknowledge
+       (``cdc_apb_to_core``), as release 1.2's metal-only fix did.
+     - design review R6: either release order must be allowed in the base
+   * - The test-mode reset bypass of ``reset_sync`` is built from library cells in ``reset_select``, and
+       the synchronizer flops store the pin's level.
+     - release 1.2: synthesis merged the bypass into the APB reset gates, so the timer could not see
+       ``test_mode`` = 0 close it and ``rst_apb_n`` needed false paths to 259 endpoints
+   * - Synthesis gates every register enable shared by four bits or more (not an RTL change; the
+       synthesis script).
+     - run 18: flip-flops drew 11.76 mW of the standard cells' 26.15 mW, on clocks that the unit gates
+       pass in 59.6% to 98.6% of the cycles while most registers hold; run 19: 20.56 mW in all
+   * - The SRAMs' write data registers keep the body store's gate.
+     - run 19, trial 1: behind gates of their own they took the SRAM clock's lead away, and 520 hold
+       buffers went onto the SRAM pins
+
+The gates took 688 um2 off the synthesized area, more than the window in which 52% starting utilization
+keeps release 1.2's outline, so release 1.3 has a new abstract from 52%: 220.32 um x 146.88 um (32,361
+um2) with a core of 216.00 um x 142.56 um. The pins keep their edges, order, layers and shapes, and the
+integration notes give the change table. The spare cells keep their scheme on the smaller core: 84
+clusters, 1,204 cells.
+
 Release 1.2
 -----------
 
 Release 1.2 keeps release 1.1's RTL, outline, pins and straps, adds the spare cells to the base layout and
 makes one functional change as a metal-only change on the signed-off base layout. The base's RTL and scripts
-stay as they are, so that ``make`` rebuilds the base database exactly, and the change is a patch in
-``eco/`` that ``make eco`` applies to a copy of the sources.
+stayed as they were, so that ``make`` rebuilt the base database exactly, and the change was a patch that
+``make eco`` applied to a copy of the sources. The patch, its stage and its sign-off configuration stay in
+release 1.2's commit, d6517b6; release 1.3 has the change in its RTL.
 
 .. list-table:: The change of release 1.2
    :header-rows: 1
@@ -1682,13 +1729,12 @@ stay as they are, so that ``make`` rebuilds the base database exactly, and the c
        unknown request; forcing the request low instead would drop the acknowledge early and load a word
        twice after a short APB reset (review row E4)
 
-The change is made from spare cells (``eco/reset_order.tcl``): the nearest free core-clocked cluster
-gives the two flops, an inverter and a NOR2 for the first stage's input, an AOI21 for the second's, an
-inverter for the released level, and an AO22 that hands the core side its own acknowledge as the request
-until the pin is seen released. With the acknowledge as the request the core side neither loads nor
-changes the acknowledge, which is the frozen state the RTL describes. The pin's input buffer also moves
-from the end of the base's hold padding to the pin, because the pin has no hold check now and the
-padding alone would use up the 900 ps bound.
+The change was made from spare cells: the nearest free core-clocked cluster gave the two flops, an inverter and a NOR2 for the first stage's input, an AOI21 for the second's, an
+inverter for the released level, and an AO22 that handed the core side its own acknowledge as the
+request until the pin was seen released. With the acknowledge as the request the core side neither loads
+nor changes the acknowledge, which is the frozen state the RTL describes. The pin's input buffer also
+moved from the end of the base's hold padding to the pin, because the pin had no hold check then and the
+padding alone would have used up the 900 ps bound.
 
 Verification
 ============
@@ -1790,13 +1836,18 @@ input.
    * - Four-state reset
      - ``make check-four-state``
      - no control output unknown from the first cycle after reset, from an all-unknown start, with
-       ``rst_apb_n`` released first and with both resets released together; on the fixed layout also
-       with ``rst_core_n`` released first, which the base must still fail (``check-base-core-first``)
+       ``rst_apb_n`` released first, ``rst_core_n`` released first and both released together, on the
+       RTL and on the layout's netlist (``make check-four-state-netlist``)
    * - Handshake
      - ``tests/units/run_handshake.sh``
-     - the fixed APB-to-core handshake in every release order, with core resets alone and APB resets of
+     - the APB-to-core handshake in every release order, with core resets alone and APB resets of
        the least length in every phase of a transfer; a mutant that drops the acknowledge and the
        crossing without the fix must fail
+   * - Core resets in the status crossing
+     - ``tests/units/run_core_reset.sh``
+     - core resets of 1 to 200 cycles in every phase of a core-to-APB transfer: the held word unchanged
+       until the APB side drops its acknowledge, every captured word whole; three mutants of the held
+       word must fail
    * - Scan shift
      - ``make check-scan``
      - every chain of the stitched netlist shifts a pattern through in exactly its length
@@ -1819,6 +1870,15 @@ consecutive cycles at L = 2.
 
 Clock gating
 ------------
+
+From release 1.3 synthesis also turns every register enable that four bits or more share into a clock
+gate of its own, 1,477 gates on 8,516 bits, below the unit gates. Such a gate takes the register's enable
+exactly as the RTL writes it, with the reset term only where the register itself takes the reset, so a
+register without reset (the crossings' held words, the status word) gets a gate with no reset term and a
+core reset cannot reload a word that the other domain is capturing (design review P2). The SRAMs' write
+data registers are left out, so that the body store's tree keeps the levels from which the SRAM clock pins
+take their lead (P1). The gates' test pins take ``scan_en``. The equivalence proof carries the RTL's enables
+to the netlist; the harness below checks the unit gates.
 
 Each unit's clock gate is there to stop the unit's branch while the unit has nothing to do, and its
 enable includes the domain's reset (section Units). A unit's gated clock must therefore run while its
@@ -1939,7 +1999,9 @@ mutant 1 (as number 3), and the single-body test caught it. The argument for mut
 1.0's single early entry in bank 6 at L = 2, which release 1.1 raised to two. The expressions of 12 and 106
 were not drawn. The sign-off mutant run of run 12, on commit a18aafe, caught 29 of 30 and 19 of 20. Its
 survivors are number 96 of the control draw, as above, and number 19 of the general draw, a stuck bit of
-the column engine's general product below its rounding point.
+the column engine's general product below its rounding point. The mutant run of release 1.3 (run 20) left
+two survivors of the same two kinds, number 20 of the general draw (bit 2 of a general product's sum in
+``rounded_product``, below the rounding point) and number 96 of the control draw, the expression above.
 
 .. list-table::
    :header-rows: 1
