@@ -154,7 +154,13 @@ script.
        ``clk_core`` input ports (887 on ``thru_in_data``), 561 at the
        output ports, 505 on ``clk_apb`` register paths, 332 at ``clk_apb``
        input ports, 169 on scan paths and 13 on other ``clk_core``
-       register paths. Hold slack +3.1 ps at FF.
+       register paths. Hold slack +3.1 ps at FF. Release 1.3 (run 20):
+       3,477 buffers, above the range and accounted by class: 1,312 on
+       ``clk_apb`` register paths, 120 of whose pins are the status word's
+       read path, 982 at ``clk_core`` input ports, 540 at the output ports,
+       321 on scan paths, 305 at ``clk_apb`` input ports, 17 on other
+       ``clk_core`` register paths and none at SRAM pins. Hold slack +3.3 ps
+       at FF.
    * - R1
      - One bad channel-value burst misaligns the SI decoding of every later
        body. Where the SI unit waits for a complete burst instead, one lost

@@ -231,3 +231,11 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - the same DEF as run 20, byte for byte
+   * - 22 release 1.3
+     - SIGNOFF PASS with ``--release``, 29 checks, record within 2%
+     - +16.6
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - standard cells 20.48 mW at TT, goal 22.3 mW

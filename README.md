@@ -9,8 +9,7 @@ block passes through it with two register stages.
 
 <img src="runs/r20_units.jpg" width="560" alt="routed body_demod of release 1.3 by unit: SRAM pairs in the corners with the crossbar slices at their channel mouths, lanes and operand file in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge, the through pipeline's stages at the north and south edges, and the spare-cell clusters as short navy marks on a 16 um grid">
 
-**Release 1.3** passes the whole sign-off from a clean checkout (run 21); its release run is not yet made, so
-release 1.2 (commit d6517b6) stays the released state until then. It is a new base with the same function, logical interface, clocks and pins,
+**Release 1.3** is signed off (runs 21 and 22). It is a new base with the same function, logical interface, clocks and pins,
 whose standard cells draw 20.48 mW at TT on the workload, 21.7% below release 1.2's 26.15 mW (goal
 22.3 mW): synthesis turns every register enable shared by four bits or more into a clock gate (1,477 gates),
 chosen from a baseline of release 1.2's power by unit and cell class (runs 18 and 19). The smaller area gives
@@ -18,7 +17,8 @@ a smaller outline from 52% starting utilization, 220.32 x 146.88 um, with every 
 order. Release 1.2's reset-order fix is now in the RTL, so either reset pin may be released first, and the
 test-mode reset bypass is built from library cells, so `rst_apb_n` is an asynchronous input with no false
 path and Liberty arcs that equal the layout's. `make signoff` from a clean checkout ended in SIGNOFF PASS
-with the project's checks and the view checks passing (run 21).
+with the project's checks and the view checks passing (run 21), and the release run on that layout
+(`signoff run signoff/body_demod.toml --release`, run 22) ended in SIGNOFF PASS, 29 checks.
 
 **Release 1.2** (commit d6517b6, runs 16 and 17), **release 1.1** (commit 5c94d44, runs 13 and 14) and
 **release 1.0** (commit a1e3bf9, runs 08 and 09) stay buildable: for example
@@ -55,7 +55,7 @@ release 1.1's at commit e19c5a6, and run 08 release 1.0's at commit 923baf3.
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass, both layouts | 0 router violations, DRC and LVS pass | clean |
 | Coverage, mutants | sign-off bars | 100% lines, 98.5% branches; 96.7% and 95% of mutants caught | 100% lines, 98.2% branches; 96.7% and 95% | 100% lines, 98.2% branches; 96.7% and 95% | 100%, 98.3%; 93% and 90% |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS for the base and for the fix | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed |
-| Release | SIGNOFF PASS with `--release` | not yet run | SIGNOFF PASS on the fix (run 17) | SIGNOFF PASS, record within 2% (run 14) | SIGNOFF PASS (run 09) |
+| Release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks, record within 2% (run 22) | SIGNOFF PASS on the fix (run 17) | SIGNOFF PASS, record within 2% (run 14) | SIGNOFF PASS (run 09) |
 | Hand-off views | LEF and Liberty match the layout | 0 faults; every Liberty arc within 2 ps of flat timing at SS, TT and FF | 0 faults for both layouts, but `rst_apb_n`'s arc against `clk_apb`, which is stricter | 0 faults, within 2 ps | 0 faults, within 2 ps |
 
 ## Status
