@@ -9,7 +9,7 @@ block passes through it with two register stages.
 
 <img src="runs/r20_units.jpg" width="560" alt="routed body_demod of release 1.3 by unit: SRAM pairs in the corners with the crossbar slices at their channel mouths, lanes and operand file in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge, the through pipeline's stages at the north and south edges, and the spare-cell clusters as short navy marks on a 16 um grid">
 
-**Release 1.3** is signed off (runs 21 and 22). It is a new base with the same function, logical interface, clocks and pins,
+**Release 1.3** is signed off and is commit 51379a4 (runs 21 and 22). It is a new base with the same function, logical interface, clocks and pins,
 whose standard cells draw 20.48 mW at TT on the workload, 21.7% below release 1.2's 26.15 mW (goal
 22.3 mW): synthesis turns every register enable shared by four bits or more into a clock gate (1,477 gates),
 chosen from a baseline of release 1.2's power by unit and cell class (runs 18 and 19). The smaller area gives
@@ -111,7 +111,8 @@ The test command, which CI runs from a clean checkout:
 It runs the reference-model and schedule tests, the vector check, the kernel, engine, core and unit tests, the
 sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the flow through
 detailed placement with its floorplan, scan and equivalence checks, the early sign-off of the placed
-constraints and taps, and the project's checks on the placed netlist.
+constraints and taps, and the project's checks on the placed netlist. A clean clone with an empty HOME
+passed it in 17 minutes on 15 cores at commit 0e4cfdf, whose sources release 1.3 keeps.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`
 (GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/handoff),
