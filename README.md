@@ -9,16 +9,17 @@ block passes through it with two register stages.
 
 <img src="runs/r20_units.jpg" width="560" alt="routed body_demod of release 1.3 by unit: SRAM pairs in the corners with the crossbar slices at their channel mouths, lanes and operand file in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge, the through pipeline's stages at the north and south edges, and the spare-cell clusters as short navy marks on a 16 um grid">
 
-**Release 1.3** is signed off and is commit 51379a4 (runs 21 and 22). It is a new base with the same function, logical interface, clocks and pins,
-whose standard cells draw 20.48 mW at TT on the workload, 21.7% below release 1.2's 26.15 mW (goal
-22.3 mW): synthesis turns every register enable shared by four bits or more into a clock gate (1,477 gates),
-chosen from a baseline of release 1.2's power by unit and cell class (runs 18 and 19). The smaller area gives
-a smaller outline from 52% starting utilization, 220.32 x 146.88 um, with every pin on its edge and in its
-order. Release 1.2's reset-order fix is now in the RTL, so either reset pin may be released first, and the
-test-mode reset bypass is built from library cells, so `rst_apb_n` is an asynchronous input with no false
-path and Liberty arcs that equal the layout's. `make signoff` from a clean checkout ended in SIGNOFF PASS
-with the project's checks and the view checks passing (run 21), and the release run on that layout
-(`signoff run signoff/body_demod.toml --release`, run 22) ended in SIGNOFF PASS, 29 checks.
+**Release 1.3** is signed off and is commit 51379a4 (runs 21 and 22). It is a new base with the same
+function, logical interface, clocks and pins. Its standard cells draw 20.48 mW at TT on the workload, 21.7%
+below release 1.2's 26.15 mW (goal 22.3 mW), because synthesis now turns every register enable shared by
+four bits or more into a clock gate (1,477 gates), the change that release 1.2's power by unit and cell
+class pointed to (runs 18 and 19). The smaller area gives a smaller outline from 52% starting utilization,
+220.32 x 146.88 um, with every pin on its edge and in its order. Release 1.2's reset-order fix is now in
+the RTL, so either reset pin may be released first, and the test-mode reset bypass is built from library
+cells, so `rst_apb_n` is an asynchronous input with no false path and Liberty arcs that equal the
+layout's. `make signoff` from a clean checkout ended in SIGNOFF PASS with the project's checks and the view
+checks passing (run 21), and the release run on that layout (`signoff run signoff/body_demod.toml
+--release`, run 22) ended in SIGNOFF PASS, 29 checks.
 
 **Release 1.2** (commit d6517b6, runs 16 and 17), **release 1.1** (commit 5c94d44, runs 13 and 14) and
 **release 1.0** (commit a1e3bf9, runs 08 and 09) stay buildable: for example
