@@ -157,7 +157,8 @@ script.
        register paths. Hold slack +3.1 ps at FF. Release 1.3 (run 20):
        3,477 buffers, above the range and accounted by class: 1,312 on
        ``clk_apb`` register paths, 120 of whose pins are the status word's
-       read path, 982 at ``clk_core`` input ports, 540 at the output ports,
+       read path, padded before the read multiplexer because the register's
+       input also carries ``rst_apb_n``'s 900 ps bound, 982 at ``clk_core`` input ports, 540 at the output ports,
        321 on scan paths, 305 at ``clk_apb`` input ports, 17 on other
        ``clk_core`` register paths and none at SRAM pins. Hold slack +3.3 ps
        at FF.

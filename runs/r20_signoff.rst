@@ -139,8 +139,13 @@ The padding is above design review row B3's 1,500 to 3,000 and is accounted by c
 SRAM pin. The ``clk_apb`` register class grew from 505 buffers on 36 pins to 1,312 on 175: 120 of the
 padded pins are the read path from the status word (``status_crossing.target_data``) to the APB
 read-data register, against 13 in release 1.2, each needing most of the 300 ps hold uncertainty of
-``clk_apb``. Why synthesis now builds that read path with less delay was not traced. These buffers
-switch only with APB reads, 0.003 mW in all. The ``clk_core`` input ports take 982 buffers (1,023).
+``clk_apb``. In release 1.2 the repair put that delay on the read-data register's own input, one chain
+a bit behind the read multiplexer (18 buffers on ``apb_prdata[5]``). In release 1.3 that input also
+carries ``rst_apb_n``'s path through the reset bypass, which the shift-mode constraints and the layout's
+own constraints bound by 900 ps, so the chain there stops at about 180 ps (+288.9 ps of shift setup
+left) and the rest goes onto each status bit's output before the multiplexer, eight buffers a bit
+(traced at FF on ``target_data[5]`` to ``apb_prdata[5]`` in both layouts). These buffers switch only
+with APB reads, 0.003 mW in all. The ``clk_core`` input ports take 982 buffers (1,023).
 
 Worst paths
 -----------
@@ -174,7 +179,7 @@ layout one of the SRAM clock buffers that the tree stage adds lies 34.8 um from 
 Not run
 -------
 
-The ``--release`` run is run 22. The cause of the larger ``clk_apb`` padding was not traced.
+The ``--release`` run is run 22.
 
 .. image:: r20_units.jpg
    :width: 640

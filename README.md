@@ -80,8 +80,9 @@ release 1.1's at commit e19c5a6, and run 08 release 1.0's at commit 923baf3.
   engine's rounding point and the pass-3 shared-word compare) are argued unreachable in the plan, section
   Mutant survivors. Both clocks must still run while either reset pin is low (design review E3).
 - Weak points: hold padding is 3,477 buffers, above review row B3's 3,000; the class on `clk_apb`
-  register paths grew from 505 to 1,312 buffers, most on the status word's read path, and why synthesis
-  now builds that path with less delay was not traced (run 20). Hold has 3.3 ps of margin at FF and setup
+  register paths grew from 505 to 1,312 buffers, most on the status word's read path, because the APB
+  read-data register's input now also carries `rst_apb_n`'s 900 ps bound through the reset bypass, so
+  the padding goes onto each status bit before the read multiplexer (run 20). Hold has 3.3 ps of margin at FF and setup
   16.6 ps at SS, set by the row and column engines' products. Shift-mode setup is +288.9 ps, on
   `rst_apb_n`'s 900 ps bound through the reset bypass and that padding. One SRAM clock buffer that the
   clock tree stage adds lies 34.8 um from its nearest spare cluster (every placed cell within 30.2 um).
