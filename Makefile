@@ -1,5 +1,7 @@
 PYTHON ?= python3
 CONFIG := signoff/body_demod.toml
+# the faster speed grade, signed off on the same layout
+GRADE_CONFIG := signoff/body_demod_fast_grade.toml
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
@@ -13,6 +15,7 @@ model-test:
 
 cases-check:
 	$(PYTHON) model/make_cases.py --check
+	$(PYTHON) scripts/grade_design.py --check
 
 # unit tests of the kernels, the core and the stream units
 kernel-test:
@@ -31,10 +34,12 @@ unit-test:
 # sign-off checks that need only the sources
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(GRADE_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_fast_grade
 
 # constraints and taps of the placed design
 signoff-early: flow-ci
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early
+	signoff run $(GRADE_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early_fast_grade
 
 # project checks that a placed design can answer
 placed-checks: flow-ci

@@ -1,4 +1,5 @@
-set core_period 918.58
+# 1,088.64 MHz, or the faster grade's 1,209.6 MHz where CLK_CORE_PERIOD_PS gives 826.72
+set core_period [expr {[info exists ::env(CLK_CORE_PERIOD_PS)] ? $::env(CLK_CORE_PERIOD_PS) : 918.58}]
 set apb_period 10000.0
 
 # clk_core
@@ -97,6 +98,9 @@ set_output_delay {*}$apb_outside -max $apb_share [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[15]}]
 
 # APB reset pin
+# crossings and asynchronous inputs, below one clk_core period of either grade
+set crossing_bound 800.0
+
 # The pin is sampled by two synchronizers, apb_reset in clk_apb and the APB-to-core handshake in clk_core, so
 # it is an asynchronous input with no input delay and the crossings' bound. The bound takes the clock's
 # arrival at the first stage into account, as the block's Liberty view does, so that the view's arcs for the
@@ -107,14 +111,14 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[15]}]
 # which keeps the hierarchy, has them.
 set reset_first_stages [get_cells -quiet {apb_reset.released_first* control_crossing.source_reset_sync.meta*
   apb_reset/released_first* control_crossing/source_reset_sync/meta*}]
-set_max_delay 900.0 -from [get_ports rst_apb_n] -to $reset_first_stages
+set_max_delay $crossing_bound -from [get_ports rst_apb_n] -to $reset_first_stages
 
 # clock crossings
 # the APB-to-core handshake holds its data until the synchronized request arrives, so only the bus skew needs a bound
-set_max_delay 900.0 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # hold between asynchronous clocks has no meaning on the handshake paths
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # the core-to-APB handshake holds its data until the synchronized request arrives, so only the bus skew needs a bound
-set_max_delay 900.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 # hold between asynchronous clocks has no meaning on the handshake paths
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]

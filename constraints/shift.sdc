@@ -53,14 +53,14 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_out
 # APB reset pin
 # The pin is an asynchronous input here as in the functional mode. test_mode at 1 opens the reset bypass
 # cells, so the same bound also covers its paths into every APB flop and clock gate that takes the reset.
-set_max_delay 900.0 -from [get_ports rst_apb_n]
+set_max_delay 800.0 -from [get_ports rst_apb_n]
 
 # clock crossings
 # no chain crosses a clock domain, and the functional handshakes keep the same bound as in the functional mode
-set_max_delay 900.0 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+set_max_delay 800.0 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # hold between the two tester clocks is not checked on the handshake paths, which carry no shift data
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # no chain crosses a clock domain, and the functional handshakes keep the same bound as in the functional mode
-set_max_delay 900.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay 800.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 # hold between the two tester clocks is not checked on the handshake paths, which carry no shift data
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]

@@ -9,6 +9,9 @@ FLOW_RESULTS := $(FLOW_DIR)/results/asap7/body_demod/base
 FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/body_demod/base
 FLOW_CONFIG := $(FLOW_PROJECT)/flow/config.mk
 FLOW_SDC := $(FLOW_PROJECT)/constraints/func.sdc
+# the layout is built at the faster speed grade, 1,209.6 MHz, and signed off at both grades; the functional
+# constraints read the period from the environment, and sign-off passes each grade its own
+export CLK_CORE_PERIOD_PS := 826.72
 LAYOUT_SDC := $(FLOW_PROJECT)/constraints/flow.sdc
 export FLOW_CONSTRAINTS := $(FLOW_PROJECT)/constraints
 
@@ -58,7 +61,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # synthesis, again when the RTL, the constraints, the script or the trial parameters change
 $(SYNTH_DIR)/parameters: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@echo '$(FLOW_PARAMETERS)' | cmp -s - $@ || echo '$(FLOW_PARAMETERS)' > $@
+	@echo '$(FLOW_PARAMETERS) CLK_CORE_PERIOD_PS=$(CLK_CORE_PERIOD_PS)' | cmp -s - $@ \
+	  || echo '$(FLOW_PARAMETERS) CLK_CORE_PERIOD_PS=$(CLK_CORE_PERIOD_PS)' > $@
 
 $(SYNTH_OUT): $(FLOW_RTL) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR)/parameters
 	@test -n "$(FLOW_RTL)" || { echo "no RTL file list"; exit 1; }
@@ -208,7 +212,7 @@ VIEWS_CHECK_DIR := $(FLOW_DIR)/views
 VIEWS_SELF_TEST ?= 1
 VIEWS_LEF_ORDER_AGAINST ?= $(FLOW_PROJECT)/tests/cases/release_1_2.lef
 # inputs timed by a maximum delay alone, PORT=BOUND in ps, which the Liberty check times against every clock
-VIEWS_ASYNC_INPUTS ?= rst_apb_n=900.0
+VIEWS_ASYNC_INPUTS ?= rst_apb_n=800.0
 $(VIEWS_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/body_demod_%.lib $(FLOW_SCRIPTS)/check_liberty.tcl
 	mkdir -p $(VIEWS_CHECK_DIR)
 	cd $(VIEWS_CHECK_DIR) && LIBERTY_CHECK_CORNER=$* LIBERTY_CHECK_LIBS='$(call handoff_libs,$*)' \
@@ -236,7 +240,7 @@ handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/body_demod_$(corner)
 	ls -l $(HANDOFF_DIR)
 
 # worst paths, hold padding by class and clock arrival of the routed layout, one session for each mode and
-# corner as sign-off times them
+# corner as sign-off times them, at the faster grade's clock, then setup at SS at 1,088.64 MHz
 PATH_REPORT_DIR := $(FLOW_REPORTS)/paths
 PATH_REPORT_CORNERS := SS TT FF
 $(foreach corner,$(PATH_REPORT_CORNERS),$(eval export PATH_REPORT_LIBS_$(corner) = $$(call handoff_libs,$(corner))))
@@ -251,6 +255,12 @@ path-report: $(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPTS)/path_report.tcl $(FLOW_
 	    $(PNR_RUN) -log $(PATH_REPORT_DIR)/$${mode}_$$corner.log $(FLOW_SCRIPTS)/path_report.tcl > /dev/null \
 	  || { tail -5 $(PATH_REPORT_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
+	cd $(PATH_REPORT_DIR) && PATH_REPORT_MODE=func PATH_REPORT_NAME=func_1088 CLK_CORE_PERIOD_PS=918.58 \
+	  PATH_REPORT_CORNER=SS PATH_REPORT_DIR=$(PATH_REPORT_DIR) PATH_REPORT_CORNERS='$(PATH_REPORT_CORNERS)' \
+	  PATH_REPORT_DB=$(FLOW_RESULTS)/6_final.odb PATH_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  PATH_REPORT_SDC=$(FLOW_CONSTRAINTS)/func.sdc FLOW_SCRIPTS=$(FLOW_SCRIPTS) SRAM_MASTER=fakeram_256x64 \
+	  $(PNR_RUN) -log $(PATH_REPORT_DIR)/func_1088_SS.log $(FLOW_SCRIPTS)/path_report.tcl > /dev/null \
+	  || { tail -5 $(PATH_REPORT_DIR)/func_1088_SS.log; exit 1; }
 	python3 $(FLOW_PROJECT)/scripts/path_summary.py $(PATH_REPORT_DIR) $(FLOW_REPORTS)/scan_chains.txt \
 	  > $(FLOW_REPORTS)/path_summary.txt || { cat $(FLOW_REPORTS)/path_summary.txt; exit 1; }
 	cat $(FLOW_REPORTS)/path_summary.txt
