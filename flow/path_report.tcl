@@ -3,7 +3,9 @@
 set mode $::env(PATH_REPORT_MODE)
 set corner $::env(PATH_REPORT_CORNER)
 set out_dir $::env(PATH_REPORT_DIR)
-set prefix $out_dir/${mode}_$corner
+set name $mode
+if {[info exists ::env(PATH_REPORT_NAME)]} { set name $::env(PATH_REPORT_NAME) }
+set prefix $out_dir/${name}_$corner
 
 foreach lib $::env(PATH_REPORT_LIBS_$corner) { read_liberty $lib }
 read_db $::env(PATH_REPORT_DB)
@@ -54,6 +56,15 @@ foreach {side count} {max 20 min 20} {
   }
   close $file
 }
+
+# every endpoint of the APB reset pin, which is bounded as an asynchronous input in both modes
+set file [open $prefix.rst_apb_n.tsv w]
+foreach path [find_timing_paths -path_delay max -from [get_ports rst_apb_n] -group_path_count 100000 \
+    -endpoint_path_count 1 -sort_by_slack] {
+  puts $file [path_line $path]
+}
+close $file
+if {$name ne $mode} { return }
 
 # every pin that hold padding drives, and the worst hold path through it
 set block [ord::get_db_block]

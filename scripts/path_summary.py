@@ -98,13 +98,26 @@ def main():
     setup = {key: read_paths(folder / f"{key[0]}_{key[1]}.max.tsv") for key in
              [(mode, corner) for mode in MODES for corner in CORNERS]}
     hold = {key: read_paths(folder / f"{key[0]}_{key[1]}.min.tsv") for key in setup}
-    out += path_table("worst setup paths, func at SS", setup[("func", "SS")][:10])
+    out += path_table("worst setup paths, func at SS, 1,209.6 MHz", setup[("func", "SS")][:10])
+    spec_grade = read_paths(folder / "func_1088_SS.max.tsv")
+    out += path_table("worst setup paths, func at SS, 1,088.64 MHz", spec_grade[:3])
     out += path_table("worst setup paths, shift at SS", setup[("shift", "SS")][:3])
     out += path_table("worst hold paths, func at FF", hold[("func", "FF")][:5])
     out += path_table("worst hold paths, shift at FF", hold[("shift", "FF")][:5])
     out.append("worst slack by mode and corner (setup, hold)")
     for key in setup:
         out.append(f"  {key[0]:<6} {key[1]}  {setup[key][0]['slack']:8.1f} {hold[key][0]['slack']:8.1f}")
+    out.append(f"  func   SS  {spec_grade[0]['slack']:8.1f}        -   at 1,088.64 MHz")
+
+    # the APB reset pin's endpoints in each mode, at SS
+    for mode in MODES:
+        ends = read_paths(folder / f"{mode}_SS.rst_apb_n.tsv")
+        if not ends:
+            fail(f"no path from rst_apb_n in {mode} mode")
+        out.append(f"rst_apb_n endpoints, {mode} at SS: {len(ends)}, least slack {ends[0]['slack']:.1f}, "
+                   f"{sum(record['slack'] < 0 for record in ends)} below 0")
+        for record in ends[:5]:
+            out.append(f"  {record['slack']:8.1f}  {record['end']}")
 
     # hold padding: each buffer's loads, through other padding, and the path through each load
     cells_file = folder / "padding_cells.tsv"

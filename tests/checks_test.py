@@ -259,3 +259,48 @@ def test_scan_shift_length_differs(tmp_path):
 def test_scan_shift_unreadable(tmp_path):
     code, output = scan_shift(tmp_path, CASES / "scan_stub.v", tmp_path / "missing.txt")
     assert code == 1 and "cannot read" in output
+
+
+# setup slack by design group
+GROUP_ROWS = [
+    "-12.5\tcore.lanes.g_row_engine.stage_a.seven.operand_im[0][2]$_DFF_P_/QN\tcore.lanes.g_row_engine.stage_a.seven.term_im[0][8]$_DFF_P_/D",
+    "4.0\tchv_seq[3]\tsi.g_burst_group[0].burst_gate.gate/ENA",
+    "30.0\tcore.sequencer.kernel_state[1]$_DFFE_PP_/QN\tcore.operands.address[1][0][5]$_DFFE_PP_/D",
+]
+
+
+def group_file(path, rows, declared=None):
+    count = len(rows) if declared is None else declared
+    path.write_text("# setup at SS, endpoints below 100 ps\n" + "\n".join(rows) + f"\n# endpoints {count}\n")
+    return path
+
+
+def test_group_summary_passes(tmp_path):
+    code, out = python("group_summary.py", group_file(tmp_path / "ends.tsv", GROUP_ROWS), "--against", "918.58")
+    assert code == 0, out
+    assert re.search(r"-12\.5\s+1\s+0\s+row engine", out)
+    assert re.search(r"4\.0\s+0\s+0\s+clock-gate enables, RTL gates", out)
+    assert re.search(r"30\.0\s+0\s+0\s+sequencer", out)
+
+
+def test_group_summary_unmatched(tmp_path):
+    rows = GROUP_ROWS + ["-1.0\tsomewhere\tnowhere.reg/D"]
+    code, out = python("group_summary.py", group_file(tmp_path / "ends.tsv", rows))
+    assert code == 1 and "in no group" in out
+
+
+def test_group_summary_count(tmp_path):
+    code, out = python("group_summary.py", group_file(tmp_path / "ends.tsv", GROUP_ROWS, declared=4))
+    assert code == 1 and "unequal" in out
+
+
+def test_group_summary_unparsed(tmp_path):
+    code, out = python("group_summary.py", group_file(tmp_path / "ends.tsv", GROUP_ROWS + ["garbage"]))
+    assert code == 1 and "does not parse" in out
+
+
+def test_grade_design_stale(tmp_path):
+    target = tmp_path / "design_fast_grade.json"
+    target.write_text((ROOT / "design.json").read_text())
+    code, out = python("grade_design.py", "--check", "--target", target)
+    assert code == 1 and "not design.json" in out
