@@ -4,6 +4,7 @@ module apb_registers #(
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_next,
+  input  logic        rst_synced,
   input  logic        scan_en,
 
   input  logic        apb_psel,
@@ -98,9 +99,11 @@ module apb_registers #(
   assign enable_write = access_write && apb_paddr == 12'h000;
   assign count_write = access_write && apb_paddr == 12'h004;
 
+  // The response takes the synchronized reset in test mode too, so that the reset pin's bounded path ends at
+  // the synchronizer and the hold repair can pad the read data's own input.
   clock_gate response_gate (
     .clk       (clk),
-    .enable    (rst | setup_phase),
+    .enable    (rst_synced | setup_phase),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );
@@ -121,7 +124,7 @@ module apb_registers #(
 
   // bus response, set up one cycle ahead of the access phase
   always_ff @(posedge response_clk) begin
-    if (rst) begin
+    if (rst_synced) begin
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
     end else begin

@@ -60,21 +60,24 @@ module body_demod #(
   logic rst_core;
   logic rst_apb;
   logic rst_apb_next;
+  logic rst_apb_synced;
 
   reset_sync core_reset (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
     .test_mode (test_mode),
-    .rst       (rst_core),
-    .rst_next  ()
+    .rst        (rst_core),
+    .rst_next   (),
+    .rst_synced ()
   );
 
   reset_sync apb_reset (
     .clk       (clk_apb),
     .rst_n     (rst_apb_n),
     .test_mode (test_mode),
-    .rst       (rst_apb),
-    .rst_next  (rst_apb_next)
+    .rst        (rst_apb),
+    .rst_next   (rst_apb_next),
+    .rst_synced (rst_apb_synced)
   );
 
   // through bus
@@ -377,6 +380,7 @@ module body_demod #(
     .clk              (clk_apb),
     .rst              (rst_apb),
     .rst_next         (rst_apb_next),
+    .rst_synced       (rst_apb_synced),
     .scan_en          (scan_en),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),

@@ -3,7 +3,8 @@ module reset_sync (
   input  logic rst_n,
   input  logic test_mode,
   output logic rst,
-  output logic rst_next
+  output logic rst_next,
+  output logic rst_synced
 );
 
   logic released_first;
@@ -14,6 +15,9 @@ module reset_sync (
     released_first <= rst_n;
     released_second <= released_first;
   end
+
+  // synchronized in both modes, for registers that must not see the pin's path in test mode
+  assign rst_synced = ~released_second;
 
   // the scan tester drives the pin straight through in test mode
   reset_select select (

@@ -37,16 +37,18 @@ module handshake_harness;
     .clk       (clk_core),
     .rst_n     (rst_core_n),
     .test_mode (1'b0),
-    .rst       (rst_core),
-    .rst_next  ()
+    .rst        (rst_core),
+    .rst_next   (),
+    .rst_synced ()
   );
 
   reset_sync apb_reset (
     .clk       (clk_apb),
     .rst_n     (rst_apb_n),
     .test_mode (1'b0),
-    .rst       (rst_apb),
-    .rst_next  ()
+    .rst        (rst_apb),
+    .rst_next   (),
+    .rst_synced ()
   );
 
   logic             send = 1'b0;
