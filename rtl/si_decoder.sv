@@ -50,7 +50,6 @@ module si_decoder #(
 
   // clocks
   logic control_clk;
-  logic burst_clk;
   logic ring_clk;
   logic control_request;
   logic burst_shift;
@@ -61,13 +60,6 @@ module si_decoder #(
     .enable    (rst | control_request),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
-  );
-
-  clock_gate burst_gate (
-    .clk       (clk),
-    .enable    (burst_shift),
-    .scan_en   (scan_en),
-    .gated_clk (burst_clk)
   );
 
   clock_gate ring_gate (
@@ -86,6 +78,8 @@ module si_decoder #(
   logic [3:0]  burst_seq;
   logic        burst_in_use;
   logic        stray_run;
+  localparam int BURST_GROUP_SIZE = 4;
+  localparam int BURST_GROUPS = BURST_LENGTH / BURST_GROUP_SIZE;
   logic [31:0] burst [BURST_LENGTH];
 
   logic accept;
@@ -258,10 +252,36 @@ module si_decoder #(
   end
 
   // burst buffer, oldest value at the far end
-  always_ff @(posedge burst_clk) begin
-    burst[0] <= chv_data;
-    for (int i = 1; i < BURST_LENGTH; i++) begin
-      burst[i] <= burst[i-1];
+  // A gate for each group of four entries sits near its registers at the end of the clock tree. One gate for
+  // all 1,152 bits sat near the root, where its enable from the channel-value ports missed the faster grade.
+  for (genvar g = 0; g < BURST_GROUPS; g++) begin : g_burst_group
+    logic burst_clk;
+    logic [31:0] entry [BURST_GROUP_SIZE];
+
+    clock_gate burst_gate (
+      .clk       (clk),
+      .enable    (burst_shift),
+      .scan_en   (scan_en),
+      .gated_clk (burst_clk)
+    );
+
+    logic [31:0] chain_in;
+
+    if (g == 0) begin : g_head
+      assign chain_in = chv_data;
+    end else begin : g_link
+      assign chain_in = burst[BURST_GROUP_SIZE * g - 1];
+    end
+
+    always_ff @(posedge burst_clk) begin
+      entry[0] <= chain_in;
+      for (int i = 1; i < BURST_GROUP_SIZE; i++) begin
+        entry[i] <= entry[i-1];
+      end
+    end
+
+    for (genvar i = 0; i < BURST_GROUP_SIZE; i++) begin : g_entry
+      assign burst[BURST_GROUP_SIZE * g + i] = entry[i];
     end
   end
 

@@ -269,8 +269,12 @@ module gate_harness;
     .pass (dut.core.lanes.pass), .pass_start (dut.core.lanes.pass_start), .cycle (cycle));
 
   // data gates opened by their own valid, without the reset
-  gate_watch #(.NAME("si_burst"), .RESET_ENABLE(1'b0)) si_burst_watch (
-    .gated_clk (dut.si.burst_gate.gated_clk), .in_reset (dut.rst_core),
+  // the burst buffer's groups share one enable: the first and the last are watched
+  gate_watch #(.NAME("si_burst_first"), .RESET_ENABLE(1'b0)) si_burst_first_watch (
+    .gated_clk (dut.si.g_burst_group[0].burst_gate.gated_clk), .in_reset (dut.rst_core),
+    .working (working), .idle (idle), .cycle (cycle));
+  gate_watch #(.NAME("si_burst_last"), .RESET_ENABLE(1'b0)) si_burst_last_watch (
+    .gated_clk (dut.si.g_burst_group[8].burst_gate.gated_clk), .in_reset (dut.rst_core),
     .working (working), .idle (idle), .cycle (cycle));
   gate_watch #(.NAME("si_ring"), .RESET_ENABLE(1'b0)) si_ring_watch (
     .gated_clk (dut.si.ring_gate.gated_clk), .in_reset (dut.rst_core),
@@ -416,7 +420,8 @@ module gate_harness;
     failures += si_control_watch.report(work_end);
     failures += counts_watch.report(work_end);
     failures += registers_watch.report(work_end);
-    failures += si_burst_watch.report(work_end);
+    failures += si_burst_first_watch.report(work_end);
+    failures += si_burst_last_watch.report(work_end);
     failures += si_ring_watch.report(work_end);
     failures += thru_first_watch.report(work_end);
     failures += thru_second_watch.report(work_end);
