@@ -24,6 +24,11 @@ read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 # gate, so that the tree below it keeps the levels from which the SRAM clock pins take their lead.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -except {core/memory/bank_data*}
 
+# The layout derates cell and wire delays by 5% for on-chip variation, which the estimate leaves out by
+# default, and its clock tree, wires and setup repair took about another 4% of the period at 826.72 ps: with
+# neither figure the engines' kernels came out of synthesis as ripple adders 57 ps short after the tree.
+set_layout_estimate -figures {derate 0.05 aim 0.96}
+
 # the highest effort meets the period by the layout estimate, where the default misses it by 110 ps
 synthesize -effort max -stages $env(SYNTH_STAGES)
 
