@@ -130,6 +130,7 @@ source $::env(FLOW_SCRIPTS)/clock_report.tcl
 
 # hold waits for the global routes: padding placed against this stage's estimate of the leaf wires
 # outlived them by up to 60 ps at FF
+source $::env(PROJECT_DIR)/tools/repair_settings.tcl
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

@@ -177,7 +177,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 
 final: $(FLOW_RESULTS)/6_final.gds
 
-# hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the functional SDC
+# hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode and grade
 HANDOFF_DIR := $(FLOW_PROJECT)/build/handoff
 HANDOFF_CORNERS := SS TT FF
 handoff_libs = $(foreach vt,$(FLOW_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -196,11 +196,19 @@ $(HANDOFF_DIR)/body_demod_%.lib: $(FLOW_RESULTS)/6_final.def $(HANDOFF_DIR)/view
 	  $(PNR_RUN) -log $(HANDOFF_DIR)/views_$*.log $(FLOW_SCRIPTS)/handoff_views.tcl > /dev/null
 	test -s $@
 
-# the constraints of each mode as the timer resolves them, so that they need no helper script
-$(HANDOFF_DIR)/body_demod_%.sdc: $(FLOW_RESULTS)/6_final.def $(FLOW_CONSTRAINTS)/%.sdc $(FLOW_SCRIPTS)/handoff_views.tcl
+# the constraints of each mode and speed grade as the timer resolves them, so that they need no helper script:
+# body_demod_MODE_GRADE.sdc, the grade in MHz (1088 for 1,088.64 MHz, 1210 for 1,209.6 MHz)
+HANDOFF_GRADES := 1088 1210
+grade_period_1088 := 918.58
+grade_period_1210 := 826.72
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/body_demod_$(mode)_$(grade).sdc))
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/body_demod_%.sdc: $(FLOW_RESULTS)/6_final.def $(FLOW_CONSTRAINTS)/func.sdc \
+    $(FLOW_CONSTRAINTS)/shift.sdc $(FLOW_SCRIPTS)/handoff_views.tcl
 	mkdir -p $(HANDOFF_DIR)
-	cd $(HANDOFF_DIR) && HANDOFF_CORNER=SS HANDOFF_MODE=$* HANDOFF_LIBS='$(call handoff_libs,SS)' HANDOFF_DIR=$(HANDOFF_DIR) \
-	  FLOW_RESULTS=$(FLOW_RESULTS) $(PNR_RUN) -log $(HANDOFF_DIR)/sdc_$*.log $(FLOW_SCRIPTS)/handoff_views.tcl > /dev/null
+	cd $(HANDOFF_DIR) && HANDOFF_CORNER=SS HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_NAME=$* \
+	  CLK_CORE_PERIOD_PS=$(grade_period_$(word 2,$(subst _, ,$*))) HANDOFF_LIBS='$(call handoff_libs,SS)' \
+	  HANDOFF_DIR=$(HANDOFF_DIR) FLOW_RESULTS=$(FLOW_RESULTS) \
+	  $(PNR_RUN) -log $(HANDOFF_DIR)/sdc_$*.log $(FLOW_SCRIPTS)/handoff_views.tcl > /dev/null
 	test -s $@
 
 # checks of the views against the routed layout: the LEF against the DEF, and the Liberty at each corner
@@ -232,7 +240,7 @@ view-checks: handoff $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/flat
 
 # the kit has one set of extraction rules, so each corner's SPEF is the same extraction
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/body_demod_$(corner).lib) \
-    $(HANDOFF_DIR)/body_demod_func.sdc $(HANDOFF_DIR)/body_demod_shift.sdc $(FLOW_RESULTS)/6_final.gds
+    $(HANDOFF_SDCS) $(FLOW_RESULTS)/6_final.gds
 	test -s $(HANDOFF_DIR)/body_demod.lef
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/body_demod.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/body_demod.v
@@ -265,8 +273,8 @@ path-report: $(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPTS)/path_report.tcl $(FLOW_
 	  > $(FLOW_REPORTS)/path_summary.txt || { cat $(FLOW_REPORTS)/path_summary.txt; exit 1; }
 	cat $(FLOW_REPORTS)/path_summary.txt
 
-# the whole flow to GDS and the views, then every sign-off check in both modes and the project's own
-# checks; the feed points of the drop analysis follow the final DEF
+# the whole flow to GDS and the views, then every sign-off check in both modes at both speed grades and the
+# project's own checks; the feed points of the drop analysis follow the final DEF
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
@@ -277,9 +285,10 @@ signoff-base: $(FLOW_RESULTS)/6_final.gds handoff view-checks path-report
 	python3 $(FLOW_PROJECT)/scripts/power_sources.py $(FLOW_RESULTS)/6_final.def \
 	  $(FLOW_PROJECT)/signoff/body_demod_power.toml
 	cd $(FLOW_PROJECT) && { signoff run signoff/body_demod.toml -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); verdict=$$?; \
+	  signoff run signoff/body_demod_fast_grade.toml -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); grade=$$?; \
 	  $(MAKE) --no-print-directory -f scripts/checks.mk checks CHECKS_FLOW=$(FLOW_DIR) CHECKS_STAGE=6_final \
-	    CHECKS='$$(CHECKS_COMMON) check-handshake'; checks=$$?; \
-	  test $$verdict -eq 0 && test $$checks -eq 0; }
+	    CHECKS='$$(CHECKS_COMMON) check-handshake check-sram-power-grade'; checks=$$?; \
+	  test $$verdict -eq 0 && test $$grade -eq 0 && test $$checks -eq 0; }
 
 # picture of the placed design, drawn by OpenROAD from the DEF
 $(FLOW_DIR)/pictures/3_place.png: $(FLOW_REPORTS)/3_place_check.txt $(FLOW_PROJECT)/flow/picture.tcl

@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 if {[info exists ::env(HANDOFF_MODE)]} {
   set mode $::env(HANDOFF_MODE)
   read_sdc $::env(FLOW_CONSTRAINTS)/$mode.sdc
-  write_sdc $handoff/body_demod_$mode.sdc
+  write_sdc $handoff/body_demod_$::env(HANDOFF_NAME).sdc
 } else {
   # the constraints without set_driving_cell, which would count the board's driver into every arc
   read_sdc $::env(HANDOFF_VIEW_SDC)

@@ -38,6 +38,11 @@ check-four-state-netlist:
 	$(call check_run,$(CHECKS_PROJECT)/scripts/four_state.sh --netlist $(CHECKS_RESULTS)/$(CHECKS_STAGE).v \
 	  --out $(CHECKS_DIR)/four_state_netlist +resets=$(CHECKS_ORDERS),four_state_netlist)
 
+# the SRAMs' power in the faster grade's sign-off run, whose clock is 1,209.6 MHz
+check-sram-power-grade:
+	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/sram_power.py $(CHECKS_PROJECT)/build/signoff/body_demod_fast_grade \
+	  --config $(CHECKS_PROJECT)/signoff/body_demod_fast_grade.toml --design $(CHECKS_PROJECT)/design_fast_grade.json,sram_power_grade)
+
 # the handshake's own test in every release order
 check-handshake:
 	$(call check_run,$(CHECKS_PROJECT)/tests/units/run_handshake.sh $(CHECKS_HANDSHAKE_RTL),handshake)
@@ -59,4 +64,4 @@ checks:
 checks-test:
 	cd $(CHECKS_PROJECT) && python3 -m pytest -q tests/checks_test.py tests/cell_parts_test.py
 
-.PHONY: checks checks-test $(CHECKS_COMMON) check-handshake
+.PHONY: checks checks-test $(CHECKS_COMMON) check-handshake check-sram-power-grade

@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 """Power of each SRAM in the sign-off power run: its own Liberty power plus the configured macro power.
 
-Usage: sram_power.py [REPORT_DIR] [--config signoff/body_demod.toml]
+Usage: sram_power.py [REPORT_DIR] [--config signoff/body_demod.toml] [--design design.json]
 REPORT_DIR is the sign-off run's folder, which holds power/instances.tsv.
 Exits 1 when an SRAM carries less than 3 mW or more than 5% over it, and on anything that cannot be read.
+The SRAM's view charges its clock energy on every edge, so at a faster clk_core than 1,088.64 MHz (the design
+file's period) the band's top is raised in proportion to the clock.
 A configuration without power.macro_mw adds nothing: the sign-off command takes no macro power of zero or
 below, so where the view alone gives more than 3 mW the run charges the view's figure, and the band above
 3 mW bounds that excess.
 """
 
 import argparse
+import json
 import sys
 import tomllib
 from pathlib import Path
@@ -21,6 +24,7 @@ SRAM_COUNT = 8
 # the specification's figure for static IR drop, section Targets of the requirements
 SRAM_MW = 3.0
 EXCESS = 0.05
+BASE_PERIOD_NS = 0.91858
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
@@ -42,6 +46,14 @@ def configured_macro_mw(path, seen=()):
         if value is not None:
             found = value
     return found
+
+
+def core_period_ns(path):
+    clocks = [clock for clock in json.loads(Path(path).read_text()).get("clocks", [])
+              if clock.get("port") == "clk_core"]
+    if len(clocks) != 1 or not clocks[0].get("period_ns"):
+        raise Unreadable(f"{path}: no single clk_core period")
+    return float(clocks[0]["period_ns"])
 
 
 def read_instances(path):
@@ -68,6 +80,7 @@ def main():
     parser = argparse.ArgumentParser(description="power of each SRAM in the sign-off power run")
     parser.add_argument("report", nargs="?", default=str(ROOT / "build/signoff/body_demod"))
     parser.add_argument("--config", default=str(ROOT / "signoff/body_demod.toml"))
+    parser.add_argument("--design", default=str(ROOT / "design.json"))
     arguments = parser.parse_args()
 
     table = Path(arguments.report) / "power" / "instances.tsv"
@@ -77,7 +90,8 @@ def main():
     try:
         macro_mw = configured_macro_mw(arguments.config)
         srams = read_instances(table)
-    except (OSError, Unreadable, tomllib.TOMLDecodeError) as error:
+        scale = BASE_PERIOD_NS / core_period_ns(arguments.design)
+    except (OSError, Unreadable, tomllib.TOMLDecodeError, json.JSONDecodeError) as error:
         print(f"sram_power: cannot read: {error}")
         return 1
     if macro_mw is None:
@@ -95,8 +109,9 @@ def main():
               f"switching {switching * 1e3:.4f}, leakage {leakage * 1e3:.4f})")
         if milliwatts < SRAM_MW:
             faults.append(f"{name} carries {milliwatts:.4f} mW, below {SRAM_MW:g} mW")
-        elif milliwatts > SRAM_MW * (1 + EXCESS):
-            faults.append(f"{name} carries {milliwatts:.4f} mW, more than {100 * EXCESS:g}% over {SRAM_MW:g} mW")
+        elif milliwatts > SRAM_MW * (1 + EXCESS) * max(scale, 1.0):
+            faults.append(f"{name} carries {milliwatts:.4f} mW, more than {100 * EXCESS:g}% over "
+                          f"{SRAM_MW * max(scale, 1.0):.3f} mW")
     print(f"sram_count {len(srams)}")
     if len(srams) != SRAM_COUNT:
         faults.append(f"{len(srams)} instances of {MACRO}, not {SRAM_COUNT}")

@@ -131,6 +131,20 @@ def test_sram_power_off(tmp_path):
     assert "g_bank[7].sram.macro carries 2.9890 mW, below 3 mW" in output
 
 
+def test_sram_power_faster_clock(tmp_path):
+    # 3.39 mW is 13% over 3 mW: over the band at 1,088.64 MHz, within it at 1,209.6 MHz
+    report = copy_case(tmp_path, lambda text: text.replace("1.17e-05\t0\t2e-07\t1.19e-05", "1.17e-05\t0\t2e-07\t4.1e-04"))
+    code, output = python("sram_power.py", report, "--config", CASES / "sram_power.toml")
+    assert code == 1 and "more than 5% over 3.000 mW" in output, output
+    code, output = python("sram_power.py", report, "--config", CASES / "sram_power.toml",
+                          "--design", ROOT / "design_fast_grade.json")
+    assert code == 0, output
+    broken = tmp_path / "design.json"
+    broken.write_text('{"clocks": []}')
+    code, output = python("sram_power.py", report, "--config", CASES / "sram_power.toml", "--design", broken)
+    assert code == 1 and "no single clk_core period" in output
+
+
 def test_sram_power_unreadable(tmp_path):
     report = copy_case(tmp_path, lambda text: text.replace("\t1.19e-05", " 1.19e-05"))
     code, output = python("sram_power.py", report, "--config", CASES / "sram_power.toml")
