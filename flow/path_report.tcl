@@ -64,7 +64,7 @@ foreach path [find_timing_paths -path_delay max -from [get_ports rst_apb_n] -gro
   puts $file [path_line $path]
 }
 close $file
-if {$name ne $mode} { return }
+if {$name ne $mode} { exit }
 
 # every pin that hold padding drives, and the worst hold path through it
 set block [ord::get_db_block]
