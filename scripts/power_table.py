@@ -108,7 +108,7 @@ def read_activity(run):
     for line in path.read_text().splitlines():
         match = pattern.match(line)
         if match:
-            activity[match.group(1).replace("\\$", "$")] = float(match.group(2))
+            activity[re.sub(r"\\(.)", r"\1", match.group(1))] = float(match.group(2))
     if "clk_core" not in activity:
         fail(f"{path} gives no activity for clk_core")
     return activity
