@@ -28,6 +28,7 @@ GROUPS = [
     ("SI unit", "end", r"^si[./]"),
     ("sequencer", "end", r"core[./]sequencer"),
     ("other core lanes", "end", r"core[./]lanes"),
+    ("status counters", "end", r"^\w+_count\["),
     ("APB registers and crossings", "end", r"^(registers|status_crossing|control_crossing|apb_reset|core_reset)[./]|^apb_"),
 ]
 
