@@ -517,3 +517,76 @@ P5 are its findings.
        rests on idle time is claimed, and the through pipeline and the
        SRAMs are rows of their own.
      - The tables by unit of runs 18 and 20.
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4, which adds the faster speed grade (``clk_core`` at
+1,209.6 MHz) as a new base signed off at both grades, was reviewed against
+release 1.3's layout and its power tables before any change. Rows S1 to S3
+are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - S1
+     - ``rst_apb_n`` timed as a port in ``shift``, with the 2.0 ns shift
+       budget against one tester clock, puts its paths into the other
+       domain under the shift constraints' own 0.8 ns crossing bound with
+       the input delay counted, about -1.3 ns at SS in both
+       configurations, and the layout would not see it. Its path through
+       the test-mode bypass also ends on the APB read-data register's
+       input, so at a 0.8 ns bound the hold repair has about 80 ps there
+       instead of 180 ps, and more of each bit's padding lands on the
+       status bits before the read multiplexer.
+     - high
+     - The pin stays an asynchronous input in both modes under the
+       800 ps bound, with no false path. The read-data and error registers
+       and their clock gate take the APB reset synchronizer's output in
+       both modes, so that no path from the pin ends on their inputs.
+     - The path report's list of every ``rst_apb_n`` endpoint in both
+       modes (21 in ``shift``, least slack +309.8 ps at SS; 2 in
+       ``func``), which serves both configurations because ``shift``
+       does not depend on the grade, and the sign-off slack check in
+       each. Hold padding by class against run 20: 647 buffers on 59
+       ``clk_apb`` register pins against 1,312 on 175 (run 24). The
+       four-state reset run in every release order and the scan-shift
+       simulation of the final netlist (``make check-four-state-netlist``,
+       ``make check-scan``).
+   * - S2
+     - The bench, gate-level and power checks run the workload at the
+       design file's first clock (``clk_core``, 0.91858 ns), and the power
+       check wants it within 1% of the SDC's period. At 0.82672 ns the gap
+       is 11.1%, so the grade's power and drop checks fail; moving the
+       design file to 0.82672 ns breaks the specification's configuration
+       and measures release 1.3's power goal at the wrong clock.
+     - medium
+     - The grade's configuration names its own design file,
+       ``design_fast_grade.json``, equal to ``design.json`` but for the
+       ``clk_core`` period and target, written by
+       ``scripts/grade_design.py`` and checked in CI. ``design.json`` stays
+       at 0.91858 ns. The SDC takes the period from a mode variable.
+     - The sdc, bench, gatesim, power and ir checks of both configurations
+       on the one layout, the grade's with its workload at 826.72 ps
+       (run 24), and the SRAM power check of each run.
+   * - S3
+     - Release 1.3 has 1.82 mW under the 22.3 mW goal, and register cuts
+       across the engines and upsizing for a 10% shorter period would cost
+       about 1.9 to 2.2 mW (estimate).
+     - medium
+     - Each candidate cut was priced before any RTL change (run 23: 2,320
+       registers, about 1.49 mW for all of the engines' cuts). The misses
+       came from ripple adders that synthesis had built for an estimate
+       without on-chip variation, so synthesis now derates its estimate
+       and aims at 96% of the period, and no engine register was added.
+       Standard cells draw 21.02 mW at 1,088.64 MHz, 0.54 mW more than
+       release 1.3, mostly in faster logic (+0.64 mW).
+     - ``make power-table`` on the release layout at 1,088.64 MHz, by unit
+       and cell class, against run 20 (run 24), and on the trial's layout
+       (run 23).

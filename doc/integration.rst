@@ -4,13 +4,62 @@ Integration notes
 body_demod is hardened flat in ASAP7 as one level of the same name. Its
 outline is 220.32 um by 146.88 um, and the LEF gives the pin shapes. Signals
 use M1 to M7, and M8 and M9 are left to the chip's grid. The behaviour at the
-ports and registers is given in the interface specification. Release 1.3 is a
-new base layout (``make handoff``) with the reset-order fix in its RTL, so
-either reset may be released first. The figures below come from that layout,
-made by run 21, whose sign-off passed.
+ports and registers is given in the interface specification. Release 1.4 is a
+new base layout (``make handoff``) built at the faster speed grade's clock and
+signed off at both grades, so a chip may clock ``clk_core`` at 1,088.64 MHz or
+at up to 1,209.6 MHz with the same views. The figures below come from that
+layout, made by run 24, whose sign-off passed in both configurations but for
+the comparison with release 1.3's recorded figures.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
+
+Release 1.4 has the same logical interface, pins, outline, M7 straps and feed
+points as release 1.3, and the LEF view check holds its pins to release 1.2's
+LEF by edge and order as before. What the chip sees change is the faster
+grade, the bound on ``rst_apb_n``, and clock and power figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - Release 1.3, run 21
+     - Release 1.4, run 24
+   * - ``clk_core``
+     - 1,088.64 MHz
+     - 1,088.64 MHz, or up to 1,209.6 MHz with the faster grade's
+       constraints
+   * - Constraints handed over
+     - ``body_demod_func.sdc``, ``body_demod_shift.sdc``
+     - ``body_demod_func_1088.sdc``, ``body_demod_func_1210.sdc``,
+       ``body_demod_shift_1088.sdc``, ``body_demod_shift_1210.sdc``
+   * - ``rst_apb_n`` and the crossings
+     - a maximum delay of 900 ps
+     - a maximum delay of 800 ps, at both grades
+   * - APB read data and error in test mode
+     - reset by the ``rst_apb_n`` pin through the bypass
+     - reset by the synchronized APB reset, as in the functional mode
+   * - ``clk_core`` arrival at the port registers, SS, TT and FF (path
+       report, midway between early and late)
+     - 294.3, 216.2 and 171.6 ps
+     - 301.3, 221.0 and 175.3 ps
+   * - Power at TT on the workload
+     - 44.8 mW at 1,088.64 MHz, of which the SRAMs 24.3 mW
+     - 45.4 mW at 1,088.64 MHz (SRAMs 24.3 mW); 50.2 mW at 1,209.6 MHz
+       (SRAMs 26.9 mW)
+   * - Static drop on VDD
+     - 0.62% (4.3 mV)
+     - 0.61% (4.3 mV) at 1,088.64 MHz, 0.68% (4.8 mV) at 1,209.6 MHz
+   * - ``clk_core`` scan chains
+     - 10 chains of 1,121 flops and five of 1,122
+     - the same
+   * - Spare cells
+     - 1,204 in 84 clusters
+     - the same, section Spare cells
+
+Changes from release 1.2 to 1.3
+-------------------------------
 
 Release 1.3 has the same logical interface, clocks and pins as release 1.2.
 Its standard cells draw less power: synthesis turns register enables into
@@ -190,7 +239,8 @@ Pins and sides
        stream (``car_*``) from 68.46 to 84.40
 
 The spans run from the first to the last pin centre, measured from the die's
-lower left corner, as in the DEF of run 21 and the LEF made from it. Every
+lower left corner, as in the DEF of run 24 and the LEF made from it (the
+same as release 1.3's, run 21). Every
 pin shape is 0.024 um along the edge and 0.084 um deep, so the shapes reach
 0.012 um beyond each figure. Along every edge the pins stand 0.192 um apart,
 with no gap between groups.
@@ -214,7 +264,8 @@ Clocks
      - Uncertainty, setup and hold
      - Scan shift
    * - ``clk_core``
-     - 1,088.64 MHz (918.58 ps)
+     - 1,088.64 MHz (918.58 ps); 1,209.6 MHz (826.72 ps) in the faster
+       speed grade
      - 30 ps and 8 ps
      - 200 MHz (5.0 ns)
    * - ``clk_apb``
@@ -226,9 +277,17 @@ Both clocks enter at the west edge and are used undivided, so the chip
 supplies each at its boundary pin. They need no phase relation. The crossing
 latencies of the interface specification assume the frequencies above.
 
+A chip may clock ``clk_core`` at up to 1,209.6 MHz: the one layout of release
+1.4 is signed off at 1,088.64 MHz against the specification's limits and at
+1,209.6 MHz against the faster grade's, each with its own constraints
+(``body_demod_func_1088.sdc`` and ``body_demod_func_1210.sdc``). The port
+budgets below are in ns and the same at both grades, so at 1,209.6 MHz they
+leave 91.86 ps less for the block's own logic, which the layout meets.
+
 The chip's tree must balance the block's insertion delay. The table gives the
-mean clock arrival at the registers from the clock pin, without on-chip
-variation, as the Liberty views carry it (``make handoff``, run 21):
+mean clock arrival at the port registers from the clock pin, midway between
+the early and the late arrival so that the on-chip-variation derates cancel,
+with the least and the greatest (path report, run 24):
 
 .. list-table::
    :header-rows: 1
@@ -238,24 +297,23 @@ variation, as the Liberty views carry it (``make handoff``, run 21):
      - TT
      - FF
    * - ``clk_core``
-     - 294.3 ps (251.7 to 355.1)
-     - 216.2 ps (183.5 to 258.7)
-     - 171.6 ps (145.3 to 205.6)
+     - 301.3 ps (288.0 to 318.2)
+     - 221.0 ps (210.7 to 230.3)
+     - 175.3 ps (165.7 to 181.5)
    * - ``clk_apb``
-     - 93.8 ps (76.9 to 102.7)
-     - 69.0 ps (55.5 to 75.7)
-     - 54.9 ps (43.3 to 60.3)
+     - 115.1 ps (106.2 to 119.1)
+     - 80.2 ps (73.9 to 82.0)
+     - 60.9 ps (56.0 to 62.6)
 
-The ranges are those of the views' clock-tree paths. Every port register lies
-within 5% of the ``clk_core`` period of that mean (sign-off clock check,
-run 21).
+Every port register lies within 5% of the ``clk_core`` period of that mean at
+both grades (sign-off clock check, run 24).
 
 Port timing
 -----------
 
 The budgets count from the mean clock arrival at the port registers, and
-were met in run 21 as timed in both modes at SS, TT and FF with extracted
-parasitics. Inputs are timed with a BUFx4_ASAP7_75t_R driver and outputs
+were met in run 24 as timed in both modes at SS, TT and FF with extracted
+parasitics, at both grades. Inputs are timed with a BUFx4_ASAP7_75t_R driver and outputs
 with a 5 fF load. The minimum input and output delays are 0, so an input may
 change at the mean clock arrival and an output holds until then.
 
@@ -279,8 +337,8 @@ change at the mean clock arrival and an output holds until then.
      - 40% of the period
      - 2.0 ns
    * - ``rst_apb_n``, asynchronous
-     - 900 ps to the synchronizers' first stages
-     - 900 ps to every flop it reaches
+     - 800 ps to the synchronizers' first stages
+     - 800 ps to every flop it reaches
 
 Resets
 ------
@@ -385,7 +443,7 @@ Supply
 
 The block's supply pins are its vertical M7 straps for VDD and VSS, each
 0.544 um wide and running from y = 2.151 to 144.729 um. The positions are
-strap centres in the DEF of run 21, measured from the die's lower left
+strap centres in the DEF of run 24, measured from the die's lower left
 corner.
 
 .. list-table::
@@ -420,21 +478,27 @@ so it does not include the drop in the chip's grid, which adds to it. The 3%
 is the block's whole share unless the chip assigns it a smaller one, in which
 case the block's drop run is repeated against that figure. The drop run
 charges each of the eight SRAMs with at least 3 mW: the SRAM's own view gives
-3.04 to 3.05 mW on the workload, so nothing is added, because the sign-off
-command takes no negative macro power to bring it to exactly 3 mW.
+3.04 to 3.05 mW on the workload at 1,088.64 MHz and 3.36 to 3.37 mW at
+1,209.6 MHz, so nothing is added, because the sign-off command takes no
+negative macro power to bring it to exactly 3 mW.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run 21, TT on the workload
-     - Value
+   * - Figure, run 24, TT on the workload
+     - 1,088.64 MHz
+     - 1,209.6 MHz
    * - Power
-     - 44.8 mW (about 64 mA at 0.70 V), of which the SRAMs 24.3 mW and
-       the standard cells 20.5 mW
+     - 45.4 mW (about 65 mA at 0.70 V), of which the SRAMs 24.3 mW and
+       the standard cells 21.0 mW
+     - 50.2 mW (about 72 mA at 0.70 V), of which the SRAMs 26.9 mW and
+       the standard cells 23.3 mW
    * - Static drop on VDD
-     - 0.62% (4.3 mV)
+     - 0.61% (4.3 mV)
+     - 0.68% (4.8 mV)
    * - Static drop on VSS
-     - 0.49% (3.5 mV)
+     - 0.58% (4.1 mV)
+     - 0.65% (4.5 mV)
 
 The figures are estimates, since the SRAM's power rests on its typical-only
 view. Glitch power is left out, because the activity comes from a simulation
@@ -468,7 +532,7 @@ both clocks run at 200 MHz from the tester, and ``scan_en`` and
      - inverted
 
 Each scan flop has only an inverted output, so a chain inverts once for
-each flop. The project's scan check shifted through every chain of run 21's
+each flop. The project's scan check shifted through every chain of run 24's
 final netlist with these lengths and polarities. The clock gates that synthesis
 adds on register enables take ``scan_en`` too, so every chain shifts whatever
 the gates' enables hold. The ``clk_apb`` chain's scan
@@ -479,11 +543,11 @@ Spare cells
 -----------
 
 From release 1.2 the base layout carries spare cells for later changes in
-the metal layers alone. Release 1.3 keeps the scheme on its smaller core: 84
+the metal layers alone. Releases 1.3 and 1.4 keep the scheme on the smaller core: 84
 clusters on a 16 um grid, 1,204 cells, 1.5% of the placed cells. Their inputs
 are tied low by tie cells, their outputs float, and their flops sit in the
 scan chains with ``SE`` and ``SI`` wired, so a change rewires only ``D`` and
-``QN``. The tables come from the final DEF of run 21
+``QN``. The tables come from the final DEF of run 24
 (``scripts/spare_table.py``). The unit around a cluster is the unit of most
 cells within 6 um of it.
 
@@ -511,15 +575,15 @@ Clusters by the unit around them
 ================================ ======== ===== ================= ================
 Unit                             Clusters Cells Flops on clk_core Flops on clk_apb
 ================================ ======== ===== ================= ================
-lanes                                  55   770               110                0
-bank crossbar and queues                8   112                16                0
+lanes                                  57   798               114                0
+bank crossbar and queues                7    98                14                0
 SI unit                                 7    98                14                0
 operand file                            4    56                 8                0
-no unit near (SRAM channel)             3    42                 6                0
 APB registers, crossings, resets        2    56                 0                4
+no unit near (SRAM channel)             2    28                 4                0
 pass sequencer                          2    28                 4                0
 carrier unloader                        2    28                 4                0
-sample loader                           1    14                 2                0
+status counters                         1    14                 2                0
 ================================ ======== ===== ================= ================
 
 Reach of the clusters: the farthest cell of each unit from its nearest cluster, um
@@ -527,28 +591,28 @@ Reach of the clusters: the farthest cell of each unit from its nearest cluster, 
 ================================ ================
 Unit                             Farthest cell
 ================================ ================
-sample loader                                15.2
-bank crossbar and queues                     26.2
-pass sequencer                               15.0
-operand file                                 15.8
-lanes                                        29.9
-core glue                                    16.0
-carrier unloader                             20.8
-SI unit                                      22.5
-APB registers, crossings, resets             15.7
-status counters                              27.3
-through pipeline                             29.9
+sample loader                                15.6
+bank crossbar and queues                     23.7
+pass sequencer                               15.6
+operand file                                 15.7
+lanes                                        30.0
+core glue                                    15.6
+carrier unloader                             20.1
+SI unit                                      22.7
+APB registers, crossings, resets             16.4
+status counters                              23.3
+through pipeline                             29.8
 ================================ ================
 
 A metal-only change can reach the following in each clock domain:
 
 - ``clk_core``: two flops and nine gates in each of 82 clusters, the flops
   on the core tree without a clock gate. Every cell of the placed design lies
-  within 32 um of a cluster (30.2 um at most, floorplan check of run 21),
+  within 32 um of a cluster (30.2 um at most, floorplan check of run 24),
   and a change that needs more gates takes them from the clusters around it,
   16 um apart. The clock tree stage later adds a buffer beside each SRAM
   clock pin, and one of them lies 34.8 um from its nearest cluster. New paths
-  are timed against the 918.58 ps period with 8 ps of hold uncertainty, so a
+  are timed against the 826.72 ps period of the faster grade with 8 ps of hold uncertainty, so a
   cluster's buffer or inverters cover their hold.
 - ``clk_apb``: four flops in the two clusters of the APB arm, beside the APB
   registers and ports, each with six ``HB4xp67`` delay cells of about 38 ps
@@ -566,7 +630,7 @@ A metal-only change can reach the following in each clock domain:
 Views
 -----
 
-``make handoff`` builds every view of release 1.3 from the signed-off
+``make handoff`` builds every view of release 1.4 from the signed-off
 database into build/handoff. Views are not committed.
 
 .. list-table::
@@ -592,9 +656,11 @@ database into build/handoff. Views are not committed.
        files are the same extraction
      - ``body_demod_SS.spef``, ``body_demod_TT.spef``, ``body_demod_FF.spef``
      - SS, TT, FF
-   * - Constraints as the timer resolves them
-     - ``body_demod_func.sdc``, ``body_demod_shift.sdc``
-     - ``func``, ``shift``
+   * - Constraints as the timer resolves them, for each mode and speed grade
+     - ``body_demod_func_1088.sdc``, ``body_demod_shift_1088.sdc``,
+       ``body_demod_func_1210.sdc``, ``body_demod_shift_1210.sdc``
+     - ``func``, ``shift`` at 1,088.64 and 1,209.6 MHz; the ``shift``
+       files are equal, since scan shift does not depend on the grade
 
 The timing models carry no on-chip-variation derate, because the model's
 clock-to-output arcs do not take it while its setup and hold arcs do; the
@@ -610,11 +676,11 @@ hold agree within 0.1 ps and clock-to-output within 1.6 ps, the rest being the
 tables' interpolation. The LEF must also keep release 1.2's pins on their
 edges, in their order, on their layers and with their shapes
 (``tests/cases/release_1_2.lef``), while the outline and the positions may
-differ. Both checks passed on the views of run 21, and
+differ. Both checks passed on the views of run 24, and
 ``tests/views_test.py`` shows each refusing a changed view.
 
 ``rst_apb_n`` is an asynchronous input, and the chip should time it as the
-block does, by a maximum delay of 900 ps. The Liberty views give it a setup
+block does, by a maximum delay of 800 ps. The Liberty views give it a setup
 and a hold arc against each clock, into the two synchronizers' first stages
 alone, since ``test_mode`` = 0 closes the reset bypass in the timer. The
 check times the pin's setup from its bound and its hold from each clock's

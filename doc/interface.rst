@@ -36,7 +36,7 @@ has a combinational path to another port.
      - in
      - 1
      -
-     - Core clock, 1,088.64 MHz (918.58 ps)
+     - Core clock, 1,088.64 MHz (918.58 ps), or 1,209.6 MHz (826.72 ps) in the faster speed grade
    * - ``clk_apb``
      - in
      - 1
@@ -62,7 +62,8 @@ has a combinational path to another port.
      - 1
      -
      - Test mode, 0 in functional mode. When 1, the reset pins act on the
-       flops without synchronization.
+       flops without synchronization, except the APB read-data and error
+       registers, which take the synchronized APB reset in both modes.
    * - ``scan_in``
      - in
      - 16

@@ -1416,12 +1416,15 @@ Clocks, resets and modes
      - Uncertainty, hold / setup
    * - ``clk_core``
      - ``clk_core``
-     - 1,088.64 MHz (918.58 ps)
+     - 1,088.64 MHz (918.58 ps); the faster grade 1,209.6 MHz (826.72 ps)
      - 8 / 30 ps
    * - ``clk_apb``
      - ``clk_apb``
      - 100 MHz, asynchronous to ``clk_core``
      - 300 / 300 ps
+
+``clk_core`` runs at 144 times the 7.56 Msps symbol rate, or at 160 times in the faster speed grade of
+release 1.4. One layout serves both grades: it is built at the faster clock and signed off at each.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clock ports run at
 200 MHz (5.0 ns) from the tester with ``scan_en`` and ``test_mode`` at 1. In
@@ -1436,13 +1439,16 @@ reset. ``test_mode`` selects the pin instead of the synchronizer, in
 inverter) so that synthesis keeps the selection as written and the timer sees
 ``test_mode`` = 0 close the pin's path. Every unit's clock gate has the
 domain's reset in its enable, so every branch is clocked while the reset is
-asserted.
+asserted. The APB read-data and error registers take the synchronizer's
+output in both modes, so that ``rst_apb_n``'s path through the bypass ends at
+the synchronizer and not on the read data's input, which needs most of the
+300 ps of ``clk_apb`` hold padding.
 
 The core also synchronizes ``rst_apb_n`` into ``clk_core`` (``sync_2ff`` in
 ``cdc_apb_to_core``), and until it sees the pin released the core side of the
 APB-to-core handshake loads nothing and keeps its acknowledge, so that either
 reset may be released first. ``rst_apb_n`` is therefore an asynchronous input,
-bounded by the crossings' 900 ps from the pin to the two first stages.
+bounded by the crossings' 800 ps from the pin to the two first stages.
 
 In the APB domain the read data, CTRL.enable, CHAN_COUNT and the status word
 are loaded through clock gates of their own rather than through hold
@@ -1460,7 +1466,7 @@ synchronized by ``sync_2ff`` and held data that is sampled only after the
 synchronized request has changed. The first stage of ``sync_2ff`` has no reset
 and samples in reset too, so that its input carries the crossing path alone;
 the second stage takes the reset. Each crossing path is bounded by
-``set_max_delay`` of 900 ps with the hold check removed, so that the held data
+``set_max_delay`` of 800 ps with the hold check removed, so that the held data
 settles long before the two-flop delay of the request. After a core reset the
 core-to-APB request stays low and its held data unchanged for 64 ``clk_core``
 cycles, more than five APB periods, so that an APB capture in flight at the
@@ -1707,6 +1713,50 @@ keeps release 1.2's outline, so release 1.3 has a new abstract from 52%: 220.32 
 um2) with a core of 216.00 um x 142.56 um. The pins keep their edges, order, layers and shapes, and the
 integration notes give the change table. The spare cells keep their scheme on the smaller core: 84
 clusters, 1,204 cells.
+
+Release 1.4
+-----------
+
+Release 1.4 adds a faster speed grade, ``clk_core`` at 1,209.6 MHz (826.72 ps), with the same function,
+logical interface, modes, ``clk_apb``, scan shift and pins as release 1.3. It is a new base: one layout,
+built at the faster clock and signed off twice, against the specification's limits at 1,088.64 MHz and
+against the grade's limits (``signoff/body_demod_fast_grade.limits.toml``, the project's own file). The
+grade's limits equal the specification's but for the ``clk_core`` period in ``func`` and a bound of 800 ps
+on crossings and asynchronous inputs, which the constraints now use in both grades. The port budgets stay
+in ns, so ``thru_in`` leaves 336.7 ps from pin to first stage and the streams 426.7 ps at the faster grade.
+
+Release 1.3's RTL and scripts at 826.72 ps missed by 56.9 ps after the clock tree, on 282 endpoints in
+every stage of the engines' kernels (run 23). The misses came from how synthesis had built the kernels'
+sums, as ripple adders that met its estimate, which counted no on-chip variation, so the sums were
+rebuilt by synthesis before any stage was added. The cuts that were priced for the engines (2,320
+registers, about 1.5 mW at 1,088.64 MHz) were not needed, so no kernel latency changed: the body latency
+stays 9,566 cycles and the interval 9,568, the schedule model, the pass sequencer, the transpose buffer and
+the bank queues are as in release 1.3, and the operand-file read stays one cycle from the registered
+address to the lane input register. The RTL was frozen again after the changes below, at commit c6037c5,
+and later RTL changes follow the rule above.
+
+.. list-table:: Changes of release 1.4
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The SI unit's burst buffer is clocked through nine gates, one for each group of four entries, in
+       place of one gate for all 36 (``si_decoder``).
+     - run 23: the single gate sat near the tree's root, so its enable from the channel-value ports
+       missed by 26.1 ps at 826.72 ps, since the port budget stays 370 ps
+   * - The APB read-data and error registers and their clock gate take the reset synchronizer's output in
+       both modes (``apb_registers``, ``reset_sync``).
+     - design review S1: ``rst_apb_n``'s path through the test-mode bypass ended on the read data's
+       input, and its bound left the hold repair too little room there (run 20)
+   * - Synthesis derates its estimate by 5% and aims at 96% of the period (not an RTL change; the
+       synthesis script).
+     - run 23: without the derate that the constraints apply, synthesis built the kernels' sums as
+       ripple adders that missed by up to 57 ps after the tree
+   * - The setup repair runs at the router's higher effort with speed priced at 10% of area for 1% of the
+       period (not an RTL change; ``tools/repair_settings.tcl``).
+     - run 23: the default price, set for cores short of room, left -44.8 ps where this closed every end
+   * - The crossing and ``rst_apb_n`` bound is 800 ps in both grades (constraints).
+     - the bound stays below one ``clk_core`` period of the faster grade, as 900 ps was below 918.58 ps
 
 Release 1.2
 -----------

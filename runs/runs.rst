@@ -239,3 +239,21 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - standard cells 20.48 mW at TT, goal 22.3 mW
+   * - 23 release 1.3 at 826.72 ps, and the fixes tried through the clock tree
+     - clock tree (the unchanged trial also to GDS for its power)
+     - -56.9 after the tree; release 1.4's scripts and RTL -2.0
+     - -3,490; -3.9
+     - not run
+     - not run
+     - not run
+     - 66,024 synthesized cells unchanged, 66,488 with release 1.4's synthesis; standard cells 20.74 mW at
+       1,088.64 MHz for the unchanged trial
+   * - 24 release 1.4, whole sign-off of both grades in the working tree
+     - all checks passed in both configurations but record (release 1.3's figures; no row for the grade)
+     - +14.8 at 1,209.6 MHz, +106.7 at 1,088.64 MHz
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 220.32 x 146.88 um, 86,646 cells of which 1,204 spare, 3,089 hold buffers, standard cells 21.02 mW
+       at 1,088.64 MHz and 23.32 mW at 1,209.6 MHz
