@@ -161,7 +161,12 @@ script.
        input also carries ``rst_apb_n``'s 900 ps bound, 982 at ``clk_core`` input ports, 540 at the output ports,
        321 on scan paths, 305 at ``clk_apb`` input ports, 17 on other
        ``clk_core`` register paths and none at SRAM pins. Hold slack +3.3 ps
-       at FF.
+       at FF. Release 1.4 (run 24): 3,089 buffers, accounted by class: 983
+       at ``clk_core`` input ports, 647 on 59 ``clk_apb`` register pins
+       (the read data now pads its own input, review row S1), 565 on scan
+       paths, 557 at the output ports, 284 at ``clk_apb`` input ports, 53
+       on other ``clk_core`` register paths and none at SRAM pins. Hold
+       slack +3.9 ps at FF.
    * - R1
      - One bad channel-value burst misaligns the SI decoding of every later
        body. Where the SI unit waits for a complete burst instead, one lost

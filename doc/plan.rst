@@ -29,14 +29,17 @@ Sizes and rates
      - 7.56 Msps
      - DTMB
    * - ``clk_core``
-     - 1,088.64 MHz (918.58 ps)
-     - 144 times the symbol rate
+     - 1,088.64 MHz (918.58 ps); 1,209.6 MHz (826.72 ps) in the faster
+       speed grade
+     - 144 times the symbol rate; 160 times in the faster grade
    * - Frame
      - 4,200 symbols
      - 420-symbol header and 3,780-symbol body
    * - Body interval needed
      - 12,600 cycles
-     - one frame lasts 4,200 x 144 = 604,800 cycles, shared by 48 channels
+     - one frame lasts 4,200 x 144 = 604,800 cycles, shared by 48 channels;
+       the faster grade keeps this bound, below the 14,000 cycles that 48
+       channels need at 160 times the symbol rate
    * - Points per cycle ``L``
      - 2 (``LANES``)
      - even, 2 to 6; see the section Size and choice of L
