@@ -94,8 +94,10 @@ The one miss with an RTL cause was the SI unit's burst buffer gate (``chv_seq[3]
 ns at the faster grade, and the single gate for all 1,152 bits of the buffer sat near the tree's root,
 where its clock arrived at 170 ps against the registers' 342 ps, so the enable had 172 ps less than a
 register's input. The buffer's clock is now gated in nine groups of four entries, each gate beside its
-registers at the end of the tree; in release 1.4's first layout the worst SI gate enable is
-``si.control_gate`` at +4.2 ps after the tree.
+registers at the end of the tree. In release 1.4's first layout the groups' enables have +5.1 ps at
+worst after the tree (``si.g_burst_group[7]``), 18.9 ps more than the single gate in trial d with the same
+synthesis; the enable's own net now reaches nine gates. The worst SI gate enable is ``si.control_gate``
+at +4.2 ps.
 
 Release 1.4 keeps trial d's synthesis, trial e's repair settings and the SI unit's gate groups. No cut was made
 in an engine. After the clock tree the groups stand as follows (release 1.4's RTL, same report):
