@@ -1608,7 +1608,9 @@ on the workload each instance gives 3.03 to 3.14 mW (2.90 mW internal, 0.13 mW l
 switching), which is already at least 3 mW. The configured ``macro_mw``, which adds to each instance, would
 be 3 mW less that figure, -0.08 mW on average, and the sign-off command takes no macro power of zero or
 below, so none is set. The drop run therefore charges each SRAM 0 to 5% more than 3 mW, which is on the
-safe side; the project's SRAM power check holds each instance to that band. These figures rest on the
+safe side; the project's SRAM power check holds each instance to that band. At the faster grade the view
+charges its clock energy 11% more often, 3.36 to 3.37 mW an instance (run 24), and the check's band
+follows the clock. These figures rest on the
 typical-only SRAM view and are estimates.
 
 RTL freeze
