@@ -3,17 +3,34 @@ body_demod,bench_body_cycles,9566
 body_demod,bench_body_interval,9568
 body_demod,bench_lanes,2
 body_demod,body_latency_slack_cycles,204
-body_demod,cell_area_um2,12968.2
+body_demod,cell_area_um2,13643
 body_demod,core_area_um2,30793
 body_demod,die_area_um2,32360.6
-body_demod,excepted_endpoints,429
+body_demod,excepted_endpoints,407
 body_demod,exceptions,14
-body_demod,hold_slack_ns,0.00327
-body_demod,max_delays_ns,0.9
+body_demod,hold_slack_ns,0.003931
+body_demod,max_delays_ns,0.8
 body_demod,period_ns,0.91858
-body_demod,power_mw,44.8205
-body_demod,setup_slack_ns,0.016621
-body_demod,standard_cell_power_mw,20.4831
-body_demod,synth_cells,63260
-body_demod,timed_endpoints,72406
-body_demod,wire_length_um,736144
+body_demod,power_mw,45.3713
+body_demod,setup_slack_ns,0.106702
+body_demod,standard_cell_power_mw,21.0215
+body_demod,synth_cells,66480
+body_demod,timed_endpoints,72422
+body_demod,wire_length_um,725585
+body_demod_fast_grade,bench_body_cycles,9566
+body_demod_fast_grade,bench_body_interval,9568
+body_demod_fast_grade,bench_lanes,2
+body_demod_fast_grade,body_latency_slack_cycles,204
+body_demod_fast_grade,cell_area_um2,13643
+body_demod_fast_grade,core_area_um2,30793
+body_demod_fast_grade,die_area_um2,32360.6
+body_demod_fast_grade,excepted_endpoints,407
+body_demod_fast_grade,exceptions,14
+body_demod_fast_grade,hold_slack_ns,0.003931
+body_demod_fast_grade,max_delays_ns,0.8
+body_demod_fast_grade,period_ns,0.82672
+body_demod_fast_grade,power_mw,50.2083
+body_demod_fast_grade,setup_slack_ns,0.014842
+body_demod_fast_grade,synth_cells,66480
+body_demod_fast_grade,timed_endpoints,72422
+body_demod_fast_grade,wire_length_um,725585
