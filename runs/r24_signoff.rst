@@ -9,7 +9,10 @@ compares with release 1.3's recorded figures (for the specification's configurat
 cell area, setup slack, standard-cell power, excepted endpoints and the 0.8 ns bound, each beyond 2%) and
 has no row yet for the faster grade. The project's checks (SLVT share, outline, SRAM power at both grades,
 four-state reset in every release order on RTL and netlist, scan shift, handshake) and the view checks
-passed. A clean checkout built the same DEF byte for byte (run 25).
+passed. Run 25, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of the same commit with an
+empty build folder, built the same DEF byte for byte, gave every figure of this run and ended in
+SIGNOFF PASS in both configurations (27 checks each), with the project's checks and the view checks
+passing; its figures are the recorded ones in runs/signoff.csv.
 
 .. code-block:: text
 

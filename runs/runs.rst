@@ -257,3 +257,11 @@ DRC are given once the stage that produces them has run.
      - 0
      - 220.32 x 146.88 um, 86,646 cells of which 1,204 spare, 3,089 hold buffers, standard cells 21.02 mW
        at 1,088.64 MHz and 23.32 mW at 1,209.6 MHz
+   * - 25 release 1.4, whole sign-off of both grades from a clean checkout, recorded
+     - SIGNOFF PASS in both configurations, 27 checks each; project's checks and view checks passed
+     - +14.8 at 1,209.6 MHz, +106.7 at 1,088.64 MHz
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - the same DEF as run 24, byte for byte, and every figure the same
