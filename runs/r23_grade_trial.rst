@@ -119,7 +119,9 @@ in an engine. After the clock tree the groups stand as follows (release 1.4's RT
 
 The flow's own report after the tree, with ``scan_en`` and ``test_mode`` free as its constraints leave
 them, gave -1.95 ps (TNS -3.9 ps), 0.24% of the period, within the 5% that the plan asks for before the
-first routing. The operand-file read stays one cycle from the registered address to the lane input
+first routing. The flow repairs setup only once the tree stands, so the placement stage's own check, on
+ideal clocks and before any setup repair, reads -112.0 ps (TNS -11.1 ns); the figure that the flow
+routes from is the one after the tree. The operand-file read stays one cycle from the registered address to the lane input
 register, with +95.9 ps.
 
 The unchanged trial at 1,088.64 MHz
