@@ -265,3 +265,11 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - the same DEF as run 24, byte for byte, and every figure the same
+   * - 26 release 1.4
+     - SIGNOFF PASS with ``--release`` in both configurations, 29 checks each, record within 2%
+     - +14.8 at 1,209.6 MHz, +106.7 at 1,088.64 MHz
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - standard cells 21.02 mW at TT at 1,088.64 MHz, goal 22.3 mW; 23.32 mW at 1,209.6 MHz
