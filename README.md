@@ -20,7 +20,8 @@ may clock the block at up to 1,209.6 MHz; release 1.3's power goal is still met 
 `make signoff` from a clean checkout at commit 2189257 ended in SIGNOFF PASS in both configurations with
 the project's checks and the view checks passing (run 25), and the release runs on that layout
 (`signoff run signoff/body_demod.toml --release` and the same with the grade's configuration, run 26)
-ended in SIGNOFF PASS in each, 29 checks, record within 2%. Release 1.4 is signed off.
+ended in SIGNOFF PASS in each, 29 checks, record within 2%. Release 1.4 is signed off and is commit
+b3b469d (runs 25 and 26).
 
 **Release 1.3** (commit 51379a4, runs 21 and 22) and the releases before it stay buildable from their
 commits: for example `git worktree add ../release-1.3 51379a4`, then `make signoff` in that tree builds
