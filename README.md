@@ -121,7 +121,7 @@ sign-off checks that need only the sources (lock, design, bench, coverage, mutan
 at the faster grade's clock), the flow through detailed placement with its floorplan, scan and
 equivalence checks, the early sign-off of the placed constraints and taps in both configurations, and the
 project's checks on the placed netlist. A clean clone with an empty HOME passed it in 20 minutes on 15
-cores at commit 2189257.
+cores at commit 2189257, whose sources release 1.4 keeps, and in 16 minutes at commit 4d464f3.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`
 (GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/handoff),
