@@ -15,6 +15,8 @@ BODY_SIZE = 3780
 WORDS = 1890
 BANKS = 8
 ADDRESSES = 256
+# words of one SRAM macro in the 128 x 64 derivative, where address bit 7 picks a bank's macro
+MACRO_WORDS = 128
 OPERAND_ENTRIES = 48
 SHARED = 17
 PASS_SHIFTS = (1, 2, 3)
@@ -847,6 +849,23 @@ def bank_check(log):
     return len(used)
 
 
+def macro(key, masks=None):
+    return bank(key, masks), address(key) // MACRO_WORDS
+
+
+def macro_check(log, masks=None):
+    used = {}
+    for entry in log:
+        cycle, kind = entry[0], entry[1]
+        if kind not in ("load", "read", "write", "unload"):
+            continue
+        slot = (cycle,) + macro(entry[3], masks)
+        if slot in used:
+            raise ScheduleError("cycle %d: macro %d of bank %d used by %s and %s" % (cycle, slot[2], slot[1], used[slot], kind))
+        used[slot] = kind
+    return len(used)
+
+
 def random_samples(seed, peak=2047):
     rng = random.Random(seed)
     return [(rng.randint(-peak - 1, peak), rng.randint(-peak - 1, peak)) for _ in range(BODY_SIZE)]
@@ -860,6 +879,7 @@ def check_body(samples, options=None, log=None):
     carriers, overflow, report = run_body(samples, options, log)
     unload_stream(report["passes_done"] + 2, options.masks, log)
     report["accesses"] = bank_check(log)
+    report["macro_accesses"] = macro_check(log, options.masks)
     passes = report["passes_done"] - report["loaded"]
     if passes > 3 * BODY_SIZE // options.lanes + 320:
         raise ScheduleError("passes take %d cycles, over the bound" % passes)

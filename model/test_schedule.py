@@ -177,6 +177,26 @@ def test_log_conflict_is_found():
         schedule.bank_check(log)
 
 
+def test_macro_conflict_is_found():
+    first = (0, 0, 0)
+    second = next(key for key in schedule.all_keys() if key != first and schedule.macro(key) == schedule.macro(first))
+    log = [(10, "read", 1, first, 0), (10, "unload", 4, second, 0)]
+    with pytest.raises(ScheduleError, match="macro 0 of bank 0"):
+        schedule.macro_check(log)
+
+
+def test_macro_index_follows_address_bit_7():
+    keys = schedule.all_keys()
+    assert {schedule.macro(key)[1] for key in keys} == {0, 1}
+    assert all(schedule.macro(key)[1] == schedule.address(key) >> 7 for key in keys)
+
+
+def test_every_access_touches_one_macro():
+    log = []
+    report = schedule.check_body(SAMPLES, Options(lanes=4), log)
+    assert report["macro_accesses"] == report["accesses"]
+
+
 def test_dropped_carry_is_found():
     with pytest.raises(ScheduleError, match="carrier 0 is"):
         schedule.check_body(SAMPLES, Options(lanes=4, skip_prologue=True))

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Write the faster speed grade's design file from design.json, or check that it is up to date.
+"""Write the design files of the faster speed grade and of the 128 x 64 derivative from design.json, or
+check that they are up to date.
 
 Usage: grade_design.py [--check]
 
-design_fast_grade.json equals design.json but for the clk_core period and target.
+design_fast_grade.json equals design.json but for the clk_core period and target. design_128x64.json equals
+design.json but for the bank wrapper, the SRAM macro and the layout's configuration.
 """
 import argparse
 import json
@@ -13,8 +15,13 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SOURCE = ROOT / "design.json"
 TARGET = ROOT / "design_fast_grade.json"
+DERIVATIVE = ROOT / "design_128x64.json"
 CLOCK = "clk_core"
 PERIOD_NS = 0.82672
+BANK = "rtl/sram_256x64.sv"
+DERIVATIVE_BANK = "rtl/derivative_128x64/sram_256x64.sv"
+DERIVATIVE_MACRO = "fakeram7_128x64"
+DERIVATIVE_CONFIG = "flow/config_128x64.mk"
 
 
 def grade_design(design):
@@ -26,21 +33,36 @@ def grade_design(design):
     return design
 
 
+def derivative_design(design):
+    files = design.get("files", [])
+    if files.count(BANK) != 1:
+        raise ValueError(f"design.json names {BANK} {files.count(BANK)} times, not once")
+    design["files"] = [DERIVATIVE_BANK if name == BANK else name for name in files]
+    design["macros"] = [DERIVATIVE_MACRO]
+    design["flow"]["config"] = DERIVATIVE_CONFIG
+    return design
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--source", type=Path, default=SOURCE)
     parser.add_argument("--target", type=Path, default=TARGET)
+    parser.add_argument("--derivative", type=Path, default=DERIVATIVE)
     args = parser.parse_args()
-    text = json.dumps(grade_design(json.loads(args.source.read_text())), indent=2) + "\n"
-    if args.check:
-        if not args.target.exists() or args.target.read_text() != text:
-            print(f"{args.target.name} is not design.json at {PERIOD_NS} ns: run scripts/grade_design.py")
-            return 1
-        print(f"{args.target.name} equals design.json but for {CLOCK} at {PERIOD_NS} ns")
-        return 0
-    args.target.write_text(text)
-    return 0
+    outputs = [(args.target, grade_design, f"design.json at {PERIOD_NS} ns"),
+               (args.derivative, derivative_design, f"design.json with {DERIVATIVE_BANK} and {DERIVATIVE_MACRO}")]
+    status = 0
+    for target, transform, what in outputs:
+        text = json.dumps(transform(json.loads(args.source.read_text())), indent=2) + "\n"
+        if not args.check:
+            target.write_text(text)
+        elif not target.exists() or target.read_text() != text:
+            print(f"{target.name} is not {what}: run scripts/grade_design.py")
+            status = 1
+        else:
+            print(f"{target.name} equals {what}")
+    return status
 
 
 if __name__ == "__main__":
