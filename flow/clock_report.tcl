@@ -35,10 +35,22 @@ foreach cell [lsort -unique $port_registers] {
     if {[get_property $pin is_register_clock]} { lappend clock_pins $pin }
   }
 }
+# each SRAM clock pin with the clock pins of the registers that drive its inputs, its bank registers
 set sram_pins {}
+set bank_pins [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
-  lappend sram_pins [get_pins [string map {[ \[ ] \]} [$inst getName]]/clk]
+  set name [string map {[ \[ ] \]} [$inst getName]]
+  set pin [get_pins $name/clk]
+  lappend sram_pins $pin
+  set inputs [get_pins $name/*_in*]
+  set registers {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+    foreach register_pin [get_pins -of_objects $cell] {
+      if {[get_property $register_pin is_register_clock]} { lappend registers $register_pin }
+    }
+  }
+  dict set bank_pins [get_full_name $pin] $registers
 }
 
 set report [open $::env(REPORTS_DIR)/clock_$stage.txt w]
@@ -65,7 +77,19 @@ foreach scene $scenes {
       set line "$scene SRAM [get_full_name $pin]: no clock arrival"
     } else {
       lassign $found clock early late
-      set line [format "%s SRAM %s: insertion %.1f (%s)" $scene [get_full_name $pin] [expr {($early + $late) / 2.0}] $clock]
+      set insertion [expr {($early + $late) / 2.0}]
+      set times {}
+      foreach register [dict get $bank_pins [get_full_name $pin]] {
+        set register_found [clock_arrival $register $scene]
+        if {$register_found ne ""} { lappend times [expr {([lindex $register_found 1] + [lindex $register_found 2]) / 2.0}] }
+      }
+      set line [format "%s SRAM %s: insertion %.1f (%s)" $scene [get_full_name $pin] $insertion $clock]
+      if {[llength $times]} {
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        append line [format ", bank registers %d at %.1f, lead %.1f" [llength $times] $mean [expr {$mean - $insertion}]]
+      }
+      # the largest over the session's corners, so the path report's sessions give each corner's own
+      append line [format ", transition %.1f" [get_property $pin slew_max]]
     }
     puts $report $line
     puts $line

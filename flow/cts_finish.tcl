@@ -69,9 +69,9 @@ foreach {name root} $::sram_clock_nets {
   set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $::env(SRAM_CLOCK_LEAD_PS)}]
 
   # the buffer stands between the pin and the channel's middle, one row below the pin
-  set sign [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set sign [expr {$pin_x > [[$inst getBBox] xCenter] ? 1 : -1}]
   set x [expr {$pin_x + $sign * round(1.0 * $dbu) - ($sign < 0 ? [$buffer_master getWidth] : 0)}]
-  set y [expr {$pin_y - round(0.27 * $dbu)}]
+  set y [expr {max($pin_y - round(0.27 * $dbu), [[$block getCoreArea] yMin])}]
   set buffer_name "sram_clock_buffer_[incr ::sram_clock_buffers]"
   set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
   $buffer setLocation $x $y
@@ -79,10 +79,22 @@ foreach {name root} $::sram_clock_nets {
   set branch [odb::dbNet_create $block "${buffer_name}_out"]
   $branch setSigType CLOCK
   [output_pin $buffer] connect $branch
+  set input [$buffer findITerm A]
+
+  # an SRAM with a clock gate of its own keeps it ahead of the buffer, beside it toward the channel
+  set gated [expr {[$pin getNet] ne "NULL"}]
+  if {$gated} {
+    set gate [[driver_pin [$pin getNet]] getInst]
+    set gate_net [$pin getNet]
+    $pin disconnect
+    $input connect $gate_net
+    $gate setLocation [expr {$sign > 0 ? $x + [$buffer_master getWidth] : $x - [[$gate getMaster] getWidth]}] $y
+    $gate setPlacementStatus PLACED
+    set input [$gate findITerm CLK]
+  }
   $pin connect $branch
 
-  # the buffer's own delay, taken from a trial on the root, is the same for every candidate
-  set input [$buffer findITerm A]
+  # the delay from the tap to the pin, taken from a trial on the root, is the same for every candidate
   $input connect [$block findNet $root]
   estimate_parasitics -placement
   set through [expr {[clock_arrival [sta_pin $pin] $slow] - [clock_arrival [sta_pin $input] $slow]}]

@@ -1,17 +1,48 @@
 FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(FLOW_PROJECT)/tools/tools.mk
 
+# the layout: base, with eight 256 x 64 SRAMs, or 128x64, the derivative with sixteen 128 x 64 SRAMs
+LAYOUT ?= base
+ifeq ($(LAYOUT),base)
+LAYOUT_FOLDER := flow
+LAYOUT_DESIGN := design.json
+LAYOUT_SRAM := fakeram_256x64
+HANDOFF_FOLDER := handoff
+# built at the faster speed grade, 1,209.6 MHz, and signed off at both grades; the functional constraints
+# read the period from the environment, and sign-off passes each grade its own
+export CLK_CORE_PERIOD_PS := 826.72
+HANDOFF_GRADES := 1088 1210
+LAYOUT_CONFIGS := signoff/body_demod.toml signoff/body_demod_fast_grade.toml
+LAYOUT_POWER := signoff/body_demod_power.toml
+LAYOUT_CHECKS := $$(CHECKS_COMMON) check-handshake check-sram-power-grade
+LAYOUT_CHECK_ARGS :=
+else ifeq ($(LAYOUT),128x64)
+LAYOUT_FOLDER := flow_128x64
+LAYOUT_DESIGN := design_128x64.json
+LAYOUT_SRAM := fakeram7_128x64
+HANDOFF_FOLDER := handoff_128x64
+# one grade, 1,088.64 MHz
+export CLK_CORE_PERIOD_PS := 918.58
+HANDOFF_GRADES := 1088
+LAYOUT_CONFIGS := signoff/body_demod_128x64.toml
+LAYOUT_POWER := signoff/body_demod_128x64_power.toml
+LAYOUT_CHECKS := $$(CHECKS_COMMON)
+LAYOUT_CHECK_ARGS := CHECKS_DIR=$(FLOW_PROJECT)/build/checks_128x64 CHECKS_DESIGN=$(FLOW_PROJECT)/design_128x64.json \
+  CHECKS_FLOW_CONFIG=$(FLOW_PROJECT)/flow/config_128x64.mk CHECKS_SIGNOFF=$(FLOW_PROJECT)/build/signoff/body_demod_128x64 \
+  CHECKS_CONFIG=$(FLOW_PROJECT)/signoff/body_demod_128x64.toml \
+  CHECKS_SRAM_ARGS='--macro fakeram7_128x64 --count 16 --band least'
+else
+$(error LAYOUT is base or 128x64, not $(LAYOUT))
+endif
+
 FLOW_THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
-FLOW_DIR := $(FLOW_PROJECT)/build/flow
+FLOW_DIR := $(FLOW_PROJECT)/build/$(LAYOUT_FOLDER)
 FLOW_RESULTS := $(FLOW_DIR)/results/asap7/body_demod/base
 FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/body_demod/base
-FLOW_CONFIG := $(FLOW_PROJECT)/flow/config.mk
+FLOW_CONFIG := $(FLOW_PROJECT)/$(shell python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['flow']['config'])" $(FLOW_PROJECT)/$(LAYOUT_DESIGN))
 FLOW_SDC := $(FLOW_PROJECT)/constraints/func.sdc
-# the layout is built at the faster speed grade, 1,209.6 MHz, and signed off at both grades; the functional
-# constraints read the period from the environment, and sign-off passes each grade its own
-export CLK_CORE_PERIOD_PS := 826.72
 LAYOUT_SDC := $(FLOW_PROJECT)/constraints/flow.sdc
 export FLOW_CONSTRAINTS := $(FLOW_PROJECT)/constraints
 
@@ -27,12 +58,12 @@ FLOW_LIBS := $(foreach vt,$(FLOW_VTS),\
   $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
-FLOW_MACRO_LIBS := $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+FLOW_MACRO_LIBS := $(FLOW_PLATFORM)/lib/NLDM/$(LAYOUT_SRAM).lib
 FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(FLOW_VTS),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
+  $(FLOW_PLATFORM)/lef/$(LAYOUT_SRAM).lef
 
-FLOW_RTL := $(shell python3 $(FLOW_PROJECT)/flow/design_files.py $(FLOW_PROJECT))
+FLOW_RTL := $(shell python3 $(FLOW_PROJECT)/flow/design_files.py $(FLOW_PROJECT) $(LAYOUT_DESIGN))
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_OUT := $(SYNTH_DIR)/body_demod.v
 
@@ -178,7 +209,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 final: $(FLOW_RESULTS)/6_final.gds
 
 # hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode and grade
-HANDOFF_DIR := $(FLOW_PROJECT)/build/handoff
+HANDOFF_DIR := $(FLOW_PROJECT)/build/$(HANDOFF_FOLDER)
 HANDOFF_CORNERS := SS TT FF
 handoff_libs = $(foreach vt,$(FLOW_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2[12]*.lib*))) $(FLOW_MACRO_LIBS)
@@ -198,7 +229,6 @@ $(HANDOFF_DIR)/body_demod_%.lib: $(FLOW_RESULTS)/6_final.def $(HANDOFF_DIR)/view
 
 # the constraints of each mode and speed grade as the timer resolves them, so that they need no helper script:
 # body_demod_MODE_GRADE.sdc, the grade in MHz (1088 for 1,088.64 MHz, 1210 for 1,209.6 MHz)
-HANDOFF_GRADES := 1088 1210
 grade_period_1088 := 918.58
 grade_period_1210 := 826.72
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/body_demod_$(mode)_$(grade).sdc))
@@ -259,36 +289,37 @@ path-report: $(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPTS)/path_report.tcl $(FLOW_
 	  PATH_REPORT_MODE=$$mode PATH_REPORT_CORNER=$$corner PATH_REPORT_DIR=$(PATH_REPORT_DIR) \
 	    PATH_REPORT_CORNERS='$(PATH_REPORT_CORNERS)' PATH_REPORT_DB=$(FLOW_RESULTS)/6_final.odb \
 	    PATH_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef PATH_REPORT_SDC=$(FLOW_CONSTRAINTS)/$$mode.sdc \
-	    FLOW_SCRIPTS=$(FLOW_SCRIPTS) SRAM_MASTER=fakeram_256x64 \
+	    FLOW_SCRIPTS=$(FLOW_SCRIPTS) SRAM_MASTER=$(LAYOUT_SRAM) \
 	    $(PNR_RUN) -log $(PATH_REPORT_DIR)/$${mode}_$$corner.log $(FLOW_SCRIPTS)/path_report.tcl > /dev/null \
 	  || { tail -5 $(PATH_REPORT_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	cd $(PATH_REPORT_DIR) && PATH_REPORT_MODE=func PATH_REPORT_NAME=func_1088 CLK_CORE_PERIOD_PS=918.58 \
 	  PATH_REPORT_CORNER=SS PATH_REPORT_DIR=$(PATH_REPORT_DIR) PATH_REPORT_CORNERS='$(PATH_REPORT_CORNERS)' \
 	  PATH_REPORT_DB=$(FLOW_RESULTS)/6_final.odb PATH_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  PATH_REPORT_SDC=$(FLOW_CONSTRAINTS)/func.sdc FLOW_SCRIPTS=$(FLOW_SCRIPTS) SRAM_MASTER=fakeram_256x64 \
+	  PATH_REPORT_SDC=$(FLOW_CONSTRAINTS)/func.sdc FLOW_SCRIPTS=$(FLOW_SCRIPTS) SRAM_MASTER=$(LAYOUT_SRAM) \
 	  $(PNR_RUN) -log $(PATH_REPORT_DIR)/func_1088_SS.log $(FLOW_SCRIPTS)/path_report.tcl > /dev/null \
 	  || { tail -5 $(PATH_REPORT_DIR)/func_1088_SS.log; exit 1; }
 	python3 $(FLOW_PROJECT)/scripts/path_summary.py $(PATH_REPORT_DIR) $(FLOW_REPORTS)/scan_chains.txt \
 	  > $(FLOW_REPORTS)/path_summary.txt || { cat $(FLOW_REPORTS)/path_summary.txt; exit 1; }
 	cat $(FLOW_REPORTS)/path_summary.txt
 
-# the whole flow to GDS and the views, then every sign-off check in both modes at both speed grades and the
-# project's own checks; the feed points of the drop analysis follow the final DEF
+# the whole flow to GDS and the views, then every sign-off check of the layout's configurations (both modes,
+# and for release 1.4's layout both speed grades) and the project's own checks; the feed points of the drop
+# analysis follow the final DEF
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 FLOW_FOLDER := $(patsubst $(FLOW_PROJECT)/%,%,$(FLOW_DIR))
-signoff: signoff-base
 
-signoff-base: $(FLOW_RESULTS)/6_final.gds handoff view-checks path-report
-	python3 $(FLOW_PROJECT)/scripts/power_sources.py $(FLOW_RESULTS)/6_final.def \
-	  $(FLOW_PROJECT)/signoff/body_demod_power.toml
-	cd $(FLOW_PROJECT) && { signoff run signoff/body_demod.toml -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); verdict=$$?; \
-	  signoff run signoff/body_demod_fast_grade.toml -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); grade=$$?; \
+signoff-layout: $(FLOW_RESULTS)/6_final.gds handoff view-checks path-report
+	python3 $(FLOW_PROJECT)/scripts/power_sources.py $(FLOW_RESULTS)/6_final.def $(FLOW_PROJECT)/$(LAYOUT_POWER)
+	cd $(FLOW_PROJECT) && { failed=0; \
+	  for config in $(LAYOUT_CONFIGS); do \
+	    signoff run $$config -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	  done; \
 	  $(MAKE) --no-print-directory -f scripts/checks.mk checks CHECKS_FLOW=$(FLOW_DIR) CHECKS_STAGE=6_final \
-	    CHECKS='$$(CHECKS_COMMON) check-handshake check-sram-power-grade'; checks=$$?; \
-	  test $$verdict -eq 0 && test $$grade -eq 0 && test $$checks -eq 0; }
+	    CHECKS='$(LAYOUT_CHECKS)' $(LAYOUT_CHECK_ARGS) || failed=1; \
+	  test $$failed -eq 0; }
 
 # picture of the placed design, drawn by OpenROAD from the DEF
 $(FLOW_DIR)/pictures/3_place.png: $(FLOW_REPORTS)/3_place_check.txt $(FLOW_PROJECT)/flow/picture.tcl
@@ -335,4 +366,4 @@ flow-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt place flow-check-test
 	python3 $(FLOW_PROJECT)/tests/check_floorplan_test.py $(FLOW_RESULTS)/3_place.def $(FLOW_CONFIG)
 	$(call equivalence,$(SYNTH_OUT),$(FLOW_RESULTS)/3_place.v,$(EQUIV_DIR))
 
-.PHONY: synth unit-cells floorplan place cts global-route route final handoff view-checks signoff signoff-base path-report flow-ci flow-check-test flow-picture FORCE
+.PHONY: synth unit-cells floorplan place cts global-route route final handoff view-checks signoff-layout path-report flow-ci flow-check-test flow-picture FORCE

@@ -12,7 +12,9 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 
 set sram [[ord::get_db] findMaster $::env(SRAM_MASTER)]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
-set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set stack [expr {[info exists ::env(SRAM_STACK)] ? $::env(SRAM_STACK) : 1}]
+set gap [expr {[info exists ::env(SRAM_STACK_GAP)] ? $::env(SRAM_STACK_GAP) : 0.0}]
+set sram_height [expr {$stack * double([$sram getHeight]) / $dbu + ($stack - 1) * $gap}]
 set halo $::env(SRAM_HALO)
 set pair_width [expr {2.0 * $sram_width + $::env(SRAM_CHANNEL)}]
 

@@ -12,7 +12,8 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 
 def cell_areas():
     areas = {}
-    for lef in list(PLATFORM.glob("asap7sc7p5t_28_*_1x_220121a.lef")) + [PLATFORM / "fakeram_256x64.lef"]:
+    lefs = list(PLATFORM.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
+    for lef in lefs + sorted(PLATFORM.glob("fakeram_*.lef")) + sorted(PLATFORM.glob("fakeram7_*.lef")):
         name = None
         for line in lef.read_text().splitlines():
             words = line.split()

@@ -44,7 +44,8 @@ foreach inst [$block getInsts] {
   dict lappend pairs $side $box
   dict set bank_pair $bank $side
 }
-if {[dict size $pairs] != 4 || [lsort -unique [lmap boxes [dict values $pairs] { llength $boxes }]] ne 2} {
+set stack [expr {[info exists ::env(SRAM_STACK)] ? $::env(SRAM_STACK) : 1}]
+if {[dict size $pairs] != 4 || [lsort -unique [lmap boxes [dict values $pairs] { llength $boxes }]] ne [expr {2 * $stack}]} {
   utl::error FLW 832 "the SRAMs do not stand in a pair at each corner of the core"
 }
 
@@ -149,16 +150,18 @@ set boxes [dict create]
 dict for {side pair} $pairs {
   set low [tcl::mathfunc::min {*}[lmap box $pair { $box xMin }]]
   set high [tcl::mathfunc::max {*}[lmap box $pair { $box xMax }]]
+  set pair_bottom [tcl::mathfunc::min {*}[lmap box $pair { $box yMin }]]
+  set pair_top [tcl::mathfunc::max {*}[lmap box $pair { $box yMax }]]
   set rows [expr {int(ceil([dict get $needed slice_$side] / ($high - $low) / $row_height))}]
   if {[string match north* $side]} {
-    set top [snap [expr {[[lindex $pair 0] yMin] - $halo}] $row_height [$core yMin] down]
+    set top [snap [expr {$pair_bottom - $halo}] $row_height [$core yMin] down]
     set bottom [expr {$top - $rows * $row_height}]
   } else {
-    set bottom [snap [expr {[[lindex $pair 0] yMax] + $halo}] $row_height [$core yMin] up]
+    set bottom [snap [expr {$pair_top + $halo}] $row_height [$core yMin] up]
     set top [expr {$bottom + $rows * $row_height}]
   }
   dict set boxes slice_$side [list [list $low $bottom $high $top]]
-  dict set span $side [list $low $high [[lindex $pair 0] yMin] [[lindex $pair 0] yMax]]
+  dict set span $side [list $low $high $pair_bottom $pair_top]
 }
 
 # arms: beside the edge between the two slices, and where the cells need more room, a column inside the
