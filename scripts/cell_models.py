@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Simulation models for a netlist: the kit's RVT cell models, the SRAM model, and LVT and SLVT cells as modules
-that hold the RVT cell of the same function.
+"""Simulation models for a netlist: the kit's RVT cell models, the model tb/NAME.sv of each SRAM master that the
+netlist instantiates, and LVT and SLVT cells as modules that hold the RVT cell of the same function.
 
 Usage: cell_models.py NETLIST.v FOLDER
 Writes FOLDER/cell_flavours.v and prints every model file, one path a line.
@@ -13,7 +13,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CELL_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
-SRAM_MODEL = ROOT / "tb/fakeram_256x64.sv"
+MODELS = ROOT / "tb"
+SRAM = re.compile(r"^fakeram\w*$")
 FLAVOUR = re.compile(r"^(\w+_ASAP7_75t)_(L|SL)$")
 
 
@@ -54,8 +55,18 @@ def write_flavours(masters, folder):
     return path
 
 
+def sram_models(masters):
+    models = []
+    for master in sorted(master for master in masters if SRAM.match(master)):
+        model = MODELS / f"{master}.sv"
+        if not model.is_file():
+            raise Unreadable(f"no model {model} for the SRAM {master}")
+        models.append(model)
+    return models
+
+
 def model_files(masters, folder):
-    return kit_files() + [SRAM_MODEL, write_flavours(masters, folder)]
+    return kit_files() + sram_models(masters) + [write_flavours(masters, folder)]
 
 
 def main():
@@ -66,6 +77,7 @@ def main():
         masters = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", text, flags=re.M))
         if not masters:
             raise Unreadable(f"{sys.argv[1]}: no cells")
+        masters |= set(re.findall(r"^\s*(fakeram\w*)\s", text, flags=re.M))
         files = model_files(masters, Path(sys.argv[2]))
     except (OSError, Unreadable) as error:
         print(f"cell_models: cannot read: {error}", file=sys.stderr)

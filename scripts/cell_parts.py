@@ -17,7 +17,7 @@ import sys
 from pathlib import Path
 
 LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
-LEF_GLOBS = ("asap7sc7p5t_28_*_1x_220121a.lef", "fakeram_*.lef")
+LEF_GLOBS = ("asap7sc7p5t_28_*_1x_220121a.lef", "fakeram_*.lef", "fakeram7_*.lef")
 
 ANONYMOUS = re.compile(r"^_\d+_$")
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"

@@ -25,12 +25,28 @@ class Unreadable(Exception):
     pass
 
 
+def read_exports(path, settings, seen=()):
+    path = Path(path).resolve()
+    if path in seen:
+        raise Unreadable(f"{path} includes itself")
+    for line in path.read_text().splitlines():
+        included = re.match(r"\s*[-s]?include\s+(.+?)\s*$", line)
+        if included:
+            # the derivative's settings include the base's from their own folder
+            name = included.group(1).replace("$(dir $(lastword $(MAKEFILE_LIST)))", "")
+            if "$" in name:
+                raise Unreadable(f"{path}: cannot resolve the include {included.group(1)}")
+            read_exports(path.parent / name, settings, seen + (path,))
+            continue
+        found = re.match(r"\s*export\s+(\w+)\s*(\??):?=\s*(.*?)\s*$", line)
+        if found and not (found.group(2) and found.group(1) in settings):
+            settings[found.group(1)] = found.group(3)
+    return settings
+
+
 def read_settings(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
-        found = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
-        if found:
-            settings[found.group(1)] = found.group(2)
+    settings = read_exports(path, {})
+    settings.setdefault("SRAM_STACK", "1")
     needed = ["FLOOR_UTILIZATION", "FLOOR_ASPECT", "FLOOR_MARGIN", "FLOOR_MAX_UTILIZATION", "SRAM_MASTER",
               "SRAM_CHANNEL", "SRAM_HALO", "SCAN_CHAINS", "SCAN_APB_CHAINS", "SCAN_ASYNC_INPUTS",
               "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SPARE_PITCH_X", "SPARE_PITCH_Y", "SPARE_CLUSTER_WIDTH",
@@ -206,45 +222,86 @@ class Checker:
 
     def macros(self):
         master = self.settings["SRAM_MASTER"]
+        stack = int(self.settings["SRAM_STACK"])
+        if stack < 1:
+            raise Unreadable(f"SRAM_STACK is {stack}")
         srams = {name: c for name, c in self.design["components"].items() if c["master"] == master}
-        if len(srams) != 8:
-            self.fault(f"{len(srams)} instances of {master}, not 8")
+        if len(srams) != 8 * stack:
+            self.fault(f"{len(srams)} instances of {master}, not {8 * stack}")
             return
         width, height = self.cells[master]["size"]
+        stack_gap = float(self.settings.get("SRAM_STACK_GAP", "0"))
+        site_height = stack * height + (stack - 1) * stack_gap
         core = self.core()
         channel = float(self.settings["SRAM_CHANNEL"])
         halo = float(self.settings["SRAM_HALO"])
         if channel < 15.0:
             self.fault(f"the SRAM channel of {channel} um is under 15 um")
-        pairs = defaultdict(list)
+
+        # each bank a stack of macros, half[0] at the bottom
+        banks = defaultdict(dict)
         for name, sram in srams.items():
             if sram["status"] not in ("FIXED", "FIRM", "COVER"):
                 self.fault(f"SRAM {name} is not fixed")
-            x, y = sram["at"]
-            west = x < (core[0] + core[2]) / 2
-            north = y > (core[1] + core[3]) / 2
-            if north and abs(y + height - core[3]) > 0.001 or not north and abs(y - core[1]) > 0.001:
-                self.fault(f"SRAM {name} is not flush with the {'north' if north else 'south'} core edge")
-            pairs[(west, north)].append((x, name, sram))
-        if len(pairs) != 4 or any(len(pair) != 2 for pair in pairs.values()):
-            self.fault("the SRAMs do not stand in one pair in each corner of the core")
+            bank = re.search(r"g_bank\[(\d+)\]", name)
+            half = re.search(r"\.half\[(\d+)\]", name)
+            if not bank or (stack > 1) != bool(half):
+                self.fault(f"SRAM {name} names no bank{' and half' if stack > 1 else ''}")
+                continue
+            banks[int(bank.group(1))][int(half.group(1)) if half else 0] = (name, sram)
+        if sorted(banks) != list(range(8)) or any(sorted(macros) != list(range(stack)) for macros in banks.values()):
+            self.fault(f"the SRAMs do not form banks 0 to 7 of {stack} macros each")
             return
-        for (west, north), pair in pairs.items():
-            (left_x, left_name, left), (right_x, right_name, right) = sorted(pair, key=lambda item: item[0])
-            if left["orient"] != "FN" or right["orient"] != "N":
-                self.fault(f"pair {left_name}, {right_name} has orientations {left['orient']} and {right['orient']}, "
-                           "not MY (FN) and R0 (N) with the pins toward the channel")
+
+        sites = {}
+        misplaced = False
+        corner = lambda west, north: ("north" if north else "south") + ("-west" if west else "-east")
+        middle_x, middle_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
+        for bank, macros in sorted(banks.items()):
+            label = macros[0][0] if stack == 1 else f"bank {bank}"
+            x, y = macros[0][1]["at"]
+            for level in range(1, stack):
+                (name, sram), (below, lower) = macros[level], macros[level - 1]
+                step = height + stack_gap
+                if abs(sram["at"][0] - lower["at"][0]) > 0.001 or abs(sram["at"][1] - lower["at"][1] - step) > 0.001:
+                    self.fault(f"SRAM {name} at ({sram['at'][0]:.3f}, {sram['at'][1]:.3f}) does not stand {stack_gap:g} um "
+                               f"above {below}, at ({lower['at'][0]:.3f}, {lower['at'][1] + step:.3f})")
+            west = x + width / 2 < middle_x
+            north = y + site_height / 2 > middle_y
+            if north and abs(y + site_height - core[3]) > 0.001 or not north and abs(y - core[1]) > 0.001:
+                self.fault(f"SRAM {label} is not flush with the {'north' if north else 'south'} core edge")
+            # banks 0 and 1 north-west, 2 and 3 north-east, 4 and 5 south-west, 6 and 7 south-east
+            wanted = (bank // 2 % 2 == 0, bank < 4)
+            if (west, north) != wanted:
+                misplaced = True
+                self.fault(f"SRAM {label} stands in the {corner(west, north)} corner, not the {corner(*wanted)}")
+            sites[bank] = (x, y, label, [macros[level][1]["orient"] for level in range(stack)])
+        if misplaced:
+            return
+
+        # the left stack of a pair is mirrored, and the macros of a stack keep one orientation
+        orients = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
+        wanted_left = ["FN"] * stack
+        wanted_right = ["N"] * stack
+        for pair in range(4):
+            left_x, y, left_name, left_orients = sites[2 * pair]
+            right_x, _, right_name, right_orients = sites[2 * pair + 1]
+            west, north = pair % 2 == 0, pair < 2
+            if left_orients != wanted_left or right_orients != wanted_right:
+                self.fault(f"pair {left_name}, {right_name} has orientations {' '.join(left_orients)} and "
+                           f"{' '.join(right_orients)}, not {' '.join(orients[o] for o in wanted_left)} "
+                           f"({' '.join(wanted_left)}) and {' '.join(orients[o] for o in wanted_right)} "
+                           f"({' '.join(wanted_right)}) with the pins toward the channel")
             gap = right_x - (left_x + width)
             if gap < 15.0 - 1e-6 or abs(gap - channel) > 0.001:
                 self.fault(f"channel between {left_name} and {right_name} is {gap:.3f} um, not {channel}")
             edge = left_x if west else right_x + width
             if abs(edge - (core[0] if west else core[2])) > 0.001:
                 self.fault(f"pair {left_name}, {right_name} is not flush with the {'west' if west else 'east'} core edge")
-            # a soft blockage covers the channel
+            # a soft blockage covers the channel over the height of the stacks
             low, high = (left_x + width + halo, right_x - halo)
-            y = left["at"][1]
             covered = any(b["placement"] and b["soft"] and b["rect"][0] <= low + 0.001 and b["rect"][2] >= high - 0.001
-                          and b["rect"][1] <= y + 0.001 and b["rect"][3] >= y + height - 0.001
+                          and b["rect"][1] <= y + 0.001 and b["rect"][3] >= y + site_height - 0.001
                           for b in self.design["blockages"])
             if not covered:
                 self.fault(f"no soft placement blockage over the channel of {left_name}, {right_name}")

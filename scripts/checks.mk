@@ -11,6 +11,9 @@ CHECKS_REPORTS = $(CHECKS_FLOW)/reports/asap7/body_demod/base
 CHECKS_SIGNOFF ?= $(CHECKS_PROJECT)/build/signoff/body_demod
 CHECKS_CONFIG ?= $(CHECKS_PROJECT)/signoff/body_demod.toml
 CHECKS_DESIGN ?= $(CHECKS_PROJECT)/design.json
+CHECKS_FLOW_CONFIG ?= $(CHECKS_PROJECT)/flow/config.mk
+# the SRAM power check's master, count and band, such as --macro fakeram7_128x64 --count 16 --band least
+CHECKS_SRAM_ARGS ?=
 CHECKS_ORDERS ?= apb_first,core_first,together
 CHECKS_HANDSHAKE_RTL ?= $(CHECKS_PROJECT)/rtl
 CHECKS_COMMON := check-slvt check-outline check-sram-power check-four-state check-four-state-netlist check-scan
@@ -20,15 +23,15 @@ CHECKS ?= $(CHECKS_COMMON)
 check_run = mkdir -p $(CHECKS_DIR) && set -o pipefail && $(1) 2>&1 | tee $(CHECKS_DIR)/$(2).txt
 
 check-slvt:
-	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/slvt_share.py $(CHECKS_RESULTS)/$(CHECKS_STAGE).def,slvt_share)
+	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/slvt_share.py $(CHECKS_RESULTS)/$(CHECKS_STAGE).def --design $(CHECKS_DESIGN),slvt_share)
 
 check-outline:
 	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/outline.py $(CHECKS_RESULTS)/$(CHECKS_STAGE).def \
-	  --netlist $(CHECKS_BASE_RESULTS)/1_2_yosys.v --config $(CHECKS_PROJECT)/flow/config.mk,outline)
+	  --netlist $(CHECKS_BASE_RESULTS)/1_2_yosys.v --config $(CHECKS_FLOW_CONFIG),outline)
 
 check-sram-power:
 	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/sram_power.py $(CHECKS_SIGNOFF) \
-	  --config $(CHECKS_CONFIG),sram_power)
+	  --config $(CHECKS_CONFIG) $(CHECKS_SRAM_ARGS),sram_power)
 
 check-four-state:
 	$(call check_run,$(CHECKS_PROJECT)/scripts/four_state.sh --design $(CHECKS_DESIGN) --out $(CHECKS_DIR)/four_state \
@@ -49,7 +52,7 @@ check-handshake:
 
 check-scan:
 	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/scan_shift.py --netlist $(CHECKS_RESULTS)/$(CHECKS_STAGE).v \
-	  --chains $(CHECKS_REPORTS)/scan_chains.txt,scan_shift)
+	  --chains $(CHECKS_REPORTS)/scan_chains.txt --out $(CHECKS_DIR)/scan,scan_shift)
 
 # every check runs, and the summary names those that failed
 checks:

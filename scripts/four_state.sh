@@ -2,9 +2,9 @@
 # four_state.sh [--netlist [NETLIST.v]] [--rtl FILE.sv ...] [--design FILE.json] [--out DIR] [+resets=ORDER,...]
 #   [+apb_reset_cycles=N] [+body=CASE|none] [+idle=CYCLES]
 # Runs the top from an unknown start through both resets, idle cycles and one body, and fails when a control
-# output is unknown after reset. The RTL is design.json's file list unless --rtl names other files or --design
-# another design file. Both reset orders run, apb_first and together, unless +resets names others of
-# apb_first, together and core_first.
+# output is unknown after reset. The RTL is design.json's file list and the model tb/NAME.sv of each of its
+# macros, unless --rtl names other files or --design another design file. Both reset orders run, apb_first and
+# together, unless +resets names others of apb_first, together and core_first.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -59,7 +59,7 @@ import json, sys
 from pathlib import Path
 root = Path(sys.argv[1])
 design = json.loads(Path(sys.argv[2]).read_text())
-for name in design["files"] + ["tb/fakeram_256x64.sv"]:
+for name in design["files"] + [f"tb/{macro}.sv" for macro in design["macros"]]:
     print(root / name)
 EOF
   printf '%s\n' "${cell_models[@]}" >> "$list"

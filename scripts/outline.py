@@ -12,6 +12,8 @@ import re
 import sys
 from pathlib import Path
 
+import check_floorplan
+
 ROOT = Path(__file__).resolve().parent.parent
 RESULTS = ROOT / "build/flow/results/asap7/body_demod/base"
 LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
@@ -76,10 +78,13 @@ def floorplan_masters(path):
 
 
 def read_setting(path, name):
-    found = re.search(rf"^\s*export\s+{name}\s*\??:?=\s*(\S+)", Path(path).read_text(), flags=re.M)
-    if not found:
+    try:
+        settings = check_floorplan.read_exports(path, {})
+    except check_floorplan.Unreadable as error:
+        raise Unreadable(str(error)) from None
+    if name not in settings:
         raise Unreadable(f"{path}: no {name}")
-    return float(found.group(1))
+    return float(settings[name])
 
 
 def main():
@@ -91,7 +96,8 @@ def main():
 
     try:
         utilization = read_setting(arguments.config, "FLOOR_UTILIZATION")
-        lefs = sorted(LEF_DIR.glob("asap7sc7p5t_28_*_1x_220121a.lef")) + sorted(LEF_DIR.glob("fakeram_*.lef"))
+        lefs = sorted(LEF_DIR.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
+        lefs += sorted(LEF_DIR.glob("fakeram_*.lef")) + sorted(LEF_DIR.glob("fakeram7_*.lef"))
         masters, sites = read_lef(lefs)
         die, rows = read_def(arguments.layout)
         used = floorplan_masters(arguments.netlist)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Share of super-low threshold (SLVT) cells among the standard cells of a netlist or DEF.
 
-Usage: slvt_share.py NETLIST.v|LAYOUT.def
+Usage: slvt_share.py NETLIST.v|LAYOUT.def [--design design.json]
 Exits 1 over the limit and on anything that cannot be read.
 """
 
@@ -55,10 +55,11 @@ def netlist_masters(path):
 def main():
     parser = argparse.ArgumentParser(description="share of SLVT cells")
     parser.add_argument("layout", help="flat netlist (.v) or DEF")
+    parser.add_argument("--design", default=str(ROOT / "design.json"), help="design file, whose macros are left out")
     arguments = parser.parse_args()
 
-    macros = set(json.loads((ROOT / "design.json").read_text()).get("macros") or [])
     try:
+        macros = set(json.loads(Path(arguments.design).read_text()).get("macros") or [])
         if arguments.layout.endswith(".def"):
             masters = def_masters(arguments.layout)
         else:

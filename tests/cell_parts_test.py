@@ -95,3 +95,12 @@ def test_empty_scope(tmp_path):
     code, output = run(tmp_path, scope="v")
     assert code == 1
     assert "no standard cells under 'v'" in output
+
+
+def test_sram_macros(tmp_path):
+    # both SRAM masters count as macros of their instance, not as its cells
+    for master in ("fakeram_256x64", "fakeram7_128x64"):
+        netlist = NETLIST.replace("  wire n1;", f"  wire n1;\n  {master} \\u.ram  (.clk(clk));")
+        code, output = run(tmp_path, netlist=netlist)
+        assert code == 0, output
+        assert any(line.split()[:5] == ["u", "7", "(6)", "0.9", "1"] for line in output.splitlines()), output

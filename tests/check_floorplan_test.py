@@ -10,11 +10,18 @@ import sys
 import tempfile
 from pathlib import Path
 
-CHECK = Path(__file__).resolve().parent.parent / "scripts" / "check_floorplan.py"
+SCRIPTS = Path(__file__).resolve().parent.parent / "scripts"
+CHECK = SCRIPTS / "check_floorplan.py"
+sys.path.insert(0, str(SCRIPTS))
+import check_floorplan  # noqa: E402
+
+# the SRAM master and the macros of a bank's stack, from the settings under test
+MASTER = "fakeram_256x64"
+STACK = 1
 
 
 def sram_mirrored(text):
-    return re.sub(r"(fakeram_256x64 \+ FIXED \( \d+ \d+ \)) FN", r"\1 N", text, count=1)
+    return re.sub(rf"({MASTER} \+ FIXED \( \d+ \d+ \)) FN", r"\1 N", text, count=1)
 
 
 def pin_on_east(text):
@@ -35,27 +42,64 @@ def scan_gate_open(text):
 
 
 def sram_moved(text):
-    return re.sub(r"(fakeram_256x64 \+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 2000), text, count=1)
+    return re.sub(rf"({MASTER} \+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 2000), text, count=1)
+
+
+def stack_broken(text):
+    # the top macro of bank 4, in the south-west, stands 2 um higher; with one macro a bank it leaves the
+    # south core edge
+    top = r"half\\\[{}\\\]\.".format(STACK - 1) if STACK > 1 else ""
+    pattern = rf"(- \S*g_bank\\\[4\\\]\.sram\.{top}macro {MASTER} \+ FIXED \( \d+ )(\d+)"
+    return re.sub(pattern, lambda m: m.group(1) + str(int(m.group(2)) + 2000), text, count=1)
+
+
+def banks_swapped(text):
+    # banks 0 and 1 change places, so bank 1 stands left of the channel
+    def swap(match):
+        return re.sub(r"g_bank\\\[([01])\\\]", lambda m: rf"g_bank\[{1 - int(m.group(1))}\]", match.group(0))
+    return re.sub(rf"^    - \S*g_bank\\\[[01]\\\]\S* {MASTER} .*$", swap, text, flags=re.M)
 
 
 def channel_open(text):
     return re.sub(r"    - PLACEMENT \+ SOFT RECT[^;]*;\n", "", text, count=1)
 
 
+def channel_short(text):
+    # the first soft blockage ends 2 um below the top of its stacks
+    def lower(match):
+        return f"{match.group(1)}{int(match.group(2)) - 2000} )"
+    return re.sub(r"(    - PLACEMENT \+ SOFT RECT \( \d+ \d+ \) \( \d+ )(\d+) \)", lower, text, count=1)
+
+
 def def_cut(text):
     return text[: len(text) // 2]
 
 
+def setting(text, name, value):
+    # a setting that an included file holds is overridden after the include
+    line = f"export {name} = {value}"
+    changed = re.sub(rf"^export {name} = .*$", line, text, count=1, flags=re.M)
+    return changed if changed != text or line in text else text + line + "\n"
+
+
 def settings_layer(text):
-    return text.replace("MAX_ROUTING_LAYER = M7", "MAX_ROUTING_LAYER = M8")
+    return setting(text, "MAX_ROUTING_LAYER", "M8")
 
 
 def settings_aspect(text):
-    return text.replace("FLOOR_ASPECT = 1.5", "FLOOR_ASPECT = 1.3")
+    return setting(text, "FLOOR_ASPECT", "1.3")
 
 
 def settings_chains(text):
-    return re.sub(r"SCAN_APB_CHAINS = \d+", "SCAN_APB_CHAINS = 2", text)
+    return setting(text, "SCAN_APB_CHAINS", "2")
+
+
+def settings_stack(text):
+    return setting(text, "SRAM_STACK", STACK + 1)
+
+
+def settings_include_gone(text):
+    return "include no_such_config.mk\n" + text
 
 
 def spare_moved(text):
@@ -84,7 +128,7 @@ def spare_delays_gone(text):
 
 
 def settings_spare_pitch(text):
-    return re.sub(r"SPARE_PITCH_X = [\d.]+", "SPARE_PITCH_X = 32.0", text)
+    return setting(text, "SPARE_PITCH_X", "32.0")
 
 
 CASES = [
@@ -93,11 +137,16 @@ CASES = [
     ("chain_broken", chain_broken, None, 1, "chain"),
     ("scan_gate_open", scan_gate_open, None, 1, "scan flops on no chain"),
     ("sram_moved", sram_moved, None, 1, "flush"),
+    ("stack_broken", stack_broken, None, 1, lambda: "does not stand" if STACK > 1 else "flush"),
+    ("banks_swapped", banks_swapped, None, 1, "channel between"),
     ("channel_open", channel_open, None, 1, "soft placement blockage"),
+    ("channel_short", channel_short, None, 1, "soft placement blockage"),
     ("def_cut", def_cut, None, 2, "cannot read"),
     ("settings_layer", None, settings_layer, 1, "MAX_ROUTING_LAYER is M8"),
     ("settings_aspect", None, settings_aspect, 1, "is not 1.3:1"),
     ("settings_chains", None, settings_chains, 1, "not only clk_apb"),
+    ("settings_stack", None, settings_stack, 1, "instances of"),
+    ("settings_include_gone", None, settings_include_gone, 2, "cannot read"),
     ("spare_moved", spare_moved, None, 1, "off its grid point"),
     ("spare_untied", spare_untied, None, 1, "is not tied off"),
     ("spare_gone", spare_gone, None, 1, "has no inv1"),
@@ -116,6 +165,12 @@ def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__.strip())
     placed, config = Path(sys.argv[1]), Path(sys.argv[2])
+    global MASTER, STACK
+    try:
+        settings = check_floorplan.read_settings(config)
+        MASTER, STACK = settings["SRAM_MASTER"], int(settings["SRAM_STACK"])
+    except (OSError, ValueError, check_floorplan.Unreadable) as error:
+        sys.exit(f"check_floorplan_test: cannot read {config}: {error}")
     passed = failed = 0
 
     code, output = run(placed, config)
@@ -126,9 +181,13 @@ def main():
         failed += 1
         print(f"FAIL unchanged design gives {code}:\n{output}")
 
-    original_def, original_config = placed.read_text(), config.read_text()
+    # the mutated settings stand in another folder, so an include names the original's folder
+    original_def = placed.read_text()
+    original_config = config.read_text().replace("$(dir $(lastword $(MAKEFILE_LIST)))", f"{config.resolve().parent}/")
     with tempfile.TemporaryDirectory() as folder:
         for name, change_def, change_config, wanted_code, wanted_text in CASES:
+            if callable(wanted_text):
+                wanted_text = wanted_text()
             def_path, config_path = Path(folder) / f"{name}.def", Path(folder) / f"{name}.mk"
             def_text = change_def(original_def) if change_def else original_def
             config_text = change_config(original_config) if change_config else original_config

@@ -1,3 +1,4 @@
+import json
 import re
 import subprocess
 import sys
@@ -105,6 +106,23 @@ def test_outline_unreadable(tmp_path):
     assert code == 1 and "cannot read" in output
 
 
+def test_outline_included_settings(tmp_path):
+    # a derivative's settings hold the utilization through an include of the base's, from their own folder
+    outline_case(tmp_path, 600, 80, 1248)
+    (tmp_path / "base.mk").write_text("export FLOOR_UTILIZATION = 0.52\n")
+    derivative = tmp_path / "derivative.mk"
+    derivative.write_text("include $(dir $(lastword $(MAKEFILE_LIST)))base.mk\nexport SRAM_STACK = 2\n")
+    arguments = (tmp_path / "outline.def", "--netlist", tmp_path / "outline.v", "--config", derivative)
+    code, output = python("outline.py", *arguments)
+    assert code == 0 and "set from 52," in output, output
+    derivative.write_text(derivative.read_text() + "export FLOOR_UTILIZATION = 0.40\n")
+    code, output = python("outline.py", *arguments)
+    assert code == 1 and "set from 40," in output, output
+    derivative.write_text("include $(dir $(lastword $(MAKEFILE_LIST)))missing.mk\n")
+    code, output = python("outline.py", *arguments)
+    assert code == 1 and "cannot read" in output and "missing.mk" in output, output
+
+
 # SRAM power
 
 def test_sram_power_case():
@@ -155,6 +173,70 @@ def test_sram_power_unreadable(tmp_path):
     unset.write_text("[power]\n")
     code, output = python("sram_power.py", CASES / "sram_power", "--config", unset)
     assert code == 1 and "nothing is added" in output and "below 3 mW" in output
+
+
+def gated_case(tmp_path, macro_mw, name="run"):
+    # sixteen 128 x 64 SRAMs whose own power rises from 0.3 to 1.8 mW with their accesses, 16.8 mW in all
+    lines = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w",
+             "output875\tBUFx2_ASAP7_75t_R\t2.2e-07\t4.05e-07\t1.1e-09\t6.261e-07"]
+    for index in range(16):
+        total = (0.3 + 0.1 * index) * 1e-3
+        lines.append(f"core.memory.g_bank[{index // 2}].sram.half[{index % 2}].macro\tfakeram7_128x64\t"
+                     f"{total - 1e-4:.6e}\t0\t1e-04\t{total:.6e}")
+    table = tmp_path / name / "power/instances.tsv"
+    table.parent.mkdir(parents=True)
+    table.write_text("\n".join(lines) + "\n")
+    config = tmp_path / f"{name}.toml"
+    config.write_text(f"[power]\nmacro_mw.fakeram_256x64 = 2.989\nmacro_mw.fakeram7_128x64 = {macro_mw}\n")
+    return table.parent.parent, config
+
+
+def gated_power(report, config, *arguments):
+    return python("sram_power.py", report, "--config", config, "--macro", "fakeram7_128x64", "--count", "16",
+                  *arguments)
+
+
+def test_sram_power_least(tmp_path):
+    report, config = gated_case(tmp_path, 2.75)
+    code, output = gated_power(report, config, "--band", "least")
+    assert code == 0, output
+    assert output.count("sram_power_mw ") == 16
+    assert "sram_macro_mw 2.75 (configured for each fakeram7_128x64)" in output
+    assert "sram_least_mw core.memory.g_bank[0].sram.half[0].macro 3.0500" in output
+    assert "sram_greatest_mw core.memory.g_bank[7].sram.half[1].macro 4.5500" in output
+    assert "sram_workload_power_mw 16.8000" in output
+    assert "sram_total_power_mw 60.8000" in output
+    # the busiest SRAMs lie far over the band that each one is held to without clock gating
+    code, output = gated_power(report, config)
+    assert code == 1 and "half[1].macro carries 4.5500 mW, more than 5% over" in output, output
+
+
+def test_sram_power_least_off(tmp_path):
+    report, config = gated_case(tmp_path, 2.65, "low")
+    code, output = gated_power(report, config, "--band", "least")
+    assert code == 1, output
+    assert "g_bank[0].sram.half[0].macro carries 2.9500 mW, below 3 mW" in output
+    assert "g_bank[0].sram.half[1].macro carries 3.0500 mW" not in output
+    report, config = gated_case(tmp_path, 2.9, "high")
+    code, output = gated_power(report, config, "--band", "least")
+    assert code == 1, output
+    assert "the least loaded core.memory.g_bank[0].sram.half[0].macro carries 3.2000 mW, more than 5% over 3 mW" in output
+    assert "below 3 mW" not in output
+
+
+def test_sram_power_least_count_and_macro(tmp_path):
+    report, config = gated_case(tmp_path, 2.75)
+    code, output = python("sram_power.py", report, "--config", config, "--macro", "fakeram7_128x64", "--band", "least")
+    assert code == 1 and "16 instances of fakeram7_128x64, not 8" in output, output
+    # the default macro has no instance in the run
+    code, output = python("sram_power.py", report, "--config", config, "--band", "least")
+    assert code == 1 and "has no instance of fakeram_256x64" in output, output
+    unset = tmp_path / "unset.toml"
+    unset.write_text("[power]\nmacro_mw.fakeram_256x64 = 2.989\n")
+    code, output = gated_power(report, unset, "--band", "least")
+    assert code == 1 and "sets no power.macro_mw for fakeram7_128x64" in output and "below 3 mW" in output, output
+    code, output = gated_power(report, config, "--band", "most")
+    assert code == 2 and "invalid choice" in output, output
 
 
 # four-state simulation
@@ -213,6 +295,37 @@ def test_four_state_design_missing(tmp_path):
     code, output = run(SCRIPTS / "four_state.sh", "--design", tmp_path / "none.json", "--out", tmp_path / "run")
     assert code == 1, output
     assert "cannot read" in output
+
+
+def test_four_state_design_macros(tmp_path):
+    # the SRAM models follow the design file's macros
+    design = json.loads((ROOT / "design_128x64.json").read_text())
+    design.pop("macros")
+    (tmp_path / "none.json").write_text(json.dumps(design))
+    code, output = run(SCRIPTS / "four_state.sh", "--design", tmp_path / "none.json", "--out", tmp_path / "none")
+    assert code == 1 and "cannot read" in output, output
+    design["macros"] = ["fakeram_512x8"]
+    (tmp_path / "other.json").write_text(json.dumps(design))
+    code, output = run(SCRIPTS / "four_state.sh", "--design", tmp_path / "other.json", "--out", tmp_path / "other")
+    assert code == 1 and "no file" in output and "tb/fakeram_512x8.sv" in output, output
+    files = (tmp_path / "other/files.f").read_text().splitlines()
+    assert str(ROOT / "rtl/derivative_128x64/sram_256x64.sv") in files
+
+
+def test_cell_models_sram(tmp_path):
+    netlist = tmp_path / "sram.v"
+    netlist.write_text("module small (clk);\n input clk;\n"
+                       " INVx1_ASAP7_75t_SL inverter (.A(clk), .Y(n1));\n"
+                       " fakeram7_128x64 \\core.memory.g_bank[0].sram.half[0].macro  (.clk(clk));\n"
+                       "endmodule\n")
+    code, output = python("cell_models.py", netlist, tmp_path / "models")
+    assert code == 0, output
+    assert str(ROOT / "tb/fakeram7_128x64.sv") in output.splitlines()
+    assert "fakeram_256x64" not in output
+    assert "module INVx1_ASAP7_75t_SL" in (tmp_path / "models/cell_flavours.v").read_text()
+    netlist.write_text(netlist.read_text().replace("fakeram7_128x64", "fakeram_512x8"))
+    code, output = python("cell_models.py", netlist, tmp_path / "models")
+    assert code == 1 and "no model" in output and "fakeram_512x8" in output, output
 
 
 def test_four_state_unknown_order(tmp_path):
