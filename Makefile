@@ -2,6 +2,8 @@ PYTHON ?= python3
 CONFIG := signoff/body_demod.toml
 # the faster speed grade, signed off on the same layout
 GRADE_CONFIG := signoff/body_demod_fast_grade.toml
+# the derivative with sixteen 128 x 64 SRAMs, a layout of its own (LAYOUT=128x64)
+DERIVATIVE_CONFIG := signoff/body_demod_128x64.toml
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
@@ -30,24 +32,61 @@ unit-test:
 	sh tests/units/run.sh
 	sh tests/units/run_handshake.sh
 	sh tests/units/run_core_reset.sh
+	sh tests/units/run_bank.sh
 
 # sign-off checks that need only the sources
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 	signoff run $(GRADE_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_fast_grade
+	signoff run $(DERIVATIVE_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/function_128x64
 
-# constraints and taps of the placed design
+# constraints and taps of the placed design, in each configuration of the layout
 signoff-early: flow-ci
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early
-	signoff run $(GRADE_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early_fast_grade
+	for config in $(LAYOUT_CONFIGS); do \
+	  signoff run $$config --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early_$$(basename $$config .toml) \
+	  || exit 1; \
+	done
 
 # project checks that a placed design can answer
 placed-checks: flow-ci
 	$(MAKE) --no-print-directory check-slvt check-outline check-four-state check-scan
 
-ci: model-test cases-check kernel-test core-test unit-test checks-test signoff-function flow-ci signoff-early placed-checks
+# the derivative in CI: its flow to global placement with the stage's checks, and the early sign-off
+derivative-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt
+	signoff run $(DERIVATIVE_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early_body_demod_128x64
 
-.PHONY: model-test cases-check kernel-test core-test unit-test signoff-function signoff-early placed-checks ci
+# both layouts side by side, eight threads each
+layouts-ci:
+	$(MAKE) -j2 --output-sync=recurse layout-ci-base layout-ci-128x64
+
+layout-ci-base:
+	$(MAKE) --no-print-directory flow-ci signoff-early placed-checks
+
+layout-ci-128x64:
+	$(MAKE) --no-print-directory LAYOUT=128x64 derivative-ci
+
+ci: model-test cases-check kernel-test core-test unit-test checks-test signoff-function layouts-ci
+
+.PHONY: model-test cases-check kernel-test core-test unit-test signoff-function signoff-early placed-checks ci \
+  derivative-ci layouts-ci layout-ci-base layout-ci-128x64
+
+# both layouts to GDS side by side, then the sign-off of each: release 1.4's layout at both speed grades and
+# the derivative
+signoff:
+	$(MAKE) -j2 --output-sync=recurse layout-final-base layout-final-128x64
+	failed=0; \
+	$(MAKE) --no-print-directory signoff-layout || failed=1; \
+	$(MAKE) --no-print-directory LAYOUT=128x64 signoff-layout || failed=1; \
+	test $$failed -eq 0
+
+layout-final-base:
+	$(MAKE) --no-print-directory final
+
+layout-final-128x64:
+	$(MAKE) --no-print-directory LAYOUT=128x64 final
+
+.PHONY: signoff layout-final-base layout-final-128x64
 
 # small picture of a placed or routed stage for a run record: make run-picture STAGE=3_place OUT=runs/NAME.jpg
 STAGE ?= 3_place

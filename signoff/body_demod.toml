@@ -1,4 +1,4 @@
-include = ["signoff/body_demod.limits.toml", "signoff/body_demod_common.toml", "signoff/body_demod_power.toml"]
+include = ["signoff/body_demod.limits.toml", "signoff/body_demod_common.toml", "signoff/body_demod_layout.toml", "signoff/body_demod_power.toml"]
 design = "design.json"
 
 [[mode]]

@@ -1,4 +1,4 @@
-include = ["signoff/body_demod_fast_grade.limits.toml", "signoff/body_demod_common.toml", "signoff/body_demod_power.toml"]
+include = ["signoff/body_demod_fast_grade.limits.toml", "signoff/body_demod_common.toml", "signoff/body_demod_layout.toml", "signoff/body_demod_power.toml"]
 # equal to design.json but for the clk_core period, so that the workload runs at 1,209.6 MHz
 design = "design_fast_grade.json"
 
