@@ -5,6 +5,8 @@ GRADE_CONFIG := signoff/body_demod_fast_grade.toml
 # the derivative with sixteen 128 x 64 SRAMs, a layout of its own (LAYOUT=128x64)
 DERIVATIVE_CONFIG := signoff/body_demod_128x64.toml
 SIGNOFF_CORES ?= 8
+# the derivative's source checks run beside release 1.4's layout in CI
+DERIVATIVE_CORES ?= 4
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -38,7 +40,10 @@ unit-test:
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 	signoff run $(GRADE_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/function_fast_grade
-	signoff run $(DERIVATIVE_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+
+# the derivative's sources: the locked bench, coverage and the mutant draw on its RTL
+signoff-function-128x64:
+	signoff run $(DERIVATIVE_CONFIG) --only design,bench,coverage,mutants -j $(DERIVATIVE_CORES) \
 	  --out build/signoff/function_128x64
 
 # constraints and taps of the placed design, in each configuration of the layout
@@ -63,13 +68,13 @@ layouts-ci:
 layout-ci-base:
 	$(MAKE) --no-print-directory flow-ci signoff-early placed-checks
 
-layout-ci-128x64:
+layout-ci-128x64: signoff-function-128x64
 	$(MAKE) --no-print-directory LAYOUT=128x64 derivative-ci
 
 ci: model-test cases-check kernel-test core-test unit-test checks-test signoff-function layouts-ci
 
 .PHONY: model-test cases-check kernel-test core-test unit-test signoff-function signoff-early placed-checks ci \
-  derivative-ci layouts-ci layout-ci-base layout-ci-128x64
+  signoff-function-128x64 derivative-ci layouts-ci layout-ci-base layout-ci-128x64
 
 # both layouts to GDS side by side, then the sign-off of each: release 1.4's layout at both speed grades and
 # the derivative

@@ -12,6 +12,9 @@ HANDOFF_FOLDER := handoff
 # read the period from the environment, and sign-off passes each grade its own
 export CLK_CORE_PERIOD_PS := 826.72
 HANDOFF_GRADES := 1088 1210
+LAYOUT_SRAM_COUNT := 8
+LAYOUT_CLOCK_MHZ := 1,209.6
+LAYOUT_VIEW_WAIVERS :=
 LAYOUT_CONFIGS := signoff/body_demod.toml signoff/body_demod_fast_grade.toml
 LAYOUT_POWER := signoff/body_demod_power.toml
 LAYOUT_CHECKS := $$(CHECKS_COMMON) check-handshake check-sram-power-grade
@@ -24,6 +27,14 @@ HANDOFF_FOLDER := handoff_128x64
 # one grade, 1,088.64 MHz
 export CLK_CORE_PERIOD_PS := 918.58
 HANDOFF_GRADES := 1088
+LAYOUT_SRAM_COUNT := 16
+LAYOUT_CLOCK_MHZ := 1,088.64
+# The timing model misses car_ready's falling path into the unloader's fill count, which runs through a
+# full adder's sum, a non-unate arc, and takes the next register's requirement instead: the view asks for
+# setup 4.5 ps short of the flat run's 1.1 ps at SS (2.2 ps at TT). The port's budget leaves over 300 ps.
+LAYOUT_VIEW_WAIVERS := --waive car_ready:setup:fall:6
+# the view checks' own tests run with release 1.4's views
+VIEWS_SELF_TEST ?=
 LAYOUT_CONFIGS := signoff/body_demod_128x64.toml
 LAYOUT_POWER := signoff/body_demod_128x64_power.toml
 LAYOUT_CHECKS := $$(CHECKS_COMMON)
@@ -264,7 +275,7 @@ view-checks: handoff $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/flat
 	python3 $(FLOW_PROJECT)/scripts/check_lef.py $(HANDOFF_DIR)/body_demod.lef $(FLOW_RESULTS)/6_final.def \
 	  $(if $(VIEWS_LEF_ORDER_AGAINST),--order-against $(VIEWS_LEF_ORDER_AGAINST)) \
 	  > $(VIEWS_CHECK_DIR)/lef.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/lef.txt; test $$status -eq 0
-	python3 $(FLOW_PROJECT)/scripts/check_liberty.py $(VIEWS_CHECK_DIR) $(HANDOFF_DIR) \
+	python3 $(FLOW_PROJECT)/scripts/check_liberty.py $(VIEWS_CHECK_DIR) $(HANDOFF_DIR) $(LAYOUT_VIEW_WAIVERS) \
 	  > $(VIEWS_CHECK_DIR)/liberty.txt; status=$$?; cat $(VIEWS_CHECK_DIR)/liberty.txt; test $$status -eq 0
 	$(if $(VIEWS_SELF_TEST),cd $(FLOW_PROJECT) && python3 -m pytest -q tests/views_test.py)
 
@@ -300,7 +311,7 @@ path-report: $(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPTS)/path_report.tcl $(FLOW_
 	  $(PNR_RUN) -log $(PATH_REPORT_DIR)/func_1088_SS.log $(FLOW_SCRIPTS)/path_report.tcl > /dev/null \
 	  || { tail -5 $(PATH_REPORT_DIR)/func_1088_SS.log; exit 1; }
 	python3 $(FLOW_PROJECT)/scripts/path_summary.py $(PATH_REPORT_DIR) $(FLOW_REPORTS)/scan_chains.txt \
-	  > $(FLOW_REPORTS)/path_summary.txt || { cat $(FLOW_REPORTS)/path_summary.txt; exit 1; }
+	  --srams $(LAYOUT_SRAM_COUNT) --clock $(LAYOUT_CLOCK_MHZ) > $(FLOW_REPORTS)/path_summary.txt || { cat $(FLOW_REPORTS)/path_summary.txt; exit 1; }
 	cat $(FLOW_REPORTS)/path_summary.txt
 
 # the whole flow to GDS and the views, then every sign-off check of the layout's configurations (both modes,
@@ -367,3 +378,17 @@ flow-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt place flow-check-test
 	$(call equivalence,$(SYNTH_OUT),$(FLOW_RESULTS)/3_place.v,$(EQUIV_DIR))
 
 .PHONY: synth unit-cells floorplan place cts global-route route final handoff view-checks signoff-layout path-report flow-ci flow-check-test flow-picture FORCE
+
+# setup slack by design group of a stage, slow corner, functional mode: make group-report GROUP_STAGE=4_cts
+GROUP_STAGE ?= 4_cts
+GROUP_SLACK ?= 100
+group-report: $(FLOW_RESULTS)/$(GROUP_STAGE).odb $(FLOW_SCRIPTS)/group_report.tcl
+	cd $(FLOW_DIR) && GROUP_REPORT_LIBS='$(call handoff_libs,SS)' GROUP_REPORT_DB=$(FLOW_RESULTS)/$(GROUP_STAGE).odb \
+	  GROUP_REPORT_SPEF=$(if $(filter 6_final,$(GROUP_STAGE)),$(FLOW_RESULTS)/6_final.spef) \
+	  GROUP_REPORT_SDC=$(FLOW_SDC) GROUP_REPORT_SLACK=$(GROUP_SLACK) PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  GROUP_REPORT_OUT=$(FLOW_REPORTS)/groups_$(GROUP_STAGE).tsv \
+	  $(PNR_RUN) -log $(FLOW_REPORTS)/groups_$(GROUP_STAGE).log $(FLOW_SCRIPTS)/group_report.tcl > /dev/null
+	python3 $(FLOW_PROJECT)/scripts/group_summary.py $(FLOW_REPORTS)/groups_$(GROUP_STAGE).tsv \
+	  --period $(CLK_CORE_PERIOD_PS) | tee $(FLOW_REPORTS)/groups_$(GROUP_STAGE).txt
+
+.PHONY: group-report

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Compare the block's Liberty views with the flat timing of its routed layout.
 
-Usage: check_liberty.py FLAT_DIR LIBERTY_DIR [CORNER ...]
+Usage: check_liberty.py FLAT_DIR LIBERTY_DIR [CORNER ...] [--waive PIN:CHECK:TRANSITION:MAX_PS ...]
 
 FLAT_DIR holds flat_CORNER.tsv from flow/check_liberty.tcl, LIBERTY_DIR the views body_demod_CORNER.lib.
 Exit 0 when every group agrees within the tolerance, 1 on a difference or a missing arc, 2 when a file
-can't be read.
+can't be read. A waiver lets one arc differ by up to MAX_PS at any corner; it is printed with its
+difference, and a waiver that no arc needs is a fault.
 """
 
 import bisect
@@ -265,7 +266,7 @@ def group_name(pin):
     return re.sub(r"\[\d+\]$", "[*]", pin)
 
 
-def compare(corner, flat_path, liberty_path):
+def compare(corner, flat_path, liberty_path, waivers=None, used=None):
     try:
         flat_corner, insertion, clocks, flat, paths, asynchronous = read_flat(flat_path)
         directions, arcs, tree = liberty_arcs(liberty_path)
@@ -310,7 +311,12 @@ def compare(corner, flat_path, liberty_path):
             entry["faults"] += 1
             continue
         difference = reference - value
-        if abs(difference) > TOLERANCE_PS:
+        waiver = (waivers or {}).get((pin, check, transition))
+        if waiver is not None and TOLERANCE_PS < abs(difference) <= waiver:
+            used.add((pin, check, transition))
+            lines.append(f"{corner} waived {pin} {check} {transition}: view {reference:.1f} ps, flat {value:.1f} ps "
+                         f"({paths[key]}), differs by {difference:+.1f} ps, within the waiver's {waiver:g} ps")
+        elif abs(difference) > TOLERANCE_PS:
             faults.append(f"{pin}: {check} {transition} view {reference:.1f} ps, flat {value:.1f} ps ({paths[key]}), "
                           f"differs by {difference:+.1f} ps")
             entry["faults"] += 1
@@ -344,22 +350,41 @@ def compare(corner, flat_path, liberty_path):
 
 
 def main():
-    if len(sys.argv) < 3:
-        print("usage: check_liberty.py FLAT_DIR LIBERTY_DIR [CORNER ...]")
+    arguments = []
+    waivers = {}
+    words = sys.argv[1:]
+    while words:
+        word = words.pop(0)
+        if word != "--waive":
+            arguments.append(word)
+            continue
+        fields = words.pop(0).split(":") if words else []
+        try:
+            waivers[tuple(fields[:3])] = float(fields[3])
+        except (IndexError, ValueError):
+            fields = []
+        if len(fields) != 4:
+            print("check_liberty: a waiver is PIN:CHECK:TRANSITION:MAX_PS")
+            sys.exit(2)
+    if len(arguments) < 2:
+        print("usage: check_liberty.py FLAT_DIR LIBERTY_DIR [CORNER ...] [--waive PIN:CHECK:TRANSITION:MAX_PS ...]")
         sys.exit(2)
-    flat_dir = Path(sys.argv[1])
-    liberty_dir = Path(sys.argv[2])
-    corners = sys.argv[3:] or list(CORNERS)
+    flat_dir = Path(arguments[0])
+    liberty_dir = Path(arguments[1])
+    corners = arguments[2:] or list(CORNERS)
     details = []
+    used = set()
     for corner in corners:
         flat_path = flat_dir / f"flat_{corner}.tsv"
         liberty_path = liberty_dir / f"body_demod_{corner}.lib"
         for path in (flat_path, liberty_path):
             if not path.is_file():
                 fail_read(f"no file {path}")
-        lines, found = compare(corner, flat_path, liberty_path)
+        lines, found = compare(corner, flat_path, liberty_path, waivers, used)
         print("\n".join(lines))
         details += found
+    for waiver in sorted(set(waivers) - used):
+        details.append(f"FAULT waiver {':'.join(waiver)} is needed at no corner")
     print("\n".join(details))
     print(f"tolerance {TOLERANCE_PS:g} ps, input slew {INPUT_SLEW:g} ps, output load {OUTPUT_LOAD:g} fF "
           "and the port's own capacitance")

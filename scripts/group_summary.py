@@ -13,6 +13,7 @@ import sys
 
 # first match wins; a rule tests the endpoint, or the startpoint where it says so
 GROUPS = [
+    ("SRAM clock-gate enables", "end", r"sram[./]half\[\d+\][./]gate[./]gate/ENA$"),
     ("clock-gate enables, RTL gates", "end", r"(^|[./])gate(\.gate)?/ENA$"),
     ("clock-gate enables, inferred gates", "end", r"clockgate\$_?\d+/ENA$"),
     ("row engine", "end", r"g_row_engine"),
@@ -21,6 +22,7 @@ GROUPS = [
     ("operand-file read", "start", r"core[./]operands[./](address|live)"),
     ("operand-file read", "end", r"core[./]lanes[./](vector|lane_value|lane_tag)"),
     ("transpose and rounding", "end", r"core[./]lanes[./](g_transpose_bank|g_round|held|column_value|previous|shared|first|b_key|b_column|a_tag|slot_key|control_tag|bank_entry)"),
+    ("SRAM read and select", "start", r"core[./]memory[./]g_bank\S*[./](macro/rd_out|read_half)"),
     ("SRAM read and crossbar", "start", r"core[./]memory[./](g_bank|bank)\S*/(Q|dout|rd_out)"),
     ("SRAM read and crossbar", "end", r"core[./](memory|operands)"),
     ("through bus", "end", r"^(thru[./]|thru_out)"),

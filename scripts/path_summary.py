@@ -1,6 +1,9 @@
 """Summary of the routed layout's path reports: worst paths, hold padding by class, clock arrival, chains.
 
-Usage: path_summary.py PATH_REPORT_DIR SCAN_CHAINS_TSV
+Usage: path_summary.py PATH_REPORT_DIR SCAN_CHAINS_TSV [--srams N] [--clock MHZ]
+
+N is the layout's count of SRAM clock pins (8 unless given), MHZ the clk_core of the path report's
+functional sessions (1,209.6 unless given).
 """
 
 import re
@@ -77,7 +80,7 @@ def padding_class(record):
     end = record["end"]
     if "/" not in end:
         return "output ports"
-    if re.search(r"\.sram\.macro/", end):
+    if re.search(r"\.sram\.(half\[\d+\]\.)?macro/", end):
         return "SRAM pins"
     if end.endswith("/SI"):
         return "scan shift paths"
@@ -89,16 +92,23 @@ def padding_class(record):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: path_summary.py PATH_REPORT_DIR SCAN_CHAINS_TSV")
-    folder = Path(sys.argv[1])
+    arguments = sys.argv[1:]
+    options = {"--srams": "8", "--clock": "1,209.6"}
+    while len(arguments) > 2 and arguments[-2] in options:
+        options[arguments[-2]] = arguments[-1]
+        arguments = arguments[:-2]
+    if len(arguments) != 2 or not options["--srams"].isdigit():
+        fail("usage: path_summary.py PATH_REPORT_DIR SCAN_CHAINS_TSV [--srams N] [--clock MHZ]")
+    sram_count = int(options["--srams"])
+    folder = Path(arguments[0])
+    sys.argv[2:] = [arguments[1]]
     out = []
 
     # worst paths
     setup = {key: read_paths(folder / f"{key[0]}_{key[1]}.max.tsv") for key in
              [(mode, corner) for mode in MODES for corner in CORNERS]}
     hold = {key: read_paths(folder / f"{key[0]}_{key[1]}.min.tsv") for key in setup}
-    out += path_table("worst setup paths, func at SS, 1,209.6 MHz", setup[("func", "SS")][:10])
+    out += path_table(f"worst setup paths, func at SS, {options['--clock']} MHz", setup[("func", "SS")][:10])
     spec_grade = read_paths(folder / "func_1088_SS.max.tsv")
     out += path_table("worst setup paths, func at SS, 1,088.64 MHz", spec_grade[:3])
     out += path_table("worst setup paths, shift at SS", setup[("shift", "SS")][:3])
@@ -188,8 +198,8 @@ def main():
             if " port registers " in line or " SRAM " in line:
                 out.append("  " + line.split(" ", 1)[1])
         sram = [float(match) for match in re.findall(r"SRAM \S+: insertion (-?[0-9.]+)", path.read_text())]
-        if len(sram) != 8:
-            fail(f"{path.name}: {len(sram)} SRAM clock arrivals, not 8")
+        if len(sram) != sram_count:
+            fail(f"{path.name}: {len(sram)} SRAM clock arrivals, not {sram_count}")
         out.append(f"  SRAM clock pins: insertion mean {statistics.mean(sram):.1f}, min {min(sram):.1f}, "
                    f"max {max(sram):.1f}, skew {max(sram) - min(sram):.1f}")
 

@@ -308,6 +308,27 @@ def test_liberty_setup_shifted(flat_dir):
                      r"setup rise .* FAIL", out), out
 
 
+def test_liberty_waiver_covers(flat_dir):
+    code, out = run(sys.executable, ROOT / "scripts/check_liberty.py", flat_dir,
+                    liberty_copy("liberty_setup_shifted", setup_shifted), CORNER, "--waive", "thru_in_data[7]:setup:rise:60")
+    assert code == 0, out
+    assert re.search(r"waived thru_in_data\[7\] setup rise: .* differs by \+50\.0 ps, within the waiver's 60 ps", out), out
+
+
+def test_liberty_waiver_short(flat_dir):
+    code, out = run(sys.executable, ROOT / "scripts/check_liberty.py", flat_dir,
+                    liberty_copy("liberty_setup_shifted", setup_shifted), CORNER, "--waive", "thru_in_data[7]:setup:rise:40")
+    assert code == 1, out
+    assert "FAULT thru_in_data[7]: setup rise" in out and "waiver thru_in_data[7]:setup:rise is needed at no corner" in out, out
+
+
+def test_liberty_waiver_unneeded(flat_dir):
+    code, out = run(sys.executable, ROOT / "scripts/check_liberty.py", flat_dir, HANDOFF, CORNER,
+                    "--waive", "smp_valid:hold:rise:5")
+    assert code == 1, out
+    assert "waiver smp_valid:hold:rise is needed at no corner" in out, out
+
+
 def test_liberty_arc_dropped(flat_dir):
     code, out = check_liberty(flat_dir, liberty_copy("liberty_hold_dropped", hold_dropped))
     assert code == 1, out
