@@ -595,3 +595,89 @@ are its findings.
      - ``make power-table`` on the release layout at 1,088.64 MHz, by unit
        and cell class, against run 20 (run 24), and on the trial's layout
        (run 23).
+
+Release 1.5 review
+------------------
+
+The plan of release 1.5, a derivative with each bank built from two
+``fakeram7_128x64`` macros, was reviewed against release 1.4's layout, its
+clock tree and its power run before any change. Rows D1 to D5 are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - D1
+     - The SRAM clock pin is 25 fF, and the gate wrapper is an ``ICGx1``,
+       which the repair may not resize. Into that pin it gives about
+       385 ps of transition at SS (estimate), against the clock check's
+       60 ps at a clock pin and the view's 227 ps maximum.
+     - high
+     - A clock buffer between each macro's gate and its pin, placed by
+       the clock-tree hooks beside the pin, with the gate beside it
+       (``BUFx4``, as release 1.4 drives each SRAM clock pin).
+     - The sign-off clocks and electrical checks on the sixteen pins, and
+       each pin's transition in the path report's clock record: 63.1 to
+       63.9 ps at SS, 41.9 to 42.4 ps at TT (run 28).
+   * - D2
+     - Balanced by the tree, the gated macro clocks would lose release
+       1.4's lead over the bank registers and the SRAM pins would need
+       hold padding, about as much as run 06's 961 buffers. The hooks also
+       take each SRAM pin off its net, which would leave a gate without a
+       register behind it and stop the tree builder.
+     - high
+     - The hooks take each gate's clock pin off the tree instead of the
+       SRAM pin, and hang the gate on the register tree's tap that brings
+       the pin nearest 80 ps ahead of its bank registers, the gate's and
+       the buffer's delays counted. As in release 1.4 the earliest tap is
+       taken and the lead falls short of 80 ps: measured on the routed
+       layouts at SS, release 1.4's pins lead their bank registers by 50.1
+       to 56.5 ps and the derivative's by 46.5 to 56.3 ps. A placement of
+       the gates at the tap instead of the macro gave -42 to +18 ps and
+       was dropped (run 27).
+     - Each pin's arrival and lead over its 74 bank registers in the clock
+       record at SS, TT and FF; the path report's SRAM-pin hold class,
+       empty; gating slack on the sixteen enables, +254.1 ps after the
+       tree (runs 27 and 28).
+   * - D3
+     - With release 1.4's cells the 160.5 um2 that the macros add would
+       move the floorplan script's outline to the next step (estimate),
+       while the outline check reads only the 256 x 64 macro's LEF.
+     - medium
+     - The outline follows the script's rule on the derivative's first
+       synthesis: 10,298.7 um2 of cells at 918.58 ps and 5,778.4 um2 of
+       macros gave 52.2%, so the outline and pins stay release 1.4's and
+       the derivative is a drop-in. The outline, floorplan and SRAM power
+       checks read the derivative's macro and stacked placement.
+     - The first synthesis and floorplan record (run 27), the derivative's
+       outline and floorplan checks, and the LEF view check (run 28).
+   * - D4
+     - The bank address register loads every cycle and takes the queue
+       head's address while the bank idles. A read select taken from it
+       picks the wrong half when a bank reads address 20 and then idles
+       with a queued write to address 200.
+     - medium
+     - A select register in each bank, loaded from address bit 7 when the
+       bank reads and held otherwise.
+     - ``tests/units/run_bank.sh``: the two-macro bank against one
+       256 x 64 model on every read, the review's case among the directed
+       sequences, an assertion on the select register, and four wrapper
+       mutants that it must refuse. The locked bench's mutant draw leaves
+       one survivor in the wrapper (the select loaded whenever the bank
+       does not write), which the bank test's select assertion kills;
+       its read data equal the design's, since the select is only used
+       in the cycle after a read.
+   * - D5
+     - A second synthesis, floorplan, placement and early sign-off after
+       the base's add about 8 to 12 minutes to CI (estimate).
+     - medium
+     - The derivative's flow stops at global placement and runs beside the
+       base's layout, with its bench, coverage and mutant draw, each on
+       eight or four threads.
+     - A timed ``.ci/run`` from a clean clone (README).

@@ -1610,8 +1610,11 @@ be 3 mW less that figure, -0.08 mW on average, and the sign-off command takes no
 below, so none is set. The drop run therefore charges each SRAM 0 to 5% more than 3 mW, which is on the
 safe side; the project's SRAM power check holds each instance to that band. At the faster grade the view
 charges its clock energy 11% more often, 3.36 to 3.37 mW an instance (run 24), and the check's band
-follows the clock. These figures rest on the
-typical-only SRAM view and are estimates.
+follows the clock. In the 128 x 64 derivative each macro is clocked only when accessed and gives 0.43 to
+0.49 mW on the workload, so ``macro_mw`` adds 2.574 mW to each, 3 mW less the least-loaded instance; the
+SRAM power check then holds every instance at 3 mW or more and the least-loaded one within 5% of it, and
+the SRAMs' own workload power, the macro figure less 16 x 2.574 mW, is a goal of its own. These figures
+rest on the typical-only SRAM view and are estimates.
 
 RTL freeze
 ==========
@@ -1762,6 +1765,53 @@ and later RTL changes follow the rule above.
      - run 23: the default price, set for cores short of room, left -44.8 ps where this closed every end
    * - The crossing and ``rst_apb_n`` bound is 800 ps in both grades (constraints).
      - the bound stays below one ``clk_core`` period of the faster grade, as 900 ps was below 918.58 ps
+
+Release 1.5
+-----------
+
+Release 1.5 adds a derivative for a chip whose memory list has the platform's 128-word by 64-bit SRAM,
+``fakeram7_128x64``, and not the 256-word one. It is the same block, with the same function, logical
+interface, pins, modes, clocks and port budgets, signed off at 1,088.64 MHz against the specification's
+limits (``signoff/body_demod_128x64.toml``); only the body store's banks change. It is a second layout
+from the same tree (``make LAYOUT=128x64``), built at 918.58 ps, and release 1.4 stays the eight-SRAM
+block at both grades with its sources and layout unchanged: rebuilt with the scripts of release 1.5,
+release 1.4's netlist and DEF are the same byte for byte.
+
+Each bank is two macros behind a wrapper with release 1.4's bank ports, ``rtl/derivative_128x64/
+sram_256x64.sv``, which ``design_128x64.json`` names in place of ``rtl/sram_256x64.sv``. Address bit 7
+selects the macro and bits 6:0 the word, so the upper macro holds words 128 to 242 and every access
+touches one macro of one bank; the banking, masks, queues and sequencer are unchanged, and the schedule
+model checks one access a macro and cycle. No stage is added: the body latency stays 9,566 cycles and the
+interval 9,568. The RTL was frozen again after the changes below, at commit 68ab6b7, and later RTL changes
+follow the rule above.
+
+.. list-table:: Changes of release 1.5
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Each macro's clock goes through a clock gate of its own, enabled by the registered bank enable and
+       address bit 7; chip and write enables reach only the addressed macro. The gates' test pins are tied
+       low in the RTL and take ``scan_en`` in the layout's scan swap, as synthesis's gates do.
+     - the view charges 2.69 pJ of clock energy a cycle whatever the chip enable: sixteen free-running
+       macros would draw about 48.7 mW, gated they draw 7.3 mW on the workload (run 28, estimate)
+   * - A select register in each bank, loaded from address bit 7 when the bank reads, drives the 2:1 read
+       select in front of the store's read register.
+     - design review D4: the bank address register follows the write queue while the bank idles
+   * - Each bank's macros stand one above the other in its 256 x 64 site, 2.16 um apart, with the same
+       orientation (layout, ``SRAM_STACK`` and ``SRAM_STACK_GAP``).
+     - run 27: a flipped lower macro had its pins off the M4 tracks, and abutting macros left routing
+       violations at the upper macro's lowest pins
+   * - A clock buffer between each gate and its macro's pin, and the gate hung on the register tree's
+       tap for the lead (layout, clock-tree hooks).
+     - design review D1 and D2
+
+The derivative's first synthesis gave 52.2% starting utilization in release 1.4's core, so the outline,
+pins, straps and feed points are release 1.4's and the derivative is a drop-in replacement (review D3).
+The SRAM pins lead their bank registers by 46.5 to 56.3 ps at SS, as release 1.4's do (50.1 to 56.5 ps),
+short of the hooks' 80 ps target, and need no hold padding. The gates' wires load the store's tree root,
+which clocks the store's registers later than release 1.4 and adds hold padding on paths into them
+(run 28).
 
 Release 1.2
 -----------

@@ -26,12 +26,13 @@ GROUPS = [
     ("SRAM read and crossbar", "start", r"core[./]memory[./](g_bank|bank)\S*/(Q|dout|rd_out)"),
     ("SRAM read and crossbar", "end", r"core[./](memory|operands)"),
     ("through bus", "end", r"^(thru[./]|thru_out)"),
-    ("stream ports", "end", r"^(loader|unloader)[./]|^(smp|chv|car)_"),
+    ("stream ports", "end", r"^(loader|unloader)[./]|^(smp|chv|car|si)_"),
     ("SI unit", "end", r"^si[./]"),
     ("sequencer", "end", r"core[./]sequencer"),
     ("other core lanes", "end", r"core[./]lanes"),
     ("status counters", "end", r"^\w+_count\["),
     ("APB registers and crossings", "end", r"^(registers|status_crossing|control_crossing|apb_reset|core_reset)[./]|^apb_"),
+    ("scan chain outputs and spare flops", "end", r"^scan_out\[|^spare_"),
 ]
 
 

@@ -214,12 +214,30 @@ def analyse(run, netlist_path):
     clock_nets, sinks, roots = clock_network(cells, drivers, loads)
 
     units = {name: hierarchy_unit(name, master) for name, (master, _) in cells.items()}
+    # the registers that take the SRAMs' read data, straight or behind a derivative's 2:1 read select, through
+    # the repair's buffers and inverters
     hub = set()
     for net, (name, pin) in drivers.items():
-        if cells[name][0].startswith(MACRO):
-            for load, load_pin in loads.get(net, []):
-                if FLOPS.match(cells[load][0]) and load_pin == "D":
-                    hub.add(load)
+        if not cells[name][0].startswith(MACRO):
+            continue
+        frontier = [(net, 0)]
+        seen = set()
+        while frontier:
+            current, selects = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for load, load_pin in loads.get(current, []):
+                master = cells[load][0]
+                if FLOPS.match(master):
+                    if load_pin == "D":
+                        hub.add(load)
+                    continue
+                if master.startswith(MACRO) or (not BUFFERS.match(master) and selects):
+                    continue
+                output = next((n for p, n in cells[load][1].items() if p in OUTPUTS), None)
+                if output is not None:
+                    frontier.append((output, selects + (0 if BUFFERS.match(master) else 1)))
     for name in hub:
         units[name] = "hub"
     # a clock buffer or gate belongs to the unit of most of the registers below it
