@@ -9,7 +9,60 @@ new base layout (``make handoff``) built at the faster speed grade's clock and
 signed off at both grades, so a chip may clock ``clk_core`` at 1,088.64 MHz or
 at up to 1,209.6 MHz with the same views. The figures below come from that
 layout, made by run 24, whose sign-off passed in both configurations but for
-the comparison with release 1.3's recorded figures.
+the comparison with release 1.3's recorded figures. Release 1.5 adds a
+derivative built with sixteen 128 x 64 SRAMs, which fits the same outline and
+pins (section The 128 x 64 derivative).
+
+The 128 x 64 derivative
+-----------------------
+
+Release 1.5 adds a derivative for chips whose memory list has ``fakeram7_128x64`` and not
+``fakeram_256x64``: each bank of the body store is two 128-word macros. A chip holds one of the two, release
+1.4's block or the derivative; both are the cell ``body_demod``. The derivative is a drop-in replacement:
+its outline, pins (the LEF's pin section equals release 1.4's), M7 straps, feed points, logical interface,
+modes, port budgets and reset rules are release 1.4's, and so is the body latency of 9,566 cycles. It is
+signed off at 1,088.64 MHz only; the faster grade is not offered for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - Release 1.4, run 24
+     - Derivative, run 28
+   * - SRAMs
+     - eight ``fakeram_256x64``
+     - sixteen ``fakeram7_128x64``, each clocked only in its access cycles
+   * - ``clk_core``
+     - 1,088.64 MHz, or up to 1,209.6 MHz
+     - 1,088.64 MHz
+   * - Views handed over (``make handoff`` and ``make LAYOUT=128x64 handoff``)
+     - build/handoff: ``body_demod.gds``, ``.lef``, ``.v``, ``body_demod_SS.lib`` (TT, FF),
+       ``body_demod_SS.spef`` (TT, FF), ``body_demod_func_1088.sdc``, ``body_demod_func_1210.sdc``,
+       ``body_demod_shift_1088.sdc``, ``body_demod_shift_1210.sdc``
+     - build/handoff_128x64: the same names, with ``body_demod_func_1088.sdc`` and
+       ``body_demod_shift_1088.sdc`` only
+   * - ``clk_core`` arrival at the port registers, SS, TT and FF (path report)
+     - 301.3, 221.0 and 175.3 ps
+     - 310.4, 227.8 and 180.8 ps
+   * - Power at TT on the workload, 1,088.64 MHz (estimate)
+     - 45.4 mW, of which the SRAMs 24.3 mW
+     - 27.5 mW, of which the SRAMs 7.3 mW
+   * - Static drop on VDD, each SRAM charged at least 3 mW
+     - 0.61% (4.3 mV)
+     - 0.98% (6.8 mV), the SRAMs charged 48.5 mW
+   * - ``clk_core`` scan chains
+     - 10 chains of 1,121 flops and five of 1,122
+     - four chains of 1,121 flops and 11 of 1,122
+   * - Liberty arcs against flat timing
+     - within 2 ps at SS, TT and FF
+     - within 2 ps but ``car_ready``'s falling setup, which the view gives 4.5 ps low at SS (-3.4 against
+       +1.1 ps) and 2.2 ps low at TT
+
+For the derivative the chip's grid should carry the SRAMs' current where they stand: the drop analysis
+charges each of the sixteen 3 mW, twice release 1.4's SRAM total, although on the workload they draw 0.43
+to 0.49 mW each. The ``car_ready`` arc is short because the timing model misses one path through a full
+adder's sum; a chip that drives ``car_ready`` within its 370 ps budget keeps over 300 ps on it.
 
 Changes from release 1.3
 ------------------------

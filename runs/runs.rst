@@ -273,3 +273,22 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - standard cells 21.02 mW at TT at 1,088.64 MHz, goal 22.3 mW; 23.32 mW at 1,209.6 MHz
+   * - 27 release 1.5, the 128 x 64 derivative through the clock tree and on to GDS
+     - not run (flow's own reports); the stack's first two tries failed global and detailed routing
+     - +22.6 after the tree at 918.58 ps (placement parasitics)
+     - 0
+     - not run
+     - 0
+     - 0
+     - release 1.4's outline at 52.2% starting, 63,800 synthesized cells, SRAM pins 46.5 to 56.3 ps ahead
+       of their bank registers at SS, macro clocks active in 9.9% to 11.9% of the cycles
+   * - 28 release 1.5, the derivative's whole sign-off in the working tree
+     - all checks passed but record (no row yet); project's checks and view checks passed, one Liberty
+       arc waived
+     - +24.5 at 1,088.64 MHz
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 83,739 cells of which 1,204 spare, 3,598 hold buffers, standard cells 20.13 mW and SRAMs 7.33 mW
+       at 1,088.64 MHz, IR 0.98%
