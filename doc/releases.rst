@@ -133,3 +133,86 @@ README gives the current release beside the one before it.
      - 0 faults for both layouts, but ``rst_apb_n``'s arc against ``clk_apb``, which is stricter
      - 0 faults, within 2 ps
      - 0 faults, within 2 ps
+
+Release 1.3
+-----------
+
+Release 1.3's figures from its whole sign-off at commit f2538aa (run 21), as the README gave them beside
+release 1.4's. Release 1.3 is commit 51379a4 (runs 21 and 22) and stays buildable from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Target
+     - Limit
+     - Release 1.3 (run 21)
+   * - Setup, SS 0.63 V 100 C, 5% OCV, ``func``
+     - no negative slack
+     - +16.6 ps (TT +187.4, FF +262.2)
+   * - Hold at SS, TT and FF
+     - no negative slack
+     - +11.9, +8.2, +3.3 ps, both modes
+   * - Setup in ``shift`` (200 MHz)
+     - no negative slack
+     - +288.9 ps at SS (the APB reset pin's 900 ps bound)
+   * - Standard-cell power at TT, workload
+     - release 1.3 goal at most 22.3 mW at 1,088.64 MHz
+     - 20.48 mW, goal met; total 44.8 mW with the SRAMs' 24.3 mW (estimate)
+   * - Port-register skew
+     - within 5% of the period of the mean
+     - passed, 36.1 ps spread
+   * - SLVT share
+     - at most 32% of cells
+     - 15.7%
+   * - Outline
+     - 3:2 from 52% starting utilization, die at most 38,324 um2
+     - 220.32 x 146.88 um (32,361 um2), pins on 1.2's edges and in its order; 51.3% starting (51.8% with spares), 60.4% final (59.9% without spares)
+   * - Signal layers
+     - M1 to M7
+     - M1 to M7, supply pins on M7
+   * - Static IR drop
+     - at most 3% per rail, 3 mW per SRAM
+     - 0.62% on VDD, each SRAM 3.04 to 3.05 mW (estimate: typical-only SRAM view)
+   * - Body latency
+     - 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2
+     - 9,566 cycles
+   * - Body interval
+     - at most 12,600 cycles
+     - 9,568 cycles
+   * - Through-bus latency
+     - exactly two ``clk_core`` stages
+     - two
+   * - Size
+     - ceiling 100,000; release 1.1 goal 66,000 synthesized cells
+     - 63,260 synthesized (1,477 of them clock gates), 80,079 placed of which 1,204 spare
+   * - Spare cells
+     - about 1.5% on a regular grid, a cluster within reach of every unit
+     - 1,204 cells, 1.50% (1.66% at placement), 84 clusters; every placed cell within 30.2 um of one
+   * - Hold padding
+     - 1,500 to 3,000 cells (design review B3), or accounted by class
+     - 3,477 hold buffers, accounted by class in run 20 (1,312 on ``clk_apb`` register paths, none on SRAM pins)
+   * - Reset release order
+     - either pin first
+     - both orders and both together pass the four-state run of the final netlist
+   * - ``rst_apb_n``
+     - asynchronous, no false path (release 1.3)
+     - 900 ps bound, no false path; Liberty arcs within 0.01 ps of the layout
+   * - Exceptions
+     - each with a written reason
+     - 14, 429 excepted endpoints
+   * - DRC, LVS, routing
+     - clean
+     - 0 router violations, DRC and LVS pass
+   * - Coverage, mutants
+     - sign-off bars
+     - 100% lines, 98.5% branches; 96.7% and 95% of mutants caught
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 checks passed
+   * - Release
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS, 29 checks, record within 2% (run 22)
+   * - Hand-off views
+     - LEF and Liberty match the layout
+     - 0 faults; every Liberty arc within 2 ps of flat timing at SS, TT and FF

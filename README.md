@@ -23,43 +23,53 @@ the project's checks and the view checks passing (run 25), and the release runs 
 ended in SIGNOFF PASS in each, 29 checks, record within 2%. Release 1.4 is signed off and is commit
 b3b469d (runs 25 and 26).
 
+**Release 1.5** adds a derivative for chips whose memory list has the platform's 128 x 64 SRAM: each of
+the eight banks is two `fakeram7_128x64` macros, each clocked through a gate of its own only in its access
+cycles. It is the same block (function, interface, pins, outline, modes, latency), a drop-in replacement
+for release 1.4 at 1,088.64 MHz, built as a second layout from the same tree (`make LAYOUT=128x64`,
+`signoff/body_demod_128x64.toml`) against the specification's locked limits; release 1.4 stays the
+eight-SRAM block at both grades, its netlist and DEF unchanged. In the working tree the derivative passed
+every sign-off check but the record, which has no row yet, with the project's checks and the view checks
+(run 28). The sign-off from a clean checkout and the release runs are not done yet, so release 1.4 is the
+signed-off state.
+
 **Release 1.3** (commit 51379a4, runs 21 and 22) and the releases before it stay buildable from their
 commits: for example `git worktree add ../release-1.3 51379a4`, then `make signoff` in that tree builds
-and signs it off from its own files. The figures of releases 1.0 to 1.2 are in the release history
+and signs it off from its own files. The figures of releases 1.0 to 1.3 are in the release history
 (doc/releases.rst).
 
 ## Targets
 
-Figures come from the run named in each column: run 24 is release 1.4's whole sign-off in the working
-tree at commit 2189257, both configurations on one layout, and run 21 release 1.3's from a clean checkout
-at commit f2538aa. Run 25, from a clean checkout of commit 2189257, built the same DEF byte for byte and
-gave every figure of run 24.
+Figures come from the run named in each column: run 28 is the derivative's whole sign-off in the working
+tree at commit 69ca2e3, and run 24 release 1.4's at commit 2189257, both configurations on one layout.
+Run 25, from a clean checkout of commit 2189257, built the same DEF byte for byte and gave every figure of
+run 24.
 
-| Target | Limit | Release 1.4 at 1,209.6 MHz (run 24) | Release 1.4 at 1,088.64 MHz (run 24) | Release 1.3 at 1,088.64 MHz (run 21) |
+| Target | Limit | Release 1.5 derivative, 16 x 128x64 SRAMs, 1,088.64 MHz (run 28) | Release 1.4 at 1,088.64 MHz (run 24) | Release 1.4 at 1,209.6 MHz (run 24) |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +14.8 ps (TT +150.5, FF +206.3) | +106.7 ps (TT +242.4, FF +298.1) | +16.6 ps (TT +187.4, FF +262.2) |
-| Hold at SS, TT and FF | no negative slack | +11.4, +8.5, +3.9 ps, both modes | the same | +11.9, +8.2, +3.3 ps, both modes |
-| Setup in `shift` (200 MHz) | no negative slack | +311.0 ps at SS (the `rst_apb_n` bound) | the same | +288.9 ps at SS (the APB reset pin's 900 ps bound) |
-| Standard-cell power at TT, workload | release 1.3 goal at most 22.3 mW at 1,088.64 MHz | 23.32 mW, no goal; total 50.2 mW with the SRAMs' 26.9 mW (estimate) | 21.02 mW, goal met; total 45.4 mW with the SRAMs' 24.3 mW (estimate) | 20.48 mW, goal met; total 44.8 mW with the SRAMs' 24.3 mW (estimate) |
-| Port-register skew | within 5% of the period of the mean | passed, 35.4 ps spread | the same | passed, 36.1 ps spread |
-| SLVT share | at most 32% of cells | 14.0% | the same layout | 15.7% |
-| Outline | 3:2 from 52% starting utilization, die at most 38,324 um2 | 220.32 x 146.88 um (32,361 um2), release 1.3's; 52.5% starting (52.9% with spares), 62.5% final (62.1% without spares) | the same layout | 220.32 x 146.88 um (32,361 um2), pins on 1.2's edges and in its order; 51.3% starting (51.8% with spares), 60.4% final (59.9% without spares) |
-| Signal layers | M1 to M7 | M1 to M7, supply pins on M7 | the same layout | M1 to M7, supply pins on M7 |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.68% on VDD, each SRAM 3.36 to 3.37 mW (estimate: typical-only SRAM view) | 0.61% on VDD, each SRAM 3.04 to 3.05 mW (estimate) | 0.62% on VDD, each SRAM 3.04 to 3.05 mW (estimate: typical-only SRAM view) |
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +24.5 ps (TT +184.7, FF +266.4) | +106.7 ps (TT +242.4, FF +298.1) | +14.8 ps (TT +150.5, FF +206.3) |
+| Hold at SS, TT and FF | no negative slack | +18.0, +9.8, +3.0 ps, both modes | +11.4, +8.5, +3.9 ps, both modes | +11.4, +8.5, +3.9 ps, both modes |
+| Setup in `shift` (200 MHz) | no negative slack | +292.5 ps at SS (the `rst_apb_n` bound) | +311.0 ps at SS (the `rst_apb_n` bound) | +311.0 ps at SS (the `rst_apb_n` bound) |
+| Standard-cell power at TT, workload | release 1.3 goal at most 22.3 mW at 1,088.64 MHz | 20.13 mW, goal met (20.42 mW with the read registers' idle saving added back); SRAMs 7.33 mW against release 1.4's 24.35 mW, goal met; total 27.5 mW (estimate) | 21.02 mW, goal met; total 45.4 mW with the SRAMs' 24.3 mW (estimate) | 23.32 mW, no goal; total 50.2 mW with the SRAMs' 26.9 mW (estimate) |
+| Port-register skew | within 5% of the period of the mean | passed, 51.6 ps spread | passed, 35.4 ps spread | passed, 35.4 ps spread |
+| SLVT share | at most 32% of cells | 14.4% | 14.0% | 14.0% |
+| Outline | 3:2 from 52% starting utilization, die at most 38,324 um2 | release 1.4's outline and pins (LEF pins equal byte for byte); 52.2% starting, 62.8% final | 220.32 x 146.88 um (32,361 um2), release 1.3's; 52.5% starting (52.9% with spares), 62.5% final (62.1% without spares) | 220.32 x 146.88 um (32,361 um2), release 1.3's; 52.5% starting (52.9% with spares), 62.5% final (62.1% without spares) |
+| Signal layers | M1 to M7 | M1 to M7, supply pins on M7 | M1 to M7, supply pins on M7 | M1 to M7, supply pins on M7 |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.98% on VDD, each SRAM 3.00 to 3.06 mW with 2.574 mW added to its own (estimate) | 0.61% on VDD, each SRAM 3.04 to 3.05 mW (estimate) | 0.68% on VDD, each SRAM 3.36 to 3.37 mW (estimate: typical-only SRAM view) |
 | Body latency | 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2 | 9,566 cycles | 9,566 cycles | 9,566 cycles |
 | Body interval | at most 12,600 cycles | 9,568 cycles | 9,568 cycles | 9,568 cycles |
 | Through-bus latency | exactly two `clk_core` stages | two | two | two |
-| Size | ceiling 100,000; release 1.1 goal 66,000 synthesized cells | 66,480 synthesized (1,508 of them clock gates), 86,646 placed of which 1,204 spare | the same layout | 63,260 synthesized (1,477 of them clock gates), 80,079 placed of which 1,204 spare |
-| Spare cells | about 1.5% on a regular grid, a cluster within reach of every unit | 1,204 cells, 1.39% (1.66% at placement), 84 clusters; every placed cell within 30.2 um of one at placement, one SRAM clock buffer 34.8 um at final | the same layout | 1,204 cells, 1.50% (1.66% at placement), 84 clusters; every placed cell within 30.2 um of one |
-| Hold padding | 1,500 to 3,000 cells (design review B3), or accounted by class | 3,089 hold buffers, accounted by class in run 24 (647 on `clk_apb` register paths, none on SRAM pins) | the same layout | 3,477 hold buffers, accounted by class in run 20 (1,312 on `clk_apb` register paths, none on SRAM pins) |
-| Reset release order | either pin first | both orders and both together pass the four-state run of the final netlist | the same | both orders and both together pass the four-state run of the final netlist |
-| `rst_apb_n` | asynchronous, no false path (release 1.3) | 800 ps bound in both modes, no false path; 21 endpoints in `shift`, none on the read data; Liberty arcs equal the layout's | the same | 900 ps bound, no false path; Liberty arcs within 0.01 ps of the layout |
-| Exceptions | each with a written reason | 14, 407 excepted endpoints | 14, 407 | 14, 429 excepted endpoints |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | the same layout | 0 router violations, DRC and LVS pass |
-| Coverage, mutants | sign-off bars | 100% lines, 98.5% branches; 96.7% and 95% of mutants caught | the same | 100% lines, 98.5% branches; 96.7% and 95% of mutants caught |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (run 25) | SIGNOFF PASS, 27 checks passed (run 25) | SIGNOFF PASS, 27 checks passed |
-| Release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks, record within 2% (run 26) | SIGNOFF PASS, 29 checks, record within 2% (run 26) | SIGNOFF PASS, 29 checks, record within 2% (run 22) |
-| Hand-off views | LEF and Liberty match the layout | 0 faults; every Liberty arc within 2 ps of flat timing at SS, TT and FF; SDC for each mode and grade | the same views | 0 faults; every Liberty arc within 2 ps of flat timing at SS, TT and FF |
+| Size | ceiling 100,000; release 1.1 goal 66,000 synthesized cells | 63,784 synthesized (1,524 clock gates), 83,739 placed of which 1,204 spare | 66,480 synthesized (1,508 of them clock gates), 86,646 placed of which 1,204 spare | 66,480 synthesized (1,508 of them clock gates), 86,646 placed of which 1,204 spare |
+| Spare cells | about 1.5% on a regular grid, a cluster within reach of every unit | 1,204 cells, 84 clusters; every placed cell within 30.1 um of one at placement | 1,204 cells, 1.39% (1.66% at placement), 84 clusters; every placed cell within 30.2 um of one at placement, one SRAM clock buffer 34.8 um at final | 1,204 cells, 1.39% (1.66% at placement), 84 clusters; every placed cell within 30.2 um of one at placement, one SRAM clock buffer 34.8 um at final |
+| Hold padding | 1,500 to 3,000 cells (design review B3), or accounted by class | 3,598 hold buffers, accounted by class in run 28 (register to register 460, into the body store's registers; none on SRAM pins) | 3,089 hold buffers, accounted by class in run 24 (647 on `clk_apb` register paths, none on SRAM pins) | 3,089 hold buffers, accounted by class in run 24 (647 on `clk_apb` register paths, none on SRAM pins) |
+| Reset release order | either pin first | both orders and both together pass the four-state run of the final netlist | both orders and both together pass the four-state run of the final netlist | both orders and both together pass the four-state run of the final netlist |
+| `rst_apb_n` | asynchronous, no false path (release 1.3) | 800 ps bound in both modes, no false path | 800 ps bound in both modes, no false path; 21 endpoints in `shift`, none on the read data; Liberty arcs equal the layout's | 800 ps bound in both modes, no false path; 21 endpoints in `shift`, none on the read data; Liberty arcs equal the layout's |
+| Exceptions | each with a written reason | 14, 407 excepted endpoints | 14, 407 | 14, 407 excepted endpoints |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass |
+| Coverage, mutants | sign-off bars | 100% lines, 98.5% branches; 93.3% and 90% of mutants caught (two survivors in the bank wrapper, refused by the bank unit test) | 100% lines, 98.5% branches; 96.7% and 95% of mutants caught | 100% lines, 98.5% branches; 96.7% and 95% of mutants caught |
+| Sign-off | SIGNOFF PASS | all checks passed but record in the working tree (run 28); clean checkout pending | SIGNOFF PASS, 27 checks passed (run 25) | SIGNOFF PASS, 27 checks passed (run 25) |
+| Release | SIGNOFF PASS with `--release` | pending | SIGNOFF PASS, 29 checks, record within 2% (run 26) | SIGNOFF PASS, 29 checks, record within 2% (run 26) |
+| Hand-off views | LEF and Liberty match the layout | 0 faults but one waived arc (`car_ready` falling setup 4.5 ps low in the view at SS); SDC for each mode | 0 faults; every Liberty arc within 2 ps of flat timing at SS, TT and FF; SDC for each mode and grade | 0 faults; every Liberty arc within 2 ps of flat timing at SS, TT and FF; SDC for each mode and grade |
 
 ## Status
 
@@ -77,6 +87,13 @@ gave every figure of run 24.
   buffer has a gate for each group of four entries. The APB read-data and error registers take the
   synchronized reset in test mode too (design review S1). The plan, sections Release 1.4 and RTL freeze,
   lists the changes with their reasons.
+- Release 1.5's derivative (RTL frozen at commit 68ab6b7): a bank wrapper with release 1.4's ports
+  (`rtl/derivative_128x64/sram_256x64.sv`), the project's model of `fakeram7_128x64`, and a bank unit test
+  that holds the two-macro bank to one 256 x 64 model on every read and refuses four wrapper mutants.
+  Each bank's macros stand stacked in the site of a 256 x 64 macro, 2.16 um apart (run 27). Its hand-off
+  views are in build/handoff_128x64 (`make LAYOUT=128x64 handoff`); doc/integration.rst says what
+  differs from release 1.4. The plan (sections Release 1.5 and RTL freeze) and the design review (rows
+  D1 to D5) give the changes and their reasons.
 - Release 1.4 hands over the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of
   each mode at each grade (`make handoff`, checked against the layout and against release 1.2's pins);
   doc/integration.rst says at which grade a chip may clock the block and gives the change table against
@@ -87,7 +104,12 @@ gave every figure of run 24.
   below the column engine's rounding point and the pass-3 shared-word compare) are argued unreachable in
   the plan, section Mutant survivors. Both clocks must still run while either reset pin is low (design
   review E3).
-- Weak points: hold padding is 3,089 buffers, 89 above review row B3's 3,000 and accounted by class (run
+- Weak points of the derivative: hold padding is 3,598 buffers, 598 above review row B3, since the 16
+  macro gates load the body store's tree root and clock its registers about 40 ps after the port
+  registers; the SRAM pins lead their bank registers by 46.5 to 56.3 ps at SS, not the clock-tree hooks'
+  80 ps target (release 1.4's lead 50.1 to 56.5 ps); one Liberty arc (`car_ready` falling setup) is
+  waived in the view check; CI takes it to global placement only.
+- Weak points of release 1.4: hold padding is 3,089 buffers, 89 above review row B3's 3,000 and accounted by class (run
   24): the `clk_apb` register class fell from 1,312 buffers on 175 pins to 647 on 59, and the scan shift
   class grew from 321 to 565. Setup at the faster grade has 14.8 ps at SS, on the row engine's 3-point
   kernels, and hold 3.9 ps at FF. The grade's standard cells draw 23.32 mW at 1,209.6 MHz, with no goal
@@ -101,7 +123,8 @@ gave every figure of run 24.
 
 Release 1.0's RTL was frozen at commit e0fe353 with the outline 239.76 x 159.84 um, release 1.1's at
 commit a18aafe with 223.56 x 149.04 um, which release 1.2's base keeps, release 1.3's at commit 38a25d6
-and release 1.4's at commit c6037c5, both with 220.32 x 146.88 um. The plan, section RTL freeze, lists the
+and release 1.4's at commit c6037c5, both with 220.32 x 146.88 um, and release 1.5's derivative at
+commit 68ab6b7 with the same outline. The plan, section RTL freeze, lists the
 changes after each freeze with their reasons.
 
 ## Using the repository
@@ -116,25 +139,28 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the reference-model and schedule tests, the vector check, the kernel, engine, core and unit tests, the
-sign-off checks that need only the sources (lock, design, bench, coverage, mutants, and design and bench
-at the faster grade's clock), the flow through detailed placement with its floorplan, scan and
-equivalence checks, the early sign-off of the placed constraints and taps in both configurations, and the
-project's checks on the placed netlist. A clean clone with an empty HOME passed it in 20 minutes on 15
-cores at commit 2189257, whose sources release 1.4 keeps, and in 16 minutes at commit 4d464f3.
+It runs the reference-model and schedule tests, the vector check, the kernel, engine, core and unit tests
+(the derivative's bank test among them), the sign-off checks that need only the sources (lock, design,
+bench, coverage, mutants, and design and bench at the faster grade's clock), then two layouts side by
+side: release 1.4's flow through detailed placement with its floorplan, scan and equivalence checks, the
+early sign-off in both configurations and the project's checks on the placed netlist, and the derivative's
+bench, coverage and mutants, its flow to global placement and its early sign-off. A clean clone with an
+empty HOME passed it in 16 minutes on 15 cores at commit 4d464f3 (release 1.4).
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`
+Other targets, each for the derivative too with `LAYOUT=128x64` (folders build/flow_128x64 and
+build/handoff_128x64): `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`
 (GDS), `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/handoff),
 `make view-checks` (the LEF and Liberty views against the layout and the LEF against release 1.2's pins),
-`make signoff` (everything from a clean checkout: the layout to GDS, its views and their checks, the path
-report, the whole sign-off run of both configurations and the project's checks; `SIGNOFF_ARGS=--record`
+`make signoff` (everything from a clean checkout: both layouts to GDS, their views and checks, the path
+reports, the whole sign-off of all three configurations and the project's checks; `SIGNOFF_ARGS=--record`
 renews runs/signoff.csv), `make checks` (SLVT share, outline, SRAM power, four-state reset in every release
 order, scan shift, handshake), `make path-report` (worst paths, hold padding by class, clock arrival and
 chains), `make power-table POWER_RUN=build/signoff/body_demod` (a sign-off run's power by unit, cell
 class and clock gate; `build/signoff/body_demod_fast_grade` at the faster grade), `make unit-picture STAGE=6_final OUT=NAME.jpg` (the layout by unit), `make
 unit-cells` (synthesis with fixed borders, cells by unit and by lane engine part). A release run is
 `signoff run signoff/body_demod.toml --release`, and the same with
-`signoff/body_demod_fast_grade.toml`, on a layout that `make signoff` built.
+`signoff/body_demod_fast_grade.toml` and with `signoff/body_demod_128x64.toml`, on the layouts that
+`make signoff` built.
 
 ## Documents
 
