@@ -93,8 +93,10 @@ export SYNTH_DONT_USE := $(filter-out ICG*,$(FLOW_DONT_USE))
 export SYNTH_THREADS := $(FLOW_THREADS)
 
 # the layout steps run OpenROAD-flow-scripts on the synthesized netlist; make keeps its hands off
-# the netlist copies, so a stage is redone only when its own inputs change
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the netlist copies, so a stage is redone only when its own inputs change. The steps of one call run
+# one after the other (-j1), since under a parallel make the flow would start a step before the one
+# that it copies from has ended.
+FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(SYNTH_OUT) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
