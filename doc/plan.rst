@@ -2107,6 +2107,12 @@ survivors are number 96 of the control draw, as above, and number 19 of the gene
 the column engine's general product below its rounding point. The mutant run of release 1.3 (run 20) left
 two survivors of the same two kinds, number 20 of the general draw (bit 2 of a general product's sum in
 ``rounded_product``, below the rounding point) and number 96 of the control draw, the expression above.
+The draw on the 128 x 64 derivative's RTL (run 28) left those two kinds again (numbers 21 and 97) and two
+in the bank wrapper: number 16 of the general draw, a macro's clock-gate enable stuck at 1, and number 96
+of the control draw, the read select register loaded whenever the bank does not write. The first leaves
+the access to the macro's chip enable, the second changes the select only after the cycle in which the
+read register takes the data, so no port sees either; the bank unit test refuses both, by its clock count
+and by its assertion on the select register.
 
 .. list-table::
    :header-rows: 1
