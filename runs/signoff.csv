@@ -17,6 +17,25 @@ body_demod,standard_cell_power_mw,21.0215
 body_demod,synth_cells,66480
 body_demod,timed_endpoints,72422
 body_demod,wire_length_um,725585
+body_demod_128x64,bench_body_cycles,9566
+body_demod_128x64,bench_body_interval,9568
+body_demod_128x64,bench_lanes,2
+body_demod_128x64,body_latency_slack_cycles,204
+body_demod_128x64,cell_area_um2,13444.8
+body_demod_128x64,core_area_um2,30793
+body_demod_128x64,die_area_um2,32360.6
+body_demod_128x64,excepted_endpoints,407
+body_demod_128x64,exceptions,14
+body_demod_128x64,hold_slack_ns,0.002994
+body_demod_128x64,max_delays_ns,0.8
+body_demod_128x64,period_ns,0.91858
+body_demod_128x64,power_mw,68.6463
+body_demod_128x64,setup_slack_ns,0.024483
+body_demod_128x64,sram_workload_power_mw,7.33463
+body_demod_128x64,standard_cell_power_mw,20.1277
+body_demod_128x64,synth_cells,63784
+body_demod_128x64,timed_endpoints,73630
+body_demod_128x64,wire_length_um,755772
 body_demod_fast_grade,bench_body_cycles,9566
 body_demod_fast_grade,bench_body_interval,9568
 body_demod_fast_grade,bench_lanes,2
