@@ -292,3 +292,12 @@ DRC are given once the stage that produces them has run.
      - 0
      - 83,739 cells of which 1,204 spare, 3,598 hold buffers, standard cells 20.13 mW and SRAMs 7.33 mW
        at 1,088.64 MHz, IR 0.98%
+   * - 29 both layouts from a clean checkout, all three configurations recorded
+     - SIGNOFF PASS in all three configurations, 27 checks each; project's checks and view checks passed
+       in both layouts
+     - +106.7 and +14.8 (release 1.4 at 1,088.64 and 1,209.6 MHz), +24.5 (derivative)
+     - 0
+     - +3.9 (FF), +3.0 (FF, derivative)
+     - 0
+     - 0
+     - every figure of runs 25 and 28; the derivative's rows of runs/signoff.csv written
