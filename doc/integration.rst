@@ -8,10 +8,11 @@ ports and registers is given in the interface specification. Release 1.4 is a
 new base layout (``make handoff``) built at the faster speed grade's clock and
 signed off at both grades, so a chip may clock ``clk_core`` at 1,088.64 MHz or
 at up to 1,209.6 MHz with the same views. The figures below come from that
-layout, made by run 24, whose sign-off passed in both configurations but for
-the comparison with release 1.3's recorded figures. Release 1.5 adds a
-derivative built with sixteen 128 x 64 SRAMs, which fits the same outline and
-pins (section The 128 x 64 derivative).
+layout, made by run 24 and built again from clean checkouts by run 25 (the
+same DEF byte for byte) and run 29 (every figure the same), both of which
+signed it off in both configurations. Release 1.5 adds a derivative built with
+sixteen 128 x 64 SRAMs, which fits the same outline and pins (section The
+128 x 64 derivative).
 
 The 128 x 64 derivative
 -----------------------

@@ -301,3 +301,13 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - every figure of runs 25 and 28; the derivative's rows of runs/signoff.csv written
+   * - 30 release 1.5 (the derivative) and release 1.4 by the release run
+     - SIGNOFF PASS with ``--release`` in all three configurations, 29 checks each, every figure equal to
+       the record
+     - +106.7 and +14.8 (release 1.4 at 1,088.64 and 1,209.6 MHz), +24.5 (derivative)
+     - 0
+     - +3.9 (FF), +3.0 (FF, derivative)
+     - 0
+     - 0
+     - derivative: standard cells 20.13 mW (goal 22.3 mW), SRAMs 7.33 mW (goal 24.35 mW) at TT at
+       1,088.64 MHz (estimate)

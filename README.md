@@ -28,10 +28,12 @@ the eight banks is two `fakeram7_128x64` macros, each clocked through a gate of 
 cycles. It is the same block (function, interface, pins, outline, modes, latency), a drop-in replacement
 for release 1.4 at 1,088.64 MHz, built as a second layout from the same tree (`make LAYOUT=128x64`,
 `signoff/body_demod_128x64.toml`) against the specification's locked limits; release 1.4 stays the
-eight-SRAM block at both grades, its netlist and DEF unchanged. In the working tree the derivative passed
-every sign-off check but the record, which has no row yet, with the project's checks and the view checks
-(run 28). The sign-off from a clean checkout and the release runs are not done yet, so release 1.4 is the
-signed-off state.
+eight-SRAM block at both grades, its netlist and DEF unchanged; a chip holds one of the two.
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout at commit 7a49efe built both layouts and ended
+in SIGNOFF PASS in all three configurations with the project's checks and the view checks passing
+(run 29), and the release runs on those layouts (`signoff run ... --release` in each configuration,
+run 30) ended in SIGNOFF PASS in each, release 1.4's against its recorded rows unchanged. Release 1.5 is
+signed off and is the commit that adds the record of run 30.
 
 **Release 1.3** (commit 51379a4, runs 21 and 22) and the releases before it stay buildable from their
 commits: for example `git worktree add ../release-1.3 51379a4`, then `make signoff` in that tree builds
@@ -43,9 +45,9 @@ and signs it off from its own files. The figures of releases 1.0 to 1.3 are in t
 Figures come from the run named in each column: run 28 is the derivative's whole sign-off in the working
 tree at commit 69ca2e3, and run 24 release 1.4's at commit 2189257, both configurations on one layout.
 Run 25, from a clean checkout of commit 2189257, built the same DEF byte for byte and gave every figure of
-run 24.
+run 24; run 29, from a clean checkout of commit 7a49efe, gave every figure of runs 25 and 28.
 
-| Target | Limit | Release 1.5 derivative, 16 x 128x64 SRAMs, 1,088.64 MHz (run 28) | Release 1.4 at 1,088.64 MHz (run 24) | Release 1.4 at 1,209.6 MHz (run 24) |
+| Target | Limit | Release 1.5 derivative, 16 x 128x64 SRAMs, 1,088.64 MHz (runs 28 and 29) | Release 1.4 at 1,088.64 MHz (run 24) | Release 1.4 at 1,209.6 MHz (run 24) |
 |---|---|---|---|---|
 | Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +24.5 ps (TT +184.7, FF +266.4) | +106.7 ps (TT +242.4, FF +298.1) | +14.8 ps (TT +150.5, FF +206.3) |
 | Hold at SS, TT and FF | no negative slack | +18.0, +9.8, +3.0 ps, both modes | +11.4, +8.5, +3.9 ps, both modes | +11.4, +8.5, +3.9 ps, both modes |
@@ -67,8 +69,8 @@ run 24.
 | Exceptions | each with a written reason | 14, 407 excepted endpoints | 14, 407 | 14, 407 excepted endpoints |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass |
 | Coverage, mutants | sign-off bars | 100% lines, 98.5% branches; 93.3% and 90% of mutants caught (two survivors in the bank wrapper, refused by the bank unit test) | 100% lines, 98.5% branches; 96.7% and 95% of mutants caught | 100% lines, 98.5% branches; 96.7% and 95% of mutants caught |
-| Sign-off | SIGNOFF PASS | all checks passed but record in the working tree (run 28); clean checkout pending | SIGNOFF PASS, 27 checks passed (run 25) | SIGNOFF PASS, 27 checks passed (run 25) |
-| Release | SIGNOFF PASS with `--release` | pending | SIGNOFF PASS, 29 checks, record within 2% (run 26) | SIGNOFF PASS, 29 checks, record within 2% (run 26) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (run 29, clean checkout) | SIGNOFF PASS, 27 checks passed (runs 25 and 29) | SIGNOFF PASS, 27 checks passed (runs 25 and 29) |
+| Release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks, record within 2% (run 30) | SIGNOFF PASS, 29 checks, record within 2% (runs 26 and 30) | SIGNOFF PASS, 29 checks, record within 2% (runs 26 and 30) |
 | Hand-off views | LEF and Liberty match the layout | 0 faults but one waived arc (`car_ready` falling setup 4.5 ps low in the view at SS); SDC for each mode | 0 faults; every Liberty arc within 2 ps of flat timing at SS, TT and FF; SDC for each mode and grade | 0 faults; every Liberty arc within 2 ps of flat timing at SS, TT and FF; SDC for each mode and grade |
 
 ## Status
@@ -145,8 +147,8 @@ bench, coverage, mutants, and design and bench at the faster grade's clock), the
 side: release 1.4's flow through detailed placement with its floorplan, scan and equivalence checks, the
 early sign-off in both configurations and the project's checks on the placed netlist, and the derivative's
 bench, coverage and mutants, its flow to global placement and its early sign-off. A clean clone with an
-empty HOME passed it in 17 minutes on 15 cores at commit c6cd41a, with both layouts (release 1.4 alone: 16
-minutes at commit 4d464f3).
+empty HOME passed it in 17 minutes on 15 cores at commit c6cd41a, with both layouts, and in 24 minutes at
+commit 7a49efe while a sign-off run shared the machine (release 1.4 alone: 16 minutes at commit 4d464f3).
 
 Other targets, each for the derivative too with `LAYOUT=128x64` (folders build/flow_128x64 and
 build/handoff_128x64): `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`
