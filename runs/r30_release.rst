@@ -42,7 +42,7 @@ locked files and the pending list in each configuration; the third item, that a 
 configuration's name is included, applies only to ``body_demod``. The derivative includes the
 specification's locked limits unchanged; the faster grade's limits are the project's own file.
 
-Release 1.5 is the commit that adds this record. The derivative's views are those of run 29
+Release 1.5 is the commit that adds this record, f19ff27. The derivative's views are those of run 29
 (``make LAYOUT=128x64 handoff``, checked by ``make LAYOUT=128x64 view-checks``), and its figures are in
 the README's table of targets and in runs 28 and 29. Release 1.4 stays commit b3b469d; these runs sign
 its layout off again from release 1.5's files.

@@ -33,7 +33,7 @@ eight-SRAM block at both grades, its netlist and DEF unchanged; a chip holds one
 in SIGNOFF PASS in all three configurations with the project's checks and the view checks passing
 (run 29), and the release runs on those layouts (`signoff run ... --release` in each configuration,
 run 30) ended in SIGNOFF PASS in each, release 1.4's against its recorded rows unchanged. Release 1.5 is
-signed off and is the commit that adds the record of run 30.
+signed off and is commit f19ff27 (runs 29 and 30).
 
 **Release 1.3** (commit 51379a4, runs 21 and 22) and the releases before it stay buildable from their
 commits: for example `git worktree add ../release-1.3 51379a4`, then `make signoff` in that tree builds
