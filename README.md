@@ -147,8 +147,8 @@ bench, coverage, mutants, and design and bench at the faster grade's clock), the
 side: release 1.4's flow through detailed placement with its floorplan, scan and equivalence checks, the
 early sign-off in both configurations and the project's checks on the placed netlist, and the derivative's
 bench, coverage and mutants, its flow to global placement and its early sign-off. A clean clone with an
-empty HOME passed it in 17 minutes on 15 cores at commit c6cd41a, with both layouts, and in 24 minutes at
-commit 7a49efe while a sign-off run shared the machine (release 1.4 alone: 16 minutes at commit 4d464f3).
+empty HOME passed it on 15 cores with both layouts in 17 minutes at commit c6cd41a and in 23 minutes at
+commit fa93c10 (release 1.4 alone: 16 minutes at commit 4d464f3).
 
 Other targets, each for the derivative too with `LAYOUT=128x64` (folders build/flow_128x64 and
 build/handoff_128x64): `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`
