@@ -1813,6 +1813,43 @@ short of the hooks' 80 ps target, and need no hold padding. The gates' wires loa
 which clocks the store's registers later than release 1.4 and adds hold padding on paths into them
 (run 28).
 
+Release 1.6
+-----------
+
+Release 1.6 is a new base with release 1.4's function, logical interface, pins, outline, modes, clocks,
+port budgets and grades, in which the eight 256 x 64 macros are clocked only in the cycles that access
+them. In release 1.4 their clocks ran on every edge, and the view charges 2.69 pJ of clock energy a cycle
+whatever the chip enable, so the eight macros drew 24.35 mW of the block's 45.4 mW on the workload at
+1,088.64 MHz (run 24, estimate). Both layouts also take their SRAM clocks from a branch of their own
+instead of the store's register tree. No stage is added, so the body latency stays 9,566 cycles and the
+interval 9,568. The RTL was frozen again after the changes below, and later RTL changes follow the rule
+above.
+
+.. list-table:: Changes of release 1.6
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - In the base's bank wrapper the macro's clock goes through a clock gate of its own, enabled by the
+       registered bank enable that drives the chip enable. The gate's test pin is tied low in the RTL and
+       takes ``scan_en`` in the layout's scan swap, as in the derivative.
+     - the macros' clock energy on idle cycles; each bank is accessed in about 22% of the workload's
+       cycles
+   * - In both layouts the macro gates take the store's ungated clock, the input of the store's clock
+       gate, through a second clock port of the bank wrapper (``ungated_clk``); the derivative's select
+       registers stay on the store's gated clock. An assertion in the body store states that every bank
+       enable holds the store's gate open, so the macros see the same edges as before.
+     - design review C1: a branch that starts below the store's gate puts the SRAM pins behind their
+       bank registers, and hanging the gates on the store's gated root clocked the derivative's store
+       registers 46 ps after the port registers (run 28)
+   * - The SRAM clock branch (layout, clock-tree hooks): a root buffer at the store gate's input, a buffer
+       halfway to each corner's macros, and each macro's gate and pin buffer beside its clock pin, sized
+       for a lead over the bank registers of 75 ps at SS in the base and 60 ps in the derivative. Where
+       the tree clocks the bank registers ahead of the port registers, a buffer after the store's gate
+       brings them to 12 ps after the port registers' mean at SS.
+     - design review C1 and C3, and run 31: the lead that keeps the SRAM inputs out of hold padding at
+       FF
+
 Release 1.2
 -----------
 

@@ -267,13 +267,16 @@ module body_memory #(
       hub_data[b] <= sram_data[b];
     end
 
+    // the macro gates take the store's ungated clock, so that the SRAM clock branch starts ahead of the
+    // store's gate; a bank enable holds the store's gate open, so they pass the same edges
     sram_256x64 sram (
-      .clk        (gated_clk),
-      .enable     (bank_enable[b]),
-      .write      (bank_write[b]),
-      .address    (bank_address[b]),
-      .write_data (bank_data[b]),
-      .read_data  (sram_data[b])
+      .clk         (gated_clk),
+      .ungated_clk (clk),
+      .enable      (bank_enable[b]),
+      .write       (bank_write[b]),
+      .address     (bank_address[b]),
+      .write_data  (bank_data[b]),
+      .read_data   (sram_data[b])
     );
 
     // checks
@@ -288,6 +291,8 @@ module body_memory #(
           else $error("bank %0d: two requests in one cycle", b);
         assert (!(queue_count[b] == QUEUE_BITS'(QUEUE_DEPTH) && queue_push[b] && !queue_pop[b]))
           else $error("bank %0d: queue overflow", b);
+        assert (!bank_enable[b] || clock_request)
+          else $error("bank %0d: enabled while the store's clock gate is shut", b);
       end
     end
   end

@@ -1,5 +1,6 @@
 module sram_256x64 (
   input  logic        clk,
+  input  logic        ungated_clk,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -16,11 +17,11 @@ module sram_256x64 (
   assign macro_enable[0] = enable && !address[7];
   assign macro_enable[1] = enable && address[7];
 
-  // each macro is clocked only in the cycles that access it; the layout's scan swap puts scan_en
-  // on the test pins, as on the gates that synthesis infers
+  // each macro is clocked only in the cycles that access it, from the store's ungated clock; the
+  // layout's scan swap puts scan_en on the test pins, as on the gates that synthesis infers
   for (genvar h = 0; h < 2; h++) begin : half
     clock_gate gate (
-      .clk       (clk),
+      .clk       (ungated_clk),
       .enable    (macro_enable[h]),
       .scan_en   (1'b0),
       .gated_clk (macro_clk[h])
