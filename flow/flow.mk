@@ -41,7 +41,7 @@ LAYOUT_CHECKS := $$(CHECKS_COMMON)
 LAYOUT_CHECK_ARGS := CHECKS_DIR=$(FLOW_PROJECT)/build/checks_128x64 CHECKS_DESIGN=$(FLOW_PROJECT)/design_128x64.json \
   CHECKS_FLOW_CONFIG=$(FLOW_PROJECT)/flow/config_128x64.mk CHECKS_SIGNOFF=$(FLOW_PROJECT)/build/signoff/body_demod_128x64 \
   CHECKS_CONFIG=$(FLOW_PROJECT)/signoff/body_demod_128x64.toml \
-  CHECKS_SRAM_ARGS='--macro fakeram7_128x64 --count 16 --band least'
+  CHECKS_SRAM_ARGS='--macro fakeram7_128x64 --count 16 --band least' CHECKS_SRAM_COUNT=$(LAYOUT_SRAM_COUNT)
 else
 $(error LAYOUT is base or 128x64, not $(LAYOUT))
 endif

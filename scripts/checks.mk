@@ -12,8 +12,11 @@ CHECKS_SIGNOFF ?= $(CHECKS_PROJECT)/build/signoff/body_demod
 CHECKS_CONFIG ?= $(CHECKS_PROJECT)/signoff/body_demod.toml
 CHECKS_DESIGN ?= $(CHECKS_PROJECT)/design.json
 CHECKS_FLOW_CONFIG ?= $(CHECKS_PROJECT)/flow/config.mk
-# the SRAM power check's master, count and band, such as --macro fakeram7_128x64 --count 16 --band least
-CHECKS_SRAM_ARGS ?=
+# the SRAM power check's master, count and band; both layouts clock their SRAMs only in access cycles, so
+# the least loaded one is held to the 3 mW band
+CHECKS_SRAM_ARGS ?= --band least
+# the SRAM macros that the scan check must find clocked in shift
+CHECKS_SRAM_COUNT ?= 8
 CHECKS_ORDERS ?= apb_first,core_first,together
 CHECKS_HANDSHAKE_RTL ?= $(CHECKS_PROJECT)/rtl
 CHECKS_COMMON := check-slvt check-outline check-sram-power check-four-state check-four-state-netlist check-scan
@@ -44,7 +47,8 @@ check-four-state-netlist:
 # the SRAMs' power in the faster grade's sign-off run, whose clock is 1,209.6 MHz
 check-sram-power-grade:
 	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/sram_power.py $(CHECKS_PROJECT)/build/signoff/body_demod_fast_grade \
-	  --config $(CHECKS_PROJECT)/signoff/body_demod_fast_grade.toml --design $(CHECKS_PROJECT)/design_fast_grade.json,sram_power_grade)
+	  --config $(CHECKS_PROJECT)/signoff/body_demod_fast_grade.toml --design $(CHECKS_PROJECT)/design_fast_grade.json \
+	  --band least,sram_power_grade)
 
 # the handshake's own test in every release order
 check-handshake:
@@ -52,7 +56,8 @@ check-handshake:
 
 check-scan:
 	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/scan_shift.py --netlist $(CHECKS_RESULTS)/$(CHECKS_STAGE).v \
-	  --chains $(CHECKS_REPORTS)/scan_chains.txt --out $(CHECKS_DIR)/scan,scan_shift)
+	  --chains $(CHECKS_REPORTS)/scan_chains.txt --design $(CHECKS_DESIGN) --macros $(CHECKS_SRAM_COUNT) \
+	  --out $(CHECKS_DIR)/scan,scan_shift)
 
 # every check runs, and the summary names those that failed
 checks:

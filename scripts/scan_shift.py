@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Shift a pattern through every scan chain of the placed netlist and check where it comes out.
+"""Shift a pattern through every scan chain of the placed netlist and check where it comes out, and that
+every SRAM macro's clock runs in each shift cycle.
 
-Usage: scan_shift.py [--netlist 3_place.v] [--chains scan_chains.txt] [--top body_demod] [--out DIR]
+Usage: scan_shift.py --macros N [--netlist 3_place.v] [--chains scan_chains.txt] [--design design.json]
+                     [--top body_demod] [--out DIR]
 Exits 1 when a chain is broken, differs from its list entry in length, comes out with other than the
-inversions its cells give, or cannot be read.
+inversions its cells give, when the netlist holds other than N macros of the design's SRAM masters, when a
+macro's clock misses a shift cycle, or when an input cannot be read.
 """
 
 import argparse
@@ -26,6 +29,7 @@ REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 SCAN_GATE = re.compile(r"^AND2x")
+MACRO_CLOCK = "clk"
 
 
 class Unreadable(Exception):
@@ -152,8 +156,29 @@ def trace_chains(instances, count):
     return chains, faults
 
 
-def write_dut(ports, top, count, folder):
-    design = json.loads((ROOT / "design.json").read_text())
+def find_macros(instances, design, expected):
+    masters = set(design.get("macros", []))
+    if bool(masters) != (expected > 0):
+        raise Unreadable(f"the design lists SRAM masters {sorted(masters)}, and {expected} macros are expected")
+    macros = sorted(name for name, cell in instances.items() if cell["master"] in masters)
+    for name in macros:
+        if MACRO_CLOCK not in instances[name]["pins"]:
+            raise Unreadable(f"the macro {name} has no {MACRO_CLOCK} pin connected")
+    return macros
+
+
+def write_macros(macros, folder):
+    # an escaped name ends at white space, so the reference keeps a space before the pin
+    lines = []
+    for index, name in enumerate(macros):
+        instance = f"{name} " if name.startswith("\\") else name
+        lines.append(f"  assign macro_clock[{index}] = dut.{instance}.{MACRO_CLOCK};\n")
+    path = folder / "scan_shift_macros.svh"
+    path.write_text("".join(lines))
+    return path
+
+
+def write_dut(ports, design, top, count, folder):
     clocks = {clock["port"] for clock in design["clocks"]}
     resets = {reset["port"]: reset["active"] for reset in [design["reset"]] + design.get("more_resets", [])}
     if not clocks & set(ports):
@@ -209,6 +234,8 @@ def main():
     parser = argparse.ArgumentParser(description="scan shift simulation of the placed netlist")
     parser.add_argument("--netlist", default=str(PLACED))
     parser.add_argument("--chains", default=str(CHAIN_LIST))
+    parser.add_argument("--design", default=str(ROOT / "design.json"))
+    parser.add_argument("--macros", type=int, required=True, help="SRAM macros in the netlist")
     parser.add_argument("--top", default="body_demod")
     parser.add_argument("--out", default=str(ROOT / "build/checks/scan"))
     parser.add_argument("--extra", type=int, default=64, help="cycles beyond the longest chain")
@@ -219,10 +246,16 @@ def main():
 
     try:
         listed = read_chain_list(arguments.chains)
+        design = json.loads(Path(arguments.design).read_text())
         ports, instances = read_netlist(arguments.netlist, arguments.top)
         traced, faults = trace_chains(instances, len(listed))
+        macros = find_macros(instances, design, arguments.macros)
         models = cell_models.model_files({cell["master"] for cell in instances.values()}, folder)
-        write_dut(ports, arguments.top, len(listed), folder)
+        for master in sorted({instances[name]["master"] for name in macros}):
+            if cell_models.MODELS / f"{master}.sv" not in models:
+                raise Unreadable(f"no model {cell_models.MODELS / master}.sv for the SRAM {master}")
+        write_dut(ports, design, arguments.top, len(listed), folder)
+        write_macros(macros, folder)
     except (OSError, Unreadable, cell_models.Unreadable, ValueError, KeyError) as error:
         print(f"scan_shift: cannot read: {error}")
         return 1
@@ -234,7 +267,8 @@ def main():
     cycles = max(entry["length"] for entry in listed.values()) + arguments.extra
     files = [str(path) for path in models] + [str(Path(arguments.netlist).resolve()), str(HARNESS)]
     file_list = folder / "files.f"
-    file_list.write_text(f"+incdir+{folder.resolve()}\n+define+SCAN_CHAINS={len(listed)}\n" + "\n".join(files) + "\n")
+    defines = f"+define+SCAN_CHAINS={len(listed)}\n+define+SCAN_MACROS={len(macros)}\n"
+    file_list.write_text(f"+incdir+{folder.resolve()}\n{defines}" + "\n".join(files) + "\n")
 
     log = folder / "simulation.log"
     start = time.monotonic()
@@ -269,7 +303,29 @@ def main():
     for fault in faults:
         print(f"FAIL {fault}")
     print(f"scan_shift_chains_passed {len(listed) - len({f.split(':')[0] for f in faults})} of {len(listed)}")
-    return 1 if faults else 0
+
+    # macro clocks
+    counts = {int(index): (int(running), int(rises))
+              for index, running, rises in re.findall(r"^MACRO (\d+) (\d+) (\d+)$", text, flags=re.M)}
+    masters = ", ".join(sorted({instances[name]["master"] for name in macros})) or "none"
+    print(f"scan_shift_macros {len(macros)} found ({masters}), {arguments.macros} expected")
+    stopped = []
+    if len(macros) != arguments.macros:
+        stopped.append(f"SRAM macros: {len(macros)} in the netlist, {arguments.macros} expected")
+    for index, name in enumerate(macros):
+        shown = name.lstrip("\\")
+        if index not in counts:
+            stopped.append(f"macro {shown}: no clock count from the harness; see {log}")
+            continue
+        running, rises = counts[index]
+        if running != cycles or rises != cycles:
+            stopped.append(f"macro {shown}: {MACRO_CLOCK} rose once in {running} of {cycles} shift cycles, "
+                           f"{rises} rising edges in all")
+    for fault in stopped:
+        print(f"FAIL {fault}")
+    clocked = sum(1 for index in range(len(macros)) if counts.get(index) == (cycles, cycles))
+    print(f"scan_shift_macro_clocks {clocked} of {len(macros)} running")
+    return 1 if faults or stopped else 0
 
 
 if __name__ == "__main__":

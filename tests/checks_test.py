@@ -336,9 +336,9 @@ def test_four_state_unknown_order(tmp_path):
 
 # scan shift
 
-def scan_shift(tmp_path, netlist, chains):
+def scan_shift(tmp_path, netlist, chains, *arguments):
     return python("scan_shift.py", "--netlist", netlist, "--chains", chains, "--top", "scan_stub",
-                  "--out", tmp_path / "run", "--threads", "1")
+                  "--out", tmp_path / "run", "--threads", "1", "--macros", "1", *arguments)
 
 
 def test_scan_shift_stub(tmp_path):
@@ -346,6 +346,8 @@ def test_scan_shift_stub(tmp_path):
     assert code == 0, output
     assert "scan_shift_chain_0 3 cycles, true, clk_core" in output
     assert "scan_shift_chain_1 2 cycles, true, clk_apb" in output
+    assert "scan_shift_macros 1 found (fakeram_256x64), 1 expected" in output
+    assert "scan_shift_macro_clocks 1 of 1 running" in output
 
 
 def test_scan_shift_enable_tied_low(tmp_path):
@@ -386,6 +388,49 @@ def test_scan_shift_length_differs(tmp_path):
 def test_scan_shift_unreadable(tmp_path):
     code, output = scan_shift(tmp_path, CASES / "scan_stub.v", tmp_path / "missing.txt")
     assert code == 1 and "cannot read" in output
+
+
+def test_scan_shift_macro_gate_tied_low(tmp_path):
+    netlist = tmp_path / "macro_gate.v"
+    text = (CASES / "scan_stub.v").read_text()
+    netlist.write_text(text.replace(".SE(scan_en),\n    .GCLK", ".SE(1'b0),\n    .GCLK"))
+    code, output = scan_shift(tmp_path, netlist, CASES / "scan_stub_chains.txt")
+    assert code == 1, output
+    assert "scan_shift_chains_passed 2 of 2" in output
+    assert "FAIL macro memory.g_bank[0].sram.macro: clk rose once in 0 of 67 shift cycles" in output
+    assert "scan_shift_macro_clocks 0 of 1 running" in output
+
+
+def test_scan_shift_macro_count_short(tmp_path):
+    code, output = scan_shift(tmp_path, CASES / "scan_stub.v", CASES / "scan_stub_chains.txt", "--macros", "2")
+    assert code == 1, output
+    assert "FAIL SRAM macros: 1 in the netlist, 2 expected" in output
+
+
+def test_scan_shift_macro_master_not_listed(tmp_path):
+    code, output = scan_shift(tmp_path, CASES / "scan_stub.v", CASES / "scan_stub_chains.txt",
+                              "--design", ROOT / "design_128x64.json")
+    assert code == 1, output
+    assert "scan_shift_macros 0 found (none), 1 expected" in output
+    assert "FAIL SRAM macros: 0 in the netlist, 1 expected" in output
+
+
+def test_scan_shift_macros_not_expected(tmp_path):
+    code, output = scan_shift(tmp_path, CASES / "scan_stub.v", CASES / "scan_stub_chains.txt", "--macros", "0")
+    assert code == 1 and "cannot read" in output
+
+
+@pytest.mark.parametrize("master", ["fakeram_512x32", "sram_512x32"])
+def test_scan_shift_macro_model_missing(tmp_path, master):
+    netlist = tmp_path / "macro.v"
+    netlist.write_text((CASES / "scan_stub.v").read_text().replace("fakeram_256x64", master))
+    design = json.loads((ROOT / "design.json").read_text())
+    design["macros"] = [master]
+    design_file = tmp_path / "design.json"
+    design_file.write_text(json.dumps(design))
+    code, output = scan_shift(tmp_path, netlist, CASES / "scan_stub_chains.txt", "--design", design_file)
+    assert code == 1, output
+    assert "cannot read: no model" in output and master in output
 
 
 # setup slack by design group

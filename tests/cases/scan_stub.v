@@ -27,6 +27,8 @@ module scan_stub (clk_core,
  wire link7;
  wire enable_bar;
  wire enable_true;
+ wire macro_gated_clock;
+ wire macro_clock;
 
  SDFHx1_ASAP7_75t_R first0 (.CLK(clk_core),
     .QN(link0),
@@ -68,4 +70,16 @@ module scan_stub (clk_core,
     .Y(link6));
  BUFx2_ASAP7_75t_R output2 (.A(link6),
     .Y(scan_out[1]));
+ ICGx1_ASAP7_75t_R macro_gate (.CLK(clk_core),
+    .ENA(data_in),
+    .SE(scan_en),
+    .GCLK(macro_gated_clock));
+ BUFx2_ASAP7_75t_R macro_clock_buffer (.A(macro_gated_clock),
+    .Y(macro_clock));
+ fakeram_256x64 \memory.g_bank[0].sram.macro  (.rd_out(),
+    .addr_in(8'h00),
+    .we_in(data_in),
+    .wd_in(64'h0000000000000000),
+    .clk(macro_clock),
+    .ce_in(data_in));
 endmodule

@@ -1,0 +1,2 @@
+# base macro clock gate enabled on writes only, so reads lose their edge
+s/\.enable    (enable),/.enable    (enable \&\& write),/
