@@ -53,6 +53,27 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set bank_pins [get_full_name $pin] $registers
 }
 
+# the pin's driver and its clock gate, with the gate's setup and hold slack on its enable
+proc worst_slack {pin side scene} {
+  set paths [find_timing_paths -to $pin -path_delay $side -scenes $scene -group_path_count 1]
+  if {![llength $paths]} { return "none" }
+  return [format "%.1f" [get_property [lindex $paths 0] slack]]
+}
+
+proc sram_pin_driver {pin scene} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {![llength $driver]} { return ", no driver" }
+  set buffer [get_cells -of_objects $driver]
+  set text [format ", driven by %s (%s)" [get_full_name $buffer] [get_property $buffer ref_name]]
+  set gate_output [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/A]] \
+    -filter "direction == output"]
+  if {[llength $gate_output] && [string match ICG* [get_property [get_cells -of_objects $gate_output] ref_name]]} {
+    set enable [get_pins [get_full_name [get_cells -of_objects $gate_output]]/ENA]
+    append text [format ", gate enable setup %s hold %s" [worst_slack $enable max $scene] [worst_slack $enable min $scene]]
+  }
+  return $text
+}
+
 set report [open $::env(REPORTS_DIR)/clock_$stage.txt w]
 foreach scene $scenes {
   set arrivals {}
@@ -90,6 +111,7 @@ foreach scene $scenes {
       }
       # the largest over the session's corners, so the path report's sessions give each corner's own
       append line [format ", transition %.1f" [get_property $pin slew_max]]
+      append line [sram_pin_driver $pin $scene]
     }
     puts $report $line
     puts $line

@@ -82,12 +82,27 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# the SRAM clock branch from the body store's clock gate input: a root buffer, a buffer for each corner's
+# macros halfway between the root and their clock pins, sized from the first list for the corner's mean, and
+# each macro's clock gate and pin buffer, sized from the last two lists for the pin
+export SRAM_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export SRAM_CLOCK_CORNER_BUFFER = BUFx8_ASAP7_75t_L
+export SRAM_CLOCK_CORNER_SPLIT = 0.5
+export SRAM_CLOCK_CORNER_CHOICES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_GATE_CHOICES = ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
+  ICGx4_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-# Elmore delay of an unbuffered M5 wire, half its resistance times its capacitance per um squared
-export SRAM_CLOCK_WIRE_PS_PER_UM2 = 0.0017
-# the SRAMs are clocked this much ahead of their registers, at the slow corner, because their inputs need
-# hold padding at every corner while their input and read paths keep over 380 ps of setup slack
-export SRAM_CLOCK_LEAD_PS = 80
+export SRAM_CLOCK_BUFFER_CHOICES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The SRAMs are clocked this much ahead of their bank registers at SS. Their input hold binds at FF, where the
+# branch's cells are about twice as fast and its wires no faster, so a lead of 75 ps at SS is about 34 to 43 ps
+# at FF and leaves each SRAM's inputs 15 ps or more of hold slack at FF before any padding (run 31).
+export SRAM_CLOCK_LEAD_PS = 75
+# the bank registers' clock, at most this much after the port registers' mean at SS, and the buffers that can
+# delay it after the store's gate
+export SRAM_STORE_CLOCK_OFFSET_PS = 12
+export SRAM_STORE_CLOCK_DELAY_CHOICES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # repair margins in ps; the SRAM inputs need hold at every corner, and the flow's estimate of hold
 # at the fast corner runs a few ps ahead of sign-off's extraction

@@ -9,3 +9,6 @@ export SRAM_STACK = 2
 # the router cannot reach the pins next to the edge where two macros abut; the gap is the common multiple of
 # the row height and the M4 pitch, so that both macros keep their pins on the M4 tracks
 export SRAM_STACK_GAP = 2.16
+# a lead of 60 ps at SS is about 30 to 34 ps at FF, where the macros' inputs keep 21 ps or more of hold slack
+# before any padding (run 31)
+export SRAM_CLOCK_LEAD_PS = 60

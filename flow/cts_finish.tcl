@@ -1,8 +1,12 @@
-# each SRAM clock pin gets a buffer of its own beside the pin, driven from the net of its register tree that
-# brings its arrival nearest to the mean arrival at the tree's registers less a lead
+# the SRAM clock branch: a root buffer beside the body store's clock gate takes the gate's input clock to a
+# buffer in each corner's channel, which drives the clock gates of the corner's macros, each gate beside its
+# macro's clock pin behind a pin buffer. The store gate and the first level of the store's tree, which the
+# bank registers' clocks pass through and the SRAMs' do not, let the pins lead their bank registers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set slow [lindex [lmap scene [sta::scenes] { $scene name }] 0]
+set scene_names [lmap scene [sta::scenes] { $scene name }]
+set slow [lindex $scene_names 0]
+set lead $::env(SRAM_CLOCK_LEAD_PS)
 
 proc clock_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
@@ -19,113 +23,213 @@ proc output_pin {inst} {
   return ""
 }
 
-proc driver_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
 proc sta_pin {iterm} {
   get_pins [string map {[ \[ ] \]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
 }
 
-# nets of the tree below a root, each with its driver, and the register clock pins at its leaves
-proc tree_nets {net} {
-  set nets [list $net]
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set output [output_pin $inst]
-    if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]] && $output ne "" && [$output getNet] ne "NULL"} {
-      lassign [tree_nets [$output getNet]] below below_registers
-      lappend nets {*}$below
-      lappend registers {*}$below_registers
-    } else {
-      lappend registers $iterm
-    }
-  }
-  return [list $nets $registers]
+proc new_clock_cell {block master name x y} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  [output_pin $inst] connect $net
+  return $inst
 }
 
-set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-set unit_delay $::env(SRAM_CLOCK_WIRE_PS_PER_UM2)
-set ::sram_clock_buffers 0
-foreach {name root} $::sram_clock_nets {
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  lassign [tree_nets [$block findNet $root]] nets registers
+set store_gate [$block findInst $::sram_store_gate]
+set store_input [[$store_gate findITerm CLK] getNet]
 
-  # the mean over the first 200 registers of the tree stands for all of them
+# The store's registers may be clocked up to release 1.4's 19 ps after the port registers at SS. Where the
+# tree clocks them earlier than the setting, a buffer after the store's clock gate makes up the difference,
+# since every picosecond there is lead that the SRAM pins keep at FF, where their hold binds.
+proc mean_arrival {pins scene} {
   set times {}
-  foreach register [lrange $registers 0 199] {
-    set time [clock_arrival [sta_pin $register] $slow]
+  foreach pin $pins {
+    set time [clock_arrival $pin $scene]
     if {$time ne ""} { lappend times $time }
   }
-  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $::env(SRAM_CLOCK_LEAD_PS)}]
+  if {![llength $times]} { return "" }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
 
-  # the buffer stands between the pin and the channel's middle, one row below the pin
-  set sign [expr {$pin_x > [[$inst getBBox] xCenter] ? 1 : -1}]
-  set x [expr {$pin_x + $sign * round(1.0 * $dbu) - ($sign < 0 ? [$buffer_master getWidth] : 0)}]
-  set y [expr {max($pin_y - round(0.27 * $dbu), [[$block getCoreArea] yMin])}]
-  set buffer_name "sram_clock_buffer_[incr ::sram_clock_buffers]"
-  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block "${buffer_name}_out"]
-  $branch setSigType CLOCK
-  [output_pin $buffer] connect $branch
-  set input [$buffer findITerm A]
+proc register_clock_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
 
-  # an SRAM with a clock gate of its own keeps it ahead of the buffer, beside it toward the channel
-  set gated [expr {[$pin getNet] ne "NULL"}]
-  if {$gated} {
-    set gate [[driver_pin [$pin getNet]] getInst]
+set inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk_|rst_|scan_|test_mode)} [get_full_name $port]]} { lappend inputs $port }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![regexp {^scan_out} [get_full_name $port]]} { lappend outputs $port }
+}
+set port_pins [register_clock_pins [lsort -unique [concat \
+  [get_fanout -from $inputs -endpoints_only -only_cells] [get_fanin -to $outputs -startpoints_only -only_cells]]]]
+set store_pins {}
+foreach {name gate_name} $::sram_clock_gates {
+  lappend store_pins {*}[register_clock_pins [get_fanin -to [get_pins [string map {[ \[ ] \]} $name]/*_in*] \
+    -startpoints_only -only_cells]]
+}
+set port_mean [mean_arrival $port_pins $slow]
+set store_offset [expr {[mean_arrival $store_pins $slow] - $port_mean}]
+puts [format "clock tree: bank registers %.1f after the port registers at SS, %d and %d pins" $store_offset \
+  [llength $store_pins] [llength $port_pins]]
+if {$store_offset < $::env(SRAM_STORE_CLOCK_OFFSET_PS)} {
+  set delay [new_clock_cell $block [lindex $::env(SRAM_STORE_CLOCK_DELAY_CHOICES) 0] sram_store_clock_delay \
+    [[$store_gate getBBox] xMin] [[$store_gate getBBox] yMax]]
+  set gated [[$store_gate findITerm GCLK] getNet]
+  set delayed [[output_pin $delay] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  [$delay findITerm A] connect $gated
+  set best {}
+  foreach master $::env(SRAM_STORE_CLOCK_DELAY_CHOICES) {
+    $delay swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $store_pins $slow] - $port_mean}]
+    if {$offset <= $::env(SRAM_STORE_CLOCK_OFFSET_PS)
+        && ($best eq "" || $offset > [lindex $best 0])} { set best [list $offset $master] }
+  }
+  if {$best eq ""} {
+    utl::error FLW 835 "no store clock delay keeps the bank registers within $::env(SRAM_STORE_CLOCK_OFFSET_PS) ps"
+  }
+  $delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  estimate_parasitics -placement
+  puts [format "clock tree: store clock delay %s, bank registers %.1f after the port registers at SS" \
+    [lindex $best 1] [lindex $best 0]]
+}
+
+# bank registers: the register clock pins behind each SRAM's inputs, and their mean arrival at SS less the
+# lead is the pin's target
+set sram_targets [dict create]
+foreach {name gate_name} $::sram_clock_gates {
+  set sta_name [string map {[ \[ ] \]} $name]
+  set times {}
+  foreach cell [get_fanin -to [get_pins $sta_name/*_in*] -startpoints_only -only_cells] {
+    foreach register_pin [get_pins -of_objects $cell] {
+      if {![get_property $register_pin is_register_clock]} continue
+      set time [clock_arrival $register_pin $slow]
+      if {$time ne ""} { lappend times $time }
+    }
+  }
+  if {![llength $times]} {
+    utl::error FLW 834 "$name: no clocked bank register"
+  }
+  dict set sram_targets $name [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $lead}]
+}
+
+# root buffer, in the store gate's row
+set root [new_clock_cell $block $::env(SRAM_CLOCK_ROOT_BUFFER) sram_clock_root \
+  [[$store_gate getBBox] xMax] [[$store_gate getBBox] yMin]]
+[$root findITerm A] connect $store_input
+set branch [[output_pin $root] getNet]
+
+# corners by the macros' place against the core's middle
+set core [$block getCoreArea]
+set corners [dict create]
+foreach {name gate_name} $::sram_clock_gates {
+  set box [[$block findInst $name] getBBox]
+  set key [expr {[$box xCenter] < [$core xCenter] ? "west" : "east"}]_[expr {[$box yCenter] < [$core yCenter] ? "south" : "north"}]
+  dict lappend corners $key $name $gate_name
+}
+
+set ::sram_clock_buffers 0
+set corner_buffers {}
+set pin_buffers {}
+dict for {key members} $corners {
+  # The corner buffer splits the way from the root to the middle of the corner's clock pins. A wire's delay
+  # grows with the square of its length and hardly changes with the corner, so one unbroken wire from the root
+  # took about 33 ps at SS and at FF alike, and cost the pins most of their lead at FF.
+  set xs {}
+  set ys {}
+  foreach {name gate_name} $members {
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
+    lappend xs $pin_x
+    lappend ys $pin_y
+  }
+  set split $::env(SRAM_CLOCK_CORNER_SPLIT)
+  set root_box [$root getBBox]
+  set x [expr {round([$root_box xCenter] + $split * ([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$root_box xCenter]))}]
+  set y [expr {round([$root_box yCenter] + $split * ([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$root_box yCenter]))}]
+  set master $::env(SRAM_CLOCK_CORNER_BUFFER)
+  set x [expr {$x - [[[ord::get_db] findMaster $master] getWidth] / 2}]
+  set corner [new_clock_cell $block $master sram_clock_corner_$key $x $y]
+  [$corner findITerm A] connect $branch
+  set corner_net [[output_pin $corner] getNet]
+  lappend corner_buffers $corner $members
+
+  foreach {name gate_name} $members {
+    set inst [$block findInst $name]
+    set gate [$block findInst $gate_name]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+
+    # the pin buffer stands between the pin and the channel's middle, one row below the pin, and the gate
+    # beside it toward the channel
+    set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+    set sign [expr {$pin_x > [[$inst getBBox] xCenter] ? 1 : -1}]
+    set x [expr {$pin_x + $sign * round(1.0 * $dbu) - ($sign < 0 ? [$buffer_master getWidth] : 0)}]
+    set y [expr {max($pin_y - round(0.27 * $dbu), [$core yMin])}]
+    set buffer [new_clock_cell $block $::env(SRAM_CLOCK_BUFFER) "sram_clock_buffer_[incr ::sram_clock_buffers]" $x $y]
     set gate_net [$pin getNet]
     $pin disconnect
-    $input connect $gate_net
+    [$buffer findITerm A] connect $gate_net
+    $pin connect [[output_pin $buffer] getNet]
     $gate setLocation [expr {$sign > 0 ? $x + [$buffer_master getWidth] : $x - [[$gate getMaster] getWidth]}] $y
     $gate setPlacementStatus PLACED
-    set input [$gate findITerm CLK]
+    [$gate findITerm CLK] connect $corner_net
+    lappend pin_buffers $buffer $name
   }
-  $pin connect $branch
+}
 
-  # the delay from the tap to the pin, taken from a trial on the root, is the same for every candidate
-  $input connect [$block findNet $root]
-  estimate_parasitics -placement
-  set through [expr {[clock_arrival [sta_pin $pin] $slow] - [clock_arrival [sta_pin $input] $slow]}]
+# the branch's cells are sized where legalization leaves them
+detailed_placement
+estimate_parasitics -placement
 
-  # the gate's own output is left out: its cell is too weak for another long wire
-  set ranked {}
-  foreach net $nets {
-    set driver [driver_pin $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set length [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
-    set estimate [expr {[clock_arrival [sta_pin $driver] $slow] + $unit_delay * $length * $length + $through}]
-    lappend ranked [list [expr {abs($estimate - $target)}] $net]
-  }
+# the arrival of one pin against its target at SS, later positive
+proc pin_miss {block name} {
+  upvar 1 sram_targets targets slow slow
+  set arrival [clock_arrival [sta_pin [[$block findInst $name] findITerm clk]] $slow]
+  return [expr {$arrival - [dict get $targets $name]}]
+}
 
-  # the three best estimates are tried
+# each corner buffer is sized for the mean of its pins, then each pin's gate and buffer for the pin
+proc best_master {inst choices measure} {
   set best {}
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
-    set net [lindex $entry 1]
-    $input disconnect
-    $input connect $net
+  foreach master $choices {
+    $inst swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
-    set arrival [clock_arrival [sta_pin $pin] $slow]
-    set miss [expr {abs($arrival - $target)}]
-    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $arrival] }
+    set miss [uplevel 1 $measure]
+    if {$best eq "" || abs($miss) < abs([lindex $best 0])} { set best [list $miss $master] }
   }
-  lassign $best miss net arrival
-  $input disconnect
-  $input connect $net
-  puts [format "clock tree: %s from %s, arrival %.1f against a target of %.1f" \
-    $name [$net getName] $arrival $target]
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  return $best
+}
+
+foreach {corner members} $corner_buffers {
+  lassign [best_master $corner $::env(SRAM_CLOCK_CORNER_CHOICES) {
+    set misses [lmap {name gate_name} $members { pin_miss $block $name }]
+    expr {[tcl::mathop::+ {*}$misses] / [llength $misses]}
+  }] miss master
+  puts [format "clock tree: %s is %s, mean arrival %+.1f against the targets" [$corner getName] $master $miss]
+}
+foreach {buffer name} $pin_buffers {
+  set gate [$block findInst [dict get $::sram_clock_gates $name]]
+  lassign [best_master $gate $::env(SRAM_CLOCK_GATE_CHOICES) { pin_miss $block $name }] miss gate_master
+  lassign [best_master $buffer $::env(SRAM_CLOCK_BUFFER_CHOICES) { pin_miss $block $name }] miss buffer_master
+  puts [format "clock tree: %s through %s and %s, %s, arrival %+.1f against its target" $name $gate_master \
+    [$buffer getName] $buffer_master $miss]
 }
 estimate_parasitics -placement
 global_connect

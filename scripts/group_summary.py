@@ -13,7 +13,7 @@ import sys
 
 # first match wins; a rule tests the endpoint, or the startpoint where it says so
 GROUPS = [
-    ("SRAM clock-gate enables", "end", r"sram[./]half\[\d+\][./]gate[./]gate/ENA$"),
+    ("SRAM clock-gate enables", "end", r"sram[./](half\[\d+\][./])?gate[./]gate/ENA$"),
     ("clock-gate enables, RTL gates", "end", r"(^|[./])gate(\.gate)?/ENA$"),
     ("clock-gate enables, inferred gates", "end", r"clockgate\$_?\d+/ENA$"),
     ("row engine", "end", r"g_row_engine"),

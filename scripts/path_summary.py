@@ -27,7 +27,7 @@ def unit(name):
     instance = name.rsplit("/", 1)[0]
     if re.match(r"(hold|rebuffer|remap|input|output|load_slew|split)\d+$", instance):
         return "repair buffer"
-    if instance.startswith("clkbuf") or instance.startswith("sram_clock_buffer"):
+    if instance.startswith("clkbuf") or instance.startswith("sram_clock_"):
         return "clock tree"
     parts = re.split(r"\.", instance)
     if parts[0] == "core" and len(parts) > 2:
