@@ -21,7 +21,8 @@ read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # Register enables become clock gates where four bits or more share one. Their test pins are tied low here
 # and taken onto scan_en by the flow's scan swap. The SRAMs' write data registers keep the body store's
-# gate, so that the tree below it keeps the levels from which the SRAM clock pins take their lead.
+# gate, so that they sit on the store's own tree, whose gate and upper levels the SRAM clock branch skips
+# for its lead.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -except {core/memory/bank_data*}
 
 # The layout derates cell and wire delays by 5% for on-chip variation, which the estimate leaves out by
