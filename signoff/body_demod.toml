@@ -16,3 +16,10 @@ sdc = ["constraints/shift.sdc"]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 22.3
+
+# the SRAMs' own workload power, the sign-off figure less what the drop analysis adds, against release 1.4's
+# 24.35 mW for eight free-running SRAMs
+[[goal]]
+figure = "sram_workload_power_mw"
+value = "macro_power_mw - 8 * 2.222"
+max = 8.0

@@ -1,4 +1,4 @@
-# release 1.4's layout with eight 256 x 64 SRAMs, the same in both speed grades
+# the base layout with eight 256 x 64 SRAMs, the same in both speed grades
 
 # the layout's build folder; a run in another folder gives -D flow=FOLDER
 [vars]
@@ -13,6 +13,11 @@ gds = "$flow/results/asap7/body_demod/base/6_final.gds"
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
-# feed points in signoff/body_demod_power.toml; the SRAM view alone gives 3.03 to 3.14 mW an instance in the
-# workload (2.896 internal, 0.129 leakage, 0.007 to 0.115 switching), so nothing is added to reach 3 mW: the
-# difference, -0.083 mW on average, is below the zero that power.macro_mw may not reach
+# feed points in signoff/body_demod_power.toml
+
+# Each macro is clocked only in the cycles that access it, so its view gives 0.78 to 0.80 mW in the workload
+# at 1,088.64 MHz (0.64 to 0.66 internal, 0.129 leakage). The drop analysis charges each SRAM at least 3 mW,
+# so 2.222 mW is added to each, 3 mW less the least-loaded instance's own figure. Both speed grades include
+# this file, so the faster grade's drop run charges each SRAM about 3.07 mW.
+[power]
+macro_mw.fakeram_256x64 = 2.222
