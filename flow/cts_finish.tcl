@@ -193,8 +193,25 @@ dict for {key members} $corners {
   }
 }
 
-# the branch's cells are sized where legalization leaves them
-detailed_placement
+# The branch's cells are sized where legalization leaves them, each pin buffer beside its gate. The bank's
+# input inverters crowd the rows beside some pins, and a gate pushed away from its buffer puts a long wire
+# on the gate's weak output, which the extracted layout timed about 12 ps later than this stage's estimate.
+proc join_gates_and_buffers {block pin_buffers} {
+  detailed_placement
+  foreach {buffer name} $pin_buffers {
+    set gate [$block findInst [dict get $::sram_clock_gates $name]]
+    set gate_box [$gate getBBox]
+    set buffer_box [$buffer getBBox]
+    set distance [expr {abs([$gate_box xCenter] - [$buffer_box xCenter]) + abs([$gate_box yCenter] - [$buffer_box yCenter])}]
+    if {$distance > 2 * [$block getDbUnitsPerMicron]} {
+      $buffer setLocation [$gate_box xMax] [$gate_box yMin]
+      puts "clock tree: [$buffer getName] moved beside its gate [$gate getName]"
+    }
+  }
+  detailed_placement
+}
+
+join_gates_and_buffers $block $pin_buffers
 estimate_parasitics -placement
 
 # the arrival of one pin against its target at SS, later positive
@@ -204,7 +221,7 @@ proc pin_miss {block name} {
   return [expr {$arrival - [dict get $targets $name]}]
 }
 
-# each corner buffer is sized for the mean of its pins, then each pin's gate and buffer for the pin
+# each corner buffer is sized for the mean of its pins, then each pin's gate and buffer together for the pin
 proc best_master {inst choices measure} {
   set best {}
   foreach master $choices {
@@ -226,10 +243,27 @@ foreach {corner members} $corner_buffers {
 }
 foreach {buffer name} $pin_buffers {
   set gate [$block findInst [dict get $::sram_clock_gates $name]]
-  lassign [best_master $gate $::env(SRAM_CLOCK_GATE_CHOICES) { pin_miss $block $name }] miss gate_master
-  lassign [best_master $buffer $::env(SRAM_CLOCK_BUFFER_CHOICES) { pin_miss $block $name }] miss buffer_master
+  set best {}
+  foreach gate_master $::env(SRAM_CLOCK_GATE_CHOICES) {
+    $gate swapMaster [[ord::get_db] findMaster $gate_master]
+    lassign [best_master $buffer $::env(SRAM_CLOCK_BUFFER_CHOICES) { pin_miss $block $name }] miss buffer_master
+    if {$best eq "" || abs($miss) < abs([lindex $best 0])} { set best [list $miss $gate_master $buffer_master] }
+  }
+  lassign $best miss gate_master buffer_master
+  $gate swapMaster [[ord::get_db] findMaster $gate_master]
+  $buffer swapMaster [[ord::get_db] findMaster $buffer_master]
   puts [format "clock tree: %s through %s and %s, %s, arrival %+.1f against its target" $name $gate_master \
     [$buffer getName] $buffer_master $miss]
+}
+
+# the sized cells are legalized once more and then held, so that the repair's legalization below moves its
+# own cells around them
+join_gates_and_buffers $block $pin_buffers
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_* [$inst getName]] || [string match sram_store_clock_* [$inst getName]]
+      || [lsearch -exact [dict values $::sram_clock_gates] [$inst getName]] >= 0} {
+    $inst setPlacementStatus FIRM
+  }
 }
 estimate_parasitics -placement
 global_connect
