@@ -640,7 +640,11 @@ findings.
        layouts at SS, release 1.4's pins lead their bank registers by 50.1
        to 56.5 ps and the derivative's by 46.5 to 56.3 ps. A placement of
        the gates at the tap instead of the macro gave -42 to +18 ps and
-       was dropped (run 27).
+       was dropped (run 27). Release 1.6 replaces the tap by the SRAM
+       clock branch of row C1, with the target set at FF: at SS the base's
+       pins lead by 76.3 to 84.7 ps against 75 ps and the derivative's by
+       59.1 to 66.8 ps against 60 ps, and at FF by 39.4 to 42.6 ps and
+       29.6 to 35.0 ps (run 31).
      - Each pin's arrival and lead over its 74 bank registers in the clock
        record at SS, TT and FF; the path report's SRAM-pin hold class,
        empty; gating slack on the sixteen enables, +254.1 ps after the
@@ -681,3 +685,72 @@ findings.
        base's layout, with its bench, coverage and mutant draw, each on
        eight or four threads.
      - A timed ``.ci/run`` from a clean clone (README).
+
+The plan of release 1.6, which gates the base's SRAM clocks and gives the
+SRAM clocks of both layouts a branch of their own, was reviewed against
+runs 24 and 28 before any change. Rows C1 to C4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - C1
+     - A branch that starts on the root net of the store's gated clock
+       puts a root driver and a corner buffer ahead of each gate, so the
+       derivative's lead falls to about -65 to -30 ps at SS and -35 to
+       -5 ps at FF (estimate) and the SRAM inputs need hold padding.
+     - high
+     - The macro gates take the store's ungated clock, which passes the
+       same edges because every bank enable holds the store's gate open,
+       and the branch starts at the store gate's input. Run 31 took both
+       layouts through the clock tree with it. An unbroken wire from the
+       root to each corner cost about 33 ps at SS and at FF alike and
+       left the base's pins 13 to 24 ps ahead of their bank registers at
+       FF, with hold slack down to -3.1 ps at FF. The corner buffer now
+       stands halfway, the hooks size each gate and pin buffer, and a
+       buffer after the store's gate clocks the bank registers 12 ps
+       after the port registers at SS, inside release 1.4's 19 ps. The
+       target is set from the inputs' hold at FF: 75 ps at SS in the
+       base (34 to 43 ps at FF, hold slack at least 15.0 ps before any
+       padding) and 60 ps in the derivative (30 to 34 ps at FF, at least
+       21.6 ps). Each pin buffer stands beside its gate and the sized
+       cells are held in place, since a gate legalized 14 um from its
+       buffer came out 12 ps late after routing.
+     - Each pin's lead at SS and FF, transition, driver and gating slack
+       in the clock-tree record of both layouts (run 31 and the sign-off
+       run), the path report's SRAM-pin hold class, hold padding by class
+       against runs 24 and 28, the equivalence check, and the body
+       store's assertion that a bank enable implies the store gate's
+       enable.
+   * - C2
+     - A ``scan_en`` port on the base's wrapper would break the
+       derivative's elaboration, since both design files compile the same
+       body-store instance.
+     - low
+     - The base's wrapper ties the gate's test pin low, as the
+       derivative's does, and the layout's scan swap connects it.
+     - Elaboration of both design files; the scan-shift simulation of both
+       netlists, which counts every macro's clock edges and fails unless
+       each macro is clocked in every shift cycle (a gate with its test
+       pin left low clocked its macro in 38 of 1,186 cycles).
+   * - C3
+     - A pin buffer written into the RTL would hide the gate from the
+       clock-tree hooks, leave a net with no register and stop the stage.
+     - medium
+     - The pin buffer stays a cell that the hooks add beside the pin.
+     - The clock-tree stage of both layouts, and each pin's driver in the
+       clock-tree record.
+   * - C4
+     - An IR-rule addition in the 1,088.64 MHz configuration alone would
+       leave the faster grade's drop run charging each gated SRAM its own
+       0.85 mW or so (estimate), and the SRAM power check at the grade
+       would fail.
+     - medium
+     - The addition goes into the layout's configuration part, which both
+       grades include.
+     - The IR and SRAM power checks in both grades.

@@ -311,3 +311,13 @@ DRC are given once the stage that produces them has run.
      - 0
      - derivative: standard cells 20.13 mW (goal 22.3 mW), SRAMs 7.33 mW (goal 24.35 mW) at TT at
        1,088.64 MHz (estimate)
+   * - 31 release 1.6, the SRAM clock branch through the clock tree in both layouts, then to GDS
+     - three versions of the branch through the clock tree, the third to GDS and the path report in the
+       working tree
+     - +0.8 (base at 1,209.6 MHz, path report), +18.9 (derivative)
+     - 0
+     - +5.1 (FF), +3.9 (FF, derivative)
+     - 0
+     - 0
+     - lead targets 75 ps (base) and 60 ps (derivative) at SS, set from the SRAM inputs' hold at FF;
+       hold padding 3,480 and 2,972
