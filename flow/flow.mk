@@ -29,10 +29,7 @@ export CLK_CORE_PERIOD_PS := 918.58
 HANDOFF_GRADES := 1088
 LAYOUT_SRAM_COUNT := 16
 LAYOUT_CLOCK_MHZ := 1,088.64
-# The timing model misses car_ready's falling path into the unloader's fill count, which runs through a
-# full adder's sum, a non-unate arc, and takes the next register's requirement instead: the view asks for
-# setup 4.5 ps short of the flat run's 1.1 ps at SS (2.2 ps at TT). The port's budget leaves over 300 ps.
-LAYOUT_VIEW_WAIVERS := --waive car_ready:setup:fall:6
+LAYOUT_VIEW_WAIVERS :=
 # the view checks' own tests run with release 1.4's views
 VIEWS_SELF_TEST ?=
 LAYOUT_CONFIGS := signoff/body_demod_128x64.toml
