@@ -14,6 +14,43 @@ signed it off in both configurations. Release 1.5 adds a derivative built with
 sixteen 128 x 64 SRAMs, which fits the same outline and pins (section The
 128 x 64 derivative).
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 is a new base of both layouts with release 1.4's logical interface, pins, outline, M7 straps,
+feed points, modes, port budgets and grades. Its SRAM clocks are gated: each macro is clocked only in the
+cycles that access it, through a clock gate of its own on a clock branch that starts at the body store's
+clock gate. A chip sees the lower power and a new clock latency in the views; the LEF pins are unchanged, and the
+derivative's view now gives every arc within 2 ps of flat timing, ``car_ready`` included.
+The figures come from run 32, the whole sign-off of both layouts from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - Release 1.4 (run 24) and derivative of release 1.5 (run 28)
+     - Release 1.6 (run 32)
+   * - SRAM clocks
+     - release 1.4's on every edge; the derivative's gated
+     - gated in both layouts; each macro clocked in about 22% of the workload's cycles
+   * - ``clk_core`` arrival at the port registers, SS, TT and FF (path report)
+     - 301.3, 221.0 and 175.3 ps; derivative 310.4, 227.8 and 180.8 ps
+     - 313.6, 230.7 and 183.6 ps; derivative 314.1, 230.2 and 182.5 ps
+   * - Power at TT on the workload, 1,088.64 MHz (estimate)
+     - 45.4 mW, of which the SRAMs 24.3 mW; derivative 27.5 mW, of which the SRAMs 7.3 mW
+     - 27.0 mW, of which the SRAMs 6.3 mW; derivative 27.4 mW, of which the SRAMs 7.3 mW
+   * - Power at TT on the workload, 1,209.6 MHz (estimate)
+     - 50.2 mW, of which the SRAMs 26.9 mW
+     - 29.8 mW, of which the SRAMs 6.9 mW
+   * - Static drop on VDD, each SRAM charged at least 3 mW
+     - 0.61% at 1,088.64 MHz, 0.68% at 1,209.6 MHz; derivative 0.98%
+     - 0.59% at 1,088.64 MHz, 0.66% at 1,209.6 MHz; derivative 0.92%
+
+The chip's grid should still carry 3 mW for each 256 x 64 SRAM where it stands: the drop analysis adds
+2.222 mW to each macro's own 0.78 to 0.80 mW, in both grades. The scan-shift mode clocks every macro on
+every shift edge, since the layout puts ``scan_en`` on the macro gates' test pins.
+
 The 128 x 64 derivative
 -----------------------
 

@@ -1822,8 +1822,8 @@ them. In release 1.4 their clocks ran on every edge, and the view charges 2.69 p
 whatever the chip enable, so the eight macros drew 24.35 mW of the block's 45.4 mW on the workload at
 1,088.64 MHz (run 24, estimate). Both layouts also take their SRAM clocks from a branch of their own
 instead of the store's register tree. No stage is added, so the body latency stays 9,566 cycles and the
-interval 9,568. The RTL was frozen again after the changes below, and later RTL changes follow the rule
-above.
+interval 9,568. The RTL was frozen again after the changes below, at commit e61fd81, and later RTL
+changes follow the rule above.
 
 .. list-table:: Changes of release 1.6
    :header-rows: 1

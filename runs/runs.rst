@@ -321,3 +321,13 @@ DRC are given once the stage that produces them has run.
      - 0
      - lead targets 75 ps (base) and 60 ps (derivative) at SS, set from the SRAM inputs' hold at FF;
        hold padding 3,480 and 2,972
+   * - 32 release 1.6, both layouts from a clean checkout, all three configurations recorded
+     - SIGNOFF PASS in all three configurations, 27 checks each; project's checks and view checks passed
+       in both layouts
+     - +97.2 and +5.3 (base at 1,088.64 and 1,209.6 MHz), +25.7 (derivative)
+     - 0
+     - +3.9 (FF), +6.3 (FF, derivative)
+     - 0
+     - 0
+     - SRAMs 6.29 mW (goal 8.0 mW), standard cells 20.72 mW (goal 22.3 mW) at TT at 1,088.64 MHz
+       (estimate); runs/signoff.csv rewritten

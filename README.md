@@ -35,6 +35,17 @@ in SIGNOFF PASS in all three configurations with the project's checks and the vi
 run 30) ended in SIGNOFF PASS in each, release 1.4's against its recorded rows unchanged. Release 1.5 is
 signed off and is commit f19ff27 (runs 29 and 30).
 
+**Release 1.6** (in progress) gates the base's SRAM clocks: each of the eight 256 x 64 macros is clocked
+through a gate of its own only in its access cycles, and in both layouts the macro gates hang on a clock
+branch of their own that starts at the body store's clock gate, sized for a lead over the bank registers
+that keeps the SRAM inputs free of hold padding at FF. Function, interface, pins, outline, modes, grades and
+latency stay. `make signoff SIGNOFF_ARGS=--record` from a clean checkout (commit 8b701f7, the derivative's
+sign-off after commit 9451a8e) ended in SIGNOFF PASS in all three configurations with the project's checks
+and view checks (run 32): at 1,088.64 MHz the base's SRAMs draw 6.29 mW against release 1.4's 24.35 mW and
+its standard cells 20.72 mW (estimates), setup is +97.2 ps at SS (+5.3 ps at 1,209.6 MHz) and the
+derivative keeps its 7.33 mW. The release runs have not been made yet, so release 1.5 stays the signed-off
+state; run 32's record gives the figures against releases 1.4 and 1.5, and run 31 the branch's trial.
+
 **Release 1.3** (commit 51379a4, runs 21 and 22) and the releases before it stay buildable from their
 commits: for example `git worktree add ../release-1.3 51379a4`, then `make signoff` in that tree builds
 and signs it off from its own files. The figures of releases 1.0 to 1.3 are in the release history
@@ -91,7 +102,8 @@ run 24; run 29, from a clean checkout of commit 7a49efe, gave every figure of ru
   lists the changes with their reasons.
 - Release 1.5's derivative (RTL frozen at commit 68ab6b7): a bank wrapper with release 1.4's ports
   (`rtl/derivative_128x64/sram_256x64.sv`), the project's model of `fakeram7_128x64`, and a bank unit test
-  that holds the two-macro bank to one 256 x 64 model on every read and refuses four wrapper mutants.
+  that holds the two-macro bank (and, from release 1.6, the base's gated bank) to one 256 x 64 model on
+  every read and refuses nine wrapper mutants.
   Each bank's macros stand stacked in the site of a 256 x 64 macro, 2.16 um apart (run 27). Its hand-off
   views are in build/handoff_128x64 (`make LAYOUT=128x64 handoff`); doc/integration.rst says what
   differs from release 1.4. The plan (sections Release 1.5 and RTL freeze) and the design review (rows
@@ -106,6 +118,11 @@ run 24; run 29, from a clean checkout of commit 7a49efe, gave every figure of ru
   below the column engine's rounding point and the pass-3 shared-word compare) are argued unreachable in
   the plan, section Mutant survivors. Both clocks must still run while either reset pin is low (design
   review E3).
+- Open in release 1.6 (runs 31 and 32): the base's hold padding is 3,480 buffers, 480 above review row
+  B3, accounted by class (input ports up by 560 as the through bus's input registers are clocked 5 ps after
+  the port registers' mean at FF; register to register 14, SRAM pins none); setup at 1,209.6 MHz is +5.3 ps
+  at SS; the release runs are still to be made. The derivative's padding (2,972) is within B3, and its
+  `car_ready` waiver is gone.
 - Weak points of the derivative: hold padding is 3,598 buffers, 598 above review row B3, since the 16
   macro gates load the body store's tree root and clock its registers about 40 ps after the port
   registers; the SRAM pins lead their bank registers by 46.5 to 56.3 ps at SS, not the clock-tree hooks'
@@ -125,9 +142,9 @@ run 24; run 29, from a clean checkout of commit 7a49efe, gave every figure of ru
 
 Release 1.0's RTL was frozen at commit e0fe353 with the outline 239.76 x 159.84 um, release 1.1's at
 commit a18aafe with 223.56 x 149.04 um, which release 1.2's base keeps, release 1.3's at commit 38a25d6
-and release 1.4's at commit c6037c5, both with 220.32 x 146.88 um, and release 1.5's derivative at
-commit 68ab6b7 with the same outline. The plan, section RTL freeze, lists the
-changes after each freeze with their reasons.
+and release 1.4's at commit c6037c5, both with 220.32 x 146.88 um, release 1.5's derivative at
+commit 68ab6b7 and release 1.6's at commit e61fd81 with the same outline. The plan, section RTL freeze,
+lists the changes after each freeze with their reasons.
 
 ## Using the repository
 
