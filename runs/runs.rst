@@ -331,3 +331,11 @@ DRC are given once the stage that produces them has run.
      - 0
      - SRAMs 6.29 mW (goal 8.0 mW), standard cells 20.72 mW (goal 22.3 mW) at TT at 1,088.64 MHz
        (estimate); runs/signoff.csv rewritten
+   * - 33 release 1.6 by the release run
+     - SIGNOFF PASS with ``--release`` in all three configurations, 28 checks each, record within 2%
+     - +97.2 and +5.3 (base at 1,088.64 and 1,209.6 MHz), +25.7 (derivative)
+     - 0
+     - +3.9 (FF), +6.3 (FF, derivative)
+     - 0
+     - 0
+     - release 1.6 is commit ef47eb9

@@ -35,16 +35,18 @@ in SIGNOFF PASS in all three configurations with the project's checks and the vi
 run 30) ended in SIGNOFF PASS in each, release 1.4's against its recorded rows unchanged. Release 1.5 is
 signed off and is commit f19ff27 (runs 29 and 30).
 
-**Release 1.6** (in progress) gates the base's SRAM clocks: each of the eight 256 x 64 macros is clocked
-through a gate of its own only in its access cycles, and in both layouts the macro gates hang on a clock
-branch of their own that starts at the body store's clock gate, sized for a lead over the bank registers
-that keeps the SRAM inputs free of hold padding at FF. Function, interface, pins, outline, modes, grades and
-latency stay. `make signoff SIGNOFF_ARGS=--record` from a clean checkout (commit 8b701f7, the derivative's
-sign-off after commit 9451a8e) ended in SIGNOFF PASS in all three configurations with the project's checks
-and view checks (run 32): at 1,088.64 MHz the base's SRAMs draw 6.29 mW against release 1.4's 24.35 mW and
-its standard cells 20.72 mW (estimates), setup is +97.2 ps at SS (+5.3 ps at 1,209.6 MHz) and the
-derivative keeps its 7.33 mW. The release runs have not been made yet, so release 1.5 stays the signed-off
-state; run 32's record gives the figures against releases 1.4 and 1.5, and run 31 the branch's trial.
+**Release 1.6** gates the base's SRAM clocks: each of the eight 256 x 64 macros is clocked through a gate
+of its own only in its access cycles, and in both layouts the macro gates hang on a clock branch of their
+own that starts at the body store's clock gate, sized for a lead over the bank registers that keeps the
+SRAM inputs free of hold padding at FF. Function, interface, pins, outline, modes, grades and latency stay.
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout (commit 8b701f7, the derivative's sign-off
+after commit 9451a8e) ended in SIGNOFF PASS in all three configurations with the project's checks and view
+checks (run 32), and the release runs on those layouts passed in each, 28 checks, record within 2% (run
+33). At 1,088.64 MHz the base's SRAMs draw 6.29 mW against release 1.4's 24.35 mW and its standard cells
+20.72 mW (estimates), setup is +97.2 ps at SS (+5.3 ps at 1,209.6 MHz), and the derivative keeps its
+7.33 mW. Run 32's record gives the figures against releases 1.4 and 1.5, and run 31 the branch's trial.
+Release 1.6 is signed off and is commit ef47eb9 (runs 32 and 33); the table below still gives releases
+1.5 and 1.4.
 
 **Release 1.3** (commit 51379a4, runs 21 and 22) and the releases before it stay buildable from their
 commits: for example `git worktree add ../release-1.3 51379a4`, then `make signoff` in that tree builds
@@ -121,7 +123,7 @@ run 24; run 29, from a clean checkout of commit 7a49efe, gave every figure of ru
 - Open in release 1.6 (runs 31 and 32): the base's hold padding is 3,480 buffers, 480 above review row
   B3, accounted by class (input ports up by 560 as the through bus's input registers are clocked 5 ps after
   the port registers' mean at FF; register to register 14, SRAM pins none); setup at 1,209.6 MHz is +5.3 ps
-  at SS; the release runs are still to be made. The derivative's padding (2,972) is within B3, and its
+  at SS. The derivative's padding (2,972) is within B3, and its
   `car_ready` waiver is gone.
 - Weak points of the derivative: hold padding is 3,598 buffers, 598 above review row B3, since the 16
   macro gates load the body store's tree root and clock its registers about 40 ps after the port
