@@ -12,6 +12,9 @@ CHECKS_SIGNOFF ?= $(CHECKS_PROJECT)/build/signoff/body_demod
 CHECKS_CONFIG ?= $(CHECKS_PROJECT)/signoff/body_demod.toml
 CHECKS_DESIGN ?= $(CHECKS_PROJECT)/design.json
 CHECKS_FLOW_CONFIG ?= $(CHECKS_PROJECT)/flow/config.mk
+# the outline check's arguments: a layout whose outline departs from the specification's 3:2 names its own
+# aspect here, since the check does not take it from the flow settings
+CHECKS_OUTLINE_ARGS ?=
 # the SRAM power check's master, count and band; both layouts clock their SRAMs only in access cycles, so
 # the least loaded one is held to the 3 mW band
 CHECKS_SRAM_ARGS ?= --band least
@@ -30,7 +33,7 @@ check-slvt:
 
 check-outline:
 	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/outline.py $(CHECKS_RESULTS)/$(CHECKS_STAGE).def \
-	  --netlist $(CHECKS_BASE_RESULTS)/1_2_yosys.v --config $(CHECKS_FLOW_CONFIG),outline)
+	  --netlist $(CHECKS_BASE_RESULTS)/1_2_yosys.v --config $(CHECKS_FLOW_CONFIG) $(CHECKS_OUTLINE_ARGS),outline)
 
 check-sram-power:
 	$(call check_run,python3 $(CHECKS_PROJECT)/scripts/sram_power.py $(CHECKS_SIGNOFF) \

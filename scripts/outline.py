@@ -1,15 +1,20 @@
 #!/usr/bin/env python3
 """Outline of the placed block: a 3:2 rectangle, sized from the flow's starting utilization.
 
-Usage: outline.py LAYOUT.def [--netlist SYNTHESIZED.v] [--config flow/config.mk]
+Usage: outline.py LAYOUT.def [--netlist SYNTHESIZED.v] [--config flow/config.mk] [--aspect W_OVER_H]
 The cells at the floorplan are those of the synthesized netlist, before the scan swap, buffering and taps.
+The core must have the rows and sites that flow/floorplan.tcl picks for these cells at the settings' utilization
+and margin and at the aspect target: the specification's 3:2 unless --aspect names a layout's own. The settings'
+FLOOR_ASPECT is not read, so that settings changed to another aspect by mistake still fail.
 Exits 1 on a miss and on anything that cannot be read.
 """
 
 import argparse
+import math
 import os
 import re
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 import check_floorplan
@@ -87,15 +92,54 @@ def read_setting(path, name):
     return float(settings[name])
 
 
+def tcl_round(value):
+    # halves away from zero, as Tcl rounds
+    return int(math.copysign(math.floor(abs(value) + 0.5), value))
+
+
+def rule_sizes(area, utilization, aspect, margin, site_width, row_height):
+    """the three sizes of flow/floorplan.tcl as (rows, sites, utilization), and the index of its pick"""
+    core_target = area / utilization
+    linear = 2.0 * margin * (aspect + 1.0)
+    constant = 4.0 * margin * margin - core_target
+    die_height = (linear + math.sqrt(linear * linear - 4.0 * aspect * constant)) / (2.0 * aspect)
+    rough = tcl_round((die_height - 2.0 * margin) / row_height / ROW_GROUP)
+    sizes, picked = [], None
+    for groups in (rough - 1, rough, rough + 1):
+        rows = ROW_GROUP * groups
+        core_height = rows * row_height
+        sites = tcl_round((aspect * (core_height + 2.0 * margin) - 2.0 * margin) / site_width)
+        if rows <= 0 or sites <= 0:
+            continue
+        sizes.append((rows, sites, area / (sites * site_width * core_height)))
+        # the first of equal errors stays, as in the script
+        if picked is None or abs(sizes[-1][2] - utilization) < abs(sizes[picked][2] - utilization):
+            picked = len(sizes) - 1
+    return sizes, picked
+
+
+def aspect_label(aspect):
+    ratio = Fraction(aspect).limit_denominator(16)
+    return f"{ratio.numerator}:{ratio.denominator}" if float(ratio) == aspect else f"{aspect:g}:1"
+
+
 def main():
     parser = argparse.ArgumentParser(description="outline and starting utilization")
     parser.add_argument("layout", help="placed DEF")
     parser.add_argument("--netlist", default=str(RESULTS / "1_2_yosys.v"), help="synthesized netlist")
     parser.add_argument("--config", default=str(ROOT / "flow/config.mk"))
+    parser.add_argument("--aspect", default=str(ASPECT), metavar="W_OVER_H",
+                        help=f"aspect target, width over height (default {ASPECT:g}, the specification's)")
     arguments = parser.parse_args()
 
     try:
+        aspect = float(arguments.aspect)
+        if not 0 < aspect < math.inf:
+            raise Unreadable(f"--aspect {arguments.aspect} is not a positive width over height")
         utilization = read_setting(arguments.config, "FLOOR_UTILIZATION")
+        margin = read_setting(arguments.config, "FLOOR_MARGIN")
+        if not 0 < utilization <= 1 or not 0 <= margin < math.inf:
+            raise Unreadable(f"{arguments.config}: FLOOR_UTILIZATION {utilization:g} or FLOOR_MARGIN {margin:g}")
         lefs = sorted(LEF_DIR.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
         lefs += sorted(LEF_DIR.glob("fakeram_*.lef")) + sorted(LEF_DIR.glob("fakeram7_*.lef"))
         masters, sites = read_lef(lefs)
@@ -130,28 +174,36 @@ def main():
     faults = []
     die_width, die_height = die_urx - die_llx, die_ury - die_lly
     core_width, core_height = core_urx - core_llx, core_ury - core_lly
+    core_rows, core_sites = round(core_height / row_height), round(core_width / site_width)
+    target = aspect_label(aspect)
     # one site of rounding in the width and one row in the height
-    slack = site_width + ASPECT * row_height
+    slack = site_width + aspect * row_height
+    print(f"aspect target {target}")
     print(f"die_um {die_width:.3f} x {die_height:.3f} (aspect {die_width / die_height:.4f})")
     print(f"core_um {core_width:.3f} x {core_height:.3f} (aspect {core_width / core_height:.4f}, "
-          f"{round(core_height / row_height)} rows of {round(core_width / site_width)} sites)")
-    if abs(die_width - ASPECT * die_height) > slack:
-        faults.append(f"the die is {die_width:.3f} x {die_height:.3f} um, off {ASPECT:g}:1 by "
-                      f"{abs(die_width - ASPECT * die_height):.3f} um, more than {slack:.3f}")
+          f"{core_rows} rows of {core_sites} sites)")
+    if abs(die_width - aspect * die_height) > slack:
+        faults.append(f"the die is {die_width:.3f} x {die_height:.3f} um, off {target} by "
+                      f"{abs(die_width - aspect * die_height):.3f} um, more than {slack:.3f}")
     if not (die_llx <= core_llx and die_lly <= core_lly and core_urx <= die_urx and core_ury <= die_ury):
         faults.append("the rows reach outside the die")
 
-    starting = (cell_area + macro_area) / (core_width * core_height)
-    # the utilization that one group of rows more or less would give, the width following the aspect
-    step_height = ROW_GROUP * row_height
-    larger = (cell_area + macro_area) / ((core_width + ASPECT * step_height) * (core_height + step_height))
-    smaller = (cell_area + macro_area) / ((core_width - ASPECT * step_height) * (core_height - step_height))
+    area = cell_area + macro_area
+    starting = area / (core_width * core_height)
+    sizes, picked = rule_sizes(area, utilization, aspect, margin, site_width, row_height)
+    if not sizes:
+        print(f"outline: cannot read: no size of rows and sites for {target} from {area:.1f} um2")
+        return 1
     print(f"floorplan_area_um2 cells {cell_area:.1f}, macros {macro_area:.1f}, core {core_width * core_height:.1f}")
     print(f"starting_utilization_pct {100 * starting:.2f} (set from {100 * utilization:g}, "
-          f"one group of {ROW_GROUP} rows spans {100 * larger:.2f} to {100 * smaller:.2f})")
-    if not larger <= utilization <= smaller:
-        faults.append(f"the core gives {100 * starting:.2f}% at the floorplan, which {100 * utilization:g}% "
-                      f"would not round to ({100 * larger:.2f} to {100 * smaller:.2f}%)")
+          f"margin {margin:g} um)")
+    for number, (rows, row_sites, share) in enumerate(sizes):
+        print(f"rule {rows} rows of {row_sites} sites: {100 * share:.2f}%{' picked' if number == picked else ''}")
+    rows, row_sites, share = sizes[picked]
+    if (core_rows, core_sites) != (rows, row_sites):
+        faults.append(f"the core is {core_rows} rows of {core_sites} sites at {100 * starting:.2f}%, the rule "
+                      f"picks {rows} rows of {row_sites} sites at {100 * share:.2f}% for {target} from "
+                      f"{100 * utilization:g}%")
     for fault in faults:
         print(f"FAIL {fault}")
     return 1 if faults else 0

@@ -70,46 +70,104 @@ def test_slvt_share_unreadable(tmp_path):
 
 # outline
 
-def outline_case(tmp_path, width_sites, rows, cells):
-    row_list = tuple((0, 270 * row, width_sites, 1) for row in range(rows))
-    width, height = width_sites * 54, rows * 270
-    layout = small_def(tmp_path / "outline.def", (width, height), ["INVx1_ASAP7_75t_R"], row_list)
-    netlist = small_netlist(tmp_path / "outline.v", ["DFFHQNx1_ASAP7_75t_R"] * cells)
-    return python("outline.py", layout, "--netlist", netlist, "--config", ROOT / "flow/config.mk")
+FLOP = "DFFHQNx1_ASAP7_75t_R"  # 1.08 x 0.27 um, 0.2916 um2
+SRAM = "fakeram_256x64"  # 16.72 x 42 um, 702.24 um2
+
+
+def outline_case(tmp_path, sites, rows, masters, *arguments, config=ROOT / "flow/config.mk"):
+    # the core sits inside the die by the 2.16 um margin of flow/config.mk
+    margin = 2160
+    row_list = tuple((margin, margin + 270 * row, sites, 1) for row in range(rows))
+    die = (sites * 54 + 2 * margin, rows * 270 + 2 * margin)
+    layout = small_def(tmp_path / "outline.def", die, ["INVx1_ASAP7_75t_R"], row_list)
+    netlist = small_netlist(tmp_path / "outline.v", masters)
+    return python("outline.py", layout, "--netlist", netlist, "--config", config, *arguments)
 
 
 def test_outline_passes(tmp_path):
-    # 600 sites by 80 rows is 32.4 x 21.6 um, and 1,248 DFFHQNx1 cells of 0.2916 um2 fill 52% of it
-    code, output = outline_case(tmp_path, 600, 80, 1248)
+    # 1,331 flops are 388.12 um2; at 3:2 and 52% the rule tries 72, 80 and 88 rows, the die 1.5 times its
+    # height: 80 rows of 640 sites are 21.6 x 34.56 um and 51.99% full, 72 rows 63.75% and 88 rows 43.21%
+    code, output = outline_case(tmp_path, 640, 80, [FLOP] * 1331)
     assert code == 0, output
-    assert "starting_utilization_pct 52.00" in output
+    assert "aspect target 3:2" in output
+    assert "starting_utilization_pct 51.99" in output
+    assert "rule 72 rows of 580 sites: 63.75%\nrule 80 rows of 640 sites: 51.99% picked\n" \
+           "rule 88 rows of 700 sites: 43.21%\n" in output, output
 
 
 def test_outline_square(tmp_path):
-    code, output = outline_case(tmp_path, 400, 80, 1600)
+    # the square that --aspect 1.0 passes (test_outline_square_aspect) misses the specification's 3:2
+    code, output = outline_case(tmp_path, 400, 80, [FLOP] * 832)
     assert code == 1, output
-    assert "off 1.5:1" in output
+    assert "aspect target 3:2" in output and "off 3:2" in output
+    assert "the core is 80 rows of 400 sites" in output
+
+
+def test_outline_square_aspect(tmp_path):
+    # 832 flops are 242.61 um2; at 1:1 the rule's 80 rows of 400 sites are 21.6 x 21.6 um and 52.00% full,
+    # 72 rows 64.20% and 88 rows 42.98%
+    code, output = outline_case(tmp_path, 400, 80, [FLOP] * 832, "--aspect", "1.0")
+    assert code == 0, output
+    assert "aspect target 1:1" in output
+    assert "rule 80 rows of 400 sites: 52.00% picked" in output
+
+
+def test_outline_aspect_argument(tmp_path):
+    # the 3:2 die of test_outline_passes misses 1:1
+    code, output = outline_case(tmp_path, 640, 80, [FLOP] * 1331, "--aspect", "1.0")
+    assert code == 1, output
+    assert "aspect target 1:1" in output and "off 1:1" in output
+    assert "the core is 80 rows of 640 sites" in output
+
+
+def test_outline_settings_aspect(tmp_path):
+    # settings changed to 1:1 leave the target at 3:2
+    settings = tmp_path / "square.mk"
+    settings.write_text(f"include {ROOT}/flow/config.mk\nexport FLOOR_ASPECT = 1.0\n")
+    code, output = outline_case(tmp_path, 640, 80, [FLOP] * 1331, config=settings)
+    assert code == 0 and "aspect target 3:2" in output, output
+    code, output = outline_case(tmp_path, 400, 80, [FLOP] * 832, config=settings)
+    assert code == 1 and "off 3:2" in output, output
+
+
+def test_outline_row_group(tmp_path):
+    # 81 SRAMs and 973 flops are 57,165.2 um2; at 3:2 and 52% the rule picks 1,000 rows of 7,540 sites
+    # (52.00%) over 992 rows of 7,480 (52.84%) and 1,008 of 7,600 (51.18%), each a die of 3:2 within a point
+    masters = [SRAM] * 81 + [FLOP] * 973
+    code, output = outline_case(tmp_path, 7540, 1000, masters)
+    assert code == 0, output
+    assert "rule 1000 rows of 7540 sites: 52.00% picked" in output
+    for sites, rows, share in ((7480, 992, "52.84"), (7600, 1008, "51.18")):
+        code, output = outline_case(tmp_path, sites, rows, masters)
+        assert code == 1, output
+        assert "off 3:2" not in output
+        assert f"the core is {rows} rows of {sites} sites at {share}%, the rule picks 1000 rows of 7540 sites" \
+            in output, output
 
 
 def test_outline_utilization(tmp_path):
-    # 3:2, but the cells fill 29% of the core
-    code, output = outline_case(tmp_path, 600, 80, 700)
+    # 3:2, but 700 flops fill 27% of the core; the rule picks 56 rows of 460 sites
+    code, output = outline_case(tmp_path, 640, 80, [FLOP] * 700)
     assert code == 1, output
-    assert "would not round to" in output
+    assert "the rule picks 56 rows of 460 sites" in output
 
 
 def test_outline_unreadable(tmp_path):
-    outline_case(tmp_path, 600, 80, 1248)
+    outline_case(tmp_path, 640, 80, [FLOP] * 1331)
     layout = tmp_path / "outline.def"
+    for aspect in ("0", "-1.5", "wide", "nan", "inf"):
+        code, output = python("outline.py", layout, "--netlist", tmp_path / "outline.v", "--aspect", aspect)
+        assert code == 1 and "cannot read" in output, output
     layout.write_text(re.sub(r"^DIEAREA.*$", "", layout.read_text(), flags=re.M))
     code, output = python("outline.py", layout, "--netlist", tmp_path / "outline.v")
     assert code == 1 and "cannot read" in output
 
 
 def test_outline_included_settings(tmp_path):
-    # a derivative's settings hold the utilization through an include of the base's, from their own folder
-    outline_case(tmp_path, 600, 80, 1248)
-    (tmp_path / "base.mk").write_text("export FLOOR_UTILIZATION = 0.52\n")
+    # a derivative's settings hold the utilization and margin through an include of the base's, from their own
+    # folder
+    outline_case(tmp_path, 640, 80, [FLOP] * 1331)
+    (tmp_path / "base.mk").write_text("export FLOOR_UTILIZATION = 0.52\nexport FLOOR_MARGIN = 2.16\n")
     derivative = tmp_path / "derivative.mk"
     derivative.write_text("include $(dir $(lastword $(MAKEFILE_LIST)))base.mk\nexport SRAM_STACK = 2\n")
     arguments = (tmp_path / "outline.def", "--netlist", tmp_path / "outline.v", "--config", derivative)
@@ -118,6 +176,9 @@ def test_outline_included_settings(tmp_path):
     derivative.write_text(derivative.read_text() + "export FLOOR_UTILIZATION = 0.40\n")
     code, output = python("outline.py", *arguments)
     assert code == 1 and "set from 40," in output, output
+    (tmp_path / "base.mk").write_text("export FLOOR_UTILIZATION = 0.52\n")
+    code, output = python("outline.py", *arguments)
+    assert code == 1 and "cannot read" in output and "FLOOR_MARGIN" in output, output
     derivative.write_text("include $(dir $(lastword $(MAKEFILE_LIST)))missing.mk\n")
     code, output = python("outline.py", *arguments)
     assert code == 1 and "cannot read" in output and "missing.mk" in output, output
