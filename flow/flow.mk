@@ -39,11 +39,34 @@ LAYOUT_CHECK_ARGS := CHECKS_DIR=$(FLOW_PROJECT)/build/checks_128x64 CHECKS_DESIG
   CHECKS_FLOW_CONFIG=$(FLOW_PROJECT)/flow/config_128x64.mk CHECKS_SIGNOFF=$(FLOW_PROJECT)/build/signoff/body_demod_128x64 \
   CHECKS_CONFIG=$(FLOW_PROJECT)/signoff/body_demod_128x64.toml \
   CHECKS_SRAM_ARGS='--macro fakeram7_128x64 --count 16 --band least' CHECKS_SRAM_COUNT=$(LAYOUT_SRAM_COUNT)
+else ifeq ($(LAYOUT),square)
+# the base in a square outline for a second chip: the base's netlist, closed at the base's clock, signed off at
+# 1,088.64 MHz only
+LAYOUT_FOLDER := flow_square
+LAYOUT_DESIGN := design_square.json
+LAYOUT_SRAM := fakeram_256x64
+HANDOFF_FOLDER := handoff_square
+export CLK_CORE_PERIOD_PS := 826.72
+HANDOFF_GRADES := 1088
+LAYOUT_SRAM_COUNT := 8
+LAYOUT_CLOCK_MHZ := 1,088.64
+LAYOUT_VIEW_WAIVERS :=
+VIEWS_SELF_TEST ?=
+LAYOUT_CONFIGS := signoff/body_demod_square.toml
+LAYOUT_POWER := signoff/body_demod_square_power.toml
+LAYOUT_CHECKS := $$(CHECKS_COMMON) check-handshake
+# the chip's square slot departs from the specification's 3:2, so this layout's outline is held to 1:1
+LAYOUT_CHECK_ARGS := CHECKS_DIR=$(FLOW_PROJECT)/build/checks_square CHECKS_DESIGN=$(FLOW_PROJECT)/design_square.json \
+  CHECKS_FLOW_CONFIG=$(FLOW_PROJECT)/flow/config_square.mk CHECKS_SIGNOFF=$(FLOW_PROJECT)/build/signoff/body_demod_square \
+  CHECKS_CONFIG=$(FLOW_PROJECT)/signoff/body_demod_square.toml CHECKS_OUTLINE_ARGS='--aspect 1.0'
+# a thread count of its own, so that the three layouts side by side stay within the machine's cores while
+# release 1.6's two keep the eight threads at which their layouts repeat
+LAYOUT_THREADS := 4
 else
-$(error LAYOUT is base or 128x64, not $(LAYOUT))
+$(error LAYOUT is base, 128x64 or square, not $(LAYOUT))
 endif
 
-FLOW_THREADS := 8
+FLOW_THREADS := $(or $(LAYOUT_THREADS),8)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_DIR := $(FLOW_PROJECT)/build/$(LAYOUT_FOLDER)
@@ -105,11 +128,24 @@ $(SYNTH_DIR)/parameters: FORCE
 	@echo '$(FLOW_PARAMETERS) CLK_CORE_PERIOD_PS=$(CLK_CORE_PERIOD_PS)' | cmp -s - $@ \
 	  || echo '$(FLOW_PARAMETERS) CLK_CORE_PERIOD_PS=$(CLK_CORE_PERIOD_PS)' > $@
 
+ifeq ($(LAYOUT),square)
+# the square lays out a copy of the base's netlist with its stages and reports, made by the base's own call
+# without this call's settings
+BASE_SYNTH_DIR := $(FLOW_PROJECT)/build/flow/synth
+$(SYNTH_OUT): FORCE
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_PROJECT) LAYOUT=base synth-netlist
+	@if ! cmp -s $(BASE_SYNTH_DIR)/body_demod.v $@ || ! cmp -s $(BASE_SYNTH_DIR)/parameters $(SYNTH_DIR)/parameters; then \
+	  rm -rf $(SYNTH_DIR) && mkdir -p $(dir $(SYNTH_DIR)) && cp -r $(BASE_SYNTH_DIR) $(SYNTH_DIR) \
+	  && echo "copied the base's netlist"; fi
+else
 $(SYNTH_OUT): $(FLOW_RTL) $(FLOW_SDC) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR)/parameters
 	@test -n "$(FLOW_RTL)" || { echo "no RTL file list"; exit 1; }
 	$(call synthesize,$(SYNTH_OUT),$(SYNTH_DIR))
 	python3 $(FLOW_PROJECT)/flow/unit_cells.py $(SYNTH_OUT) > $(SYNTH_DIR)/synth_units.txt
 	cat $(SYNTH_DIR)/synth_units.txt
+endif
+
+synth-netlist: $(SYNTH_OUT)
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_OUT) $(LAYOUT_SDC)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
@@ -319,13 +355,16 @@ path-report: $(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPTS)/path_report.tcl $(FLOW_
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
+# release 1.6's rows in runs/signoff.csv stay as run 32 wrote them, so that their sign-off and release runs are
+# judged against them; only the square's configuration is recorded
+LAYOUT_SIGNOFF_ARGS = $(if $(filter square,$(LAYOUT)),$(SIGNOFF_ARGS),$(filter-out --record,$(SIGNOFF_ARGS)))
 FLOW_FOLDER := $(patsubst $(FLOW_PROJECT)/%,%,$(FLOW_DIR))
 
 signoff-layout: $(FLOW_RESULTS)/6_final.gds handoff view-checks path-report
 	python3 $(FLOW_PROJECT)/scripts/power_sources.py $(FLOW_RESULTS)/6_final.def $(FLOW_PROJECT)/$(LAYOUT_POWER)
 	cd $(FLOW_PROJECT) && { failed=0; \
 	  for config in $(LAYOUT_CONFIGS); do \
-	    signoff run $$config -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	    signoff run $$config -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS) $(LAYOUT_SIGNOFF_ARGS) || failed=1; \
 	  done; \
 	  $(MAKE) --no-print-directory -f scripts/checks.mk checks CHECKS_FLOW=$(FLOW_DIR) CHECKS_STAGE=6_final \
 	    CHECKS='$(LAYOUT_CHECKS)' $(LAYOUT_CHECK_ARGS) || failed=1; \
@@ -376,7 +415,7 @@ flow-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt place flow-check-test
 	python3 $(FLOW_PROJECT)/tests/check_floorplan_test.py $(FLOW_RESULTS)/3_place.def $(FLOW_CONFIG)
 	$(call equivalence,$(SYNTH_OUT),$(FLOW_RESULTS)/3_place.v,$(EQUIV_DIR))
 
-.PHONY: synth unit-cells floorplan place cts global-route route final handoff view-checks signoff-layout path-report flow-ci flow-check-test flow-picture FORCE
+.PHONY: synth synth-netlist unit-cells floorplan place cts global-route route final handoff view-checks signoff-layout path-report flow-ci flow-check-test flow-picture FORCE
 
 # setup slack by design group of a stage, slow corner, functional mode: make group-report GROUP_STAGE=4_cts
 GROUP_STAGE ?= 4_cts

@@ -24,8 +24,12 @@ set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
 # banks 0 and 1 north-west, 2 and 3 north-east, 4 and 5 south-west, 6 and 7 south-east
 set west [$core xMin]
 set east [expr {[$core xMax] - 2 * $sram_width - $channel}]
-set south [$core yMin]
-set north [expr {[$core yMax] - $site_height}]
+# a pair may stand in from its north or south core edge by whole groups of eight rows, so that its pins stay
+# on the M4 tracks
+set group [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set inset [expr {[info exists ::env(SRAM_INSET)] ? round($::env(SRAM_INSET) * $dbu / $group) * $group : 0}]
+set south [expr {[$core yMin] + $inset}]
+set north [expr {[$core yMax] - $site_height - $inset}]
 set corners [list [list $west $north] [list $east $north] [list $west $south] [list $east $south]]
 
 # the left bank of a pair is mirrored, so both face the channel with their pins; the macros of a stack

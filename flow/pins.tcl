@@ -81,8 +81,10 @@ foreach name $thru_out x $columns {
 
 # west edge: streams in, clocks, resets and test, APB
 set west [ports_matching {smp_* chv_* rst_core_n clk_core clk_apb rst_apb_n scan_en test_mode scan_in* scan_out* apb_*}]
-set side_low [expr {$core_bottom + $sram_height + $halo}]
-set side_high [expr {$core_top - $sram_height - $halo}]
+set group [expr {8 * double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set inset [expr {[info exists ::env(SRAM_INSET)] ? round($::env(SRAM_INSET) / $group) * $group : 0.0}]
+set side_low [expr {$core_bottom + $inset + $sram_height + $halo}]
+set side_high [expr {$core_top - $inset - $sram_height - $halo}]
 place_row [lreverse $west] M4 [list x 0.0] $side_low $side_high
 
 # east edge: carriers and system information

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Write the design files of the faster speed grade and of the 128 x 64 derivative from design.json, or
-check that they are up to date.
+"""Write the design files of the faster speed grade, of the 128 x 64 derivative and of the square from
+design.json, or check that they are up to date.
 
 Usage: grade_design.py [--check]
 
 design_fast_grade.json equals design.json but for the clk_core period and target. design_128x64.json equals
-design.json but for the bank wrapper, the SRAM macro and the layout's configuration.
+design.json but for the bank wrapper, the SRAM macro and the layout's configuration. design_square.json equals
+design.json but for the layout's configuration.
 """
 import argparse
 import json
@@ -22,6 +23,8 @@ BANK = "rtl/sram_256x64.sv"
 DERIVATIVE_BANK = "rtl/derivative_128x64/sram_256x64.sv"
 DERIVATIVE_MACRO = "fakeram7_128x64"
 DERIVATIVE_CONFIG = "flow/config_128x64.mk"
+SQUARE = ROOT / "design_square.json"
+SQUARE_CONFIG = "flow/config_square.mk"
 
 
 def grade_design(design):
@@ -43,15 +46,22 @@ def derivative_design(design):
     return design
 
 
+def square_design(design):
+    design["flow"]["config"] = SQUARE_CONFIG
+    return design
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--source", type=Path, default=SOURCE)
     parser.add_argument("--target", type=Path, default=TARGET)
     parser.add_argument("--derivative", type=Path, default=DERIVATIVE)
+    parser.add_argument("--square", type=Path, default=SQUARE)
     args = parser.parse_args()
     outputs = [(args.target, grade_design, f"design.json at {PERIOD_NS} ns"),
-               (args.derivative, derivative_design, f"design.json with {DERIVATIVE_BANK} and {DERIVATIVE_MACRO}")]
+               (args.derivative, derivative_design, f"design.json with {DERIVATIVE_BANK} and {DERIVATIVE_MACRO}"),
+               (args.square, square_design, f"design.json with {SQUARE_CONFIG}")]
     status = 0
     for target, transform, what in outputs:
         text = json.dumps(transform(json.loads(args.source.read_text())), indent=2) + "\n"
