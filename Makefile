@@ -61,9 +61,19 @@ placed-checks: flow-ci
 derivative-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt
 	signoff run $(DERIVATIVE_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early_body_demod_128x64
 
-# both layouts side by side, eight threads each
+# the square in CI: its flow to global placement, the stage's checks, the outline check against its own 1:1
+# target and the early sign-off
+SQUARE_CONFIG := signoff/body_demod_square.toml
+square-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt
+	$(MAKE) --no-print-directory -f scripts/checks.mk check-outline CHECKS_FLOW=$(FLOW_DIR) CHECKS_STAGE=3_3_place_gp \
+	  $(LAYOUT_CHECK_ARGS)
+	signoff run $(SQUARE_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early_body_demod_square
+
+# the base's synthesis, which the square copies, then the three layouts side by side, release 1.6's at eight
+# threads each and the square at four
 layouts-ci:
-	$(MAKE) -j2 --output-sync=recurse layout-ci-base layout-ci-128x64
+	$(MAKE) --no-print-directory synth-netlist
+	$(MAKE) -j3 --output-sync=recurse layout-ci-base layout-ci-128x64 layout-ci-square
 
 layout-ci-base:
 	$(MAKE) --no-print-directory flow-ci signoff-early placed-checks
@@ -71,27 +81,52 @@ layout-ci-base:
 layout-ci-128x64: signoff-function-128x64
 	$(MAKE) --no-print-directory LAYOUT=128x64 derivative-ci
 
+layout-ci-square:
+	$(MAKE) --no-print-directory LAYOUT=square square-ci
+
 ci: model-test cases-check kernel-test core-test unit-test checks-test signoff-function layouts-ci
 
 .PHONY: model-test cases-check kernel-test core-test unit-test signoff-function signoff-early placed-checks ci \
-  signoff-function-128x64 derivative-ci layouts-ci layout-ci-base layout-ci-128x64
+  signoff-function-128x64 derivative-ci layouts-ci layout-ci-base layout-ci-128x64 square-ci layout-ci-square
 
-# both layouts to GDS side by side, then the sign-off of each: release 1.4's layout at both speed grades and
-# the derivative
+# The base's synthesis first, which the square copies, then the three layouts side by side, each to GDS and
+# through its views, checks, path report and sign-off: release 1.6's base at both speed grades, its derivative
+# with sixteen 128 x 64 SRAMs, and the square. Release 1.6's layouts keep eight threads each and the square four,
+# and the sign-off jobs are split over the cores. Only the square's configuration takes --record, so release
+# 1.6's three are judged against their own recorded rows. Each step's time goes to build/signoff/times.txt.
+SIGNOFF_LAYOUTS := base 128x64 square
+SIGNOFF_TIMES := $(CURDIR)/build/signoff/times.txt
+signoff_jobs_base := 5
+signoff_jobs_128x64 := 5
+signoff_jobs_square := 5
+timed = start=$$(date +%s); echo "$(1): started $$(date -u +%H:%M:%S)"; $(2); status=$$?; \
+  echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(SIGNOFF_TIMES); test $$status -eq 0
+
 signoff:
-	$(MAKE) -j2 --output-sync=recurse layout-final-base layout-final-128x64
-	failed=0; \
-	$(MAKE) --no-print-directory signoff-layout || failed=1; \
-	$(MAKE) --no-print-directory LAYOUT=128x64 signoff-layout || failed=1; \
-	test $$failed -eq 0
+	mkdir -p $(dir $(SIGNOFF_TIMES))
+	rm -f $(SIGNOFF_TIMES)
+	@$(call timed,synthesis,$(MAKE) --no-print-directory synth-netlist)
+	$(MAKE) -k -j3 --output-sync=recurse $(addprefix signoff-,$(SIGNOFF_LAYOUTS))
+	cat $(SIGNOFF_TIMES)
 
-layout-final-base:
-	$(MAKE) --no-print-directory final
+$(addprefix signoff-,$(SIGNOFF_LAYOUTS)): signoff-%:
+	@$(call timed,$* layout,$(MAKE) --no-print-directory LAYOUT=$* final)
+	@$(call timed,$* sign-off,$(MAKE) --no-print-directory LAYOUT=$* signoff-layout SIGNOFF_JOBS=$(signoff_jobs_$*))
 
-layout-final-128x64:
-	$(MAKE) --no-print-directory LAYOUT=128x64 final
+# the release runs of the four configurations, two at a time, on the layouts that make signoff built
+RELEASE_CONFIGS := signoff/body_demod.toml signoff/body_demod_fast_grade.toml signoff/body_demod_128x64.toml \
+  signoff/body_demod_square.toml
+RELEASE_TIMES := $(CURDIR)/build/signoff/release_times.txt
+release_run_%:
+	@$(call timed,release $*,signoff run signoff/$*.toml --release -j 7 --out build/signoff/release_$* \
+	  > build/signoff/release_$*.log 2>&1; status=$$?; tail -1 build/signoff/release_$*.log; test $$status -eq 0)
 
-.PHONY: signoff layout-final-base layout-final-128x64
+release-runs:
+	mkdir -p $(dir $(RELEASE_TIMES))
+	$(MAKE) -k -j2 SIGNOFF_TIMES=$(RELEASE_TIMES) $(foreach config,$(RELEASE_CONFIGS),release_run_$(basename $(notdir $(config))))
+	cat $(RELEASE_TIMES)
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LAYOUTS)) release-runs
 
 # small picture of a placed or routed stage for a run record: make run-picture STAGE=3_place OUT=runs/NAME.jpg
 STAGE ?= 3_place
