@@ -281,6 +281,20 @@ def draw_ports(canvas, ports, paints, scale):
     return served
 
 
+def draw_congestion(canvas, report, dbu, scale):
+    entries = Path(report).read_text().split("violation type:")[1:]
+    paint = colour(DARK)
+    for number, entry in enumerate(entries, 1):
+        match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", entry)
+        if not match:
+            raise SystemExit(f"unit_picture: congestion entry {number} of {report} does not parse")
+        left, bottom, right, top = (dbu * float(value) for value in match.groups())
+        reach = dbu * 1.5
+        canvas.outline(int(left - reach), int(bottom - reach), int(right + reach), int(top + reach), paint,
+                       max(2, int(scale / 4)))
+    return len(entries)
+
+
 def legend(canvas, counts, caption, labels):
     point = max(12, canvas.width // 70)
     line = int(point * 1.6)
@@ -312,6 +326,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and SRAM LEF files")
     parser.add_argument("--scale", type=float, default=8.0, help="pixels per micron")
     parser.add_argument("--no-fill", action="store_true", help="leave out fill, decap and tap cells")
+    parser.add_argument("--congestion", help="the router's congestion report, whose gcells are drawn over the cells")
     arguments = parser.parse_args()
 
     sizes, macro_pins = read_lefs(arguments.lef)
@@ -336,6 +351,7 @@ def main():
     labels = draw_srams(canvas, layers["sram"], sizes, macro_pins, dbu, arguments.scale)
     canvas.outline(*die, colour(DARK), 2)
     served = draw_ports(canvas, ports, paints, arguments.scale)
+    congested = draw_congestion(canvas, arguments.congestion, dbu, arguments.scale) if arguments.congestion else None
 
     counts = {unit: len(cells) for unit, cells in layers.items()}
     logic = sum(count for unit, count in counts.items() if unit not in ("fill", "sram"))
@@ -348,6 +364,8 @@ def main():
 
     size = f"{(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um"
     caption = f"{Path(arguments.def_file).name}, {size}, cells by unit, ports coloured by the unit that they serve"
+    if congested is not None:
+        caption += f", {congested} congested gcells ringed in black"
     Path(arguments.image).parent.mkdir(parents=True, exist_ok=True)
     command = ["convert", "png:-", *legend(canvas, counts, caption, labels), arguments.image]
     subprocess.run(command, input=canvas.png(), check=True)
