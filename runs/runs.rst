@@ -339,3 +339,11 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - release 1.6 is commit ef47eb9
+   * - 34 release 1.7, the square's floorplan trial: corner pairs against inset pairs
+     - global route of both arrangements at 826.72 ps, four threads each
+     - +11.2 (corners), +3.1 (inset), on the lanes' kernels with placement parasitics
+     - 0
+     - not run
+     - 11 and 26 congested gcells after repair
+     - not run
+     - die 179.28 x 179.28 um (32,141 um2) from the first floorplan; corners chosen
