@@ -90,15 +90,14 @@ ci: model-test cases-check kernel-test core-test unit-test checks-test signoff-f
   signoff-function-128x64 derivative-ci layouts-ci layout-ci-base layout-ci-128x64 square-ci layout-ci-square
 
 # The base's synthesis first, which the square copies, then the three layouts side by side, each to GDS and
-# through its views, checks, path report and sign-off: release 1.6's base at both speed grades, its derivative
-# with sixteen 128 x 64 SRAMs, and the square. Release 1.6's layouts keep eight threads each and the square four,
-# and the sign-off jobs are split over the cores. Only the square's configuration takes --record, so release
-# 1.6's three are judged against their own recorded rows. Each step's time goes to build/signoff/times.txt.
+# through its views, view checks and path report: release 1.6's base, its derivative with sixteen 128 x 64
+# SRAMs and the square. Release 1.6's layouts keep eight threads each and the square four. The four sign-off
+# runs then go two at a time, since three side by side ran out of the machine's 47 GB (run 35), and the
+# project's checks of each layout follow. Only the square's configuration takes --record, so release 1.6's
+# three are judged against their own recorded rows. Each step's time goes to build/signoff/times.txt.
 SIGNOFF_LAYOUTS := base 128x64 square
 SIGNOFF_TIMES := $(CURDIR)/build/signoff/times.txt
-signoff_jobs_base := 5
-signoff_jobs_128x64 := 5
-signoff_jobs_square := 5
+SIGNOFF_RUN_JOBS := 7
 timed = start=$$(date +%s); echo "$(1): started $$(date -u +%H:%M:%S)"; $(2); status=$$?; \
   echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(SIGNOFF_TIMES); test $$status -eq 0
 
@@ -106,12 +105,31 @@ signoff:
 	mkdir -p $(dir $(SIGNOFF_TIMES))
 	rm -f $(SIGNOFF_TIMES)
 	@$(call timed,synthesis,$(MAKE) --no-print-directory synth-netlist)
-	$(MAKE) -k -j3 --output-sync=recurse $(addprefix signoff-,$(SIGNOFF_LAYOUTS))
-	cat $(SIGNOFF_TIMES)
+	failed=0; \
+	$(MAKE) -k -j3 --output-sync=recurse $(addprefix signoff-views-,$(SIGNOFF_LAYOUTS)) || failed=1; \
+	$(MAKE) -k -j2 --output-sync=recurse signoff-run-base signoff-run-square signoff-run-128x64 \
+	  signoff-run-fast_grade || failed=1; \
+	$(MAKE) -k -j3 --output-sync=recurse $(addprefix signoff-checks-,$(SIGNOFF_LAYOUTS)) || failed=1; \
+	cat $(SIGNOFF_TIMES); test $$failed -eq 0
 
-$(addprefix signoff-,$(SIGNOFF_LAYOUTS)): signoff-%:
+$(addprefix signoff-views-,$(SIGNOFF_LAYOUTS)): signoff-views-%:
 	@$(call timed,$* layout,$(MAKE) --no-print-directory LAYOUT=$* final)
-	@$(call timed,$* sign-off,$(MAKE) --no-print-directory LAYOUT=$* signoff-layout SIGNOFF_JOBS=$(signoff_jobs_$*))
+	@$(call timed,$* views,$(MAKE) --no-print-directory LAYOUT=$* layout-views)
+
+signoff-run-base signoff-run-fast_grade signoff-run-128x64 signoff-run-square: signoff-run-%:
+	@$(call timed,$* sign-off,$(MAKE) --no-print-directory LAYOUT=$(signoff_layout_$*) layout-signoff \
+	  LAYOUT_SIGNOFF_CONFIG=$(signoff_config_$*) SIGNOFF_JOBS=$(SIGNOFF_RUN_JOBS))
+signoff_layout_base := base
+signoff_layout_fast_grade := base
+signoff_layout_128x64 := 128x64
+signoff_layout_square := square
+signoff_config_base := $(CONFIG)
+signoff_config_fast_grade := $(GRADE_CONFIG)
+signoff_config_128x64 := $(DERIVATIVE_CONFIG)
+signoff_config_square := $(SQUARE_CONFIG)
+
+$(addprefix signoff-checks-,$(SIGNOFF_LAYOUTS)): signoff-checks-%:
+	@$(call timed,$* checks,$(MAKE) --no-print-directory LAYOUT=$* layout-checks)
 
 # the release runs of the four configurations, two at a time, on the layouts that make signoff built
 RELEASE_CONFIGS := signoff/body_demod.toml signoff/body_demod_fast_grade.toml signoff/body_demod_128x64.toml \
@@ -126,7 +144,8 @@ release-runs:
 	$(MAKE) -k -j2 SIGNOFF_TIMES=$(RELEASE_TIMES) $(foreach config,$(RELEASE_CONFIGS),release_run_$(basename $(notdir $(config))))
 	cat $(RELEASE_TIMES)
 
-.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LAYOUTS)) release-runs
+.PHONY: signoff $(addprefix signoff-views-,$(SIGNOFF_LAYOUTS)) $(addprefix signoff-checks-,$(SIGNOFF_LAYOUTS)) \
+  signoff-run-base signoff-run-fast_grade signoff-run-128x64 signoff-run-square release-runs
 
 # small picture of a placed or routed stage for a run record: make run-picture STAGE=3_place OUT=runs/NAME.jpg
 STAGE ?= 3_place

@@ -360,15 +360,25 @@ SIGNOFF_ARGS ?=
 LAYOUT_SIGNOFF_ARGS = $(if $(filter square,$(LAYOUT)),$(SIGNOFF_ARGS),$(filter-out --record,$(SIGNOFF_ARGS)))
 FLOW_FOLDER := $(patsubst $(FLOW_PROJECT)/%,%,$(FLOW_DIR))
 
-signoff-layout: $(FLOW_RESULTS)/6_final.gds handoff view-checks path-report
-	python3 $(FLOW_PROJECT)/scripts/power_sources.py $(FLOW_RESULTS)/6_final.def $(FLOW_PROJECT)/$(LAYOUT_POWER)
+signoff-layout: layout-views
 	cd $(FLOW_PROJECT) && { failed=0; \
 	  for config in $(LAYOUT_CONFIGS); do \
-	    signoff run $$config -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS) $(LAYOUT_SIGNOFF_ARGS) || failed=1; \
+	    $(MAKE) --no-print-directory layout-signoff LAYOUT_SIGNOFF_CONFIG=$$config || failed=1; \
 	  done; \
-	  $(MAKE) --no-print-directory -f scripts/checks.mk checks CHECKS_FLOW=$(FLOW_DIR) CHECKS_STAGE=6_final \
-	    CHECKS='$(LAYOUT_CHECKS)' $(LAYOUT_CHECK_ARGS) || failed=1; \
+	  $(MAKE) --no-print-directory layout-checks || failed=1; \
 	  test $$failed -eq 0; }
+
+# the steps of signoff-layout, which make signoff runs for the three layouts in turn
+layout-views: $(FLOW_RESULTS)/6_final.gds handoff view-checks path-report
+	python3 $(FLOW_PROJECT)/scripts/power_sources.py $(FLOW_RESULTS)/6_final.def $(FLOW_PROJECT)/$(LAYOUT_POWER)
+
+LAYOUT_SIGNOFF_CONFIG ?= $(firstword $(LAYOUT_CONFIGS))
+layout-signoff:
+	cd $(FLOW_PROJECT) && signoff run $(LAYOUT_SIGNOFF_CONFIG) -D flow=$(FLOW_FOLDER) -j $(SIGNOFF_JOBS) $(LAYOUT_SIGNOFF_ARGS)
+
+layout-checks:
+	cd $(FLOW_PROJECT) && $(MAKE) --no-print-directory -f scripts/checks.mk checks CHECKS_FLOW=$(FLOW_DIR) \
+	  CHECKS_STAGE=6_final CHECKS='$(LAYOUT_CHECKS)' $(LAYOUT_CHECK_ARGS)
 
 # picture of the placed design, drawn by OpenROAD from the DEF
 $(FLOW_DIR)/pictures/3_place.png: $(FLOW_REPORTS)/3_place_check.txt $(FLOW_PROJECT)/flow/picture.tcl
@@ -415,7 +425,7 @@ flow-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt place flow-check-test
 	python3 $(FLOW_PROJECT)/tests/check_floorplan_test.py $(FLOW_RESULTS)/3_place.def $(FLOW_CONFIG)
 	$(call equivalence,$(SYNTH_OUT),$(FLOW_RESULTS)/3_place.v,$(EQUIV_DIR))
 
-.PHONY: synth synth-netlist unit-cells floorplan place cts global-route route final handoff view-checks signoff-layout path-report flow-ci flow-check-test flow-picture FORCE
+.PHONY: synth synth-netlist unit-cells floorplan place cts global-route route final handoff view-checks signoff-layout layout-views layout-signoff layout-checks path-report flow-ci flow-check-test flow-picture FORCE
 
 # setup slack by design group of a stage, slow corner, functional mode: make group-report GROUP_STAGE=4_cts
 GROUP_STAGE ?= 4_cts
