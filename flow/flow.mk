@@ -427,6 +427,21 @@ flow-ci: $(FLOW_REPORTS)/3_3_place_gp_check.txt place flow-check-test
 
 .PHONY: synth synth-netlist unit-cells floorplan place cts global-route route final handoff view-checks signoff-layout layout-views layout-signoff layout-checks path-report flow-ci flow-check-test flow-picture FORCE
 
+# worst path by class, clock arrival of the port and through-bus input registers, and the SRAM pins' lead and
+# input hold, at one corner of a stage: make class-paths CLASS_STAGE=5_1_grt CLASS_CORNER=SS
+CLASS_STAGE ?= 6_final
+CLASS_CORNER ?= SS
+class-paths: $(FLOW_RESULTS)/$(CLASS_STAGE).odb $(FLOW_SCRIPTS)/class_paths.tcl
+	cd $(FLOW_DIR) && CLASS_PATHS_LIBS='$(call handoff_libs,$(CLASS_CORNER))' CLASS_PATHS_CORNER=$(CLASS_CORNER) \
+	  CLASS_PATHS_DB=$(FLOW_RESULTS)/$(CLASS_STAGE).odb CLASS_PATHS_SDC=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  CLASS_PATHS_SPEF=$(if $(filter 6_final,$(CLASS_STAGE)),$(FLOW_RESULTS)/6_final.spef) \
+	  $(PNR_RUN) -log $(FLOW_REPORTS)/class_paths_$(CLASS_STAGE)_$(CLASS_CORNER).log $(FLOW_SCRIPTS)/class_paths.tcl \
+	  > /dev/null || { tail -5 $(FLOW_REPORTS)/class_paths_$(CLASS_STAGE)_$(CLASS_CORNER).log; exit 1; }
+	grep -h "^setup \|^clock \|^sram " $(FLOW_REPORTS)/class_paths_$(CLASS_STAGE)_$(CLASS_CORNER).log \
+	  | tee $(FLOW_REPORTS)/class_paths_$(CLASS_STAGE)_$(CLASS_CORNER).txt
+
+.PHONY: class-paths
+
 # setup slack by design group of a stage, slow corner, functional mode: make group-report GROUP_STAGE=4_cts
 GROUP_STAGE ?= 4_cts
 GROUP_SLACK ?= 100

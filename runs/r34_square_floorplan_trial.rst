@@ -20,7 +20,11 @@ its own), both closed at the base's 826.72 ps:
 
 Slack is setup at SS in ``func`` at 826.72 ps on the global-route database with placement parasitics, the
 worst path of each class; the leads and hold are at FF on the clock-tree database before any hold padding.
-The base's own figures at the same stage and period are given for comparison.
+The base's own figures at the same stage and period are given for comparison. The corners' and the
+base's figures are those of ``make class-paths CLASS_STAGE=5_1_grt`` and ``CLASS_STAGE=4_cts
+CLASS_CORNER=FF`` (``LAYOUT=square`` for the square). The inset's were taken with the same queries before
+that target existed, and its databases were later rebuilt without the inset, so they cannot be read
+again without rerunning the trial.
 
 .. code-block:: text
 
@@ -36,7 +40,7 @@ The base's own figures at the same stage and period are given for comparison.
    column engine                          +11.2            +3.1             -16.5
    SRAM lead at FF (75 ps at SS)          36.9..43.5       38.5..44.4       35.9..41.5
    SRAM input hold at FF, before padding  +24.6..+30.1     +26.4..+34.1     +19.8..+28.6
-   through-bus input registers at FF,     -0.3             +0.2             +6.3
+   through-bus input registers at FF,     -0.2             +0.2             +6.4
      against the clk_core port mean
 
 .. image:: r34_corners.jpg
@@ -55,8 +59,8 @@ file and the east arm. The SRAM read path, which the inset was meant to shorten,
 in both and does not decide. Both arrangements keep the SRAM inputs' hold above the flow's 10 ps margin at
 FF with the base's 75 ps lead at SS, so the square keeps that target.
 
-In the corners floorplan the through bus's input registers are clocked 0.3 ps ahead of the ``clk_core``
-port registers' mean at FF, against 6.3 ps after it in the base. The tree builder clocks that stage
+In the corners floorplan the through bus's input registers are clocked 0.2 ps ahead of the ``clk_core``
+port registers' mean at FF, against 6.4 ps after it in the base. The tree builder clocks that stage
 through its own RTL gate and nine leaf buffers in both outlines; why the square's branch comes out earlier
 was not traced.
 
