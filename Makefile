@@ -92,12 +92,13 @@ ci: model-test cases-check kernel-test core-test unit-test checks-test signoff-f
 # The base's synthesis first, which the square copies, then the three layouts side by side, each to GDS and
 # through its views, view checks and path report: release 1.6's base, its derivative with sixteen 128 x 64
 # SRAMs and the square. Release 1.6's layouts keep eight threads each and the square four. The four sign-off
-# runs then go two at a time, since three side by side ran out of the machine's 47 GB (run 35), and the
-# project's checks of each layout follow. Only the square's configuration takes --record, so release 1.6's
+# runs then go two at a time with four jobs each, and the project's checks of each layout follow. Each run's
+# own process takes up to 10 GB beside its jobs, so three runs side by side, and two at seven jobs each, ran
+# out of the machine's 47 GB (run 35). Only the square's configuration takes --record, so release 1.6's
 # three are judged against their own recorded rows. Each step's time goes to build/signoff/times.txt.
 SIGNOFF_LAYOUTS := base 128x64 square
 SIGNOFF_TIMES := $(CURDIR)/build/signoff/times.txt
-SIGNOFF_RUN_JOBS := 7
+SIGNOFF_RUN_JOBS := 4
 timed = start=$$(date +%s); echo "$(1): started $$(date -u +%H:%M:%S)"; $(2); status=$$?; \
   echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(SIGNOFF_TIMES); test $$status -eq 0
 
@@ -136,7 +137,7 @@ RELEASE_CONFIGS := signoff/body_demod.toml signoff/body_demod_fast_grade.toml si
   signoff/body_demod_square.toml
 RELEASE_TIMES := $(CURDIR)/build/signoff/release_times.txt
 release_run_%:
-	@$(call timed,release $*,signoff run signoff/$*.toml --release -j 7 --out build/signoff/release_$* \
+	@$(call timed,release $*,signoff run signoff/$*.toml --release -j $(SIGNOFF_RUN_JOBS) --out build/signoff/release_$* \
 	  > build/signoff/release_$*.log 2>&1; status=$$?; tail -1 build/signoff/release_$*.log; test $$status -eq 0)
 
 release-runs:
