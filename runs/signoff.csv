@@ -54,3 +54,22 @@ body_demod_fast_grade,setup_slack_ns,0.005299
 body_demod_fast_grade,synth_cells,65789
 body_demod_fast_grade,timed_endpoints,72438
 body_demod_fast_grade,wire_length_um,737003
+body_demod_square,bench_body_cycles,9566
+body_demod_square,bench_body_interval,9568
+body_demod_square,bench_lanes,2
+body_demod_square,body_latency_slack_cycles,204
+body_demod_square,cell_area_um2,13627.4
+body_demod_square,core_area_um2,30611
+body_demod_square,die_area_um2,32141.3
+body_demod_square,excepted_endpoints,407
+body_demod_square,exceptions,14
+body_demod_square,hold_slack_ns,0.006374
+body_demod_square,max_delays_ns,0.8
+body_demod_square,period_ns,0.91858
+body_demod_square,power_mw,44.6853
+body_demod_square,setup_slack_ns,0.112601
+body_demod_square,sram_workload_power_mw,6.30953
+body_demod_square,standard_cell_power_mw,20.5998
+body_demod_square,synth_cells,65789
+body_demod_square,timed_endpoints,72442
+body_demod_square,wire_length_um,744409
