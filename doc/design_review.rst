@@ -754,3 +754,79 @@ runs 24 and 28 before any change. Rows C1 to C4 are its findings.
      - The addition goes into the layout's configuration part, which both
        grades include.
      - The IR and SRAM power checks in both grades.
+
+Release 1.7 review
+------------------
+
+The plan of release 1.7, which adds a derivative of release 1.6's base in a
+square outline for a chip that gives the block a square slot, was reviewed
+against release 1.6's layouts, scripts and runs 29 to 33 before any change.
+Rows F1 to F5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - F1
+     - A square closed at 918.58 ps would lose part of the base's setup
+       margin and SLVT share to the looser clock, so the comparison would
+       blame the outline. Its synthesis at that period would either not be
+       the base's netlist or, run in the base's folder, resynthesize the
+       base while the base's layout runs beside it.
+     - high
+     - The square lays out a copy of the base's synthesized netlist, made
+       by the base's own call before the layouts start, and is closed at
+       the base's 826.72 ps. It is signed off at 1,088.64 MHz only. Its
+       call copies the base's synthesis folder and never writes to it.
+     - The same synthesized cell count (65,789) in the records of both
+       layouts, and the base's DEF checksum of run 32 in release 1.7's
+       build (run 35).
+   * - F2
+     - Four configurations in sequence need about 5 h with the release
+       runs (estimate), and three layouts at eight threads each are 24
+       threads on 15 cores.
+     - high
+     - The square has a thread count of its own (four); release 1.6's
+       layouts keep eight, at which their DEFs repeat. ``make signoff``
+       synthesizes the base once, then runs the three layouts' flows and
+       sign-offs side by side with five sign-off jobs each, and
+       ``make release-runs`` runs the four release runs two at a time.
+       Both floorplan trials ran side by side at four threads (run 34).
+     - The time of each step in the release record, and run 32's DEF
+       checksums (run 35).
+   * - F3
+     - An outline check that read the aspect from the flow settings would
+       pass a base or 128 x 64 derivative set to 1:1 by mistake.
+     - medium
+     - The outline check holds 3:2, the specification's aspect, unless its
+       call names another; the square's call names 1:1, the chip's
+       departure, in its own configuration. The settings' aspect is not
+       read.
+     - The outline check's tests: a square die fails against 3:2, a 3:2
+       die fails against 1:1, and settings set to 1:1 leave the target at
+       3:2.
+   * - F4
+     - The plan's outline was not what the floorplan rule gives, and the
+       outline check accepted a band of utilization that held two sizes.
+     - medium
+     - The chip's slot comes from the first floorplan's log: with
+       16,099.2 um2 of cells and SRAMs the rule weighed cores of 174.96,
+       177.12 and 179.28 um and picked 174.96 um (52.6%), a die of
+       179.28 um a side and 32,141 um2. The outline check redoes the
+       rule's choice and accepts only the group of rows that it picks.
+     - The floorplan log (run 34), and the outline check's test of a die
+       one group of rows larger and smaller than the rule's pick.
+   * - F5
+     - ``make signoff SIGNOFF_ARGS=--record`` would rewrite release 1.6's
+       rows from the same build, so their release runs would compare the
+       figures with themselves.
+     - medium
+     - The flow passes ``--record`` only to the square's configuration;
+       release 1.6's three are signed off against run 32's rows.
+     - Release 1.6's rows unchanged in runs/signoff.csv through release
+       1.7, and their release runs' record check (run 36).

@@ -51,6 +51,68 @@ The chip's grid should still carry 3 mW for each 256 x 64 SRAM where it stands: 
 2.222 mW to each macro's own 0.78 to 0.80 mW, in both grades. The scan-shift mode clocks every macro on
 every shift edge, since the layout puts ``scan_en`` on the macro gates' test pins.
 
+The square (release 1.7)
+------------------------
+
+Release 1.7 adds a third layout of release 1.6's base for a chip whose floorplan gives the block a square
+slot, with the same neighbours on the same sides (``make LAYOUT=square handoff``, views in
+build/handoff_square). Its netlist is the base's, so the logical interface, modes, port budgets, reset
+rules and the body latency of 9,566 cycles are unchanged. It is signed off at 1,088.64 MHz only. A chip
+holds one of the three layouts, the base, the 128 x 64 derivative or the square, each the cell
+``body_demod``.
+
+The outline is 179.28 um by 179.28 um (32,141 um2), as the first floorplan of the square gave it from the
+base's 52% starting utilization. The square aspect is this chip's departure from the specification's 3:2.
+Pins keep their edges, layers, order and pitch: the through bus enters on the north edge and leaves on the
+south edge at the same x positions, the streams, clocks, resets, scan and APB are on the west edge and the
+carriers and system information on the east edge, each group centred on the segment between the SRAM
+pairs as in release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - Release 1.6 base (run 32)
+     - Square (run 35)
+   * - Outline
+     - 220.32 x 146.88 um (32,361 um2)
+     - 179.28 x 179.28 um (32,141 um2)
+   * - Through bus pins, M5, north and south
+     - x = 82.524 to 137.820 um
+     - x = 61.980 to 117.276 um
+   * - West pins, M4 (APB, scan, test, resets, clocks, channel info, samples)
+     - y = 51.948 to 94.956 um
+     - y = 68.124 to 111.132 um
+   * - East pins, M4 (system information, carriers)
+     - y = 62.508 to 84.396 um
+     - y = 78.684 to 100.572 um
+   * - M7 supply straps, 10.8 um pitch for each rail
+     - 20 a rail, VDD from x = 8.104 um, VSS from 7.016 um
+     - 17 a rail, VDD from x = 3.784 um, VSS from 2.696 um
+   * - Feed points on the assumed M8 grid (20 um a rail)
+     - 140 VDD, 140 VSS
+     - 153 VDD, 136 VSS
+   * - Setup at SS in ``func``, 1,088.64 MHz
+     - +97.2 ps
+     - +112.6 ps
+   * - Hold at SS, TT and FF
+     - +8.3, +7.6 and +3.9 ps
+     - +14.3, +6.4 and +6.7 ps
+   * - ``clk_core`` arrival at the port registers, SS, TT and FF (path report)
+     - 313.6, 230.7 and 183.6 ps
+     - 281.5, 202.0 and 157.7 ps
+   * - Power at TT on the workload, 1,088.64 MHz (estimate)
+     - standard cells 20.72 mW, SRAMs 6.29 mW
+     - standard cells 20.60 mW, SRAMs 6.31 mW
+   * - Static drop on VDD, each SRAM charged at least 3 mW (estimate)
+     - 0.59%
+     - 0.75% (5.3 mV)
+
+The chip's M8 straps keep the pitch and positions of the supply section (VDD at y = 10 + 20k um, VSS at
+y = 20 + 20k um); over the square's height that is nine VDD and eight VSS straps. The views carry the square's
+clock latency, about 32 ps less at SS than the base's.
+
 The 128 x 64 derivative
 -----------------------
 

@@ -1850,6 +1850,32 @@ changes follow the rule above.
      - design review C1 and C3, and run 31: the lead that keeps the SRAM inputs out of hold padding at
        FF
 
+Release 1.7
+-----------
+
+Release 1.7 adds a third layout of release 1.6's base for a chip that gives the block a square slot, with
+the same neighbours on the same sides (``make LAYOUT=square``). Its netlist is a copy of the base's,
+closed at the base's 826.72 ps and signed off at 1,088.64 MHz only (``signoff/body_demod_square.toml``),
+so the RTL, function, interface, modes, clocks, port budgets and latency are the base's and only the
+outline's effect shows against it. The specification's 3:2 aspect is the one target that changes: the
+square's 1:1 is named in its own configuration, and the outline check still holds every other layout to
+3:2.
+
+The floorplan script sizes the square by the same rule, 52% starting utilization with rows in groups of
+eight. With the base's 16,099 um2 of cells and SRAMs it picks a core of 174.96 um (52.6%) over 177.12 um
+(51.3%), a die of 179.28 um a side. The SRAM pairs stand in the core's corners as in the base. That leaves
+a column of 68.1 um between the pairs of each edge, which takes the through bus's 289 pins at the base's
+pitch of four M5 tracks, and a band of 91.0 um between the upper and lower pairs for the operand file,
+the lanes and the two arms. Macro sites, unit regions, pin segments, the spare-cell grid and the supply
+straps are derived from the outline by the same scripts. Pairs set in from the core's edges by 17.28 um,
+which shorten the far corner's SRAM read wire, were tried beside the corners and left the lanes' kernels
+4 to 8 ps worse with twice the congestion (run 34).
+
+The SRAM clock branch is the base's with the same lead target, 75 ps at SS, which leaves each SRAM input
+24.6 ps or more of hold slack at FF before any padding in the square (run 34). The tree clocks the through
+bus's input registers no later than the ``clk_core`` port registers' mean at FF without a setting of its
+own, since the square's floorplan brings them in line (run 35).
+
 Release 1.2
 -----------
 

@@ -15,31 +15,31 @@ Figures come from the runs named in each column: run 32 is release 1.6's whole s
 checkout of commit 8b701f7 (the derivative's after commit 9451a8e), and run 33 its release runs at commit
 ef47eb9 on the same layouts. Cells that say "see run 32" have no figure in the run's record.
 
-| Target | Limit | Release 1.6 base, 1,088.64 MHz (runs 32 and 33) | Release 1.6 base, 1,209.6 MHz (runs 32 and 33) | Release 1.6 derivative, 16 x 128x64 SRAMs, 1,088.64 MHz (runs 32 and 33) | Square (release 1.7, in progress) |
+| Target | Limit | Release 1.6 base, 1,088.64 MHz (runs 32 and 33) | Release 1.6 base, 1,209.6 MHz (runs 32 and 33) | Release 1.6 derivative, 16 x 128x64 SRAMs, 1,088.64 MHz (runs 32 and 33) | Square, 1,088.64 MHz (run 35) |
 |---|---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +97.2 ps (TT +231.8, FF +292.5) | +5.3 ps (TT +140.0, FF +200.6) | +25.7 ps (TT +200.8, FF +280.4) | not yet signed off |
-| Hold at SS, TT and FF | no negative slack | +8.3, +7.6, +3.9 ps | +8.3, +7.6, +3.9 ps | +20.7, +9.7, +6.3 ps | not yet signed off |
-| Setup in `shift` (200 MHz) | no negative slack | +282.7 ps at SS | +282.7 ps at SS | +280.4 ps at SS | not yet signed off |
-| Standard-cell power at TT, workload | release 1.3 goal at most 22.3 mW at 1,088.64 MHz | 20.72 mW, goal met, SRAMs 6.29 mW against their goal of 8.0 mW (estimate) | 22.97 mW, no goal, SRAMs 6.87 mW (estimate) | 20.06 mW, goal met, SRAMs 7.33 mW (estimate) | not yet signed off |
-| Port-register skew | within 5% of the period of the mean | see run 32 | see run 32 | see run 32 | not yet signed off |
-| SLVT share | at most 32% of cells | 17.9% | 17.9% | 9.6% | not yet signed off |
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +97.2 ps (TT +231.8, FF +292.5) | +5.3 ps (TT +140.0, FF +200.6) | +25.7 ps (TT +200.8, FF +280.4) | +112.6 ps (TT +241.1, FF +300.6) |
+| Hold at SS, TT and FF | no negative slack | +8.3, +7.6, +3.9 ps | +8.3, +7.6, +3.9 ps | +20.7, +9.7, +6.3 ps | +14.3, +6.4, +6.7 ps |
+| Setup in `shift` (200 MHz) | no negative slack | +282.7 ps at SS | +282.7 ps at SS | +280.4 ps at SS | +276.0 ps at SS |
+| Standard-cell power at TT, workload | release 1.3 goal at most 22.3 mW at 1,088.64 MHz | 20.72 mW, goal met, SRAMs 6.29 mW against their goal of 8.0 mW (estimate) | 22.97 mW, no goal, SRAMs 6.87 mW (estimate) | 20.06 mW, goal met, SRAMs 7.33 mW (estimate) | 20.60 mW, goal met, SRAMs 6.31 mW against their goal of 8.0 mW (estimate) |
+| Port-register skew | within 5% of the period of the mean | see run 32 | see run 32 | see run 32 | passed, 18.3 ps |
+| SLVT share | at most 32% of cells | 17.9% | 17.9% | 9.6% | 15.3% |
 | Outline | 3:2 from 52% starting utilization, die at most 38,324 um2 | 220.32 x 146.88 um (32,361 um2), release 1.4's outline and pins, utilization see run 32 | the same layout as at 1,088.64 MHz | the base's outline and pins, utilization see run 32 | 1:1 for the second chip's square slot, the chip's departure from the specification's 3:2; die 179.28 x 179.28 um (32,141 um2) from the first floorplan's log, 52.6% starting utilization |
-| Signal layers | M1 to M7 | see run 32 | see run 32 | see run 32 | not yet signed off |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.59% on VDD (estimate) | 0.66% on VDD (estimate) | 0.92% on VDD (estimate) | not yet signed off |
-| Body latency | 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2 | 9,566 cycles | 9,566 cycles | 9,566 cycles | not yet signed off |
-| Body interval | at most 12,600 cycles | 9,568 cycles | 9,568 cycles | 9,568 cycles | not yet signed off |
-| Through-bus latency | exactly two `clk_core` stages | two | two | two | not yet signed off |
-| Size | ceiling 100,000; release 1.1 goal 66,000 synthesized cells | 65,789 synthesized (1,516 clock gates), 83,471 placed | 65,789 synthesized, 83,471 placed | 63,665 synthesized, 83,156 placed | not yet signed off |
-| Spare cells | about 1.5% on a regular grid, a cluster within reach of every unit | see run 32 | see run 32 | see run 32 | not yet signed off |
-| Hold padding | 1,500 to 3,000 cells (design review B3), or accounted by class | 3,480 hold buffers, accounted by class in run 31, none on SRAM pins | 3,480 hold buffers, as at 1,088.64 MHz | 2,972 hold buffers, within B3, none on SRAM pins | not yet signed off |
-| Reset release order | either pin first | project's checks pass (run 32) | project's checks pass (run 32) | project's checks pass (run 32) | not yet signed off |
-| `rst_apb_n` | asynchronous, no false path (release 1.3) | 800 ps bound | 800 ps bound | 800 ps bound | not yet signed off |
-| Exceptions | each with a written reason | 14, 407 excepted endpoints | 14, 407 excepted endpoints | 14, 407 excepted endpoints | not yet signed off |
-| DRC, LVS, routing | clean | see run 32 | see run 32 | see run 32 | not yet signed off |
-| Coverage, mutants | sign-off bars | see run 32 | see run 32 | see run 32 | not yet signed off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 32) | SIGNOFF PASS (run 32) | SIGNOFF PASS, 27 checks (run 32) | not yet signed off |
-| Release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 checks, record within 2% (run 33) | SIGNOFF PASS, 28 checks, record within 2% (run 33) | SIGNOFF PASS, 28 checks, record within 2% (run 33) | not yet signed off |
-| Hand-off views | LEF and Liberty match the layout | view checks pass (run 32) | view checks pass (run 32) | view checks pass, every arc within 2 ps of flat timing, no waiver (run 32) | not yet signed off |
+| Signal layers | M1 to M7 | see run 32 | see run 32 | see run 32 | M1 to M7, supply pins on M7 |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.59% on VDD (estimate) | 0.66% on VDD (estimate) | 0.92% on VDD (estimate) | 0.75% on VDD, each SRAM 3.00 to 3.02 mW with 2.222 mW added (estimate) |
+| Body latency | 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2 | 9,566 cycles | 9,566 cycles | 9,566 cycles | 9,566 cycles |
+| Body interval | at most 12,600 cycles | 9,568 cycles | 9,568 cycles | 9,568 cycles | 9,568 cycles |
+| Through-bus latency | exactly two `clk_core` stages | two | two | two | two |
+| Size | ceiling 100,000; release 1.1 goal 66,000 synthesized cells | 65,789 synthesized (1,516 clock gates), 83,471 placed | 65,789 synthesized, 83,471 placed | 63,665 synthesized, 83,156 placed | 65,789 synthesized (the base's netlist), 86,193 placed |
+| Spare cells | about 1.5% on a regular grid, a cluster within reach of every unit | see run 32 | see run 32 | see run 32 | 1,218 cells, 85 clusters, every cell within 34.4 um of one |
+| Hold padding | 1,500 to 3,000 cells (design review B3), or accounted by class | 3,480 hold buffers, accounted by class in run 31, none on SRAM pins | 3,480 hold buffers, as at 1,088.64 MHz | 2,972 hold buffers, within B3, none on SRAM pins | 3,108 hold buffers, accounted by class against run 32 (input-port class 1,057 against 1,543), none on SRAM pins |
+| Reset release order | either pin first | project's checks pass (run 32) | project's checks pass (run 32) | project's checks pass (run 32) | project's checks pass (run 35) |
+| `rst_apb_n` | asynchronous, no false path (release 1.3) | 800 ps bound | 800 ps bound | 800 ps bound | 800 ps bound |
+| Exceptions | each with a written reason | 14, 407 excepted endpoints | 14, 407 excepted endpoints | 14, 407 excepted endpoints | 14, 407 excepted endpoints |
+| DRC, LVS, routing | clean | see run 32 | see run 32 | see run 32 | 0 router violations, DRC and LVS pass |
+| Coverage, mutants | sign-off bars | see run 32 | see run 32 | see run 32 | 100% lines, 98.5% branches; 96.7% and 95.0% of mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 32) | SIGNOFF PASS (run 32) | SIGNOFF PASS, 27 checks (run 32) | SIGNOFF PASS, 28 checks, recorded (run 35) |
+| Release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 checks, record within 2% (run 33) | SIGNOFF PASS, 28 checks, record within 2% (run 33) | SIGNOFF PASS, 28 checks, record within 2% (run 33) | not yet run |
+| Hand-off views | LEF and Liberty match the layout | view checks pass (run 32) | view checks pass (run 32) | view checks pass, every arc within 2 ps of flat timing, no waiver (run 32) | view checks pass, 0 faults (run 35) |
 
 ## Status
 
@@ -58,8 +58,12 @@ registers' mean at FF, and the register-to-register class has 14. Setup at 1,209
 on the row engine's 3-point kernels. L = 6 is not built in the RTL, and both clocks must still run while
 either reset pin is low (design review E3).
 
-Release 1.7, in progress, adds a square-outline derivative of the base for a second chip. Its settings, its
-outline check and a floorplan trial exist. Its sign-off has not been run yet.
+Release 1.7, in progress, adds a third layout for a chip that gives the block a square slot
+(`make LAYOUT=square`): the base's netlist in a 179.28 um square, the chip's departure from the
+specification's 3:2, closed at the base's clock and signed off at 1,088.64 MHz. Its floorplan was chosen
+by a trial of two macro arrangements (run 34). `make signoff` from a clean checkout signed it off and
+recorded its rows (run 35), with release 1.6's layouts rebuilt byte for byte beside it. Release 1.6 stays
+the signed-off state until the release runs of all four configurations pass.
 
 Earlier releases stay buildable from their commits. The release history (doc/releases.rst) gives their
 commits, figures and status.
