@@ -7,7 +7,7 @@ prime-factor passes of 4-, 27- and 35-point DFTs, sends the 3,744 data carriers 
 the 6-bit system-information word from the other 36 carriers. One instance is time-shared by up to 48
 channels, and a 288-bit bus of a neighbouring block passes through it with two register stages.
 
-<img src="runs/r24_units.jpg" width="560" alt="routed body_demod of release 1.4 by unit: SRAM pairs in the corners with the crossbar slices at their channel mouths, lanes and operand file in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge, the through pipeline's stages at the north and south edges, and the spare-cell clusters as short navy marks on a 16 um grid">
+<img src="runs/r32_units.jpg" width="560" alt="routed body_demod of release 1.6 by unit: SRAM pairs in the corners with the crossbar slices at their channel mouths, lanes and operand file in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge, the through pipeline's stages at the north and south edges, and the spare-cell clusters as short navy marks on a 16 um grid">
 
 ## Targets
 
