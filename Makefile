@@ -94,7 +94,8 @@ ci: model-test cases-check kernel-test core-test unit-test checks-test signoff-f
 # SRAMs and the square. Release 1.6's layouts keep eight threads each and the square four. The four sign-off
 # runs then go two at a time with four jobs each, and the project's checks of each layout follow. Each run's
 # own process takes up to 10 GB beside its jobs, so three runs side by side, and two at seven jobs each, ran
-# out of the machine's 47 GB (run 35). Only the square's configuration takes --record, so release 1.6's
+# out of the machine's 47 GB (run 35). The checks run one layout at a time, since the handshake test of the
+# base and the square builds its harness in one folder. Only the square's configuration takes --record, so release 1.6's
 # three are judged against their own recorded rows. Each step's time goes to build/signoff/times.txt.
 SIGNOFF_LAYOUTS := base 128x64 square
 SIGNOFF_TIMES := $(CURDIR)/build/signoff/times.txt
@@ -110,7 +111,7 @@ signoff:
 	$(MAKE) -k -j3 --output-sync=recurse $(addprefix signoff-views-,$(SIGNOFF_LAYOUTS)) || failed=1; \
 	$(MAKE) -k -j2 --output-sync=recurse signoff-run-base signoff-run-square signoff-run-128x64 \
 	  signoff-run-fast_grade || failed=1; \
-	$(MAKE) -k -j3 --output-sync=recurse $(addprefix signoff-checks-,$(SIGNOFF_LAYOUTS)) || failed=1; \
+	$(MAKE) -k $(addprefix signoff-checks-,$(SIGNOFF_LAYOUTS)) || failed=1; \
 	cat $(SIGNOFF_TIMES); test $$failed -eq 0
 
 $(addprefix signoff-views-,$(SIGNOFF_LAYOUTS)): signoff-views-%:
