@@ -347,3 +347,23 @@ DRC are given once the stage that produces them has run.
      - 11 and 26 congested gcells after repair
      - not run
      - die 179.28 x 179.28 um (32,141 um2) from the first floorplan; corners chosen
+   * - 35 release 1.7, four configurations from a clean checkout, the square recorded
+     - SIGNOFF PASS in all four configurations (28 checks for the square, 29 for release 1.6's three with
+       the record check); project's checks and view checks passed in all three layouts; the base's run
+       repeated after running out of memory
+     - +112.6 (square), +97.2 and +5.3 (base at 1,088.64 and 1,209.6 MHz), +25.7 (derivative)
+     - 0
+     - +6.4 (TT, square), +3.9 (FF, base), +6.3 (FF, derivative)
+     - 0
+     - 0
+     - square: die 179.28 x 179.28 um, standard cells 20.60 mW, SRAMs 6.31 mW (estimate), drop 0.75%,
+       hold padding 3,108; release 1.6's DEFs equal run 32's
+   * - 36 release 1.7 by the release run
+     - SIGNOFF PASS with ``--release`` for the square, 29 checks with the lock check; the other three
+       configurations' runs not finished at the time of the record
+     - +112.6 (square)
+     - 0
+     - +6.4 (TT, square)
+     - 0
+     - 0
+     - release 1.7 not yet declared

@@ -13,32 +13,34 @@ channels, and a 288-bit bus of a neighbouring block passes through it with two r
 
 Figures come from the runs named in each column: run 32 is release 1.6's whole sign-off from a clean
 checkout of commit 8b701f7 (the derivative's after commit 9451a8e), and run 33 its release runs at commit
-ef47eb9 on the same layouts. Cells that say "see run 32" have no figure in the run's record.
+ef47eb9 on the same layouts. Run 35, from a clean checkout of commit 3584231, rebuilt release 1.6's
+layouts byte for byte and signed them off against run 32's rows, and gives the figures that run 32's record
+lacks (skew, layers, spare cells, DRC and LVS, coverage) as well as the square's.
 
-| Target | Limit | Release 1.6 base, 1,088.64 MHz (runs 32 and 33) | Release 1.6 base, 1,209.6 MHz (runs 32 and 33) | Release 1.6 derivative, 16 x 128x64 SRAMs, 1,088.64 MHz (runs 32 and 33) | Square, 1,088.64 MHz (run 35) |
+| Target | Limit | Release 1.6 base, 1,088.64 MHz (runs 32, 33 and 35) | Release 1.6 base, 1,209.6 MHz (runs 32, 33 and 35) | Release 1.6 derivative, 16 x 128x64 SRAMs, 1,088.64 MHz (runs 32, 33 and 35) | Square, 1,088.64 MHz (runs 35 and 36) |
 |---|---|---|---|---|---|
 | Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +97.2 ps (TT +231.8, FF +292.5) | +5.3 ps (TT +140.0, FF +200.6) | +25.7 ps (TT +200.8, FF +280.4) | +112.6 ps (TT +241.1, FF +300.6) |
 | Hold at SS, TT and FF | no negative slack | +8.3, +7.6, +3.9 ps | +8.3, +7.6, +3.9 ps | +20.7, +9.7, +6.3 ps | +14.3, +6.4, +6.7 ps |
 | Setup in `shift` (200 MHz) | no negative slack | +282.7 ps at SS | +282.7 ps at SS | +280.4 ps at SS | +276.0 ps at SS |
 | Standard-cell power at TT, workload | release 1.3 goal at most 22.3 mW at 1,088.64 MHz | 20.72 mW, goal met, SRAMs 6.29 mW against their goal of 8.0 mW (estimate) | 22.97 mW, no goal, SRAMs 6.87 mW (estimate) | 20.06 mW, goal met, SRAMs 7.33 mW (estimate) | 20.60 mW, goal met, SRAMs 6.31 mW against their goal of 8.0 mW (estimate) |
-| Port-register skew | within 5% of the period of the mean | see run 32 | see run 32 | see run 32 | passed, 18.3 ps |
+| Port-register skew | within 5% of the period of the mean | 20.2 ps farthest from the mean, passed | 20.2 ps, passed | 19.7 ps, passed | passed, 18.3 ps |
 | SLVT share | at most 32% of cells | 17.9% | 17.9% | 9.6% | 15.3% |
-| Outline | 3:2 from 52% starting utilization, die at most 38,324 um2 | 220.32 x 146.88 um (32,361 um2), release 1.4's outline and pins, utilization see run 32 | the same layout as at 1,088.64 MHz | the base's outline and pins, utilization see run 32 | 1:1 for the second chip's square slot, the chip's departure from the specification's 3:2; die 179.28 x 179.28 um (32,141 um2) from the first floorplan's log, 52.6% starting utilization |
-| Signal layers | M1 to M7 | see run 32 | see run 32 | see run 32 | M1 to M7, supply pins on M7 |
+| Outline | 3:2 from 52% starting utilization, die at most 38,324 um2 | 220.32 x 146.88 um (32,361 um2), release 1.4's outline and pins, 52.3% starting, 62.0% final | the same layout as at 1,088.64 MHz | the base's outline and pins, 52.1% starting, 62.3% final | 1:1 for the second chip's square slot, the chip's departure from the specification's 3:2; die 179.28 x 179.28 um (32,141 um2) from the first floorplan's log, 52.6% starting, 63.3% final |
+| Signal layers | M1 to M7 | M1 to M7, supply pins on M7 | M1 to M7, supply pins on M7 | M1 to M7, supply pins on M7 | M1 to M7, supply pins on M7 |
 | Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.59% on VDD (estimate) | 0.66% on VDD (estimate) | 0.92% on VDD (estimate) | 0.75% on VDD, each SRAM 3.00 to 3.02 mW with 2.222 mW added (estimate) |
 | Body latency | 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2 | 9,566 cycles | 9,566 cycles | 9,566 cycles | 9,566 cycles |
 | Body interval | at most 12,600 cycles | 9,568 cycles | 9,568 cycles | 9,568 cycles | 9,568 cycles |
 | Through-bus latency | exactly two `clk_core` stages | two | two | two | two |
 | Size | ceiling 100,000; release 1.1 goal 66,000 synthesized cells | 65,789 synthesized (1,516 clock gates), 83,471 placed | 65,789 synthesized, 83,471 placed | 63,665 synthesized, 83,156 placed | 65,789 synthesized (the base's netlist), 86,193 placed |
-| Spare cells | about 1.5% on a regular grid, a cluster within reach of every unit | see run 32 | see run 32 | see run 32 | 1,218 cells, 85 clusters, every cell within 34.4 um of one |
+| Spare cells | about 1.5% on a regular grid, a cluster within reach of every unit | 1,204 cells, 84 clusters, every cell within 30.0 um of one | the same layout | 1,204 cells, 84 clusters, every cell within 29.8 um of one | 1,218 cells, 85 clusters, every cell within 34.4 um of one |
 | Hold padding | 1,500 to 3,000 cells (design review B3), or accounted by class | 3,480 hold buffers, accounted by class in run 31, none on SRAM pins | 3,480 hold buffers, as at 1,088.64 MHz | 2,972 hold buffers, within B3, none on SRAM pins | 3,108 hold buffers, accounted by class against run 32 (input-port class 1,057 against 1,543), none on SRAM pins |
 | Reset release order | either pin first | project's checks pass (run 32) | project's checks pass (run 32) | project's checks pass (run 32) | project's checks pass (run 35) |
 | `rst_apb_n` | asynchronous, no false path (release 1.3) | 800 ps bound | 800 ps bound | 800 ps bound | 800 ps bound |
 | Exceptions | each with a written reason | 14, 407 excepted endpoints | 14, 407 excepted endpoints | 14, 407 excepted endpoints | 14, 407 excepted endpoints |
-| DRC, LVS, routing | clean | see run 32 | see run 32 | see run 32 | 0 router violations, DRC and LVS pass |
-| Coverage, mutants | sign-off bars | see run 32 | see run 32 | see run 32 | 100% lines, 98.5% branches; 96.7% and 95.0% of mutants |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass |
+| Coverage, mutants | sign-off bars | 100% lines, 98.5% branches; 96.7% and 95.0% of mutants | the same sources | 100% lines, 98.5% branches; 93.3% and 90.0% of mutants | 100% lines, 98.5% branches; 96.7% and 95.0% of mutants |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 32) | SIGNOFF PASS (run 32) | SIGNOFF PASS, 27 checks (run 32) | SIGNOFF PASS, 28 checks, recorded (run 35) |
-| Release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 checks, record within 2% (run 33) | SIGNOFF PASS, 28 checks, record within 2% (run 33) | SIGNOFF PASS, 28 checks, record within 2% (run 33) | not yet run |
+| Release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 checks, record within 2% (run 33) | SIGNOFF PASS, 28 checks, record within 2% (run 33) | SIGNOFF PASS, 28 checks, record within 2% (run 33) | SIGNOFF PASS, 29 checks, lock check passed, record within 2% (run 36) |
 | Hand-off views | LEF and Liberty match the layout | view checks pass (run 32) | view checks pass (run 32) | view checks pass, every arc within 2 ps of flat timing, no waiver (run 32) | view checks pass, 0 faults (run 35) |
 
 ## Status
@@ -85,13 +87,11 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the reference-model and schedule tests, the vector check, the kernel, engine, core and unit tests
-(the derivative's bank test among them), the sign-off checks that need only the sources (lock, design,
-bench, coverage, mutants, and design and bench at the faster grade's clock), the base's synthesis, then
-three layouts side by side: the base's flow through detailed placement with its floorplan, scan and
-equivalence checks, the early sign-off in both configurations and the project's checks on the placed
-netlist; the derivative's bench, coverage and mutants, its flow to global placement and its early
-sign-off; and the square's flow to global placement, its outline check against 1:1 and its early sign-off.
+It runs the model, kernel, engine, core and unit tests, the sign-off checks that need only the sources,
+the base's synthesis, and then three layouts side by side: the base through detailed placement with its
+floorplan, scan and equivalence checks, early sign-off and project checks, the derivative to global
+placement with its bench, coverage, mutants and early sign-off, and the square to global placement with
+its outline check against 1:1 and early sign-off.
 
 Other targets, each for the derivative with `LAYOUT=128x64` and for the square with `LAYOUT=square`
 (folders build/flow_128x64 and build/flow_square, and the hand-off folders beside them): `make synth`,
@@ -104,13 +104,11 @@ sign-off run's power by unit, cell class and clock gate), `make unit-picture STA
 (the layout by unit), `make unit-cells` (synthesis with fixed borders, cells by unit and by lane engine
 part).
 
-`make signoff` builds everything from a clean checkout: the base's synthesis, then the three layouts side
-by side, each to GDS and through its views, view checks, path report, sign-off and the project's checks,
-with the time of each step in build/signoff/times.txt. `SIGNOFF_ARGS=--record` renews the square's rows
-of runs/signoff.csv only, so that release 1.6's rows stay as run 32 wrote them. `make release-runs` then
-runs `signoff run ... --release` in the four configurations (`signoff/body_demod.toml`,
-`signoff/body_demod_fast_grade.toml`, `signoff/body_demod_128x64.toml`, `signoff/body_demod_square.toml`)
-two at a time on those layouts.
+`make signoff` builds everything from a clean checkout: the base's synthesis, the three layouts side by
+side to GDS with their views, view checks and path reports, the four sign-off runs two at a time, and each
+layout's project checks, with each step's time in build/signoff/times.txt. `SIGNOFF_ARGS=--record` renews
+the square's rows of runs/signoff.csv only. `make release-runs` then runs `signoff run ... --release` in the
+four configurations two at a time on those layouts.
 
 ## Documents
 
