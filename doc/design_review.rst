@@ -793,8 +793,10 @@ Rows F1 to F5 are its findings.
      - high
      - The square has a thread count of its own (four); release 1.6's
        layouts keep eight, at which their DEFs repeat. ``make signoff``
-       synthesizes the base once, then runs the three layouts' flows and
-       sign-offs side by side with five sign-off jobs each, and
+       synthesizes the base once, runs the three layouts' flows and views
+       side by side, then the four sign-off runs two at a time at four
+       jobs each, since each run's own process holds up to 10 GB and three
+       side by side ran out of the machine's 47 GB (run 35).
        ``make release-runs`` runs the four release runs two at a time.
        Both floorplan trials ran side by side at four threads (run 34).
      - The time of each step in the release record, and run 32's DEF
@@ -829,4 +831,5 @@ Rows F1 to F5 are its findings.
      - The flow passes ``--record`` only to the square's configuration;
        release 1.6's three are signed off against run 32's rows.
      - Release 1.6's rows unchanged in runs/signoff.csv through release
-       1.7, and their release runs' record check (run 36).
+       1.7, their sign-off runs' record check (run 35), and their release
+       runs' record check (run 36).
