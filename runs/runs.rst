@@ -359,8 +359,8 @@ DRC are given once the stage that produces them has run.
      - square: die 179.28 x 179.28 um, standard cells 20.60 mW, SRAMs 6.31 mW (estimate), drop 0.75%,
        hold padding 3,108; release 1.6's DEFs equal run 32's
    * - 36 release 1.7 by the release run
-     - SIGNOFF PASS with ``--release`` for the square, 29 checks with the lock check; the other three
-       configurations' runs not finished at the time of the record
+     - SIGNOFF PASS with ``--release`` for the square and the derivative, 29 checks each with the lock
+       check; the base's two configurations' runs not finished at the time of the record
      - +112.6 (square)
      - 0
      - +6.4 (TT, square)

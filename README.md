@@ -65,8 +65,8 @@ Release 1.7, in progress, adds a third layout for a chip that gives the block a 
 specification's 3:2, closed at the base's clock and signed off at 1,088.64 MHz. Its floorplan was chosen
 by a trial of two macro arrangements (run 34). `make signoff` from a clean checkout signed it off and
 recorded its rows (run 35), with release 1.6's layouts rebuilt byte for byte beside it, and its release
-run passed with the lock check (run 36). Release 1.6 stays the signed-off state until the release runs of
-the other three configurations pass on these layouts. Open in the square: hold padding is 3,108 buffers,
+run passed with the lock check, as did the derivative's (run 36). Release 1.6 stays the signed-off state
+until the release runs of the base's two configurations pass on these layouts. Open in the square: hold padding is 3,108 buffers,
 108 above review row B3 and accounted by class in run 35; the through bus's input registers lead the port
 registers' mean at FF by only 0.5 ps, with no setting of the layout's own that holds them there.
 
