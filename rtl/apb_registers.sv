@@ -83,9 +83,11 @@ module apb_registers #(
 
   assign send = (access_write && (apb_paddr != 12'h008 || apb_pwdata[0])) || resend;
 
-  // ready follows the synchronizer's first stage, so it is 1 in the first cycle after the reset
+  // ready is 0 only in the cycles that end at an edge at which the flops take the reset: the synchronizer's
+  // second stage keeps it 1 up to that edge, so a transfer that ends there completes, and the first stage
+  // makes it 1 again in the first cycle after the reset; in test mode both stages equal the pin
   always_ff @(posedge gated_clk) begin
-    apb_pready <= ~rst_next;
+    apb_pready <= ~(rst & rst_next);
   end
 
   // the response and the control fields have gated clocks rather than hold multiplexers, so that no path
