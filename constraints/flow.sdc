@@ -8,7 +8,7 @@ set_false_path -from [get_ports {scan_en test_mode}]
 
 # With test_mode free the APB reset pin also reaches the APB flops through the reset bypass cells, as it does
 # in shift mode, so the layout holds those paths to the same bound as the two first stages.
-set_max_delay $crossing_bound -from [get_ports rst_apb_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_apb_n]
 
 # the apb chain's scan data passes gates on scan_en, so its paths carry data only in shift mode, where the
 # apb clock has 8 ps of uncertainty; the functional 300 ps must not pad them between flops, while the path

@@ -102,16 +102,15 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[15]}]
 set crossing_bound 800.0
 
 # The pin is sampled by two synchronizers, apb_reset in clk_apb and the APB-to-core handshake in clk_core, so
-# it is an asynchronous input with no input delay and the crossings' bound. The bound takes the clock's
-# arrival at the first stage into account, as the block's Liberty view does, so that the view's arcs for the
-# pin equal the layout's. With test_mode at 0 the reset bypass cells block every other path from it. The
-# bound names the two first stages because synthesis does not carry the case analysis through cells:
-# bounded from the pin alone, the bypass paths made synthesis miss its estimate by 138 ps and build the
-# clk_core logic about 130 ps slower. The names are given as the flat netlist has them and as synthesis,
+# it is an asynchronous input with no input delay and the crossings' bound, counted from the pin to the first
+# stage's data pin without the capture clock's arrival. With test_mode at 0 the reset bypass cells block every
+# other path from it. The bound names the two first stages because synthesis does not carry the case analysis
+# through cells: bounded from the pin alone, the bypass paths made synthesis miss its estimate by 138 ps and
+# build the clk_core logic about 130 ps slower. The names are given as the flat netlist has them and as synthesis,
 # which keeps the hierarchy, has them.
 set reset_first_stages [get_cells -quiet {apb_reset.released_first* control_crossing.source_reset_sync.meta*
   apb_reset/released_first* control_crossing/source_reset_sync/meta*}]
-set_max_delay $crossing_bound -from [get_ports rst_apb_n] -to $reset_first_stages
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_apb_n] -to $reset_first_stages
 
 # clock crossings
 # the APB-to-core handshake holds its data until the synchronized request arrives, so only the bus skew needs a bound

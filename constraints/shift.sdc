@@ -53,7 +53,7 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_out
 # APB reset pin
 # The pin is an asynchronous input here as in the functional mode. test_mode at 1 opens the reset bypass
 # cells, so the same bound also covers its paths into every APB flop and clock gate that takes the reset.
-set_max_delay 800.0 -from [get_ports rst_apb_n]
+set_max_delay 800.0 -ignore_clock_latency -from [get_ports rst_apb_n]
 
 # clock crossings
 # no chain crosses a clock domain, and the functional handshakes keep the same bound as in the functional mode
