@@ -320,9 +320,13 @@ all channels, and sends a body's channel values with the same number in
 defeat the association rule of the SI result, because two bodies of different
 channels would then share a number.
 
-After the 1,890th beat ``smp_ready`` stays 0 until the body's unload has
-ended, which is when its last carrier beat is transferred. While CTRL.enable
-is 0 and no body is being loaded, ``smp_ready`` is 0. Clearing enable in the
+``smp_ready`` is 1 in every cycle from the first beat of a body that the
+loader keeps to its 1,890th beat. After the 1,890th beat ``smp_ready`` stays 0
+until the body's unload has ended, which is when its last carrier beat is
+transferred, and with enable 1 it is 1 again at most two cycles after the last
+carrier beat. While CTRL.enable is 0 and no body is being loaded,
+``smp_ready`` is 0. A body that the loader drops is not being loaded, so while
+enable is 0 the rest of its beats wait at the port. Clearing enable in the
 middle of a body lets that body finish its load, passes, unload and SI
 result. No later body is accepted, except one whose first beat cuts the
 current body short (see Malformed bodies).
@@ -333,9 +337,9 @@ Channel-value bursts
 A burst is 36 beats, the first with ``chv_first`` = 1, and ``chv_chan`` and
 ``chv_seq`` constant over it. Beat i is the channel value of SI carrier i.
 The SI unit holds one complete burst, and ``chv_ready`` is 0 while it holds
-one. ``chv_ready`` does not depend on CTRL.enable. A burst is held from its
-36th beat until the body it belongs to has its SI result loaded, or until the
-association rule drops it.
+one, and 1 otherwise. ``chv_ready`` does not depend on CTRL.enable. A burst
+is held from its 36th beat until the body it belongs to has its SI result
+loaded, or until the association rule drops it.
 
 Carrier stream
 --------------
@@ -561,7 +565,9 @@ Association with a burst
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 At the start of a body's unload the SI unit compares the held burst with the
-body. Let d = (body ``smp_seq`` - burst ``chv_seq``) mod 16.
+body. When the unload waits for the previous result's transfer, the
+comparison is made when the wait ends. Let d = (body ``smp_seq`` - burst
+``chv_seq``) mod 16.
 
 .. list-table::
    :header-rows: 1
@@ -592,11 +598,11 @@ body. Let d = (body ``smp_seq`` - burst ``chv_seq``) mod 16.
      - missing
      - SI_MISSING_COUNT
 
-The same comparison is made when a body's 1,890th sample beat is accepted: a
-held burst with d from 1 to 7 against that body is dropped and counted in
-CHV_ERROR_COUNT, so that the burst of a body that the loader dropped cannot
-block the burst of the next body. A burst in use by the body being unloaded
-is never dropped.
+The same comparison is made when the 1,890th sample beat of a body that the
+loader keeps is accepted: a held burst with d from 1 to 7 against that body is
+dropped and counted in CHV_ERROR_COUNT, so that the burst of a body that the
+loader dropped cannot block the burst of the next body. A burst in use by the
+body being unloaded is never dropped.
 
 The channel estimator must complete a body's burst before that body's unload
 starts. The cycle of the unload start is internal. A burst whose 36th beat is
@@ -625,7 +631,8 @@ both cases.
 The result is loaded once the last SI carrier of the body has reached the SI
 unit. The last SI carrier precedes ordinals 3,675 to 3,743 in the unload, so
 the result may appear before or after the body's last carrier beat, and the
-order is free.
+order is free. The result is loaded at most 64 cycles after the body's last
+carrier beat.
 
 Through bus
 -----------
@@ -675,7 +682,7 @@ of reset, so a transfer takes a setup cycle and an access cycle.
      - RO
      - 0
      - [0] enable as applied in the core, [1] a body is in the block, [2]
-       overflow flag of the last SI result
+       overflow flag of the last SI result loaded
    * - 0x010
      - BODY_COUNT
      - RO
@@ -764,6 +771,8 @@ frequencies above.
      - 40 ``clk_apb`` cycles after the reset ends
    * - CTRL and CHAN_COUNT reset values applied in the core after an APB reset
      - 20 ``clk_apb`` cycles after the reset ends
+   * - First fresh snapshot after an APB reset alone
+     - 20 ``clk_apb`` cycles after the reset ends
 
 Writes reach the core in the order written. Writes that complete while a
 transfer is in flight are merged into the next transfer, which carries the
@@ -774,7 +783,8 @@ the last written value is always applied.
 Malformed bodies
 ----------------
 
-Each case below adds one to SMP_ERROR_COUNT.
+Each case below adds one to SMP_ERROR_COUNT. A beat that ends one case and
+starts another adds one in all.
 
 .. list-table::
    :header-rows: 1

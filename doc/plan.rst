@@ -39,13 +39,17 @@ Sizes and rates
      - 12,600 cycles
      - one frame lasts 4,200 x 144 = 604,800 cycles, shared by 48 channels;
        the faster grade keeps this bound, below the 14,000 cycles that 48
-       channels need at 160 times the symbol rate
+       channels need at 160 times the symbol rate; counted between the
+       ``clk_core`` edges that transfer the first sample beats of two
+       consecutive bodies
    * - Points per cycle ``L``
      - 2 (``LANES``)
      - even, 2 to 6; see the section Size and choice of L
    * - Body latency bound
      - 9,770 cycles at L = 2
-     - 3 x 3,780 / L + 4,100
+     - 3 x 3,780 / L + 4,100; counted from the ``clk_core`` edge that
+       transfers a body's first sample beat to the edge that transfers its
+       last carrier beat
    * - Store
      - 1,890 words of 64 bits in 8 x 256 words
      - two complex 16-bit samples a word
