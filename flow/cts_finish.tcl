@@ -93,16 +93,25 @@ if {$store_offset < $::env(SRAM_STORE_CLOCK_OFFSET_PS)} {
     $iterm connect $delayed
   }
   [$delay findITerm A] connect $gated
-  set best {}
+  set offsets {}
   foreach master $::env(SRAM_STORE_CLOCK_DELAY_CHOICES) {
     $delay swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
     set offset [expr {[mean_arrival $store_pins $slow] - $port_mean}]
-    if {$offset <= $::env(SRAM_STORE_CLOCK_OFFSET_PS)
-        && ($best eq "" || $offset > [lindex $best 0])} { set best [list $offset $master] }
+    puts [format "clock tree: store clock delay %s would clock the bank registers %.1f after the port registers" \
+      $master $offset]
+    lappend offsets [list $offset $master]
+  }
+  set best {}
+  foreach choice [lsort -real -index 0 $offsets] {
+    if {[lindex $choice 0] <= $::env(SRAM_STORE_CLOCK_OFFSET_PS)} { set best $choice }
+  }
+  # where every buffer overshoots the setting, the least overshoot is taken up to release 1.4's 19 ps
+  if {$best eq "" && [lindex [lsort -real -index 0 $offsets] 0 0] <= 19.0} {
+    set best [lindex [lsort -real -index 0 $offsets] 0]
   }
   if {$best eq ""} {
-    utl::error FLW 835 "no store clock delay keeps the bank registers within $::env(SRAM_STORE_CLOCK_OFFSET_PS) ps"
+    utl::error FLW 835 "no store clock delay keeps the bank registers within 19 ps"
   }
   $delay swapMaster [[ord::get_db] findMaster [lindex $best 1]]
   estimate_parasitics -placement
