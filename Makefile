@@ -95,8 +95,7 @@ ci: model-test cases-check kernel-test core-test unit-test checks-test signoff-f
 # runs then go two at a time with four jobs each, and the project's checks of each layout follow. Each run's
 # own process takes up to 10 GB beside its jobs, so three runs side by side, and two at seven jobs each, ran
 # out of the machine's 47 GB (run 35). The checks run one layout at a time, since the handshake test of the
-# base and the square builds its harness in one folder. Only the square's configuration takes --record, so release 1.6's
-# three are judged against their own recorded rows. Each step's time goes to build/signoff/times.txt.
+# base and the square builds its harness in one folder. Each step's time goes to build/signoff/times.txt.
 SIGNOFF_LAYOUTS := base 128x64 square
 SIGNOFF_TIMES := $(CURDIR)/build/signoff/times.txt
 SIGNOFF_RUN_JOBS := 4

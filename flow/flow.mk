@@ -355,9 +355,7 @@ path-report: $(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPTS)/path_report.tcl $(FLOW_
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
-# release 1.6's rows in runs/signoff.csv stay as run 32 wrote them, so that their sign-off and release runs are
-# judged against them; only the square's configuration is recorded
-LAYOUT_SIGNOFF_ARGS = $(if $(filter square,$(LAYOUT)),$(SIGNOFF_ARGS),$(filter-out --record,$(SIGNOFF_ARGS)))
+LAYOUT_SIGNOFF_ARGS = $(SIGNOFF_ARGS)
 FLOW_FOLDER := $(patsubst $(FLOW_PROJECT)/%,%,$(FLOW_DIR))
 
 signoff-layout: layout-views
