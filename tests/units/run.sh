@@ -55,10 +55,21 @@ if [ "$(diff "$root/rtl/row_engine.sv" "$row_mutant" | grep -c '^>')" -ne 1 ]; t
 fi
 row_mutant_core=$(echo "$core" | sed "s#^$root/rtl/row_engine.sv\$#$row_mutant#")
 
+# apb ready from the reset synchronizer's first stage alone, which the reset edge test must refuse
+ready_mutant=$build/ready_mutant/apb_registers.sv
+mkdir -p "$build/ready_mutant"
+sed -f "$root/tests/cases/apb_ready_first_stage.sed" "$root/rtl/apb_registers.sv" > "$ready_mutant"
+if [ "$(diff "$root/rtl/apb_registers.sv" "$ready_mutant" | grep -c '^>')" -ne 1 ]; then
+  echo "FAIL the apb ready mutation does not change exactly one line of rtl/apb_registers.sv"
+  exit 1
+fi
+ready_mutant_core=$(echo "$core" | sed "s#^$root/rtl/apb_registers.sv\$#$ready_mutant#")
+
 build_one top_harness "$root/tests/units/top_harness.sv" $core
 build_one gate_harness "$root/tests/units/gate_harness.sv" $core
 (build="$build/mutant"; build_one gate_harness "$root/tests/units/gate_harness.sv" $mutant_core)
 (build="$build/row_mutant"; build_one gate_harness "$root/tests/units/gate_harness.sv" $row_mutant_core)
+(build="$build/ready_mutant"; build_one top_harness "$root/tests/units/top_harness.sv" $ready_mutant_core)
 build_one cdc_harness "$root/tests/units/cdc_harness.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sync_2ff.sv" "$root/rtl/cdc_core_to_apb.sv" "$root/rtl/cdc_apb_to_core.sv"
 build_one si_harness "$root/tests/units/si_harness.sv" "$root/rtl/clock_gate.sv" "$root/rtl/si_decoder.sv"
 
@@ -68,6 +79,7 @@ run_one body0 "$build/top_harness/top_harness" +test=body +case="$cases/body0" +
 run_one overflow0_stalls "$build/top_harness/top_harness" +test=body +stall=1 +case="$cases/overflow0" +vectors="$build/vectors/overflow0.full"
 run_one framing "$build/top_harness/top_harness" +test=framing +case="$cases/body1" +vectors="$build/vectors/body1.full"
 run_one resets "$build/top_harness/top_harness" +test=reset +case="$cases/body2" +vectors="$build/vectors/body2.full"
+run_one reset_edge "$build/top_harness/top_harness" +test=reset_edge +case="$cases/body0" +vectors="$build/vectors/body0.full"
 run_one crossings "$build/cdc_harness/cdc_harness" +seed=1
 run_one gates "$build/gate_harness/gate_harness" +case="$cases/body1"
 
@@ -84,6 +96,14 @@ if "$build/row_mutant/gate_harness/gate_harness" +case="$cases/body1" > "$build/
   status=1
 else
   echo "pass gates_row_mutant (the 9-point clock in every pass fails)"
+fi
+if "$build/ready_mutant/top_harness/top_harness" +test=reset_edge +case="$cases/body0" +vectors="$build/vectors/body0.full" \
+  > "$build/reset_edge_mutant.out" 2>&1 \
+  || ! grep -q '^FAIL .*ID read: pready 0 in the cycle that ends where the reset takes effect' "$build/reset_edge_mutant.out"; then
+  echo "FAIL reset_edge_mutant: the apb ready from the first reset stage passed (see $build/reset_edge_mutant.out)"
+  status=1
+else
+  echo "pass reset_edge_mutant (the apb ready from the first reset stage fails)"
 fi
 run_one si_decode "$build/si_harness/si_harness" +vectors="$build/vectors/si.vec"
 exit $status

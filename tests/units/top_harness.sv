@@ -438,6 +438,145 @@ module top_harness;
     expect_read(12'h010, 32'd1, "BODY_COUNT kept over the APB reset");
   endtask
 
+  // apb reset edge, cycle n ends at the n-th clk_apb edge after the pin falls
+  logic ready_seen [1:12];
+  int done_edge;
+
+  task automatic pulse_with_transfer(input int low, input int setup, input logic write, input logic [11:0] address,
+                                     input logic [31:0] wdata, output logic [31:0] rdata, output logic error);
+    done_edge = 0;
+    rdata = 'x;
+    error = 1'bx;
+    @(posedge clk_apb);
+    for (int n = 1; n <= 12; n++) begin
+      @(negedge clk_apb);
+      if (n == 1) rst_apb_n = 1'b0;
+      if (n == low + 1) rst_apb_n = 1'b1;
+      if (setup != 0 && done_edge == 0 && n == setup) begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = address;
+        apb_pwdata = wdata;
+      end else if (setup != 0 && done_edge == 0 && n > setup) begin
+        apb_penable = 1'b1;
+      end else begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+      ready_seen[n] = apb_pready;
+      if (apb_psel && apb_penable && apb_pready) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        done_edge = n;
+      end
+    end
+    @(negedge clk_apb);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // the flops take the reset at edges 3 to low + 2
+  task automatic check_ready(input int low, input string what);
+    logic want;
+    string cycle;
+    for (int n = 1; n <= 12; n++) begin
+      want = n <= 3 || n >= low + 3;
+      if (n == 3) cycle = "the cycle that ends where the reset takes effect";
+      else if (n == low + 3) cycle = "the first cycle after the reset";
+      else if (n > 3 && n < low + 3) cycle = $sformatf("the cycle that ends at edge %0d, in reset", n);
+      else cycle = $sformatf("the cycle that ends at edge %0d", n);
+      if (ready_seen[n] !== want) fail($sformatf("%s: pready %b in %s", what, ready_seen[n], cycle));
+    end
+  endtask
+
+  logic watch_enable = 1'b0;
+  logic enable_applied;
+
+  always @(posedge clk_core) begin
+    if (watch_enable && dut.core_enable === 1'b1) enable_applied <= 1'b1;
+  end
+
+  task automatic check_done(input int want, input string what);
+    if (done_edge == 0) fail($sformatf("%s: the transfer never completes", what));
+    else if (done_edge != want)
+      fail($sformatf("%s: the transfer completes at edge %0d after the pin falls, expected %0d", what, done_edge, want));
+  endtask
+
+  task automatic check_after_reset(input string what);
+    repeat (40) @(negedge clk_apb);
+    expect_read(12'h000, 32'd0, {what, ", CTRL after the reset"});
+    expect_read(12'h004, 32'd48, {what, ", CHAN_COUNT after the reset"});
+    expect_read(12'h00c, 32'd0, {what, ", STATUS after the reset"});
+    if (dut.core_chan_count !== 6'd48) fail($sformatf("%s: CHAN_COUNT %0d in the core", what, dut.core_chan_count));
+  endtask
+
+  task automatic prepare(input logic [31:0] ctrl, input logic [31:0] chan_count);
+    apb_write(12'h004, chan_count);
+    apb_write(12'h000, ctrl);
+    settle();
+    expect_read(12'h00c, ctrl, "STATUS before the reset");
+  endtask
+
+  task automatic run_reset_edge();
+    logic [31:0] rdata;
+    logic error;
+
+    // read in the access cycle that ends where the reset takes effect
+    prepare(32'd1, 32'd48);
+    pulse_with_transfer(2, 2, 1'b0, 12'h024, 32'd0, rdata, error);
+    check_ready(2, "ID read");
+    check_done(3, "ID read");
+    if (rdata !== 32'h4244_0001 || error !== 1'b0)
+      fail($sformatf("ID read: prdata %08x, pslverr %b", rdata, error));
+    check_after_reset("ID read");
+
+    // writes in the same slot complete and are then reset
+    prepare(32'd1, 32'd48);
+    pulse_with_transfer(2, 2, 1'b1, 12'h004, 32'd21, rdata, error);
+    check_ready(2, "CHAN_COUNT write");
+    check_done(3, "CHAN_COUNT write");
+    if (error !== 1'b0) fail($sformatf("CHAN_COUNT write: pslverr %b", error));
+    check_after_reset("CHAN_COUNT write");
+
+    // the core sees the pin low long before the write completes, so the enable must never reach it
+    prepare(32'd0, 32'd30);
+    enable_applied = 1'b0;
+    watch_enable = 1'b1;
+    pulse_with_transfer(2, 2, 1'b1, 12'h000, 32'd1, rdata, error);
+    check_ready(2, "CTRL write");
+    check_done(3, "CTRL write");
+    if (error !== 1'b0) fail($sformatf("CTRL write: pslverr %b", error));
+    check_after_reset("CTRL write");
+    watch_enable = 1'b0;
+    if (enable_applied) fail("CTRL write: enable applied in the core");
+
+    // setup in the first cycle after the reset
+    prepare(32'd1, 32'd33);
+    pulse_with_transfer(2, 5, 1'b0, 12'h004, 32'd0, rdata, error);
+    check_ready(2, "read after the reset");
+    check_done(6, "read after the reset");
+    if (rdata !== 32'd48 || error !== 1'b0)
+      fail($sformatf("read after the reset: CHAN_COUNT %08x, pslverr %b", rdata, error));
+    check_after_reset("read after the reset");
+
+    // a longer reset, four cycles low
+    prepare(32'd1, 32'd33);
+    pulse_with_transfer(4, 2, 1'b1, 12'h004, 32'd21, rdata, error);
+    check_ready(4, "CHAN_COUNT write, long reset");
+    check_done(3, "CHAN_COUNT write, long reset");
+    if (error !== 1'b0) fail($sformatf("CHAN_COUNT write, long reset: pslverr %b", error));
+    check_after_reset("CHAN_COUNT write, long reset");
+
+    prepare(32'd1, 32'd33);
+    pulse_with_transfer(4, 7, 1'b0, 12'h024, 32'd0, rdata, error);
+    check_ready(4, "read after a long reset");
+    check_done(8, "read after a long reset");
+    if (rdata !== 32'h4244_0001 || error !== 1'b0)
+      fail($sformatf("read after a long reset: prdata %08x, pslverr %b", rdata, error));
+    check_after_reset("read after a long reset");
+  endtask
+
   initial begin
     void'($value$plusargs("case=%s", prefix));
     void'($value$plusargs("test=%s", test));
@@ -452,6 +591,7 @@ module top_harness;
       "apb":     run_apb();
       "framing": run_framing();
       "reset":   run_reset();
+      "reset_edge": run_reset_edge();
       default:   fail({"unknown test ", test});
     endcase
     if (failures == 0) $display("PASS %s", test);
