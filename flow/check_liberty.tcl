@@ -80,7 +80,8 @@ proc register_path {port transition side clock} {
 
 # An asynchronous input has no budget but a maximum delay (LIBERTY_CHECK_ASYNC, PORT=BOUND in ps), and the
 # view gives it a setup arc against each clock whose registers it reaches. Its setup requirement counts
-# from that bound in place of the clock's period.
+# from that bound in place of the clock's period. The bound leaves out the clock's arrival at the first
+# stage, which the view's arc counts from the clock's edge at the pin, so that arrival is written beside it.
 set asynchronous [dict create]
 if {[info exists ::env(LIBERTY_CHECK_ASYNC)]} {
   foreach entry $::env(LIBERTY_CHECK_ASYNC) {
@@ -90,7 +91,7 @@ if {[info exists ::env(LIBERTY_CHECK_ASYNC)]} {
 }
 
 # setup and hold requirement of each input, for a rising and a falling input
-proc input_lines {out port clock period {checks {setup max hold min}}} {
+proc input_lines {out port clock period {checks {setup max hold min}} {capture 0}} {
   set name [get_full_name $port]
   foreach transition {rise fall} {
     foreach {check side} $checks {
@@ -109,6 +110,11 @@ proc input_lines {out port clock period {checks {setup max hold min}}} {
       }
       puts $out [format "input\t%s\t%s\t%s\t%s\t%.3f\t%s" $name $clock $check $transition $value \
         [get_full_name [get_property $path endpoint]]]
+      if {$capture} {
+        set clock_pin [get_property $path endpoint_clock_pin]
+        puts $out [format "capture\t%s\t%s\t%s\t%s\t%.3f\t%s" $name $clock $check $transition \
+          [get_property $clock_pin arrival_min_rise] [get_full_name $clock_pin]]
+      }
     }
   }
 }
@@ -118,7 +124,7 @@ foreach {port clock} $inputs {
   if {[dict exists $asynchronous $name]} {
     puts $out "asynchronous\t$name"
     foreach clock [all_clocks] {
-      input_lines $out $port [get_name $clock] [dict get $asynchronous $name] {setup max}
+      input_lines $out $port [get_name $clock] [dict get $asynchronous $name] {setup max} 1
     }
     # the view also gives the pin a hold arc against each clock, as timed from that clock's edge at the pin,
     # so hold is timed the same way here, one clock at a time

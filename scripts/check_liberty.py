@@ -234,6 +234,7 @@ def read_flat(path):
     clocks = {}
     ends = {}
     asynchronous = set()
+    captures = {}
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise LibertyError(f"{path.name} was cut short")
@@ -245,6 +246,8 @@ def read_flat(path):
             insertion[fields[1]] = float(fields[2])
         elif fields[0] == "asynchronous" and len(fields) == 2:
             asynchronous.add(fields[1])
+        elif fields[0] == "capture" and len(fields) == 7:
+            captures[(fields[1], fields[2], fields[3], fields[4])] = float(fields[5])
         elif fields[0] in ("input", "output") and len(fields) == 4 and fields[3] == "untimed":
             clocks[fields[1]] = None
         elif fields[0] in ("input", "output") and len(fields) == 6 and fields[5] == "none":
@@ -259,7 +262,7 @@ def read_flat(path):
             raise LibertyError(f"{path.name} line {number}: {line!r}")
     if corner is None or not insertion or not values:
         raise LibertyError(f"{path.name} is incomplete")
-    return corner, insertion, clocks, values, ends, asynchronous
+    return corner, insertion, clocks, values, ends, asynchronous, captures
 
 
 def group_name(pin):
@@ -268,7 +271,7 @@ def group_name(pin):
 
 def compare(corner, flat_path, liberty_path, waivers=None, used=None):
     try:
-        flat_corner, insertion, clocks, flat, paths, asynchronous = read_flat(flat_path)
+        flat_corner, insertion, clocks, flat, paths, asynchronous, captures = read_flat(flat_path)
         directions, arcs, tree = liberty_arcs(liberty_path)
     except (OSError, UnicodeDecodeError, ValueError, LibertyError) as error:
         fail_read(f"{corner}: {error}")
@@ -310,6 +313,15 @@ def compare(corner, flat_path, liberty_path, waivers=None, used=None):
                           "no arc in the view")
             entry["faults"] += 1
             continue
+        # an asynchronous input's bound leaves out the first stage's clock arrival, from which the view's
+        # setup arc counts back to the clock's edge at the pin
+        if pin in asynchronous and check == "setup":
+            if key not in captures:
+                faults.append(f"{pin}: setup {transition} against {clock} has no clock arrival at its first stage")
+                entry["faults"] += 1
+                continue
+            value -= captures[key]
+            entry["arrival"] = max(entry.get("arrival", 0.0), captures[key])
         difference = reference - value
         waiver = (waivers or {}).get((pin, check, transition))
         if waiver is not None and TOLERANCE_PS < abs(difference) <= waiver:
@@ -335,7 +347,8 @@ def compare(corner, flat_path, liberty_path, waivers=None, used=None):
         difference, pin, check, transition, reference, value = entry["worst"]
         status = f"FAIL ({entry['faults']} faults)" if entry["faults"] else "ok"
         if entry["pins"] & asynchronous:
-            status = f"asynchronous, setup from its bound, {status}"
+            status = (f"asynchronous, setup from its bound less the first stage's clock arrival "
+                      f"of up to {entry.get('arrival', 0.0):.1f} ps, {status}")
         ratios = f"; flat/view {min(entry['ratios']):.3f} to {max(entry['ratios']):.3f}" if entry["ratios"] else ""
         lines.append(f"{corner} {name:<16} {clock:<8} {len(entry['pins']):3d} pins, {'/'.join(sorted(entry['checks']))}: "
                      f"worst difference {difference:+6.2f} ps at {pin} {check} {transition} "

@@ -336,8 +336,9 @@ def test_liberty_arc_dropped(flat_dir):
     assert re.search(r"smp_valid +clk_core +1 pins, hold/setup: .* FAIL \(2 faults\)", out), out
 
 
-def flat_copy(flat_dir, name, shift):
-    # rst_core_n marked asynchronous, with its flat setup requirement moved by shift ps
+def flat_copy(flat_dir, name, shift, arrival=0.0):
+    # rst_core_n marked asynchronous, with its flat setup requirement moved by shift ps and the given clock
+    # arrival at its first stage, or none
     folder = WORK / name
     folder.mkdir(parents=True, exist_ok=True)
     lines = (flat_dir / f"flat_{CORNER}.tsv").read_text().splitlines()
@@ -346,6 +347,9 @@ def flat_copy(flat_dir, name, shift):
         fields = line.split("\t")
         if fields[:2] == ["input", "rst_core_n"] and len(fields) == 7 and fields[3] == "setup":
             fields[5] = f"{float(fields[5]) + shift:.3f}"
+            if arrival is not None:
+                changed.append("\t".join(fields))
+                fields = ["capture"] + fields[1:5] + [f"{arrival:.3f}", "first_stage/CLK"]
         changed.append("\t".join(fields))
     changed.insert(1, "asynchronous\trst_core_n")
     (folder / f"flat_{CORNER}.tsv").write_text("\n".join(changed) + "\n")
@@ -356,6 +360,19 @@ def test_liberty_asynchronous_stricter(flat_dir):
     code, out = check_liberty(flat_copy(flat_dir, "flat_async_stricter", -100.0), HANDOFF)
     assert code == 1, out
     assert re.search(r"FAULT rst_core_n: setup rise view \S+ ps, flat \S+ ps \(to \S+\), differs by \+100\.0 ps", out), out
+
+
+def test_liberty_asynchronous_arrival(flat_dir):
+    code, out = check_liberty(flat_copy(flat_dir, "flat_async_arrival", 100.0, arrival=100.0), HANDOFF)
+    assert code == 0, out
+    assert re.search(r"rst_core_n +clk_core .* setup from its bound less the first stage's clock arrival of up to "
+                     r"100\.0 ps, ok", out), out
+
+
+def test_liberty_asynchronous_arrival_missing(flat_dir):
+    code, out = check_liberty(flat_copy(flat_dir, "flat_async_no_arrival", 0.0, arrival=None), HANDOFF)
+    assert code == 1, out
+    assert "FAULT rst_core_n: setup rise against clk_core has no clock arrival at its first stage" in out, out
 
 
 def test_liberty_asynchronous_looser(flat_dir):
