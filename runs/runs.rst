@@ -367,3 +367,13 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - release 1.7 not yet declared
+   * - 37 release 1.7, the three layouts rebuilt with the APB mends, all four configurations recorded
+     - SIGNOFF PASS in all four configurations, 28 checks each; project's checks and view checks passed in
+       all three layouts
+     - +107.0 and +15.1 (base at 1,088.64 and 1,209.6 MHz), +49.9 (derivative), +107.9 (square); ``shift``
+       +25.1 (base, on the ``rst_apb_n`` bound)
+     - 0
+     - +2.9 (FF, base), +4.7 (FF, derivative), +4.4 (FF, square)
+     - 0
+     - 0
+     - hold padding 2,875, 2,989 and 2,848; base standard cells 20.14 mW (estimate)
