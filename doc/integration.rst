@@ -51,13 +51,49 @@ The chip's grid should still carry 3 mW for each 256 x 64 SRAM where it stands: 
 2.222 mW to each macro's own 0.78 to 0.80 mW, in both grades. The scan-shift mode clocks every macro on
 every shift edge, since the layout puts ``scan_en`` on the macro gates' test pins.
 
+Changes in release 1.7
+----------------------
+
+Release 1.7 keeps release 1.6's logical interface, pins, outlines, straps, modes, port budgets and grades in
+the base and the derivative, adds the square, and mends two faults in all three layouts, which were built
+again from the mended sources. The figures come from run 37.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - Release 1.6 (run 32)
+     - Release 1.7 (run 37)
+   * - ``apb_pready`` at an APB reset
+     - 0 from one edge before the flops take the reset, so a transfer ending at the reset's first edge
+       waited through the reset
+     - 0 only in the cycles that end at an edge at which the flops take the reset
+   * - ``rst_apb_n`` bound, 800 ps
+     - counted with the capture clock's arrival at the first stages, about 1.1 ns into ``clk_core`` at SS
+     - from the pin to the first stages' data pins without the clock's arrival; in ``shift`` to every APB
+       flop through the reset bypass
+   * - ``rst_apb_n`` setup arcs in the Liberty view
+     - equal to the flat requirement
+     - the 800 ps bound less the first stage's clock arrival, up to 102.8 ps against ``clk_apb`` and
+       269.1 ps against ``clk_core`` at SS in the base; the chip keeps the pin's own maximum delay
+   * - ``clk_core`` arrival at the port registers, SS, TT and FF (path report)
+     - 313.6, 230.7 and 183.6 ps; derivative 314.1, 230.2 and 182.5 ps
+     - 303.5, 224.0 and 178.8 ps; derivative 300.3, 219.3 and 173.7 ps
+   * - Setup at SS in ``func``, 1,088.64 and 1,209.6 MHz
+     - +97.2 and +5.3 ps; derivative +25.7 ps
+     - +107.0 and +15.1 ps; derivative +49.9 ps
+   * - Power at TT on the workload, 1,088.64 MHz (estimate)
+     - standard cells 20.72 mW, SRAMs 6.29 mW; derivative 20.06 and 7.33 mW
+     - standard cells 20.14 mW, SRAMs 6.30 mW; derivative 20.24 and 7.33 mW
+
 The square (release 1.7)
 ------------------------
 
-Release 1.7 adds a third layout of release 1.6's base for a chip whose floorplan gives the block a square
-slot, with the same neighbours on the same sides (``make LAYOUT=square handoff``, views in
+Release 1.7 adds a third layout of the base for a chip whose floorplan gives the block a square slot,
+with the same neighbours on the same sides (``make LAYOUT=square handoff``, views in
 build/handoff_square). Its netlist is the base's, so the logical interface, modes, port budgets, reset
-rules and the body latency of 9,566 cycles are unchanged. It is signed off at 1,088.64 MHz only. A chip
+rules and the body latency of 9,566 cycles are the base's. It is signed off at 1,088.64 MHz only. A chip
 holds one of the three layouts, the base, the 128 x 64 derivative or the square, each the cell
 ``body_demod``.
 
@@ -73,8 +109,8 @@ pairs as in release 1.6.
    :widths: 24 38 38
 
    * - Figure
-     - Release 1.6 base (run 32)
-     - Square (run 35)
+     - Base (run 37)
+     - Square (run 37)
    * - Outline
      - 220.32 x 146.88 um (32,361 um2)
      - 179.28 x 179.28 um (32,141 um2)
@@ -94,24 +130,24 @@ pairs as in release 1.6.
      - 140 VDD, 140 VSS
      - 153 VDD, 136 VSS
    * - Setup at SS in ``func``, 1,088.64 MHz
-     - +97.2 ps
-     - +112.6 ps
+     - +107.0 ps
+     - +107.9 ps
    * - Hold at SS, TT and FF
-     - +8.3, +7.6 and +3.9 ps
-     - +14.3, +6.4 and +6.7 ps
+     - +10.0, +8.7 and +2.9 ps
+     - +15.9, +10.3 and +4.4 ps
    * - ``clk_core`` arrival at the port registers, SS, TT and FF (path report)
-     - 313.6, 230.7 and 183.6 ps
-     - 281.5, 202.0 and 157.7 ps
+     - 303.5, 224.0 and 178.8 ps
+     - 292.3, 210.8 and 165.2 ps
    * - Power at TT on the workload, 1,088.64 MHz (estimate)
-     - standard cells 20.72 mW, SRAMs 6.29 mW
-     - standard cells 20.60 mW, SRAMs 6.31 mW
+     - standard cells 20.14 mW, SRAMs 6.30 mW
+     - standard cells 20.46 mW, SRAMs 6.30 mW
    * - Static drop on VDD, each SRAM charged at least 3 mW (estimate)
-     - 0.59%
-     - 0.75% (5.3 mV)
+     - 0.64% (4.4 mV)
+     - 0.67% (4.7 mV)
 
 The chip's M8 straps keep the pitch and positions of the supply section (VDD at y = 10 + 20k um, VSS at
 y = 20 + 20k um); over the square's height that is nine VDD and eight VSS straps. The views carry the square's
-clock latency, about 32 ps less at SS than the base's.
+clock latency, about 11 ps less at SS than the base's.
 
 The 128 x 64 derivative
 -----------------------

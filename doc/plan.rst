@@ -1880,6 +1880,28 @@ The SRAM clock branch is the base's with the same lead target, 75 ps at SS, whic
 bus's input registers no later than the ``clk_core`` port registers' mean at FF without a setting of its
 own, since the square's floorplan brings them in line (run 35).
 
+Release 1.7 also mends two faults in all three layouts, which are built again from the mended sources.
+The RTL was frozen again after the first, at commit 4268cbe.
+
+.. list-table:: The mends of release 1.7
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``apb_pready`` is registered from the product of the APB reset synchronizer's two stages, so it is
+       0 only in the cycles that end at an edge at which the APB flops take the reset.
+     - Taken from the first stage alone, it fell one edge early, and a transfer whose access cycle ended
+       at the reset's first edge got a wait state and completed after the reset.
+   * - The ``rst_apb_n`` bound of 800 ps counts from the pin to the two first stages without the capture
+       clock's arrival (``-ignore_clock_latency``) in both modes and in the layout's constraints. The
+       block's Liberty view gives the pin setup arcs from each clock's edge at the pin, so they equal the
+       flat requirement less the first stage's clock arrival, and the view check holds them to that.
+     - Counted with the arrival, the bound let the pin's path into the ``clk_core`` synchronizer take
+       about 1.1 ns at SS.
+   * - Where every delay buffer after the store's clock gate would clock the bank registers more than
+       12 ps after the port registers at SS, the clock tree stage takes the least overshoot up to 19 ps.
+     - The derivative's rebuilt tree needed 12.3 ps.
+
 Release 1.2
 -----------
 

@@ -7,7 +7,7 @@ commit e19c5a6, and run 08 release 1.0's at commit 923baf3. Release 1.2 is commi
 release 1.1 commit 5c94d44 (runs 13 and 14) and release 1.0 commit a1e3bf9 (runs 08 and 09). Each stays
 buildable from its commit: for example ``git worktree add ../release-1.2 d6517b6``, then ``make signoff``
 in that tree builds and signs it off from its own files (release 1.2's metal-only fix with it). Releases
-1.3 to 1.5 follow in sections of their own, and the README gives the current release.
+1.3 to 1.6 follow in sections of their own, and the README gives the current release.
 
 .. list-table::
    :header-rows: 1
@@ -493,11 +493,155 @@ The README's status notes on release 1.5's derivative, as it gave them until rel
 17 minutes at commit c6cd41a and in 23 minutes at commit fa93c10 (release 1.4 alone: 16 minutes at commit
 4d464f3).
 
+Release 1.6
+-----------
+
+Release 1.6 gates the base's SRAM clocks: each of the eight 256 x 64 macros is clocked through a gate of
+its own only in its access cycles, and in both layouts the macro gates hang on a clock branch of their own
+that starts at the body store's clock gate, sized for a lead over the bank registers that keeps the SRAM
+inputs free of hold padding at FF. Function, interface, pins, outline, modes, grades and latency stayed
+those of release 1.5. Release 1.6 is commit ef47eb9 (runs 32 and 33). Run 35, from a clean checkout of
+commit 3584231, rebuilt its layouts byte for byte and gave the figures that run 32's record lacks. Its
+figures, as the README gave them until release 1.7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 23 23
+
+   * - Target
+     - Limit
+     - Base, 1,088.64 MHz (runs 32, 33 and 35)
+     - Base, 1,209.6 MHz (runs 32, 33 and 35)
+     - Derivative, 16 x 128x64 SRAMs, 1,088.64 MHz (runs 32, 33 and 35)
+   * - Setup, SS 0.63 V 100 C, 5% OCV, ``func``
+     - no negative slack
+     - +97.2 ps (TT +231.8, FF +292.5)
+     - +5.3 ps (TT +140.0, FF +200.6)
+     - +25.7 ps (TT +200.8, FF +280.4)
+   * - Hold at SS, TT and FF
+     - no negative slack
+     - +8.3, +7.6, +3.9 ps
+     - +8.3, +7.6, +3.9 ps
+     - +20.7, +9.7, +6.3 ps
+   * - Setup in ``shift`` (200 MHz)
+     - no negative slack
+     - +282.7 ps at SS
+     - +282.7 ps at SS
+     - +280.4 ps at SS
+   * - Standard-cell power at TT, workload
+     - release 1.3 goal at most 22.3 mW at 1,088.64 MHz
+     - 20.72 mW, goal met, SRAMs 6.29 mW against their goal of 8.0 mW (estimate)
+     - 22.97 mW, no goal, SRAMs 6.87 mW (estimate)
+     - 20.06 mW, goal met, SRAMs 7.33 mW (estimate)
+   * - Port-register skew
+     - within 5% of the period of the mean
+     - 20.2 ps farthest from the mean, passed
+     - 20.2 ps, passed
+     - 19.7 ps, passed
+   * - SLVT share
+     - at most 32% of cells
+     - 17.9%
+     - 17.9%
+     - 9.6%
+   * - Outline
+     - 3:2 from 52% starting utilization, die at most 38,324 um2
+     - 220.32 x 146.88 um (32,361 um2), release 1.4's outline and pins, 52.3% starting, 62.0% final
+     - the same layout as at 1,088.64 MHz
+     - the base's outline and pins, 52.1% starting, 62.3% final
+   * - Signal layers
+     - M1 to M7
+     - M1 to M7, supply pins on M7
+     - M1 to M7, supply pins on M7
+     - M1 to M7, supply pins on M7
+   * - Static IR drop
+     - at most 3% per rail, 3 mW per SRAM
+     - 0.59% on VDD (estimate)
+     - 0.66% on VDD (estimate)
+     - 0.92% on VDD (estimate)
+   * - Body latency
+     - 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2
+     - 9,566 cycles
+     - 9,566 cycles
+     - 9,566 cycles
+   * - Body interval
+     - at most 12,600 cycles
+     - 9,568 cycles
+     - 9,568 cycles
+     - 9,568 cycles
+   * - Through-bus latency
+     - exactly two ``clk_core`` stages
+     - two
+     - two
+     - two
+   * - Size
+     - ceiling 100,000; release 1.1 goal 66,000 synthesized cells
+     - 65,789 synthesized (1,516 clock gates), 83,471 placed
+     - 65,789 synthesized, 83,471 placed
+     - 63,665 synthesized, 83,156 placed
+   * - Spare cells
+     - about 1.5% on a regular grid, a cluster within reach of every unit
+     - 1,204 cells, 84 clusters, every cell within 30.0 um of one
+     - the same layout
+     - 1,204 cells, 84 clusters, every cell within 29.8 um of one
+   * - Hold padding
+     - 1,500 to 3,000 cells (design review B3), or accounted by class
+     - 3,480 hold buffers, accounted by class in run 31, none on SRAM pins
+     - 3,480 hold buffers, as at 1,088.64 MHz
+     - 2,972 hold buffers, within B3, none on SRAM pins
+   * - Reset release order
+     - either pin first
+     - project's checks pass (run 32)
+     - project's checks pass (run 32)
+     - project's checks pass (run 32)
+   * - ``rst_apb_n``
+     - asynchronous, no false path (release 1.3)
+     - 800 ps bound
+     - 800 ps bound
+     - 800 ps bound
+   * - Exceptions
+     - each with a written reason
+     - 14, 407 excepted endpoints
+     - 14, 407 excepted endpoints
+     - 14, 407 excepted endpoints
+   * - DRC, LVS, routing
+     - clean
+     - 0 router violations, DRC and LVS pass
+     - 0 router violations, DRC and LVS pass
+     - 0 router violations, DRC and LVS pass
+   * - Coverage, mutants
+     - sign-off bars
+     - 100% lines, 98.5% branches; 96.7% and 95.0% of mutants
+     - the same sources
+     - 100% lines, 98.5% branches; 93.3% and 90.0% of mutants
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS (run 32)
+     - SIGNOFF PASS (run 32)
+     - SIGNOFF PASS, 27 checks (run 32)
+   * - Release
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS, 28 checks, record within 2% (run 33)
+     - SIGNOFF PASS, 28 checks, record within 2% (run 33)
+     - SIGNOFF PASS, 28 checks, record within 2% (run 33)
+   * - Hand-off views
+     - LEF and Liberty match the layout
+     - view checks pass (run 32)
+     - view checks pass (run 32)
+     - view checks pass, every arc within 2 ps of flat timing, no waiver (run 32)
+
+Weak points of release 1.6: the base's hold padding was 3,480 buffers, 480 above review row B3, as the
+through bus's input registers were clocked about 5 ps after the port registers' mean at FF; setup at
+1,209.6 MHz was +5.3 ps at SS. Like every earlier release, it registers ``apb_pready`` from the APB reset
+synchronizer's first stage alone, so a transfer whose access cycle ends at the edge at which the APB reset
+takes effect waits through the reset, and its ``rst_apb_n`` bound counts the capture clock's arrival at the
+first stages. Release 1.7 mends both.
+
 RTL freezes
 -----------
 
 Release 1.0's RTL was frozen at commit e0fe353 with the outline 239.76 x 159.84 um, release 1.1's at commit
 a18aafe with 223.56 x 149.04 um, which release 1.2's base keeps, release 1.3's at commit 38a25d6 and release
 1.4's at commit c6037c5, both with 220.32 x 146.88 um, release 1.5's derivative at commit 68ab6b7 and
-release 1.6's at commit e61fd81 with the same outline. The plan, section RTL freeze, lists the changes after
-each freeze with their reasons.
+release 1.6's at commit e61fd81 and release 1.7's at commit 4268cbe with the same outline, beside which
+release 1.7's square has one of its own. The plan, section RTL freeze, lists the changes after each freeze
+with their reasons.
