@@ -783,16 +783,16 @@ Rows F1 to F5 are its findings.
        by the base's own call before the layouts start, and is closed at
        the base's 826.72 ps. It is signed off at 1,088.64 MHz only. Its
        call copies the base's synthesis folder and never writes to it.
-     - The same synthesized cell count (65,789) in the records of both
-       layouts, and the base's DEF checksum of run 32 in release 1.7's
-       build (run 35).
+     - The same synthesized cell count in the records of both layouts
+       (65,789 in run 35, 64,631 in run 37), and the base's DEF checksum
+       of run 32 in the square's first build (run 35).
    * - F2
      - Four configurations in sequence need about 5 h with the release
        runs (estimate), and three layouts at eight threads each are 24
        threads on 15 cores.
      - high
-     - The square has a thread count of its own (four); release 1.6's
-       layouts keep eight, at which their DEFs repeat. ``make signoff``
+     - The square has a thread count of its own (four); the base and the
+       128 x 64 derivative keep eight, at which their DEFs repeat. ``make signoff``
        synthesizes the base once, runs the three layouts' flows and views
        side by side, then the four sign-off runs two at a time at four
        jobs each, since each run's own process holds up to 10 GB and three
@@ -828,8 +828,9 @@ Rows F1 to F5 are its findings.
        rows from the same build, so their release runs would compare the
        figures with themselves.
      - medium
-     - The flow passes ``--record`` only to the square's configuration;
-       release 1.6's three are signed off against run 32's rows.
-     - Release 1.6's rows unchanged in runs/signoff.csv through release
-       1.7, their sign-off runs' record check (run 35), and their release
-       runs' record check (run 36).
+     - While release 1.6's layouts stood, the flow passed ``--record``
+       only to the square's configuration. The APB mends of release 1.7
+       rebuilt every layout, so all four configurations are recorded again
+       in a sign-off run of their own before the release runs.
+     - Release 1.6's rows unchanged through runs 35 and 36 and their
+       record checks there; all four rows renewed by run 37.
