@@ -377,3 +377,12 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - hold padding 2,875, 2,989 and 2,848; base standard cells 20.14 mW (estimate)
+   * - 38 release 1.7 by the release runs
+     - SIGNOFF PASS with ``--release`` in all four configurations, 29 checks each with the lock check and
+       the record check against run 37's rows
+     - as run 37
+     - 0
+     - as run 37
+     - 0
+     - 0
+     - release 1.7 declared
