@@ -70,8 +70,6 @@ Open in release 1.7:
   the pin half a period from a clock edge only, and not with `test_mode` = 1.
 - L = 6 is not built in the RTL, and both clocks must still run while either reset pin is low (design
   review E3).
-- CI with the three layouts passed once in 49 minutes on a machine shared with two sign-off runs; its
-  time on an idle machine was not measured.
 - Releases 1.0 to 1.6 were not rebuilt from their commits. Power and IR drop rest on the typical-only SRAM
   view and are estimates.
 
@@ -99,7 +97,8 @@ It runs the model, kernel, engine, core and unit tests, the sign-off checks that
 the base's synthesis, and then three layouts side by side: the base through detailed placement with its
 floorplan, scan and equivalence checks, early sign-off and project checks, the derivative to global
 placement with its bench, coverage, mutants and early sign-off, and the square to global placement with
-its outline check against 1:1 and early sign-off.
+its outline check against 1:1 and early sign-off. From a clean clone of commit 410c5fb with an empty HOME
+it passed in 23 minutes on the machine's 15 cores with nothing else running.
 
 Other targets, each for the derivative with `LAYOUT=128x64` and for the square with `LAYOUT=square`
 (folders build/flow_128x64 and build/flow_square, and the hand-off folders beside them): `make synth`,
