@@ -102,10 +102,16 @@ module apb_registers #(
   assign count_write = access_write && apb_paddr == 12'h004;
 
   // The response takes the synchronized reset in test mode too, so that the reset pin's bounded path ends at
-  // the synchronizer and the hold repair can pad the read data's own input.
+  // the synchronizer and the hold repair can pad the read data's own input. It takes it only while no
+  // transfer is selected, so that a transfer whose setup cycle ends at the edge at which the reset takes
+  // effect keeps its response while its access phase waits through the reset.
+  logic response_clear;
+
+  assign response_clear = rst_synced && !apb_psel;
+
   clock_gate response_gate (
     .clk       (clk),
-    .enable    (rst_synced | setup_phase),
+    .enable    (response_clear | setup_phase),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );
@@ -126,7 +132,7 @@ module apb_registers #(
 
   // bus response, set up one cycle ahead of the access phase
   always_ff @(posedge response_clk) begin
-    if (rst_synced) begin
+    if (response_clear) begin
       apb_prdata <= '0;
       apb_pslverr <= 1'b0;
     end else begin
