@@ -65,11 +65,23 @@ if [ "$(diff "$root/rtl/apb_registers.sv" "$ready_mutant" | grep -c '^>')" -ne 1
 fi
 ready_mutant_core=$(echo "$core" | sed "s#^$root/rtl/apb_registers.sv\$#$ready_mutant#")
 
+# apb response cleared by the synchronized reset while a transfer waits through it, which the reset edge test
+# must refuse
+response_mutant=$build/response_mutant/apb_registers.sv
+mkdir -p "$build/response_mutant"
+sed -f "$root/tests/cases/apb_response_reset_first.sed" "$root/rtl/apb_registers.sv" > "$response_mutant"
+if [ "$(diff "$root/rtl/apb_registers.sv" "$response_mutant" | grep -c '^>')" -ne 1 ]; then
+  echo "FAIL the apb response mutation does not change exactly one line of rtl/apb_registers.sv"
+  exit 1
+fi
+response_mutant_core=$(echo "$core" | sed "s#^$root/rtl/apb_registers.sv\$#$response_mutant#")
+
 build_one top_harness "$root/tests/units/top_harness.sv" $core
 build_one gate_harness "$root/tests/units/gate_harness.sv" $core
 (build="$build/mutant"; build_one gate_harness "$root/tests/units/gate_harness.sv" $mutant_core)
 (build="$build/row_mutant"; build_one gate_harness "$root/tests/units/gate_harness.sv" $row_mutant_core)
 (build="$build/ready_mutant"; build_one top_harness "$root/tests/units/top_harness.sv" $ready_mutant_core)
+(build="$build/response_mutant"; build_one top_harness "$root/tests/units/top_harness.sv" $response_mutant_core)
 build_one cdc_harness "$root/tests/units/cdc_harness.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sync_2ff.sv" "$root/rtl/cdc_core_to_apb.sv" "$root/rtl/cdc_apb_to_core.sv"
 build_one si_harness "$root/tests/units/si_harness.sv" "$root/rtl/clock_gate.sv" "$root/rtl/si_decoder.sv"
 
@@ -104,6 +116,17 @@ if "$build/ready_mutant/top_harness/top_harness" +test=reset_edge +case="$cases/
   status=1
 else
   echo "pass reset_edge_mutant (the apb ready from the first reset stage fails)"
+fi
+if "$build/response_mutant/top_harness/top_harness" +test=reset_edge +case="$cases/body0" +vectors="$build/vectors/body0.full" \
+  > "$build/reset_edge_response_mutant.out" 2>&1 \
+  || ! grep -q '^FAIL .*ID read held through the reset, 2 cycles low: prdata 00000000' "$build/reset_edge_response_mutant.out" \
+  || ! grep -q '^FAIL .*ID read held through the reset, 2 cycles low, test mode: prdata 00000000' \
+    "$build/reset_edge_response_mutant.out"; then
+  echo "FAIL reset_edge_response_mutant: the response cleared while a transfer waits through the reset passed" \
+    "(see $build/reset_edge_response_mutant.out)"
+  status=1
+else
+  echo "pass reset_edge_response_mutant (the response cleared while a transfer waits through the reset fails)"
 fi
 run_one si_decode "$build/si_harness/si_harness" +vectors="$build/vectors/si.vec"
 exit $status

@@ -7,6 +7,7 @@ module top_harness;
   logic clk_apb = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_apb_n = 1'b0;
+  logic test_mode = 1'b0;
 
   always #459 clk_core = ~clk_core;
   always #5000 clk_apb = ~clk_apb;
@@ -54,7 +55,7 @@ module top_harness;
     .rst_core_n     (rst_core_n),
     .rst_apb_n      (rst_apb_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (16'd0),
     .scan_out       (scan_out),
     .thru_in_valid  (thru_in_valid),
@@ -518,6 +519,48 @@ module top_harness;
     expect_read(12'h00c, ctrl, "STATUS before the reset");
   endtask
 
+  // A transfer whose setup cycle ends at the edge at which the reset takes effect started before the domain
+  // was in reset, so it waits through the reset and completes by the rules of the section Registers: read
+  // data registered at the edge that ends the setup cycle, and pslverr for an unmapped address or a write of a
+  // RO address. With test_mode = 0 the flops take the reset at edges 3 to low + 2 and the transfer completes
+  // in the first cycle after it. With test_mode = 1 the pin acts on the flops without synchronization, at
+  // edges 1 to low, and the transfer must complete after the reset, within two cycles.
+  task automatic held_transfer(input int low, input logic write, input logic [11:0] address,
+                               input logic [31:0] wdata, input logic [31:0] want_data, input logic want_error,
+                               input string what);
+    logic [31:0] rdata;
+    logic error;
+    string name;
+    name = $sformatf("%s held through the reset, %0d cycles low", what, low);
+    if (test_mode) name = {name, ", test mode"};
+    pulse_with_transfer(low, test_mode ? 1 : 3, write, address, wdata, rdata, error);
+    if (test_mode) begin
+      if (done_edge == 0) fail($sformatf("%s: the transfer never completes", name));
+      else if (done_edge <= low || done_edge > low + 2)
+        fail($sformatf("%s: the transfer completes at edge %0d after the pin falls, expected %0d or %0d", name,
+                       done_edge, low + 1, low + 2));
+    end else begin
+      check_ready(low, name);
+      check_done(low + 3, name);
+    end
+    if (!write && rdata !== want_data) fail($sformatf("%s: prdata %08x, expected %08x", name, rdata, want_data));
+    if (error !== want_error) fail($sformatf("%s: pslverr %b, expected %b", name, error, want_error));
+    check_after_reset(name);
+  endtask
+
+  task automatic run_held_transfers();
+    for (int low = 2; low <= 4; low += 2) begin
+      prepare(32'd1, 32'd48);
+      held_transfer(low, 1'b0, 12'h024, 32'd0, 32'h4244_0001, 1'b0, "ID read");
+      prepare(32'd1, 32'd33);
+      held_transfer(low, 1'b0, 12'h004, 32'd0, 32'd33, 1'b0, "CHAN_COUNT read");
+      prepare(32'd1, 32'd48);
+      held_transfer(low, 1'b0, 12'h030, 32'd0, 32'd0, 1'b1, "unmapped read");
+      prepare(32'd1, 32'd48);
+      held_transfer(low, 1'b1, 12'h00c, 32'd7, 32'd0, 1'b1, "STATUS write");
+    end
+  endtask
+
   task automatic run_reset_edge();
     logic [31:0] rdata;
     logic error;
@@ -575,6 +618,12 @@ module top_harness;
     if (rdata !== 32'h4244_0001 || error !== 1'b0)
       fail($sformatf("read after a long reset: prdata %08x, pslverr %b", rdata, error));
     check_after_reset("read after a long reset");
+
+    // setup cycle ending where the reset takes effect, in both modes
+    run_held_transfers();
+    test_mode = 1'b1;
+    run_held_transfers();
+    test_mode = 1'b0;
   endtask
 
   initial begin
