@@ -831,7 +831,9 @@ window of the first flop. The first cycle after a reset is the cycle that
 follows the last edge at which the flops take the reset. A pin must stay low
 for at least two cycles of its domain clock, and the clock must run while it
 is low. A transfer at or before the edge at which the reset takes effect
-completes normally at the port.
+completes normally at the port. A transfer whose setup cycle ends at that edge
+waits through the reset and completes in the first cycle after it, by the
+rules of the section Registers.
 
 A core reset alone drops the body in flight, the held burst and the SI result
 not yet transferred. It clears every count and returns the core's copy of

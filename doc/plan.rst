@@ -1449,7 +1449,10 @@ domain's reset in its enable, so every branch is clocked while the reset is
 asserted. The APB read-data and error registers take the synchronizer's
 output in both modes, so that ``rst_apb_n``'s path through the bypass ends at
 the synchronizer and not on the read data's input, which needs most of the
-300 ps of ``clk_apb`` hold padding.
+300 ps of ``clk_apb`` hold padding. They take it only while ``apb_psel`` is 0:
+a transfer whose setup cycle ends at the edge at which the reset takes effect
+has its response loaded at that edge, and it keeps that response while its
+access phase waits through the reset.
 
 The core also synchronizes ``rst_apb_n`` into ``clk_core`` (``sync_2ff`` in
 ``cdc_apb_to_core``), and until it sees the pin released the core side of the
