@@ -386,3 +386,14 @@ DRC are given once the stage that produces them has run.
      - 0
      - 0
      - release 1.7 declared
+   * - 39 release 1.8, the three layouts rebuilt with the APB response mend, all four configurations recorded
+     - SIGNOFF PASS in all four configurations, 28 checks each; project's checks and view checks passed in
+       all three layouts
+     - +103.7 and +11.8 (base at 1,088.64 and 1,209.6 MHz), +29.3 (derivative), +105.0 (square); ``shift``
+       +16.9 (base, on the ``rst_apb_n`` bound)
+     - 0
+     - +2.9 (FF, base), +3.5 (FF, derivative), +6.4 (FF, square)
+     - 0
+     - 0
+     - hold padding 2,910, 2,961 and 3,325 (the square above review row B3, accounted by class); base
+       standard cells 20.53 mW (estimate)
