@@ -784,7 +784,7 @@ Rows F1 to F5 are its findings.
        the base's 826.72 ps. It is signed off at 1,088.64 MHz only. Its
        call copies the base's synthesis folder and never writes to it.
      - The same synthesized cell count in the records of both layouts
-       (65,789 in run 35, 64,631 in run 37), and the base's DEF checksum
+       (65,789 in run 35, 64,631 in run 37, 64,775 in run 39), and the base's DEF checksum
        of run 32 in the square's first build (run 35).
    * - F2
      - Four configurations in sequence need about 5 h with the release
@@ -829,8 +829,10 @@ Rows F1 to F5 are its findings.
        figures with themselves.
      - medium
      - While release 1.6's layouts stood, the flow passed ``--record``
-       only to the square's configuration. The APB mends of release 1.7
-       rebuilt every layout, so all four configurations are recorded again
-       in a sign-off run of their own before the release runs.
+       only to the square's configuration. The APB mends of releases 1.7
+       and 1.8 rebuilt every layout, so all four configurations are
+       recorded again in a sign-off run of their own before the release
+       runs.
      - Release 1.6's rows unchanged through runs 35 and 36 and their
-       record checks there; all four rows renewed by run 37.
+       record checks there; all four rows renewed by run 37, and again by
+       run 39 for release 1.8's rebuilt layouts.

@@ -87,6 +87,35 @@ again from the mended sources. The figures come from run 37.
      - standard cells 20.72 mW, SRAMs 6.29 mW; derivative 20.06 and 7.33 mW
      - standard cells 20.14 mW, SRAMs 6.30 mW; derivative 20.24 and 7.33 mW
 
+Changes in release 1.8
+----------------------
+
+Release 1.8 keeps release 1.7's logical interface, pins, outlines, straps, modes, port budgets and grades in
+all three layouts and mends one fault, for which the three layouts were built again. The figures come from
+run 39.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - Release 1.7 (run 37)
+     - Release 1.8 (run 39)
+   * - A transfer whose setup cycle ends at the edge at which the APB reset takes effect
+     - waits through the reset and completes with read data 0 and ``apb_pslverr`` = 0
+     - waits through the reset and completes in the first cycle after it with the response of the
+       interface specification, section Registers
+   * - ``rst_apb_n`` setup arcs in the Liberty view, SS
+     - the bound less up to 102.8 ps against ``clk_apb`` and 269.1 ps against ``clk_core`` in the base
+     - the bound less up to 80.0 and 284.7 ps in the base, 287.0 ps in the derivative; the chip keeps the
+       pin's own maximum delay
+   * - Setup at SS in ``func``, 1,088.64 and 1,209.6 MHz
+     - +107.0 and +15.1 ps; derivative +49.9 ps; square +107.9 ps
+     - +103.7 and +11.8 ps; derivative +29.3 ps; square +105.0 ps
+   * - Power at TT on the workload, 1,088.64 MHz (estimate)
+     - standard cells 20.14 mW, SRAMs 6.30 mW; derivative 20.24 and 7.33 mW
+     - standard cells 20.53 mW, SRAMs 6.30 mW; derivative 20.40 and 7.33 mW; square 20.74 and 6.31 mW
+
 The square (release 1.7)
 ------------------------
 

@@ -1905,6 +1905,29 @@ The RTL was frozen again after the first, at commit 4268cbe.
        12 ps after the port registers at SS, the clock tree stage takes the least overshoot up to 19 ps.
      - The derivative's rebuilt tree needed 12.3 ps.
 
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7 with one mend in all three layouts, which are built again from the mended
+sources. Interface, pins, outlines, straps, modes, port budgets, grades and latency are release 1.7's. The
+RTL was frozen again at commit d9379c9, the mend itself.
+
+.. list-table:: The mend of release 1.8
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The APB read-data and error registers take the synchronized reset only while ``apb_psel`` is 0,
+       and their clock gate opens on the same terms, so no hold multiplexer is added
+       (``apb_registers``).
+     - Cleared at every edge of the reset, the response of a transfer whose setup cycle ended at the edge
+       at which the reset took effect was lost while its access phase waited through the reset, and the
+       transfer completed after the reset with read data 0 and no error, with ``test_mode`` at 0 and at 1.
+
+With ``apb_psel`` at 0 at one edge or more of a reset, which is the APB bus's state while its master is in
+reset, the response is cleared as before; a master that holds a transfer's access phase through a whole
+power-up reset leaves it unknown, as it leaves the transfer itself unspecified.
+
 Release 1.2
 -----------
 

@@ -7,7 +7,7 @@ commit e19c5a6, and run 08 release 1.0's at commit 923baf3. Release 1.2 is commi
 release 1.1 commit 5c94d44 (runs 13 and 14) and release 1.0 commit a1e3bf9 (runs 08 and 09). Each stays
 buildable from its commit: for example ``git worktree add ../release-1.2 d6517b6``, then ``make signoff``
 in that tree builds and signs it off from its own files (release 1.2's metal-only fix with it). Releases
-1.3 to 1.6 follow in sections of their own, and the README gives the current release.
+1.3 to 1.7 follow in sections of their own, and the README gives the current release.
 
 .. list-table::
    :header-rows: 1
@@ -636,12 +636,180 @@ synchronizer's first stage alone, so a transfer whose access cycle ends at the e
 takes effect waits through the reset, and its ``rst_apb_n`` bound counts the capture clock's arrival at the
 first stages. Release 1.7 mends both.
 
+Release 1.7
+-----------
+
+Release 1.7 adds the square, a layout of release 1.6's base netlist in a 179.28 um square for a chip with a
+square slot, and mends two faults in all three layouts: ``apb_pready`` is registered from both stages of the
+APB reset synchronizer, so a transfer whose access cycle ends at the edge at which the APB reset takes
+effect completes without a wait state, and the ``rst_apb_n`` bound of 800 ps counts from the pin to the
+first stages without the capture clock's arrival. Release 1.7 is commit 18990d0 (runs 37 and 38), its RTL
+frozen at commit 4268cbe. Its figures, as the README gave them until release 1.8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 19 19 18 18
+
+   * - Target
+     - Limit
+     - Base, 1,088.64 MHz (runs 37 and 38)
+     - Base, 1,209.6 MHz (runs 37 and 38)
+     - Derivative, 16 x 128x64 SRAMs, 1,088.64 MHz (runs 37 and 38)
+     - Square, 1,088.64 MHz (runs 37 and 38)
+   * - Setup, SS 0.63 V 100 C, 5% OCV, ``func``
+     - no negative slack
+     - +107.0 ps (TT +240.6, FF +303.2)
+     - +15.1 ps (TT +148.7, FF +211.3)
+     - +49.9 ps (TT +195.5, FF +257.6)
+     - +107.9 ps (TT +237.3, FF +300.7)
+   * - Hold at SS, TT and FF
+     - no negative slack
+     - +10.0, +8.7, +2.9 ps
+     - +10.0, +8.7, +2.9 ps
+     - +21.0, +11.2, +4.7 ps
+     - +15.9, +10.3, +4.4 ps
+   * - Setup in ``shift`` (200 MHz)
+     - no negative slack
+     - +25.1 ps at SS, on the ``rst_apb_n`` bound
+     - +25.1 ps at SS
+     - +29.4 ps at SS
+     - +30.9 ps at SS
+   * - Standard-cell power at TT, workload
+     - release 1.3 goal at most 22.3 mW at 1,088.64 MHz
+     - 20.14 mW, goal met, SRAMs 6.30 mW against their goal of 8.0 mW (estimate)
+     - 22.33 mW, no goal, SRAMs 6.88 mW (estimate)
+     - 20.24 mW, goal met, SRAMs 7.33 mW (estimate)
+     - 20.46 mW, goal met, SRAMs 6.30 mW against their goal of 8.0 mW (estimate)
+   * - Port-register skew
+     - within 5% of the period of the mean
+     - 24.6 ps farthest from the mean, passed
+     - 24.6 ps, passed
+     - 21.0 ps, passed
+     - 21.8 ps, passed
+   * - SLVT share
+     - at most 32% of cells
+     - 17.3%
+     - 17.3%
+     - 15.0%
+     - 20.4%
+   * - Outline
+     - 3:2 from 52% starting utilization, die at most 38,324 um2
+     - 220.32 x 146.88 um (32,361 um2), release 1.4's outline and pins, 51.8% starting, 62.2% final
+     - the same layout as at 1,088.64 MHz
+     - the base's outline and pins, 52.5% starting, 63.4% final
+     - 1:1 for the second chip's square slot, the chip's departure from the specification's 3:2; die 179.28 x
+       179.28 um (32,141 um2), 52.1% starting, 62.8% final
+   * - Signal layers
+     - M1 to M7
+     - M1 to M7, supply pins on M7
+     - M1 to M7, supply pins on M7
+     - M1 to M7, supply pins on M7
+     - M1 to M7, supply pins on M7
+   * - Static IR drop
+     - at most 3% per rail, 3 mW per SRAM
+     - 0.64% on VDD (estimate)
+     - 0.71% on VDD (estimate)
+     - 0.92% on VDD (estimate)
+     - 0.67% on VDD, each SRAM 3.00 to 3.02 mW with 2.222 mW added (estimate)
+   * - Body latency
+     - 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2
+     - 9,566 cycles
+     - 9,566 cycles
+     - 9,566 cycles
+     - 9,566 cycles
+   * - Body interval
+     - at most 12,600 cycles
+     - 9,568 cycles
+     - 9,568 cycles
+     - 9,568 cycles
+     - 9,568 cycles
+   * - Through-bus latency
+     - exactly two ``clk_core`` stages
+     - two
+     - two
+     - two
+     - two
+   * - Size
+     - ceiling 100,000; release 1.1 goal 66,000 synthesized cells
+     - 64,631 synthesized (1,516 clock gates), 84,263 placed
+     - 64,631 synthesized, 84,263 placed
+     - 64,935 synthesized, 85,859 placed
+     - 64,631 synthesized (the base's netlist), 84,099 placed
+   * - Spare cells
+     - about 1.5% on a regular grid, a cluster within reach of every unit
+     - 1,204 cells, 84 clusters, every cell within 34.2 um of one
+     - the same layout
+     - 1,204 cells, 84 clusters, every cell within 34.1 um of one
+     - 1,218 cells, 85 clusters, every cell within 32.6 um of one
+   * - Hold padding
+     - 1,500 to 3,000 cells (design review B3)
+     - 2,875 hold buffers, none on SRAM pins
+     - 2,875, as at 1,088.64 MHz
+     - 2,989, none on SRAM pins
+     - 2,848, none on SRAM pins
+   * - Reset release order
+     - either pin first
+     - project's checks pass
+     - project's checks pass
+     - project's checks pass
+     - project's checks pass
+   * - ``rst_apb_n``
+     - asynchronous, no false path (release 1.3), 800 ps bound
+     - 800 ps from the pin to the first stages without the clock's arrival, 742 ps of slack at SS; in
+       ``shift`` 800 ps to every APB flop, 25 ps of slack
+     - as at 1,088.64 MHz
+     - 747 ps of slack at SS; in ``shift`` 29 ps
+     - 724 ps of slack at SS; in ``shift`` 31 ps
+   * - Exceptions
+     - each with a written reason
+     - 14, 407 excepted endpoints
+     - 14, 407 excepted endpoints
+     - 14, 407 excepted endpoints
+     - 14, 407 excepted endpoints
+   * - DRC, LVS, routing
+     - clean
+     - 0 router violations, DRC and LVS pass
+     - 0 router violations, DRC and LVS pass
+     - 0 router violations, DRC and LVS pass
+     - 0 router violations, DRC and LVS pass
+   * - Coverage, mutants
+     - sign-off bars
+     - 100% lines, 98.5% branches; 96.7% and 95.0% of mutants
+     - the same sources
+     - 100% lines, 98.5% branches; 93.3% and 90.0% of mutants
+     - 100% lines, 98.5% branches; 96.7% and 95.0% of mutants
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks, recorded (run 37)
+     - SIGNOFF PASS, 28 checks, recorded (run 37)
+     - SIGNOFF PASS, 28 checks, recorded (run 37)
+     - SIGNOFF PASS, 28 checks, recorded (run 37)
+   * - Release
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS, 29 checks, lock and record checks passed (run 38)
+     - SIGNOFF PASS, 29 checks, lock and record checks passed (run 38)
+     - SIGNOFF PASS, 29 checks, lock and record checks passed (run 38)
+     - SIGNOFF PASS, 29 checks, lock and record checks passed (run 38)
+   * - Hand-off views
+     - LEF and Liberty match the layout
+     - view checks pass, 0 faults
+     - the same views
+     - view checks pass, 0 faults
+     - view checks pass, 0 faults
+
+Weak points of release 1.7: setup at 1,209.6 MHz was +15.1 ps at SS; in ``shift`` the ``rst_apb_n`` bound
+reached every APB flop through the reset bypass with 25 ps to spare. Like every earlier release, it cleared
+the APB read data and error at every edge of the APB reset, so a transfer whose setup cycle ended at the
+edge at which the reset took effect completed after the reset with the cleared response: a read of ID
+returned 0, and an unmapped read or a write of a RO address gave no error, with ``test_mode`` at 0 and at
+1. Release 1.8 mends it.
+
 RTL freezes
 -----------
 
 Release 1.0's RTL was frozen at commit e0fe353 with the outline 239.76 x 159.84 um, release 1.1's at commit
 a18aafe with 223.56 x 149.04 um, which release 1.2's base keeps, release 1.3's at commit 38a25d6 and release
 1.4's at commit c6037c5, both with 220.32 x 146.88 um, release 1.5's derivative at commit 68ab6b7 and
-release 1.6's at commit e61fd81 and release 1.7's at commit 4268cbe with the same outline, beside which
-release 1.7's square has one of its own. The plan, section RTL freeze, lists the changes after each freeze
+release 1.6's at commit e61fd81, release 1.7's at commit 4268cbe and release 1.8's at commit d9379c9 with
+the same outline, beside which the square of releases 1.7 and 1.8 has one of its own. The plan, section RTL freeze, lists the changes after each freeze
 with their reasons.
