@@ -1994,7 +1994,11 @@ design with the model or with a rule of this document. A check that cannot run f
      - ``body_core`` bit-exact on every case, back to back, with the cycle count of the schedule model
    * - Stream and control units
      - ``sh tests/units/run.sh``
-     - APB map, crossings under random resets of either domain, framing errors, SI decode
+     - APB map, crossings under random resets of either domain, framing errors, SI decode, and
+       transfers at the APB reset's edge: ``apb_pready`` in every cycle, the edge at which each transfer
+       completes, and the response of a transfer whose setup cycle ends at the edge at which the reset
+       takes effect, with ``test_mode`` at 0 and at 1; the script builds the RTL with release 1.6's ready
+       and with release 1.7's response and requires the test to fail on each
    * - Clock gating
      - ``sh tests/units/run.sh``
      - Every unit's gated clock runs in reset and while the unit works, and stops while it is idle
