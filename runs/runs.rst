@@ -397,3 +397,12 @@ DRC are given once the stage that produces them has run.
      - 0
      - hold padding 2,910, 2,961 and 3,325 (the square above review row B3, accounted by class); base
        standard cells 20.53 mW (estimate)
+   * - 40 release 1.8 by the release runs
+     - SIGNOFF PASS with ``--release`` in all four configurations, 29 checks each with the lock check and
+       the record check against run 39's rows
+     - as run 39
+     - 0
+     - as run 39
+     - 0
+     - 0
+     - release 1.8 declared

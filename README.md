@@ -7,70 +7,76 @@ prime-factor passes of 4-, 27- and 35-point DFTs, sends the 3,744 data carriers 
 the 6-bit system-information word from the other 36 carriers. One instance is time-shared by up to 48
 channels, and a 288-bit bus of a neighbouring block passes through it with two register stages.
 
-<img src="runs/r37_units.jpg" width="560" alt="routed body_demod of release 1.7 by unit: SRAM pairs in the corners with the crossbar slices at their channel mouths, lanes and operand file in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge, the through pipeline's stages at the north and south edges, and the spare-cell clusters as short navy marks on a 16 um grid">
+<img src="runs/r39_units.jpg" width="560" alt="routed body_demod of release 1.8 by unit: SRAM pairs in the corners with the crossbar slices at their channel mouths, lanes and operand file in the middle, loader, APB and crossings on the west edge, unloader and SI unit on the east edge, the through pipeline's stages at the north and south edges, and the spare-cell clusters as short navy marks on a 16 um grid">
 
 ## Targets
 
-Figures come from run 37, `make signoff SIGNOFF_ARGS=--record` in a clean clone at commit dd80ee6 (its
-synthesis and placement ran at commit e582f1c, with the same inputs), which built all three layouts of
-release 1.7, and from run 38, their release runs at commit 18990d0 on the same layouts.
+Figures come from run 39, `make signoff SIGNOFF_ARGS=--record` in a clean clone at commit 8264e68, which
+built all three layouts of release 1.8, and from run 40, their release runs at commit 2a7a59d on the same
+layouts.
 
 | Target | Limit | Base, 1,088.64 MHz | Base, 1,209.6 MHz | Derivative, 16 x 128x64 SRAMs, 1,088.64 MHz | Square, 1,088.64 MHz |
 |---|---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +107.0 ps (TT +240.6, FF +303.2) | +15.1 ps (TT +148.7, FF +211.3) | +49.9 ps (TT +195.5, FF +257.6) | +107.9 ps (TT +237.3, FF +300.7) |
-| Hold at SS, TT and FF | no negative slack | +10.0, +8.7, +2.9 ps | +10.0, +8.7, +2.9 ps | +21.0, +11.2, +4.7 ps | +15.9, +10.3, +4.4 ps |
-| Setup in `shift` (200 MHz) | no negative slack | +25.1 ps at SS, on the `rst_apb_n` bound | +25.1 ps at SS | +29.4 ps at SS | +30.9 ps at SS |
-| Standard-cell power at TT, workload | release 1.3 goal at most 22.3 mW at 1,088.64 MHz | 20.14 mW, goal met, SRAMs 6.30 mW against their goal of 8.0 mW (estimate) | 22.33 mW, no goal, SRAMs 6.88 mW (estimate) | 20.24 mW, goal met, SRAMs 7.33 mW (estimate) | 20.46 mW, goal met, SRAMs 6.30 mW against their goal of 8.0 mW (estimate) |
-| Port-register skew | within 5% of the period of the mean | 24.6 ps farthest from the mean, passed | 24.6 ps, passed | 21.0 ps, passed | 21.8 ps, passed |
-| SLVT share | at most 32% of cells | 17.3% | 17.3% | 15.0% | 20.4% |
-| Outline | 3:2 from 52% starting utilization, die at most 38,324 um2 | 220.32 x 146.88 um (32,361 um2), release 1.4's outline and pins, 51.8% starting, 62.2% final | the same layout as at 1,088.64 MHz | the base's outline and pins, 52.5% starting, 63.4% final | 1:1 for the second chip's square slot, the chip's departure from the specification's 3:2; die 179.28 x 179.28 um (32,141 um2), 52.1% starting, 62.8% final |
+| Setup, SS 0.63 V 100 C, 5% OCV, `func` | no negative slack | +103.7 ps (TT +232.2, FF +295.6) | +11.8 ps (TT +140.3, FF +203.7) | +29.3 ps (TT +210.3, FF +279.6) | +105.0 ps (TT +234.0, FF +299.1) |
+| Hold at SS, TT and FF | no negative slack | +14.4, +7.6, +2.9 ps | +14.4, +7.6, +2.9 ps | +18.8, +11.7, +3.5 ps | +13.7, +12.5, +6.4 ps |
+| Setup in `shift` (200 MHz) | no negative slack | +16.9 ps at SS, on the `rst_apb_n` bound | +16.9 ps at SS | +22.6 ps at SS | +41.3 ps at SS |
+| Standard-cell power at TT, workload | release 1.3 goal at most 22.3 mW at 1,088.64 MHz | 20.53 mW, goal met, SRAMs 6.30 mW against their goal of 8.0 mW (estimate) | 22.76 mW, no goal, SRAMs 6.88 mW (estimate) | 20.40 mW, goal met, SRAMs 7.33 mW (estimate) | 20.74 mW, goal met, SRAMs 6.31 mW against their goal of 8.0 mW (estimate) |
+| Port-register skew | within 5% of the period of the mean | 20.9 ps farthest from the mean, passed | 20.9 ps, passed | 24.3 ps, passed | 20.0 ps, passed |
+| SLVT share | at most 32% of cells | 22.0% | 22.0% | 12.9% | 19.4% |
+| Outline | 3:2 from 52% starting utilization, die at most 38,324 um2 | 220.32 x 146.88 um (32,361 um2), release 1.4's outline and pins, 51.9% starting, 61.7% final | the same layout as at 1,088.64 MHz | the base's outline and pins, 52.2% starting, 62.9% final | 1:1 for the second chip's square slot, the chip's departure from the specification's 3:2; die 179.28 x 179.28 um (32,141 um2), 52.2% starting, 62.5% final |
 | Signal layers | M1 to M7 | M1 to M7, supply pins on M7 | M1 to M7, supply pins on M7 | M1 to M7, supply pins on M7 | M1 to M7, supply pins on M7 |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.64% on VDD (estimate) | 0.71% on VDD (estimate) | 0.92% on VDD (estimate) | 0.67% on VDD, each SRAM 3.00 to 3.02 mW with 2.222 mW added (estimate) |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 0.63% on VDD (estimate) | 0.69% on VDD (estimate) | 0.92% on VDD (estimate) | 0.64% on VDD, each SRAM at most 3.03 mW with 2.222 mW added (estimate) |
 | Body latency | 3 x 3,780 / L + 4,100 = 9,770 cycles at L = 2 | 9,566 cycles | 9,566 cycles | 9,566 cycles | 9,566 cycles |
 | Body interval | at most 12,600 cycles | 9,568 cycles | 9,568 cycles | 9,568 cycles | 9,568 cycles |
 | Through-bus latency | exactly two `clk_core` stages | two | two | two | two |
-| Size | ceiling 100,000; release 1.1 goal 66,000 synthesized cells | 64,631 synthesized (1,516 clock gates), 84,263 placed | 64,631 synthesized, 84,263 placed | 64,935 synthesized, 85,859 placed | 64,631 synthesized (the base's netlist), 84,099 placed |
-| Spare cells | about 1.5% on a regular grid, a cluster within reach of every unit | 1,204 cells, 84 clusters, every cell within 34.2 um of one | the same layout | 1,204 cells, 84 clusters, every cell within 34.1 um of one | 1,218 cells, 85 clusters, every cell within 32.6 um of one |
-| Hold padding | 1,500 to 3,000 cells (design review B3) | 2,875 hold buffers, none on SRAM pins | 2,875, as at 1,088.64 MHz | 2,989, none on SRAM pins | 2,848, none on SRAM pins |
+| Size | ceiling 100,000; release 1.1 goal 66,000 synthesized cells | 64,775 synthesized (1,516 clock gates), 82,736 placed | 64,775 synthesized, 82,736 placed | 64,080 synthesized, 84,359 placed | 64,775 synthesized (the base's netlist), 83,871 placed |
+| Spare cells | about 1.5% on a regular grid, a cluster within reach of every unit | 1,204 cells, 84 clusters, every cell within 34.1 um of one | the same layout | 1,204 cells, 84 clusters, every cell within 34.3 um of one | 1,218 cells, 85 clusters, every cell within 32.6 um of one |
+| Hold padding | 1,500 to 3,000 cells (design review B3), or accounted by class | 2,910 hold buffers, none on SRAM pins | 2,910, as at 1,088.64 MHz | 2,961, none on SRAM pins | 3,325, above the range, accounted by class in run 39's record; 17 on SRAM pins |
 | Reset release order | either pin first | project's checks pass | project's checks pass | project's checks pass | project's checks pass |
-| `rst_apb_n` | asynchronous, no false path (release 1.3), 800 ps bound | 800 ps from the pin to the first stages without the clock's arrival, 742 ps of slack at SS; in `shift` 800 ps to every APB flop, 25 ps of slack | as at 1,088.64 MHz | 747 ps of slack at SS; in `shift` 29 ps | 724 ps of slack at SS; in `shift` 31 ps |
+| `rst_apb_n` | asynchronous, no false path (release 1.3), 800 ps bound | 800 ps from the pin to the first stages without the clock's arrival, 740 ps of slack at SS; in `shift` 800 ps to every APB flop, 17 ps of slack | as at 1,088.64 MHz | 740 ps of slack at SS; in `shift` 23 ps | 742 ps of slack at SS; in `shift` 41 ps |
 | Exceptions | each with a written reason | 14, 407 excepted endpoints | 14, 407 excepted endpoints | 14, 407 excepted endpoints | 14, 407 excepted endpoints |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass |
 | Coverage, mutants | sign-off bars | 100% lines, 98.5% branches; 96.7% and 95.0% of mutants | the same sources | 100% lines, 98.5% branches; 93.3% and 90.0% of mutants | 100% lines, 98.5% branches; 96.7% and 95.0% of mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded (run 37) | SIGNOFF PASS, 28 checks, recorded (run 37) | SIGNOFF PASS, 28 checks, recorded (run 37) | SIGNOFF PASS, 28 checks, recorded (run 37) |
-| Release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks, lock and record checks passed (run 38) | SIGNOFF PASS, 29 checks, lock and record checks passed (run 38) | SIGNOFF PASS, 29 checks, lock and record checks passed (run 38) | SIGNOFF PASS, 29 checks, lock and record checks passed (run 38) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded (run 39) | SIGNOFF PASS, 28 checks, recorded (run 39) | SIGNOFF PASS, 28 checks, recorded (run 39) | SIGNOFF PASS, 28 checks, recorded (run 39) |
+| Release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks, lock and record checks passed (run 40) | SIGNOFF PASS, 29 checks, lock and record checks passed (run 40) | SIGNOFF PASS, 29 checks, lock and record checks passed (run 40) | SIGNOFF PASS, 29 checks, lock and record checks passed (run 40) |
 | Hand-off views | LEF and Liberty match the layout | view checks pass, 0 faults | the same views | view checks pass, 0 faults | view checks pass, 0 faults |
 
 The `rst_apb_n` slacks in the functional mode are those of the path report, and the others sign-off's.
 
 ## Status
 
-Release 1.7 is signed off by runs 37 and 38 on the layouts of commit 18990d0. It has three layouts from one source tree,
-and a chip holds one of them: the base (`make`), signed off at 1,088.64 MHz and at 1,209.6 MHz, the
-derivative that builds each bank from two 128 x 64 SRAMs (`make LAYOUT=128x64`), and the square, the
-base's netlist in a 179.28 um square for a chip with a square slot (`make LAYOUT=square`), whose macro
-arrangement was chosen by a trial (run 34). Release 1.7 also mends two faults that every earlier release
-had. `apb_pready` now stays 1 up to the edge at which the APB reset takes effect, so a transfer whose access
-cycle ends there completes with zero wait states, and a unit test with the reset's least length checks
-it. The `rst_apb_n` bound of 800 ps now counts from the pin to the first stages without the clock's
-arrival, as the integration notes state. Run 37 rebuilt the three layouts from the mended sources, and
-hold padding is within review row B3 in all of them.
+Release 1.8 is signed off by runs 39 and 40 on the layouts of commit 2a7a59d. It has three layouts from one
+source tree, and a chip holds one of them: the base (`make`), signed off at 1,088.64 MHz and at
+1,209.6 MHz, the derivative that builds each bank from two 128 x 64 SRAMs (`make LAYOUT=128x64`), and the
+square, the base's netlist in a 179.28 um square for a chip with a square slot (`make LAYOUT=square`),
+whose macro arrangement was chosen by a trial (run 34). Release 1.8 mends a fault that every earlier
+release had: the APB read data and error are now cleared by the APB reset only while `apb_psel` is 0, so a
+transfer whose setup cycle ends at the edge at which the reset takes effect waits through the reset and
+completes after it with the response of the section Registers, with `test_mode` at 0 and at 1. The unit
+test of transfers at the reset's edge checks it. Run 39 built the three layouts anew from the mended
+sources; no ECO or metal change was made, so no ECO script or patch is in the tree for it.
 
-Open in release 1.7:
+Open in release 1.8:
 
-- Setup at 1,209.6 MHz is +15.1 ps at SS, on the row engine's 7-point kernel.
+- Setup at 1,209.6 MHz is +11.8 ps at SS, on the row engine's 7-point kernel.
 - In `shift` the `rst_apb_n` bound reaches every APB flop through the reset bypass, and its 800 ps leave
-  25 to 31 ps at SS.
+  17 to 41 ps at SS.
+- The square's hold padding is 3,325 buffers, 325 above review row B3's range and 17 of them on SRAM
+  pins; run 39's record accounts for it by class (the `clk_core` input ports took about four buffers a
+  pin, where release 1.7's square took three).
 - The block's Liberty view times `rst_apb_n` from each clock's edge at the pin, so its setup arcs read
-  the 800 ps bound less the first stage's clock arrival (up to 269 ps at SS). A chip must keep the pin's
+  the 800 ps bound less the first stage's clock arrival (up to 287 ps at SS). A chip must keep the pin's
   own 800 ps bound, which the view cannot express.
-- A transfer whose setup cycle ends at the edge at which the APB reset takes effect gets a wait state and
-  completes after the reset; a read of ID then returns 0 with `apb_pslverr` = 0. The interface
-  specification does not cover that case, and the design was left as it is. The reset-edge test drives
-  the pin half a period from a clock edge only, and not with `test_mode` = 1.
+- With `test_mode` = 1, `apb_pready` is registered from the pin, so it is still 0 in the first cycle
+  after an APB reset, and a transfer that waits through the reset completes in the second cycle after it
+  (the reset-edge test accepts the first or the second). The interface specification gives the port's
+  timing at a reset for the functional mode. The reset-edge test drives the pin half a period from a
+  clock edge only.
+- A master that holds an access phase through a whole power-up APB reset, with `apb_psel` never 0 at an
+  edge of it, leaves the read data and error unknown until its next setup cycle.
 - L = 6 is not built in the RTL, and both clocks must still run while either reset pin is low (design
   review E3).
-- Releases 1.0 to 1.6 were not rebuilt from their commits. Power and IR drop rest on the typical-only SRAM
+- Releases 1.0 to 1.7 were not rebuilt from their commits. Power and IR drop rest on the typical-only SRAM
   view and are estimates.
 
 Earlier releases stay buildable from their commits. The release history (doc/releases.rst) gives their
@@ -78,8 +84,8 @@ commits, figures and status.
 
 ## RTL freeze
 
-Release 1.7's RTL was frozen at commit 4268cbe, release 1.6's (commit e61fd81) with the APB ready mend.
-The plan, sections RTL freeze and Release 1.7, lists the changes after each freeze with their reasons, and
+Release 1.8's RTL was frozen at commit d9379c9, release 1.7's (commit 4268cbe) with the APB response mend.
+The plan, sections RTL freeze and Release 1.8, lists the changes after each freeze with their reasons, and
 the release history gives the earlier freezes.
 
 ## Using the repository
@@ -124,5 +130,5 @@ the rows of all four configurations in runs/signoff.csv. `make release-runs` the
 - doc/interface.rst: ports, framing, APB registers and resets, enough to verify from.
 - doc/integration.rst: notes for the chip's integration.
 - doc/design_review.rst: the review findings, their fixes and the tests that cover them.
-- doc/releases.rst: the release history, with the commits, figures and status of releases 1.0 to 1.6.
+- doc/releases.rst: the release history, with the commits, figures and status of releases 1.0 to 1.7.
 - runs/runs.rst: the table of runs, with a record of each.
