@@ -103,8 +103,8 @@ It runs the model, kernel, engine, core and unit tests, the sign-off checks that
 the base's synthesis, and then three layouts side by side: the base through detailed placement with its
 floorplan, scan and equivalence checks, early sign-off and project checks, the derivative to global
 placement with its bench, coverage, mutants and early sign-off, and the square to global placement with
-its outline check against 1:1 and early sign-off. From a clean clone of commit 410c5fb with an empty HOME
-it passed in 23 minutes on the machine's 15 cores with nothing else running.
+its outline check against 1:1 and early sign-off. From a clean clone of commit 4bb6c88 with an empty HOME
+it passed in 19 minutes on the machine's 15 cores with nothing else running.
 
 Other targets, each for the derivative with `LAYOUT=128x64` and for the square with `LAYOUT=square`
 (folders build/flow_128x64 and build/flow_square, and the hand-off folders beside them): `make synth`,
